@@ -1,0 +1,95 @@
+# Coconut-BTR sign-off limits, from the specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size as a ceiling: synthesis may hold 1.5 times this, twice the 31,000-cell estimate
+cells = 41334
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+# A crossing or an asynchronous input is bounded by one core clock period
+max_delay_ns = 8.68
+
+# Clocks in functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.68
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+# Clocks in scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Port budgets in functional mode
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "mon_in*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "mon_out*"
+modes = ["func"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Test ports that the functional SDC constrains
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Port budgets in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Throughput, from the workload run
+[[goal]]
+figure = "bench_pass_cycles"
+max = 4096
+
+[[goal]]
+figure = "bench_drain_cycles"
+max = 4200
