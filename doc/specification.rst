@@ -59,6 +59,15 @@ QPSK          (+-192, +-192)                                        0 on each ra
 16QAM         each rail +-86 or +-258                               0 and +-172 on each rail
 ============  ====================================================  ======================
 
+Tolerances
+~~~~~~~~~~
+
+The block corrects symbol timing only. It takes the carrier phase from the
+preamble and holds it for the whole burst, so the residual carrier frequency
+offset must stay within 5 x 10^-5 cycles a symbol (360 Hz at 7.2 Mbaud), which
+turns a 512-symbol burst by about 9 degrees. The symbol clock may be off by up
+to 300 ppm. A first symbol at any place in the search range is accepted.
+
 Slot table
 ----------
 
@@ -310,12 +319,16 @@ Loop filter
 .. code-block:: text
 
    P_j = sat(E_j >>> kp, -2^14, 2^14)
-   I_j = sat(I_(j-1) + (E_j >>> ki), -2^14, 2^14)      I_(-1) = 0
+   I_j = sat(I_(j-1) + (e_j >>> ki), -2^14, 2^14)      I_(-1) = 0
 
 ``kp`` and ``ki`` are the burst's loop gains (reset values 3 and 8). The limits
-hold each correction within a quarter of a sample per symbol. ``I`` is the
-estimate of the symbol spacing's offset from 2 samples, in units of 2^-16
-sample. Its final value, ``I_(2L-1)``, gives the frequency field of the result.
+hold each correction within a quarter of a sample per symbol. ``P`` corrects
+the position, so it takes the absolute error ``E``. ``I`` is the estimate of the
+symbol spacing's offset from 2 samples, in units of 2^-16 sample, and the step
+applies it in the direction of the pass, so it takes the error in processing
+order ``e``. Fed with ``E``, the integrator would run away in the backward pass,
+because a spacing that is too short there makes the positions late rather than
+early. The final value ``I_(2L-1)`` gives the frequency field of the result.
 
 Symbols out
 ~~~~~~~~~~~
