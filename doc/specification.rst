@@ -360,8 +360,9 @@ bank turns, 4,093 cycles from the first interpolant to the last.
 
 A carrier's ready burst starts as soon as the carrier's context is idle. A
 carrier's second ready burst waits for the first to finish. With the slot
-schedule rule above, a second burst becomes ready at least ``16 L2`` cycles
-after the first, so its wait plus its own passes stay below 4,096 cycles.
+schedule rule above, a second burst of ``L2`` symbols becomes ready at least
+``16 L2`` cycles after the first, so its wait plus its own passes stay below
+4,096 cycles.
 
 Loop budget
 ~~~~~~~~~~~
@@ -388,9 +389,9 @@ cycle  stage
 
 The stored burst is read ahead of the NCO. Each context keeps a window of words
 around its position and fetches one word a turn in the direction of its pass.
-The SRAM read takes three cycles (address, macro clock-to-output into the
-capture register under the macro pins, 8:1 multiplexer), so it stays out of the
-loop.
+The SRAM read takes three cycles (address, macro clock-to-output into a
+capture register placed beside the macro's pins, 8:1 multiplexer), so it stays
+out of the loop.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -419,6 +420,19 @@ window, to the cycle in which ``sym_last`` is accepted. It counts the filter's
 group delay, which the plan's figure from the last write leaves out, so it is
 the stricter of the two.
 
+Pass-through
+------------
+
+``mon_out`` is ``mon_in`` delayed by exactly two ``clk`` cycles, through a register
+at the west pins and one at the east pins. Both reset to 0.
+
+Reset values
+------------
+
+In reset every output is 0: ``sym_valid`` and the other ``sym_*`` outputs,
+``mon_out``, ``ring_out_valid`` and ``ring_out_data``. ``scan_out`` carries the
+scan chains, which hold 0 after a reset outside shift.
+
 Configuration ring
 ------------------
 
@@ -442,7 +456,9 @@ seven-byte response frame: type 2 with the address and the data read (or the
 data written), or type 3 with zero data when the access failed. An access fails
 when the address is not mapped, when a read-only register is written, or when
 the ``clk`` domain is in reset. A request frame of another length is discarded
-without a response. The controller must wait for a response before it sends the
+without a response. A response carries hop count 0 and the request's address,
+also in an error response. Header bits 5:4 are ignored. The response starts
+within 20 ring cycles of the request's last byte. The controller must wait for a response before it sends the
 next frame, so a response never meets a forwarded frame.
 
 Crossing into clk
@@ -455,6 +471,10 @@ which a two-flop synchronizer brings back. The request falls after the
 acknowledge rises and the acknowledge falls after the request falls. Both ends
 reset to 0. After its reset the ``clk`` side accepts a request only after it has
 seen the request low.
+
+The node's request flop resets to 0, but its address, data and direction
+registers have no reset: they load only while the request is low, so a ring
+reset cannot change them under a request that the ``clk`` side may still see.
 
 A reset of the ``clk`` domain is latched asynchronously into the ring domain and
 held until the node's request is low. The node then withdraws any request and
@@ -481,7 +501,8 @@ address            access  register
 =================  ======  ===================================================
 
 A carrier's enable is sampled at each of its slot starts. Reads of unused bits
-return 0.
+return 0 and writes to them are ignored. When a drop and a clearing write meet in
+one cycle, the write wins.
 
 Slot-table port
 ~~~~~~~~~~~~~~~
@@ -538,3 +559,5 @@ filter output of window sample 143 to the search result    320 cycles
 burst ready (last word stored) to its first interpolant     32 cycles
 a backward-pass interpolant selected to its ``sym_valid``   16 cycles
 =========================================================  ==============
+
+.. include:: physical.rst

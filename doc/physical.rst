@@ -1,0 +1,270 @@
+Physical design
+---------------
+
+The layout follows the data flow from west to east. Samples enter on the west
+edge into a column that holds the input registers, the matched filter and the
+buffer writer. The eight burst buffers fill the centre in four rows, with the
+write and read buses in two channels between them. The Farrow bank, the timing
+loop and the symbol output fill the east column next to the symbol pins. A
+north band holds the preamble search and the pass-through, and a south band
+holds the slot table, the control logic, the ring node and the test pins. A CI
+script holds the placed design to this plan (utilization, keep-outs, pin sides,
+macro orientation, scan chains and routing layers).
+
+Figures marked as estimates rest on the planned cell count and have not yet
+been measured by the flow.
+
+Die and core
+~~~~~~~~~~~~
+
+The die outline is a 1.5:1 rectangle with its long side east-west, and the
+utilization is the area of standard cells and macros over the core area, at
+52%.
+
+==========================================  ====================  ===========================================
+item                                        area                  derivation
+==========================================  ====================  ===========================================
+eight buffer macros                         1.205 mm2             8 x 685.49 x 219.77 um
+slot-table macro                            0.049 mm2             416.64 x 118.78 um
+standard cells after scan and clock tree    0.85 mm2 (estimate)   about 31,000 cells, 27.4 um2 on average
+core at 52%                                 4.05 mm2              (1.255 + 0.85) / 0.52
+==========================================  ====================  ===========================================
+
+The buffer macro is ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and the slot-table
+macro ``RM_IHPSG13_1P_256x32_c2_bm_bist``.
+
+A 1.5:1 core of 4.05 mm2 would be 2,464 x 1,643 um. The regions below need
+2,481 um across and 1,650 um up, so the core is about 2,480 x 1,650 um
+(4.09 mm2), which puts the estimated utilization at 51.4%. The die is set at
+RTL freeze from the measured cell area. Until then the flow uses a core of
+2,485 x 1,650 um inside a die of 2,505 x 1,670 um, which keeps the outline at
+1.5:1.
+
+Regions
+~~~~~~~
+
+==============  ==================  =====================================================  ===========  ===========
+region          size (um)           contents                                               cells        local use
+==============  ==================  =====================================================  ===========  ===========
+west column     520 x 1,100         input registers, matched filter, buffer writer          10,900       52%
+north band      2,480 x 275         preamble search in the western two-thirds,              6,300        36% (west)
+                                    pass-through
+centre block    1,411 x 1,100       eight buffer macros, channels A and B                   1,700        see below
+east column     550 x 1,100         Farrow bank, timing loop, symbol output                 8,400        38%
+south band      2,480 x 275         slot-table macro, sequencer, arbiter, ring node,        3,500        21%
+                                    configuration, test pins
+==============  ==================  =====================================================  ===========  ===========
+
+Cell counts and local use are estimates at 27.4 um2 a cell, and the local use
+of the south band includes its macro. The bands span the full width, so the
+columns are 1,100 um tall. The west column is 0.57 mm2 and holds about 0.30 mm2
+of cells. It would be over-full with the preamble search as well, so the search
+sits in the western two-thirds of the north band, next to the matched filter
+that feeds it. The eastern third of the north band stays lightly filled for
+revision B. The first pass-through register sits at the ``mon_in`` pins and the
+second near the north-east corner.
+
+The centre block is 1,411 um wide, which is two macro widths and 40 um
+between the columns. Its height of 1,100 um holds four macro heights, the two
+channels of 100 um and 21 um between the backs of rows 1 and 2. The macros
+cover 78% of the block, and the halos of its outer macros reach 20 um into the
+neighbouring regions.
+
+Each channel holds the capture registers, tie cells and hold buffers of its
+four macros and a 4:1 read multiplexer, about 850 cells in the 60 um that the
+two halos leave, or about 27% there. The channels are kept sparse because they
+also carry the buses. The write bus (32 data bits, 9 address bits and an enable
+for each macro) runs east along both channels from the writer. The read
+addresses and enables run west from the east column, and each channel returns
+one captured, multiplexed word to the east, where the last 2:1 step is made.
+That is about 120 long nets along a channel, against 238 Metal3 tracks across
+its 100 um at the 0.42 um pitch, with Metal5 in addition.
+
+Macros
+~~~~~~
+
+Every macro has its signal pins on one long edge, the south edge in R0. The
+buffer macros form two columns and four rows, numbered from the south. Rows 0
+and 1 hold the buffers of carriers 0 and 1 and face each other across channel
+A. Rows 2 and 3 hold those of carriers 2 and 3 and face each other across
+channel B. Rows 1 and 2 stand back to back.
+
+==================  ===========  ===========  =========
+macro               orientation  pins face    channel
+==================  ===========  ===========  =========
+buffer row 0        MX           north        A
+buffer row 1        R0           south        A
+buffer row 2        MX           north        B
+buffer row 3        R0           south        B
+slot table          MX           north        south band
+==================  ===========  ===========  =========
+
+Every macro sits on the manufacturing grid with a halo of 20 um on every side.
+The rows are cut under each macro and its halo, so no standard cell lands
+there. The read-data capture registers sit in the first rows outside the halo,
+next to the ``B_DOUT`` pins.
+
+Pins
+~~~~
+
+==============================  ===========================================  =====  ==========
+edge and span                   ports                                        pins   layer
+==============================  ===========================================  =====  ==========
+west, middle                    ``smp_*``                                    20     Metal3
+west, northern 300 um           ``mon_in``                                   129    Metal3
+east, middle                    ``sym_*``                                    42     Metal3
+east, northern 300 um           ``mon_out`` (base revision)                  129    Metal3
+north, eastern end              ``mon_out`` (revision B)                     129    Metal2
+south, centre                   ``clk``, ``rst_n``                           2      Metal2
+south                           ``ring_*``, ``scan_*``, ``test_mode``        40     Metal2
+==============================  ===========================================  =====  ==========
+
+The monitor pins take the northern 300 um of their edges, so the pass-through
+stays at the level of the north band, which is 275 um tall. Their 129 bits over
+300 um give a pitch of 2.3 um, every fifth or sixth Metal3 track. Every data port is registered next to its pin with no
+logic between pin and flop. The one exception is ``sym_ready`` (see Timing
+budgets).
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 followpins on every row, horizontal Metal5 stripes and
+vertical TopMetal1 stripes, with one VDD and one VSS stripe every 100 um on
+each layer. Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
+The TopMetal1 stripes are the block's supply pins.
+
+The SRAM supply pins are vertical Metal4 bars. ``VSS!`` runs the full height,
+``VDD!`` fills a band next to the pin edge (47.0 um on the buffer macro,
+38.8 um on the slot-table macro), and ``VDDARRAY!`` fills the rest beyond a
+small gap. A macro grid of Metal5 stripes, 3 um wide with one pair every 30 um,
+crosses every macro. A stripe of that pitch lands whole in any band of 33 um or
+more (the pitch plus the width), so both supply bands of every macro get a VDD stripe in either
+orientation. The kit's connection patterns miss ``VDD!``, ``VDDARRAY!`` and
+``VSS!``, so the grid script connects the first two to VDD and the third to VSS
+by name.
+
+The block is fed where the chip's TopMetal2 straps cross its TopMetal1
+stripes, not along the whole stripes. The chip's straps run east-west, one VDD
+and one VSS strap every 200 um, offset from each other by 100 um. The feed
+points of each rail therefore form a grid of 100 um by 200 um, about 200 points
+a rail, and the sign-off analysis feeds the grid at these points alone.
+
+Static IR drop is at most 3% of the supply on each of VDD and VSS, counted from
+the feed points to every cell and macro. The drop in the chip's straps, from
+the pads to the feed points, adds to the block's. That part is the chip's share
+of the supply budget, and it is not included in the block's 3%.
+
+Clock tree
+~~~~~~~~~~
+
+The root of the ``clk`` tree is the ``clk`` pin at the centre of the south
+edge. The farthest sinks are the north-west and north-east corners of the core,
+about 2.9 mm away along the routes (1,240 um across and 1,650 um up). About
+8,600 sinks (estimate) need five levels at the fanout limit of 8, because four
+levels reach only 8^4 = 4,096 sinks. Five buffer levels at about 0.3 ns each
+in the slow Liberty model give 1.5 ns, and the repeated trunk adds 0.7 to
+1.0 ns, so the insertion delay is estimated at 2.2 to 2.5 ns against a limit of
+2.7 ns. To keep that margin, the
+trunk is routed on Metal4 and Metal5 with double width and spacing and driven
+by strong buffers. A trial tree on the first placed design measures the real
+margin.
+
+==============================  =============  ==================
+figure (slow corner)            limit          estimate
+==============================  =============  ==================
+skew over all sinks             0.6 ns
+insertion delay                 2.7 ns         2.2 to 2.5 ns
+fanout of a clock buffer        8
+==============================  =============  ==================
+
+Skew and insertion delay are measured over every sink, the SRAM clock pins
+included. The SRAM clock pins may arrive up to 0.3 ns early, which helps the
+read path and the hold of the SRAM inputs. The clock gates are
+``sg13g2_slgcp_1``, instantiated by their wrapper, because the flow's don't-use
+list holds that cell. The ``ring_clk`` tree serves only the ring node and its
+scan chain.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup uncertainty is 0.25 ns and hold uncertainty 50 ps, with 5% on-chip
+variation at the slow corner (1.08 V, 125 C) and the fast corner. The port
+budgets are set in the Coconut-BTR interface, section Ports. The time left
+inside the block is the period less the budget and the setup uncertainty:
+
+===========================  ============  =============  ============  =============
+ports                        budget func   inside func    budget B      inside B
+===========================  ============  =============  ============  =============
+``smp_*`` in                 3.3 ns        5.13 ns        4.2 ns        4.23 ns
+``sym_*`` out                3.3 ns        5.13 ns        4.4 ns        4.03 ns
+``sym_ready`` in             3.3 ns        5.13 ns        3.3 ns        5.13 ns
+``mon_in``, ``mon_out``      3.8 ns        4.63 ns        3.8 ns        4.63 ns
+``ring_*``                   20 ns         29.75 ns       20 ns         29.75 ns
+===========================  ============  =============  ============  =============
+
+The inside time of a registered port holds only the wire to the pin, the flop's
+setup or clock-to-output, and the flop's clock offset from the mean arrival.
+Revision B therefore needs no change to the logic.
+
+``sym_ready`` is the one input that reaches logic before a flop. It selects
+hold or load in the ``sym_*`` output registers and the skid buffer. With the
+0.2 ns setup time of a flop at the slow corner, about 4.9 ns remain for the
+pin's buffer, the fan-out to those registers and the select multiplexers, in
+both revisions. The bank stops on the skid buffer's full flag, which is a
+register, so ``sym_ready`` goes nowhere else.
+
+The buffer macro's clock-to-output is 6.62 ns at the slow corner. Of the 8.68 ns
+period, 1.81 ns remain after the uncertainty, and the 5% variation on the macro
+takes another 0.33 ns. After the capture flop's setup about 1.3 ns remain for
+the wire across the halo and the clock offset between macro and flop, so
+``B_DOUT`` goes straight into a capture flop and nothing else shares that
+cycle. An early SRAM clock adds up to 0.3 ns to this margin.
+
+The SRAM address and data inputs need about 1 ns of hold at the slow corner
+(0.85 to 1.05 ns) and 0.35 to 0.40 ns at the fast corner. A flop's
+clock-to-output at the slow corner is about 0.3 ns, so delay cells are expected
+on about 500 macro inputs: 53 on each buffer macro and 75 on the slot table,
+whose bit mask is driven. They sit in the channels and the south band.
+
+In scan shift both clocks run at 25 MHz (40 ns) and every port budget is 16 ns,
+40% of the period. In functional mode a scan port that the constraints cover is
+held to 40% of its clock period, 3.47 ns on ``clk`` and 20 ns on ``ring_clk``.
+
+Paths between ``clk`` and ``ring_clk`` are bounded by a maximum delay of one
+``clk`` period (8.68 ns) without clock latency, and their hold checks are
+dropped. They run only into the request and acknowledge synchronizers and from
+the address and data that the request holds still, which the ``clk`` side
+captures only after the request has passed its two-flop synchronizer. The
+asynchronous resets have the same bound, because they are asserted
+asynchronously and released through their synchronizers.
+
+Before routing starts, the worst setup slack of the placed design at the slow
+corner, with scan flops, clock gates, variation and uncertainty, must be no
+worse than -0.43 ns, 5% of the period.
+
+Revision B
+~~~~~~~~~~
+
+Revision B moves ``mon_out`` to the eastern half of the north edge and tightens
+the ``smp_*`` inputs to 4.2 ns and the ``sym_*`` outputs to 4.4 ns. It is an
+ECO on the routed base database with unchanged RTL, proved equivalent to it.
+The clock tree stays frozen, so no clock buffer is added, moved or resized, and
+re-placed flops join existing leaves. The SRAMs and all other pins stay in
+place, and at most 4% of the instances may be added or moved, about 1,240 at
+the planned cell count.
+
+The base design is laid out for it:
+
+* The ``smp_*`` and ``sym_*`` port registers sit at their pins, so the tighter
+  budgets still leave 4.23 ns and 4.03 ns inside (see Timing budgets).
+* The second pass-through register sits near the north-east corner. Revision B
+  places the 129 ``mon_out`` pins at the eastern end of the north edge at the
+  2.3 um pitch of the base, so every pin of either revision lies within about
+  300 um of that register.
+* The north-east corner keeps free rows, so that moved flops and added buffers
+  find room without displacing other cells.
+* The clock leaves in that corner keep spare fanout below the limit of 8, so
+  that re-placed flops can join them.
+
+The change touches at most the 129 flops of the second register and their pin
+buffers, about 260 instances or 0.8% of the design.
