@@ -64,9 +64,20 @@ Tolerances
 
 The block corrects symbol timing only. It takes the carrier phase from the
 preamble and holds it for the whole burst, so the residual carrier frequency
-offset must stay within 5 x 10^-5 cycles a symbol (360 Hz at 7.2 Mbaud), which
-turns a 512-symbol burst by about 9 degrees. The symbol clock may be off by up
-to 300 ppm. A first symbol at any place in the search range is accepted.
+offset must stay small. With the reference model, 16 bursts of 512 symbols at
+an Es/N0 of 25 dB and the default loop gains, every symbol was decided right
+within these limits:
+
+==========  ==========================  ===================
+modulation  residual frequency offset   symbol clock offset
+==========  ==========================  ===================
+QPSK        600 Hz                      -20,000 to +4,000 ppm
+8PSK        250 Hz (widest tried)       -20,000 to +4,000 ppm
+16QAM       150 Hz                      3,000 ppm
+==========  ==========================  ===================
+
+The positive clock limit comes from the end of the stored burst at sample
+``2L + 3``. A first symbol at any place in the search range is accepted.
 
 Slot table
 ----------
@@ -496,7 +507,7 @@ address            access  register
 0x0148 + c         R, W    drop count of carrier ``c``, 8 bits, saturating;
                            any write clears it
 0x014C + c         R       pass cycles of carrier ``c``'s last finished burst,
-                           13 bits
+                           13 bits, saturating at 8,191
 0x0150             R       identification, 0xB7B000 in bits 31:8, ``T`` in 7:0
 =================  ======  ===================================================
 

@@ -1,0 +1,705 @@
+#!/usr/bin/env python3
+# Testbench vector generator
+
+import bisect
+import os
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import btr_model as bm
+import channel as ch
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+AMPLITUDE = 36
+ES_N0_DB = 25.0
+SLOT_CYCLES = bm.SLOT_SAMPLES * bm.CARRIERS
+CONFIG_MARGIN = 300
+READ_MARGIN = 300
+END_MARGIN = 400
+TAIL_SAMPLES = 64
+SATURATION_LIMIT = 500
+LAYOUT_CYCLES = 60000
+
+QPSK = bm.MOD_QPSK
+PSK8 = bm.MOD_8PSK
+QAM16 = bm.MOD_16QAM
+
+# residual carrier frequency offsets used per modulation, in Hz
+FREQUENCY = {QPSK: 500.0, PSK8: 200.0, QAM16: 100.0}
+
+
+class PlannedBurst:
+    def __init__(self, carrier, slot, length, mod, window, u=2, ph=0, epoch=0, phase=0.0, frequency=0.0,
+                 clock_ppm=0.0, fraction=None):
+        self.carrier = carrier
+        self.slot = slot
+        self.length = length
+        self.mod = mod
+        self.window = window
+        self.u = u
+        self.ph = ph
+        self.epoch = epoch
+        self.phase = phase
+        self.frequency = frequency
+        self.clock_ppm = clock_ppm
+        self.fraction = fraction
+        self.symbols = None
+
+
+class Run:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = np.random.default_rng(seed)
+        self.scenario = bm.Scenario(0)
+        self.scenario.seed = seed
+        self.first_cycle = 16
+        self.gaps = []
+        self.sof = {}
+        self.planned = []
+        self.ring = []
+        self.samples_end = 0
+        self.valid_cycles = []
+        self.layout()
+
+    # sample layout, carrier c takes every fourth valid cycle
+    def layout(self):
+        skipped = set()
+        for start, length in self.gaps:
+            skipped.update(range(start, start + length))
+        self.valid_cycles = [t for t in range(self.first_cycle, LAYOUT_CYCLES) if t not in skipped]
+
+    def add_gap(self, start, length):
+        self.gaps.append((start, length))
+        self.layout()
+
+    def sample_cycle(self, carrier, position):
+        return self.valid_cycles[bm.CARRIERS * position + carrier]
+
+    def position_at(self, carrier, cycle):
+        index = bisect.bisect_left(self.valid_cycles, cycle)
+        while index % bm.CARRIERS != carrier:
+            index += 1
+        return index // bm.CARRIERS
+
+    def slot_position(self, carrier, slot, epoch=0):
+        return self.sof[(carrier, epoch)] + bm.SLOT_SAMPLES * slot
+
+    def slot_cycle(self, carrier, slot, epoch=0):
+        return self.sample_cycle(carrier, self.slot_position(carrier, slot, epoch))
+
+    def window_cycle(self, carrier, slot, window, epoch=0, offset=0):
+        position = self.slot_position(carrier, slot, epoch) + bm.SAMPLES_PER_SYMBOL * window + offset
+        return self.sample_cycle(carrier, position)
+
+    # ring helpers
+    def access(self, start, op, address, data=0):
+        access = bm.Access(start, op, address, data)
+        self.ring.append(access)
+        return access
+
+    def write(self, start, address, data):
+        return self.access(start, bm.OP_WRITE, address, data)
+
+    def check(self, start, address):
+        return self.access(start, bm.OP_READ, address, None)
+
+    def ring_free(self, timing=None):
+        timing = timing or bm.Timing(early=False)
+        free = 0
+        for access in self.ring:
+            if access.op == bm.OP_WAIT:
+                free = max(free, access.start)
+                continue
+            free = max(access.start, free) + timing.ring_access
+        return free
+
+    def write_entries(self, start, carriers, slots, epoch=0):
+        for carrier in carriers:
+            for slot in slots:
+                burst = self.find(carrier, slot, epoch)
+                entry = bm.make_entry(burst.length, burst.mod, burst.window) if burst else 0
+                self.write(start, carrier * bm.FRAME_SLOTS + slot, entry)
+
+    def find(self, carrier, slot, epoch=0):
+        for burst in self.planned:
+            if (burst.carrier, burst.slot, burst.epoch) == (carrier, slot, epoch):
+                return burst
+        return None
+
+    def add_sof(self, carriers, cycle, epoch=0):
+        for carrier in carriers:
+            self.sof[(carrier, epoch)] = self.position_at(carrier, cycle)
+
+    def add(self, *args, **kwargs):
+        burst = PlannedBurst(*args, **kwargs)
+        self.planned.append(burst)
+        return burst
+
+    def burst_end_cycle(self, burst):
+        last = bm.SAMPLES_PER_SYMBOL * (burst.window + burst.u + burst.length + 1) + 2
+        return self.window_cycle(burst.carrier, burst.slot, 0, burst.epoch, last + TAIL_SAMPLES)
+
+    def placed(self):
+        return [burst for burst in self.planned if (burst.carrier, burst.epoch) in self.sof]
+
+    def end_samples_after_bursts(self):
+        self.samples_end = max(self.burst_end_cycle(burst) for burst in self.placed())
+
+    # channel per carrier
+    def render(self):
+        streams = {}
+        for carrier in range(bm.CARRIERS):
+            length = len(self.valid_cycles) // bm.CARRIERS + 1
+            bursts = []
+            for burst in [b for b in self.placed() if b.carrier == carrier]:
+                burst.symbols = ch.burst_symbols(self.rng, burst.mod, burst.length)
+                fraction = burst.fraction if burst.fraction is not None else self.rng.uniform(-0.12, 0.12)
+                start = (self.slot_position(carrier, burst.slot, burst.epoch)
+                         + bm.SAMPLES_PER_SYMBOL * (burst.window + burst.u) + burst.ph + fraction)
+                bursts.append(ch.Burst(burst.symbols, start, burst.mod, AMPLITUDE, burst.phase, burst.frequency,
+                                       burst.clock_ppm))
+            used = (self.samples_end - self.first_cycle) // bm.CARRIERS + 2
+            streams[carrier] = ch.carrier_stream(self.rng, min(length, used), bursts, AMPLITUDE, ES_N0_DB)
+        sof_positions = {(carrier, position) for (carrier, _), position in self.sof.items()}
+        samples = [(0, 0, 0, 0, 0)] * self.samples_end
+        for index, cycle in enumerate(self.valid_cycles):
+            if cycle >= self.samples_end:
+                break
+            carrier = index % bm.CARRIERS
+            position = index // bm.CARRIERS
+            i, q = streams[carrier][position]
+            sof = int((carrier, position) in sof_positions)
+
+            # keep every sample line distinct from the end-of-list marker
+            if sof and carrier == 3 and i == -1 and q == -1:
+                q = -2
+            samples[cycle] = (1, sof, carrier, i, q)
+        self.scenario.samples = samples
+
+
+def copy_scenario(scenario, cycles):
+    copy = bm.Scenario(cycles, scenario.taps)
+    for name, value in vars(scenario).items():
+        setattr(copy, name, value)
+    copy.cycles = cycles
+    copy.ring = []
+    for access in scenario.ring:
+        copy.ring.append(bm.Access(access.start, access.op, access.address, access.data))
+    return copy
+
+
+def simulate(run, early, cycles):
+    scenario = run.scenario
+    scenario.ring = run.ring
+    return bm.Block(copy_scenario(scenario, cycles), bm.Timing(early=early)).run()
+
+
+def epoch_of(run, record):
+    start = run.scenario.reset_start
+    return 1 if start and record.window_start_cycle > start else 0
+
+
+def expected_symbols(run, block):
+    lists = []
+    for carrier in range(bm.CARRIERS):
+        entries = []
+        for cycle, burst, symbol in block.transfers[carrier]:
+            if cycle >= run.scenario.check_from:
+                entries.append((burst.carrier, burst.slot, symbol["index"], burst.mod, symbol["last"],
+                                symbol["i"], symbol["q"], epoch_of(run, burst)))
+        lists.append(entries)
+    return lists
+
+
+def checked_bursts(run, block):
+    records = []
+    for burst in block.bursts:
+        if burst.dropped or burst.result is None:
+            continue
+        cycles = [cycle for cycle, record, _ in block.transfers[burst.carrier] if record is burst]
+        if len(cycles) != burst.length or min(cycles) < run.scenario.check_from:
+            continue
+        records.append(burst)
+    return records
+
+
+def last_release(block):
+    return max([burst.last_cycle or 0 for burst in block.bursts] + [0])
+
+
+def last_transfer(block):
+    return max([cycles[-1][0] for cycles in block.transfers if cycles] + [0])
+
+
+def compare(run, early, late):
+    problems = []
+    if expected_symbols(run, early) != expected_symbols(run, late):
+        problems.append("symbols depend on timing")
+    if early.drop_count != late.drop_count:
+        problems.append("drop counts depend on timing")
+    for first, second in zip(early.scenario.ring, late.scenario.ring):
+        if first.op == bm.OP_READ and first.read_value != second.read_value:
+            problems.append(f"read of {first.address:#06x} at {first.start} depends on timing")
+        if first.op in (bm.OP_WRITE, bm.OP_READ, bm.OP_WRITE_ERROR, bm.OP_READ_ERROR) and first.error != second.error:
+            problems.append(f"response to {first.address:#06x} at {first.start} depends on timing")
+    if problems:
+        raise ValueError(f"{run.name}: " + "; ".join(problems))
+
+
+def check_responses(run, block):
+    for access in block.scenario.ring:
+        expect_error = {bm.OP_WRITE: False, bm.OP_READ: False, bm.OP_READ_ANY: False,
+                        bm.OP_WRITE_ERROR: True, bm.OP_READ_ERROR: True}.get(access.op)
+        if expect_error is not None and access.error != expect_error:
+            raise ValueError(f"{run.name}: access {access.op} to {access.address:#06x} at {access.start} "
+                             f"gives error={access.error}")
+
+
+def symbol_errors(run, block):
+    errors = 0
+    for record in block.bursts:
+        if record.dropped or record.result is None:
+            continue
+        planned = run.find(record.carrier, record.slot, epoch_of(run, record))
+        decisions = ch.expected_decisions(planned.symbols, planned.mod)
+        for symbol in record.symbols:
+            k = symbol["index"]
+            if k >= bm.PREAMBLE_LENGTH and bm.slicer((symbol["i"], symbol["q"]), planned.mod, k) != decisions[k]:
+                errors += 1
+    return errors
+
+
+def peak_filter_output(block):
+    peak = 0
+    for record in block.bursts:
+        for y in record.window:
+            peak = max(peak, abs(y[0]), abs(y[1]))
+    return peak
+
+
+# hex files
+def write_lines(path, lines, width):
+    with open(path, "w") as handle:
+        for line in lines:
+            text = f"{line:0{width}X}"
+            if text == "F" * width or len(text) != width:
+                raise ValueError(f"{path}: line {text} collides with the end marker")
+            handle.write(text + "\n")
+        handle.write("F" * width + "\n")
+
+
+def write_run(run, block, cycles):
+    folder = os.path.join(CASES, run.name)
+    os.makedirs(folder, exist_ok=True)
+    scenario = run.scenario
+
+    params = [cycles, scenario.ready_mode, scenario.seed, scenario.stall_start, scenario.stall_length,
+              scenario.reset_start, scenario.reset_length, scenario.ring_reset_start, scenario.ring_reset_length,
+              scenario.check_from] + block.drop_count + [scenario.print_figures]
+    write_lines(os.path.join(folder, "params.hex"), params, 8)
+
+    samples = [valid << 19 | sof << 18 | carrier << 16 | (i & 0xFF) << 8 | (q & 0xFF)
+               for valid, sof, carrier, i, q in scenario.samples]
+    write_lines(os.path.join(folder, "samples.hex"), samples, 5)
+
+    ring = []
+    for access, modelled in zip(run.ring, block.scenario.ring):
+        data = modelled.read_value if access.op == bm.OP_READ else (access.data or 0)
+        ring.append(access.start << 52 | access.op << 48 | access.address << 32 | (data & 0xFFFFFFFF))
+    write_lines(os.path.join(folder, "ring.hex"), ring, 20)
+
+    for carrier, entries in enumerate(expected_symbols(run, block)):
+        lines = [c << 38 | slot << 32 | index << 23 | mod << 21 | last << 20 | (i & 0x3FF) << 10 | (q & 0x3FF)
+                 for c, slot, index, mod, last, i, q, _ in entries]
+        write_lines(os.path.join(folder, f"expected_{carrier}.hex"), lines, 10)
+
+    bursts = []
+    for burst in checked_bursts(run, block):
+        pass_cycles = (2 * burst.length - 1) * 4 + 1 if scenario.ready_mode == 0 else 0
+        bursts.append(burst.carrier << 68 | burst.slot << 60 | burst.length << 48
+                      | burst.last_input_cycle << 16 | pass_cycles)
+    write_lines(os.path.join(folder, "bursts.hex"), bursts, 18)
+
+
+def finish(run):
+    run.render()
+    horizon = max(run.samples_end, run.ring_free()) + 3 * SLOT_CYCLES
+    early = simulate(run, True, horizon)
+    late = simulate(run, False, horizon)
+    compare(run, early, late)
+    check_responses(run, early)
+    cycles = max(last_transfer(late), last_transfer(early), run.ring_free(), run.samples_end) + END_MARGIN
+    return early, late, cycles
+
+
+def report(run, early, cycles):
+    symbols = sum(len(entries) for entries in expected_symbols(run, early))
+    bursts = checked_bursts(run, early)
+    found = [(b.carrier, b.slot, b.search["u"], b.search["ph"]) for b in early.bursts if b.search]
+    misplaced = []
+    for record in early.bursts:
+        planned = run.find(record.carrier, record.slot, epoch_of(run, record))
+        if record.search and (record.search["u"], record.search["ph"]) != (planned.u, planned.ph):
+            misplaced.append((record.carrier, record.slot))
+    peak = peak_filter_output(early)
+    if peak > SATURATION_LIMIT:
+        raise ValueError(f"{run.name}: filter output reaches {peak}")
+    errors = symbol_errors(run, early)
+    drops = early.drop_count
+    print(f"{run.name}: {cycles} cycles, {len(run.ring)} ring accesses, {len(bursts)} checked bursts, "
+          f"{symbols} symbols, drops {drops}, peak filter output {peak}, symbol errors {errors}, "
+          f"search misses {misplaced or 'none'}")
+    return {"name": run.name, "cycles": cycles, "symbols": symbols, "bursts": len(bursts), "errors": errors,
+            "drops": drops, "found": found}
+
+
+# shared steps
+def configure(run, carriers, slots, enable, extra=()):
+    for address, data in extra:
+        run.write(0, address, data)
+    run.write_entries(0, carriers, slots)
+    run.write(0, bm.ADDRESS_ENABLE, enable)
+    sof_cycle = run.ring_free() + CONFIG_MARGIN
+    run.add_sof(carriers, sof_cycle)
+    return sof_cycle
+
+
+def read_after(run, start, addresses):
+    for address in addresses:
+        run.check(start, address)
+
+
+def settle(run):
+    run.render()
+    horizon = max(run.samples_end, run.ring_free()) + 3 * SLOT_CYCLES
+    late = simulate(run, False, horizon)
+    early = simulate(run, True, horizon)
+    return early, late
+
+
+def slot_address(carrier, slot):
+    return carrier * bm.FRAME_SLOTS + slot
+
+
+def gains(kp, ki):
+    return kp | ki << 4
+
+
+# runs
+def run_workload():
+    run = Run("workload", 11)
+    mods = [QPSK, PSK8, QAM16, QPSK]
+    phases = [30.0, -100.0, 170.0, 60.0]
+    for carrier in range(4):
+        mod = mods[carrier]
+        run.add(carrier, 0, 512, mod, 0, u=4, ph=3, phase=phases[carrier],
+                frequency=FREQUENCY[mod] * (-1) ** carrier, clock_ppm=150.0 * (carrier - 1))
+        run.add(carrier, 1, 64, mods[3 - carrier], 4, u=2, ph=0, phase=-phases[carrier])
+    configure(run, range(4), [0, 1], 0xF)
+    run.end_samples_after_bursts()
+    run.scenario.print_figures = 1
+    early, late = settle(run)
+    start = max(last_release(early), last_release(late)) + READ_MARGIN
+    read_after(run, start, [bm.ADDRESS_PASS_CYCLES + c for c in range(4)]
+               + [slot_address(0, 0), slot_address(0, 1), slot_address(2, 0)])
+    return run
+
+
+def run_modulations():
+    run = Run("modulations", 12)
+    run.add_gap(9000, 3)
+    run.add_gap(15001, 1)
+    run.add_gap(21002, 6)
+    plan = {
+        0: [(64, QPSK, 2, 30.0, 1500.0), (511, PSK8, 10, -100.0, -2000.0), (100, QAM16, 16, 170.0, 0.0)],
+        1: [(300, PSK8, 5, 170.0, 500.0), (200, QAM16, 3, 30.0, -1000.0), (128, QPSK, 20, -100.0, 0.0)],
+        2: [(512, QAM16, 0, -100.0, 800.0), (256, QPSK, 4, 170.0, 0.0), (64, PSK8, 1, 30.0, 2000.0)],
+        3: [(400, QPSK, 7, -100.0, -500.0), (150, PSK8, 0, 30.0, 0.0), (64, QAM16, 30, 170.0, 1000.0)],
+    }
+    sign = 1
+    for carrier, bursts in plan.items():
+        for slot, (length, mod, window, phase, ppm) in enumerate(bursts):
+            u = int(run.rng.integers(0, 5))
+            ph = int(run.rng.integers(0, 4))
+            run.add(carrier, slot, length, mod, window, u=u, ph=ph, phase=phase,
+                    frequency=sign * FREQUENCY[mod], clock_ppm=ppm)
+            sign = -sign
+    run.write(0, bm.ADDRESS_GAINS + 1, gains(3, 8))
+    run.write_entries(0, range(4), [0, 1])
+    run.write(0, bm.ADDRESS_ENABLE, 0xF)
+    sof_cycle = run.ring_free() + CONFIG_MARGIN
+    for carrier in range(4):
+        run.add_sof([carrier], sof_cycle + 148 * carrier)
+    run.write_entries(sof_cycle + 100, range(4), [2])
+    run.end_samples_after_bursts()
+    return run
+
+
+def run_edges():
+    run = Run("edges", 13)
+    setting = [(0, 0, 0, QPSK, -1000.0, -0.1), (1, 0, 1, QAM16, -500.0, -0.05),
+               (0, 4, 2, PSK8, 1000.0, 0.05), (3, 4, 3, QPSK, 1000.0, 0.1)]
+    for carrier, (window, u, ph, mod, ppm, fraction) in enumerate(setting):
+        run.add(carrier, 0, 512, mod, window, u=u, ph=ph, phase=45.0 * carrier - 60.0,
+                frequency=FREQUENCY[mod] / 2, clock_ppm=ppm, fraction=fraction)
+    configure(run, range(4), [0, 1], 0xF)
+    run.end_samples_after_bursts()
+    return run
+
+
+def backpressure_traffic(run, lengths):
+    mods = [QPSK, PSK8, QAM16]
+    for carrier in range(4):
+        for slot in range(2):
+            length = lengths[slot][carrier]
+            mod = mods[(carrier + slot) % 3]
+            window = 0 if slot == 0 else 4
+            run.add(carrier, slot, length, mod, window, u=int(run.rng.integers(0, 5)), ph=int(run.rng.integers(0, 4)),
+                    phase=float(run.rng.uniform(-180, 180)), frequency=FREQUENCY[mod] / 2,
+                    clock_ppm=float(run.rng.uniform(-1000, 1000)))
+    configure(run, range(4), [0, 1], 0xF)
+    run.end_samples_after_bursts()
+
+
+def run_backpressure():
+    run = Run("backpressure", 14)
+    run.scenario.ready_mode = 1
+    backpressure_traffic(run, [[512, 400, 300, 256], [64, 128, 200, 100]])
+    return run
+
+
+def run_random_stalls():
+    run = Run("random_stalls", 15)
+    run.scenario.ready_mode = 2
+    backpressure_traffic(run, [[256, 512, 128, 384], [200, 64, 300, 100]])
+    return run
+
+
+def run_ready_after_valid():
+    run = Run("ready_after_valid", 16)
+    run.scenario.ready_mode = 3
+    backpressure_traffic(run, [[384, 256, 512, 128], [100, 300, 64, 200]])
+    return run
+
+
+def stall_plan(run, first):
+    early, late = settle(run)
+    record = [b for b in early.bursts if (b.carrier, b.slot) == (first.carrier, first.slot)][0]
+    return record.first_cycle + 4 * first.length + 400
+
+
+def run_long_stall():
+    run = Run("long_stall", 17)
+    first = run.add(0, 0, 512, QPSK, 0, u=2, ph=1, phase=30.0)
+    run.add(0, 1, 512, PSK8, 4, u=2, ph=2, phase=-100.0, clock_ppm=500.0)
+    run.add(0, 2, 64, QAM16, 8, u=1, ph=0, phase=170.0)
+    run.add(0, 3, 64, QPSK, 0, u=3, ph=3, phase=10.0)
+    run.add(1, 0, 128, QAM16, 3, u=0, ph=2, phase=-40.0)
+    run.add(1, 1, 128, PSK8, 6, u=4, ph=1, phase=80.0)
+    run.add(1, 2, 64, QPSK, 2, u=2, ph=0, phase=-150.0)
+    sof_cycle = configure(run, [0, 1], [0, 1], 0x3)
+    run.write_entries(sof_cycle + 100, [0, 1], [2, 3])
+    run.end_samples_after_bursts()
+    run.scenario.ready_mode = 4
+    run.scenario.stall_start = stall_plan(run, first)
+    run.scenario.stall_length = 8000
+    early, late = settle(run)
+    start = max(last_release(early), last_release(late)) + READ_MARGIN
+    read_after(run, start, [bm.ADDRESS_DROP_COUNT, bm.ADDRESS_DROP_COUNT + 1, slot_address(0, 2), slot_address(0, 3)])
+    return run
+
+
+def run_clk_reset():
+    run = Run("clk_reset", 18)
+    run.add(0, 0, 64, QPSK, 0, u=2, ph=0, phase=30.0)
+    victim = run.add(1, 0, 256, PSK8, 10, u=3, ph=1, phase=-100.0)
+    run.add(0, 0, 128, QAM16, 2, u=1, ph=2, epoch=1, phase=170.0)
+    run.add(1, 0, 200, PSK8, 5, u=4, ph=3, epoch=1, phase=30.0, frequency=FREQUENCY[PSK8])
+    configure(run, [0, 1], [0, 1], 0x3, extra=[(bm.ADDRESS_GAINS + 1, gains(2, 9))])
+    run.end_samples_after_bursts()
+
+    # reset while carrier 1 is in its backward pass and an access is in flight
+    early, late = settle(run)
+    record = [b for b in early.bursts if (b.carrier, b.slot) == (1, 0)][0]
+    reset = record.first_cycle + 4 * victim.length + 600
+    length = 200
+    run.scenario.reset_start = reset
+    run.scenario.reset_length = length
+    run.access(reset - 50, bm.OP_WRITE_EITHER, bm.ADDRESS_GAINS + 2, gains(5, 5))
+    release = reset + length
+    run.check(release + 1, bm.ADDRESS_IDENTIFICATION)
+    read_after(run, release + 1, [bm.ADDRESS_GAINS + 1, bm.ADDRESS_ENABLE, bm.ADDRESS_COEFFICIENT,
+                                  bm.ADDRESS_DROP_COUNT + 1, slot_address(0, 0), slot_address(1, 0)])
+
+    # configure again and restart the slot count
+    run.write(release + 1, bm.ADDRESS_GAINS + 1, gains(2, 9))
+    run.write_entries(release + 1, [0, 1], [0, 1], epoch=1)
+    run.write(release + 1, bm.ADDRESS_ENABLE, 0x3)
+    sof_cycle = run.ring_free() + CONFIG_MARGIN
+    run.add_sof([0, 1], sof_cycle, epoch=1)
+    run.scenario.check_from = release + 100
+    run.end_samples_after_bursts()
+    return run
+
+
+def run_ring_reset():
+    run = Run("ring_reset", 19)
+    run.add(0, 0, 512, QAM16, 0, u=2, ph=0, phase=30.0, frequency=FREQUENCY[QAM16])
+    run.add(1, 0, 300, PSK8, 6, u=0, ph=3, phase=170.0)
+    run.add(2, 0, 200, QPSK, 2, u=4, ph=1, phase=-100.0)
+    run.add(3, 0, 128, QPSK, 12, u=1, ph=2, phase=0.0)
+    run.add(3, 1, 256, QAM16, 4, u=2, ph=1, phase=-30.0)
+    coefficient = bm.ADDRESS_COEFFICIENT + 16 * 1 + 8
+    sof_cycle = configure(run, range(4), [0, 1], 0xF,
+                          extra=[(bm.ADDRESS_GAINS + 2, gains(2, 8)), (coefficient, 250)])
+    run.end_samples_after_bursts()
+
+    # cut an access in its handshake while bursts are in flight
+    cut_start = sof_cycle + 5000
+    run.access(cut_start, bm.OP_CUT, bm.ADDRESS_GAINS + 3, gains(3, 8))
+    pulse = 10
+    run.scenario.ring_reset_start = cut_start + 55
+    run.scenario.ring_reset_length = pulse
+    after = cut_start + 55 + int(np.ceil(pulse * 5.76)) + 18
+    run.check(after, slot_address(0, 0))
+    read_after(run, after, [bm.ADDRESS_GAINS + 2, bm.ADDRESS_GAINS + 3, bm.ADDRESS_ENABLE, coefficient,
+                            slot_address(0, 1), slot_address(3, 1)])
+    run.write(after, bm.ADDRESS_GAINS + 0, gains(3, 8))
+    return run
+
+
+def run_config_during_burst():
+    run = Run("config_during_burst", 20)
+    run.add(0, 0, 512, QPSK, 0, u=2, ph=1, phase=30.0)
+    run.add(0, 1, 256, QAM16, 64, u=3, ph=2, phase=-100.0)
+    run.add(1, 0, 300, PSK8, 8, u=1, ph=0, phase=170.0)
+    run.add(1, 1, 128, QPSK, 30, u=2, ph=3, phase=60.0)
+    sof_cycle = configure(run, [0, 1], [0, 1], 0x3)
+    run.end_samples_after_bursts()
+
+    # changes that land while the slot-0 bursts are in flight
+    during = sof_cycle + 3000
+    new_entry = bm.make_entry(100, QAM16, 50)
+    run.write(during, bm.ADDRESS_GAINS + 0, gains(4, 9))
+    run.write(during, bm.ADDRESS_COEFFICIENT + 8, 240)
+    run.write(during, bm.ADDRESS_COEFFICIENT + 7, 230)
+    run.write(during, bm.ADDRESS_COEFFICIENT + 16 + 8, 250)
+    run.write(during, slot_address(0, 0), new_entry)
+    read_after(run, during, [bm.ADDRESS_COEFFICIENT + 8, bm.ADDRESS_GAINS + 0])
+
+    early, late = settle(run)
+    start = max(last_release(early), last_release(late)) + READ_MARGIN
+    read_after(run, start, [slot_address(0, 0), slot_address(0, 1), slot_address(1, 0),
+                            bm.ADDRESS_COEFFICIENT + 7, bm.ADDRESS_COEFFICIENT + 16 + 8])
+    return run
+
+
+def run_schedule():
+    run = Run("schedule", 21)
+    run.add_gap(6000, 2)
+    run.add_gap(11003, 5)
+    run.add_gap(17502, 1)
+
+    # carrier 0, overlapping write streams and a waiting second burst
+    run.add(0, 0, 300, PSK8, 300, u=4, ph=1, phase=-100.0)
+    run.add(0, 1, 64, QPSK, 92, u=2, ph=2, phase=30.0)
+
+    # carrier 1, a full burst over its slot end
+    run.add(1, 0, 512, QAM16, 400, u=3, ph=0, phase=170.0)
+    run.add(1, 1, 64, PSK8, 420, u=0, ph=1, phase=0.0)
+
+    # carrier 2, ordinary bursts with a late slot count
+    run.add(2, 0, 200, QPSK, 50, u=1, ph=3, phase=120.0)
+    run.add(2, 1, 128, QAM16, 0, u=2, ph=0, phase=-60.0)
+    run.write_entries(0, [0, 1, 2], [0, 1])
+    run.write(0, bm.ADDRESS_ENABLE, 0x7)
+    sof_cycle = run.ring_free() + CONFIG_MARGIN
+    run.add_sof([0, 1], sof_cycle)
+    run.add_sof([2], sof_cycle + 1020)
+    run.write_entries(sof_cycle + 100, [0, 1, 2], [2])
+    run.end_samples_after_bursts()
+    return run
+
+
+def run_registers():
+    run = Run("registers", 22)
+    first = run.add(0, 0, 512, QPSK, 0, u=2, ph=0, phase=30.0)
+    run.add(0, 1, 64, PSK8, 4, u=2, ph=1, phase=-100.0)
+    run.add(0, 2, 64, QAM16, 8, u=2, ph=2, phase=170.0)
+    run.add(1, 0, 64, QPSK, 0, u=1, ph=3, phase=-30.0)
+    run.add(1, 1, 64, QPSK, 0, u=1, ph=0, phase=50.0)
+
+    # identification and error responses
+    run.check(0, bm.ADDRESS_IDENTIFICATION)
+    run.access(0, bm.OP_READ_ERROR, 0x0154, 0)
+    run.access(0, bm.OP_WRITE_ERROR, 0x0200, 0x12345678)
+    run.access(0, bm.OP_READ_ERROR, bm.ADDRESS_COEFFICIENT + 9, 0)
+    run.access(0, bm.OP_READ_ERROR, 0x0145, 0)
+    run.access(0, bm.OP_WRITE_ERROR, bm.ADDRESS_PASS_CYCLES, 1)
+    run.access(0, bm.OP_WRITE_ERROR, bm.ADDRESS_IDENTIFICATION, 0)
+    run.access(0, bm.OP_READ_ERROR, 0xFFFF, 0)
+
+    # read back with unused bits set
+    run.write(0, bm.ADDRESS_COEFFICIENT + 48, 0xFFFFFFFF)
+    run.check(0, bm.ADDRESS_COEFFICIENT + 48)
+    run.write(0, bm.ADDRESS_GAINS + 3, 0xFFFFFFFF)
+    run.check(0, bm.ADDRESS_GAINS + 3)
+    run.write(0, bm.ADDRESS_GAINS + 3, gains(3, 8))
+    run.check(0, bm.ADDRESS_PASS_CYCLES + 2)
+    sof_cycle = configure(run, [0, 1], [0, 1], 0x3)
+    run.check(sof_cycle - CONFIG_MARGIN, slot_address(0, 1))
+    run.check(sof_cycle - CONFIG_MARGIN, bm.ADDRESS_COEFFICIENT + 8)
+
+    # carrier 1 is switched off before its slot 1
+    off = sof_cycle + 3000
+    run.write(off, bm.ADDRESS_ENABLE, 0xFFFFFFF1)
+    run.check(off, bm.ADDRESS_ENABLE)
+    run.write_entries(off, [0, 1], [2, 3])
+    run.end_samples_after_bursts()
+
+    # a long stall makes carrier 0 drop its slot 2 burst
+    run.scenario.ready_mode = 4
+    run.scenario.stall_start = stall_plan(run, first)
+    run.scenario.stall_length = 7000
+    early, late = settle(run)
+    dropped = [b for b in early.bursts if b.dropped][0]
+    start = dropped.window_start_cycle + 1500
+    run.check(start, bm.ADDRESS_DROP_COUNT)
+    run.check(start, slot_address(0, 2))
+    run.write(start, bm.ADDRESS_DROP_COUNT, 0xFFFFFFFF)
+    run.check(start, bm.ADDRESS_DROP_COUNT)
+    early, late = settle(run)
+    start = max(last_release(early), last_release(late)) + READ_MARGIN
+    read_after(run, start, [slot_address(0, 0), slot_address(0, 1), slot_address(1, 0), slot_address(1, 1),
+                            bm.ADDRESS_PASS_CYCLES + 1, bm.ADDRESS_DROP_COUNT + 1])
+    return run
+
+
+RUNS = [run_workload, run_modulations, run_edges, run_backpressure, run_random_stalls, run_ready_after_valid,
+        run_long_stall, run_clk_reset, run_ring_reset, run_config_during_burst, run_schedule, run_registers]
+
+
+def main():
+    names = sys.argv[1:]
+    began = time.time()
+    summary = []
+    for build in RUNS:
+        name = build.__name__[len("run_"):]
+        if names and name not in names:
+            continue
+        run = build()
+        early, late, cycles = finish(run)
+        write_run(run, early, cycles)
+        summary.append(report(run, early, cycles))
+    total = sum(entry["cycles"] for entry in summary)
+    errors = sum(entry["errors"] for entry in summary)
+    print(f"{len(summary)} runs, {total} cycles in all, {errors} symbol errors, {time.time() - began:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
