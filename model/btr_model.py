@@ -404,14 +404,13 @@ class Timing:
         self.ring_access = 100 if early else 200
         self.ring_cycle = 5.76
         self.reset_sync = 2 if early else 3
-        self.filter_latency = 3 if early else 8
-        self.ready_latency = 4 if early else 12
+        self.filter_latency = 3 if early else 14
+        self.ready_latency = 4 if early else 16
         self.start_latency = 2 if early else 32
         self.symbol_latency = 8 if early else 16
         self.release_latency = 1 if early else 10
         self.ready_probability = 0.6 if early else 0.3
         self.cut_performed = early
-        self.coefficient_guard = 400
 
 
 class BurstRecord:
@@ -575,10 +574,11 @@ class Block:
             access.error = value is None
             access.read_value = value
 
-    # coefficients wait for a quiet carrier
+    # coefficients wait for a slot start of a quiet carrier
     def apply_pending(self, cycle, carrier):
         state = self.carriers[carrier]
-        if state.pending and not state.windows:
+        earlier_armed = [burst for burst in state.armed if burst.slot != state.slot]
+        if state.pending and not state.windows and not earlier_armed:
             for m, value in state.pending.items():
                 state.coefficients[m] = value
             state.pending = {}
@@ -617,12 +617,15 @@ class Block:
         # filter output centred half a filter back
         centre = position - self.half
         if centre < 0:
+            if state.synced and state.index == 0:
+                self.apply_pending(cycle, carrier)
             return
         support = [state.history[k] if k >= 0 else (0, 0) for k in range(centre - self.half, centre + self.half + 1)]
         y = filter_point(support, state.coefficients)
         state.outputs.append(y)
         self.window_step(cycle, carrier, centre, y)
-        self.apply_pending(cycle, carrier)
+        if state.synced and state.index == 0:
+            self.apply_pending(cycle, carrier)
 
     def window_step(self, cycle, carrier, centre, y):
         state = self.carriers[carrier]
@@ -633,9 +636,6 @@ class Block:
             state.armed.remove(burst)
             burst.window_start_cycle = cycle + timing.filter_latency
             self.bursts.append(burst)
-            for cycle_applied, applied_carrier in self.applies:
-                if applied_carrier == carrier and 0 <= cycle - cycle_applied < timing.coefficient_guard:
-                    raise ValueError(f"coefficient change at {cycle_applied} too close to window at {cycle}")
             free = [k for k in range(2) if state.buffers[k] is None]
             if not free:
                 burst.dropped = True
