@@ -16,6 +16,7 @@
     "rtl/btr_slot_sequencer.sv",
     "rtl/btr_pass_arbiter.sv",
     "rtl/btr_farrow.sv",
+    "rtl/btr_sample_window.sv",
     "rtl/btr_timing_loop.sv",
     "rtl/btr_symbol_out.sv",
     "rtl/btr_passthrough.sv",
@@ -25,18 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "coconut_btr_tb",
-    "files": ["tb/coconut_btr_tb.sv"],
+    "files": [
+      "tb/coconut_btr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -56,9 +77,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/btr_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/coconut_btr_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/coconut_btr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

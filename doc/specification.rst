@@ -264,6 +264,17 @@ bits (signed). The first position comes from the search:
 selected 12 cycles after instant ``j - 3``, the correction from instant ``j - 2``
 is the newest that reaches ``x_(j+1)``.
 
+Each new position is then clamped to within 4 samples of its nominal place:
+
+.. code-block:: text
+
+   x_(j+1) = clamp(x_(j+1), N - 2^18, N + 2^18),   N = ph * 2^15 + k(j+1) * 2^17
+
+A locked loop stays within about one sample of ``N``. The clamp only matters when
+the loop runs away (a slot with noise and no burst, or extreme gains), and it
+keeps the position where the context's sample window, which is refilled by one
+word a turn, can follow it.
+
 Samples and edge rule
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -300,6 +300,8 @@ def run_burst(stored, length, u, ph, w, kp, ki, mod):
             old_integral = i_history[j - 3] if j >= 3 else 0
             old_proportional = p_history[j - 3] if j >= 3 else 0
             x = nco_step(x, step, old_integral, old_proportional)
+            nominal = (ph << 15) + ((j if j < length else 2 * length - 1 - j) << 17)
+            x = clamp(x, nominal - (1 << 18), nominal + (1 << 18))
         n = x >> 16
         mu = (x >> 6) & 1023
 
