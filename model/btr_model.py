@@ -5,7 +5,7 @@ import math
 import numpy as np
 
 # fixed numbers
-TAPS = 17
+TAPS = 13
 ROLL_OFF = 0.20
 SAMPLES_PER_SYMBOL = 4
 SLOT_SAMPLES = 2048

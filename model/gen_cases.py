@@ -23,6 +23,7 @@ END_MARGIN = 400
 TAIL_SAMPLES = 64
 SATURATION_LIMIT = 500
 LAYOUT_CYCLES = 60000
+CENTRE_TAP = (bm.TAPS - 1) // 2
 
 QPSK = bm.MOD_QPSK
 PSK8 = bm.MOD_8PSK
@@ -554,7 +555,7 @@ def run_ring_reset():
     run.add(2, 0, 200, QPSK, 2, u=4, ph=1, phase=-100.0)
     run.add(3, 0, 128, QPSK, 12, u=1, ph=2, phase=0.0)
     run.add(3, 1, 256, QAM16, 4, u=2, ph=1, phase=-30.0)
-    coefficient = bm.ADDRESS_COEFFICIENT + 16 * 1 + 8
+    coefficient = bm.ADDRESS_COEFFICIENT + 16 * 1 + CENTRE_TAP
     sof_cycle = configure(run, range(4), [0, 1], 0xF,
                           extra=[(bm.ADDRESS_GAINS + 2, gains(2, 8)), (coefficient, 250)])
     run.end_samples_after_bursts()
@@ -586,16 +587,16 @@ def run_config_during_burst():
     during = sof_cycle + 3000
     new_entry = bm.make_entry(100, QAM16, 50)
     run.write(during, bm.ADDRESS_GAINS + 0, gains(4, 9))
-    run.write(during, bm.ADDRESS_COEFFICIENT + 8, 240)
-    run.write(during, bm.ADDRESS_COEFFICIENT + 7, 230)
-    run.write(during, bm.ADDRESS_COEFFICIENT + 16 + 8, 250)
+    run.write(during, bm.ADDRESS_COEFFICIENT + CENTRE_TAP, 240)
+    run.write(during, bm.ADDRESS_COEFFICIENT + CENTRE_TAP - 1, 230)
+    run.write(during, bm.ADDRESS_COEFFICIENT + 16 + CENTRE_TAP, 250)
     run.write(during, slot_address(0, 0), new_entry)
-    read_after(run, during, [bm.ADDRESS_COEFFICIENT + 8, bm.ADDRESS_GAINS + 0])
+    read_after(run, during, [bm.ADDRESS_COEFFICIENT + CENTRE_TAP, bm.ADDRESS_GAINS + 0])
 
     early, late = settle(run)
     start = max(last_release(early), last_release(late)) + READ_MARGIN
     read_after(run, start, [slot_address(0, 0), slot_address(0, 1), slot_address(1, 0),
-                            bm.ADDRESS_COEFFICIENT + 7, bm.ADDRESS_COEFFICIENT + 16 + 8])
+                            bm.ADDRESS_COEFFICIENT + CENTRE_TAP - 1, bm.ADDRESS_COEFFICIENT + 16 + CENTRE_TAP])
     return run
 
 
@@ -638,7 +639,7 @@ def run_registers():
     run.check(0, bm.ADDRESS_IDENTIFICATION)
     run.access(0, bm.OP_READ_ERROR, 0x0154, 0)
     run.access(0, bm.OP_WRITE_ERROR, 0x0200, 0x12345678)
-    run.access(0, bm.OP_READ_ERROR, bm.ADDRESS_COEFFICIENT + 9, 0)
+    run.access(0, bm.OP_READ_ERROR, bm.ADDRESS_COEFFICIENT + CENTRE_TAP + 1, 0)
     run.access(0, bm.OP_READ_ERROR, 0x0145, 0)
     run.access(0, bm.OP_WRITE_ERROR, bm.ADDRESS_PASS_CYCLES, 1)
     run.access(0, bm.OP_WRITE_ERROR, bm.ADDRESS_IDENTIFICATION, 0)
@@ -653,7 +654,7 @@ def run_registers():
     run.check(0, bm.ADDRESS_PASS_CYCLES + 2)
     sof_cycle = configure(run, [0, 1], [0, 1], 0x3)
     run.check(sof_cycle - CONFIG_MARGIN, slot_address(0, 1))
-    run.check(sof_cycle - CONFIG_MARGIN, bm.ADDRESS_COEFFICIENT + 8)
+    run.check(sof_cycle - CONFIG_MARGIN, bm.ADDRESS_COEFFICIENT + CENTRE_TAP)
 
     # carrier 1 is switched off before its slot 1
     off = sof_cycle + 3000

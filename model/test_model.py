@@ -90,9 +90,10 @@ def test_filter_forms_agree():
     samples = [tuple(int(v) for v in pair) for pair in rng.integers(-128, 128, (300, 2))]
     coefficients = bm.default_coefficients()
     vector = bm.matched_filter(samples, coefficients)
-    padded = [(0, 0)] * 8 + samples
+    half = (bm.TAPS - 1) // 2
+    padded = [(0, 0)] * half + samples
     for n in range(0, len(vector), 7):
-        assert vector[n] == bm.filter_point(padded[n:n + 17], coefficients)
+        assert vector[n] == bm.filter_point(padded[n:n + bm.TAPS], coefficients)
 
 
 def test_buffer_image_matches_window():

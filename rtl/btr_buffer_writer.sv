@@ -227,6 +227,7 @@ module btr_buffer_writer (
 
     btr_clock_gate u_history_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (history_enable),
       .scan_en   (scan_en),
       .gated_clk (history_clk)
@@ -234,6 +235,7 @@ module btr_buffer_writer (
 
     btr_clock_gate u_candidate_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (candidate_enable),
       .scan_en   (scan_en),
       .gated_clk (candidate_clk)
@@ -305,6 +307,7 @@ module btr_buffer_writer (
 
     btr_clock_gate u_first_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (load_first[b]),
       .scan_en   (scan_en),
       .gated_clk (first_clk)
@@ -312,6 +315,7 @@ module btr_buffer_writer (
 
     btr_clock_gate u_pending_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (complete[b]),
       .scan_en   (scan_en),
       .gated_clk (pending_clk)
@@ -319,6 +323,7 @@ module btr_buffer_writer (
 
     btr_clock_gate u_start_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (start[b]),
       .scan_en   (scan_en),
       .gated_clk (start_clk)
@@ -326,6 +331,7 @@ module btr_buffer_writer (
 
     btr_clock_gate u_search_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (search_enable),
       .scan_en   (scan_en),
       .gated_clk (search_clk)
@@ -333,6 +339,7 @@ module btr_buffer_writer (
 
     btr_clock_gate u_post_low_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (post_low_enable),
       .scan_en   (scan_en),
       .gated_clk (post_low_clk)
@@ -340,6 +347,7 @@ module btr_buffer_writer (
 
     btr_clock_gate u_post_high_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (post_high_enable),
       .scan_en   (scan_en),
       .gated_clk (post_high_clk)

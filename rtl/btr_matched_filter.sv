@@ -52,6 +52,7 @@ module btr_matched_filter #(
 
   btr_clock_gate u_line_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (in_valid),
     .scan_en   (scan_en),
     .gated_clk (line_clk)

@@ -204,6 +204,7 @@ module btr_preamble_search
 
     btr_clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (step_valid && step_carrier == 2'(c)),
       .scan_en   (scan_en),
       .gated_clk (bank_clk)

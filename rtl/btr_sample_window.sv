@@ -31,6 +31,7 @@ module btr_sample_window (
 
     btr_clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (write_enable && write_carrier == CARRIER && write_slot == SLOT),
       .scan_en   (scan_en),
       .gated_clk (word_clk)

@@ -22,6 +22,7 @@ module btr_slot_sequencer (
 
   // configuration
   input  logic [3:0]       carrier_enable,
+  output logic [3:0]       coefficient_slot,
   input  logic [3:0][3:0]  gain_kp,
   input  logic [3:0][3:0]  gain_ki,
 
@@ -276,6 +277,17 @@ module btr_slot_sequencer (
         end else if (match & (match_entry == 3'(e))) begin
           armed[e] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // slot starts with no burst armed from the slot before
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_slot <= '0;
+    end else begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        coefficient_slot[c] <= slot_start & (in_carrier == 2'(c)) & ~armed[{2'(c), ~in_slot[0]}];
       end
     end
   end

@@ -87,6 +87,7 @@ module btr_timing_loop (
 
   btr_clock_gate u_pipeline_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (advance),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
@@ -703,6 +704,7 @@ module btr_timing_loop (
     // hold the burst descriptor for both passes
     btr_clock_gate u_descriptor_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (capture),
       .scan_en   (scan_en),
       .gated_clk (descriptor_clk)

@@ -1,7 +1,7 @@
 // Coconut-BTR top level
 
 module coconut_btr #(
-  parameter int MF_TAPS = 17
+  parameter int MF_TAPS = 13
 ) (
   // core clock and reset
   input  logic        clk,
@@ -125,6 +125,7 @@ module coconut_btr #(
 
   // slot sequencer and slot table
   logic [3:0]      carrier_enable;
+  logic [3:0]      coefficient_slot;
   logic [3:0][3:0] gain_kp;
   logic [3:0][3:0] gain_ki;
   logic        win_valid;
@@ -169,6 +170,7 @@ module coconut_btr #(
     .mf_slot        (mf_slot),
     .mf_index       (mf_index),
     .carrier_enable (carrier_enable),
+    .coefficient_slot (coefficient_slot),
     .gain_kp        (gain_kp),
     .gain_ki        (gain_ki),
     .win_valid      (win_valid),
@@ -463,6 +465,7 @@ module coconut_btr #(
     .gain_ki        (gain_ki),
     .carrier_enable (carrier_enable),
     .carrier_busy   (carrier_busy),
+    .coefficient_slot (coefficient_slot),
     .drop           (drop),
     .drop_carrier   (drop_carrier),
     .pass_cycles    (pass_cycles)
