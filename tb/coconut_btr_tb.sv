@@ -762,7 +762,7 @@ module coconut_btr_tb;
              sample_count, ring_count, expected_count[0], expected_count[1], expected_count[2], expected_count[3],
              burst_count, run_cycles, ready_mode);
 
-    // clocks, with ring_clk edges offset so that they never meet a clk edge
+    // clocks, ring_clk offset by an odd number of picoseconds so that its edges miss those of clk
     fork
       forever begin
         #(period_ns / 2.0);
