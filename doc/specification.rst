@@ -563,7 +563,10 @@ ring_clk    50 ns       ring node, frame decode and forwarding
 ==========  ==========  ====================================================
 
 Each reset is asserted asynchronously and released through its own
-synchronizer.
+two-flop synchronizer. A domain leaves reset at the second rising edge of its
+clock after its reset pin rises, and its registers first load at the third.
+For example, ``mon_out`` shows ``mon_in`` as sampled at that third edge from the
+fourth edge on, and is 0 before.
 
 ``rst_n`` alone returns every ``clk`` register to its reset value: coefficients
 and gains to their defaults, enables off, drop counters 0, bursts in flight
