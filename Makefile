@@ -1,0 +1,75 @@
+# Coconut-BTR
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+# Flow build
+FLOW_BUILD ?= build/flow
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/coconut_btr/base
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(FLOW_RTL)"
+STAMP = $(PYTHON) flow/stamp.py
+SIGNOFF_CONFIG ?= signoff/coconut_btr.toml
+
+# Inputs of each stage
+SYNTH_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Synthesis constraints/coconut_btr_func.sdc $(FLOW_RTL)
+FLOORPLAN_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Floorplan,Macros,Power\ grid,Placement,Routing flow/floorplan.py flow/settings.py flow/make_tracks.tcl \
+	flow/fastroute.tcl flow/post_floorplan.tcl flow/post_macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Routing flow/post_global_place.tcl flow/post_detail_place.tcl
+CTS_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Routing flow/post_cts.tcl constraints/coconut_btr_func.sdc
+
+.PHONY: synth floorplan place cts-trial early feed-points check-layout test-check-layout FORCE
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts-trial: $(FLOW_RESULTS)/4_cts.odb
+
+# Stamps change only with the content of their inputs
+$(FLOW_STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS)
+
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_RESULTS)/1_synth.odb FORCE
+	@$(STAMP) $@ $< $(FLOORPLAN_INPUTS)
+
+$(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(PLACE_INPUTS)
+
+$(FLOW_STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(CTS_INPUTS)
+
+# Synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, macros, scan flops and power grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	$(PYTHON) flow/floorplan.py --config flow/config.mk --out $(FLOW_BUILD)/floorplan $(FLOW_RTL)
+	$(ORFS) do-floorplan
+
+# Placement and scan stitching
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha
+	$(ORFS) do-place
+
+# Trial clock tree
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# Constraints on the placed design
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# Supply feed points for static IR drop
+feed-points: $(FLOW_RESULTS)/2_floorplan.odb
+	$(OPENROAD) -python -no_splash -exit flow/feed_points.py $< signoff/coconut_btr.feeds.toml
+
+# Floorplan and scan targets on the placed design
+check-layout: $(FLOW_RESULTS)/3_place.odb
+	$(OPENROAD) -python -no_splash -exit flow/check_layout.py --config flow/config.mk $<
+
+test-check-layout: $(FLOW_RESULTS)/3_place.odb
+	$(PYTHON) tests/test_check_layout.py $<

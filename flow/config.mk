@@ -1,0 +1,78 @@
+# Coconut-BTR flow settings
+
+# Design
+export DESIGN_NAME = coconut_btr
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/coconut_btr_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_DIR = flow
+export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+# The flow times shift and capture in one run, so its SDC leaves scan_en free
+export SCAN_ENABLE_FREE = 1
+
+# SRAM views
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BUFFER_MACRO = RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOT_MACRO = RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(BUFFER_MACRO).lef $(SRAM_VIEWS)/lef/$(SLOT_MACRO).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(BUFFER_MACRO).gds $(SRAM_VIEWS)/gds/$(SLOT_MACRO).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(BUFFER_MACRO)_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(SLOT_MACRO)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib $(SRAM_VIEWS)/lib/$(SLOT_MACRO)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SLOT_MACRO)_typ_1p20V_25C.lib
+export BUFFER_MACRO SLOT_MACRO
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+
+# Floorplan
+export DIE_AREA = 0 0 2508 1672
+export CORE_AREA = 10.08 11.34 2497.92 1659.42
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/post_macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Reports
+export SKIP_REPORT_METRICS = 1
