@@ -73,3 +73,18 @@ check-layout: $(FLOW_RESULTS)/3_place.odb
 
 test-check-layout: $(FLOW_RESULTS)/3_place.odb
 	$(PYTHON) tests/test_check_layout.py $<
+
+# Own checks: reset values in four-state simulation, scan chain flush
+.PHONY: four-state four-state-place scan-flush test-checks
+four-state:
+	$(PYTHON) scripts/four_state.py
+
+four-state-place: $(FLOW_RESULTS)/3_place.odb
+	$(PYTHON) scripts/four_state.py $<
+
+scan-flush: $(FLOW_RESULTS)/3_place.odb
+	$(PYTHON) scripts/scan_flush.py $<
+
+test-checks: $(FLOW_RESULTS)/3_place.odb
+	$(PYTHON) tests/test_four_state.py $<
+	$(PYTHON) tests/test_scan_flush.py $<

@@ -467,8 +467,10 @@ Reset values
 ------------
 
 In reset every output is 0: ``sym_valid`` and the other ``sym_*`` outputs,
-``mon_out``, ``ring_out_valid`` and ``ring_out_data``. ``scan_out`` carries the
-scan chains, which hold 0 after a reset outside shift.
+``mon_out``, ``ring_out_valid`` and ``ring_out_data``. ``scan_out`` shows the
+last flop of each scan chain. Outside shift its value has no meaning, and it can
+be unknown after a reset, because a chain may end on a data register that has
+no reset or that loads SRAM read data.
 
 Configuration ring
 ------------------
