@@ -88,3 +88,23 @@ scan-flush: $(FLOW_RESULTS)/3_place.odb
 test-checks: $(FLOW_RESULTS)/3_place.odb
 	$(PYTHON) tests/test_four_state.py $<
 	$(PYTHON) tests/test_scan_flush.py $<
+
+# Reference model vectors and the testbench
+.PHONY: cases bench function ci
+cases:
+	$(PYTHON) model/gen_cases.py
+
+bench:
+	tb/run.sh
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+
+# Continuous integration: function checks, the flow through placement, the
+# placed design's constraints and floorplan
+ci: function early check-layout
+
+# Layout picture of the placed design
+.PHONY: picture
+picture: $(FLOW_RESULTS)/3_place.odb
+	$(OPENROAD) -python -no_splash -exit flow/layout_picture.py $< doc/images/placed.png

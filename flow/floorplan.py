@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import settings
 
 # Plan figures in um
-WEST_COLUMN = 520.0
+WEST_COLUMN = 620.0
 CHANNEL = 100.0
 BACK_TO_BACK = 20.0
 SEARCH_SHARE = 2.0 / 3.0
