@@ -26,7 +26,8 @@ Each carrier runs at 7.2 Mbaud and is sampled at four samples per symbol, so
 the four carriers together fill every cycle. The channelizer sends carriers in
 the order 0, 1, 2, 3 and repeats. ``smp_valid`` low inserts a gap in which no
 carrier advances. A sample whose ``smp_carrier`` breaks the order is filtered
-with the wrong neighbours, and the block does not detect it.
+with the wrong neighbours and can spoil the preamble search of a window in
+progress, and the block does not detect it.
 
 Time on a carrier is divided into slots of 2,048 samples (512 symbols, 8,192
 cycles). Sixty-four slots form a frame. ``smp_sof`` asserted with a sample of

@@ -84,20 +84,22 @@ module btr_buffer_writer (
 
   assign free = ~(writing | full);
 
+  // carrier of the window sample
+  logic [CARRIERS-1:0] carrier_hit;
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_hit
+    assign carrier_hit[c] = win_carrier == 2'(c);
+  end
+
   // choose a buffer at the window start
-  logic               free_first;
-  logic               free_second;
   logic               accept;
   logic [BUFFERS-1:0] start;
 
-  assign free_first = free[{win_carrier, 1'b0}];
-  assign free_second = free[{win_carrier, 1'b1}];
-  assign accept = free_first | free_second;
+  assign accept = free[{win_carrier, 1'b0}] | free[{win_carrier, 1'b1}];
 
-  always_comb begin
-    start = '0;
-    start[{win_carrier, 1'b0}] = win_start & free_first;
-    start[{win_carrier, 1'b1}] = win_start & ~free_first & free_second;
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_start
+    assign start[2 * c] = win_start & carrier_hit[c] & free[2 * c];
+    assign start[2 * c + 1] = win_start & carrier_hit[c] & ~free[2 * c] & free[2 * c + 1];
   end
 
   // samples of running streams
@@ -106,53 +108,67 @@ module btr_buffer_writer (
   logic [BUFFERS-1:0]      load_first;
   logic [BUFFERS-1:0]      complete;
   logic [BUFFERS-1:0][9:0] word;
-  logic [BUFFERS-1:0]      head;
+  logic [BUFFERS-1:0]      head_complete;
 
   for (genvar b = 0; b < BUFFERS; b++) begin : g_take
-    assign take[b] = win_valid & (win_carrier == 2'(b / 2)) & writing[b];
+    assign take[b] = win_valid & carrier_hit[b / 2] & writing[b];
     assign load_first[b] = start[b] | (take[b] & (phase[b] == 2'd0));
     assign complete[b] = take[b] & (phase[b] == 2'd2);
-    assign head[b] = word[b] < 10'd4;
+    assign head_complete[b] = writing[b] & (phase[b] == 2'd2) & (word[b] < 10'd4);
   end
 
-  // pending words, one write a cycle
-  logic [BUFFERS-1:0]       pending;
-  logic [BUFFERS-1:0][31:0] pending_data;
-  logic [2:0]               grant_index;
-  logic [BUFFERS-1:0]       grant;
-  logic                     granted;
+  // Pending words, one write a cycle to the lowest pending buffer. The grant
+  // is registered from the next pending set, so that it always equals the
+  // pick of the current set and no select is decoded in the write cycle.
+  logic [BUFFERS-1:0] pending;
+  logic [BUFFERS-1:0] pending_next;
+  logic [BUFFERS-1:0] grant;
+  logic [BUFFERS-1:0] grant_next;
+
+  assign pending_next = complete | (pending & ~grant);
 
   always_comb begin
-    grant_index = '0;
-    for (int b = BUFFERS - 1; b >= 0; b--) begin
-      if (pending[b]) begin
-        grant_index = 3'(b);
+    logic lower;
+    lower = 1'b0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      grant_next[b] = pending_next[b] & ~lower;
+      lower = lower | pending_next[b];
+    end
+  end
+
+  // granted word and its burst
+  logic [BUFFERS-1:0][31:0] pending_data;
+  logic [9:0]  grant_word;
+  logic [2:0]  grant_offset;
+  logic [9:0]  grant_length;
+  logic [31:0] grant_data;
+
+  always_comb begin
+    grant_word = '0;
+    grant_offset = '0;
+    grant_length = '0;
+    grant_data = '0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (grant[b]) begin
+        grant_word = grant_word | word[b];
+        grant_offset = grant_offset | desc_offset[b];
+        grant_length = grant_length | desc_length[b];
+        grant_data = grant_data | pending_data[b];
       end
     end
   end
 
-  assign granted = |pending;
-
-  always_comb begin
-    grant = '0;
-    grant[grant_index] = granted;
-  end
-
   // place the granted word in the burst
-  logic [9:0]  grant_word;
   logic [9:0]  grant_virtual;
-  logic [9:0]  grant_end;
   logic        grant_post;
   logic        grant_last;
 
-  assign grant_word = word[grant_index];
-  assign grant_virtual = grant_word - 10'(desc_offset[grant_index]);
-  assign grant_end = desc_length[grant_index] + 10'd1;
+  assign grant_virtual = grant_word - 10'(grant_offset);
 
   // Until the search result arrives the offset is the previous burst's, so
   // the difference can wrap for the first words. Post words lie past word 511.
   assign grant_post = grant_word[9] & grant_virtual[9];
-  assign grant_last = grant_virtual == grant_end;
+  assign grant_last = grant_virtual == grant_length + 10'd1;
 
   // stream control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,6 +179,7 @@ module btr_buffer_writer (
       phase <= '0;
       word <= '0;
       pending <= '0;
+      grant <= '0;
       burst_ready <= '0;
     end else begin
       for (int b = 0; b < BUFFERS; b++) begin
@@ -189,8 +206,9 @@ module btr_buffer_writer (
             searching[b] <= 1'b0;
           end
         end
-        pending[b] <= complete[b] | (pending[b] & ~grant[b]);
       end
+      pending <= pending_next;
+      grant <= grant_next;
       burst_ready <= grant & {BUFFERS{grant_last}};
     end
   end
@@ -204,7 +222,7 @@ module btr_buffer_writer (
     end else begin
       write_enable <= grant & {BUFFERS{~grant_post}};
       write_addr <= grant_word[8:0];
-      write_data <= pending_data[grant_index];
+      write_data <= grant_data;
     end
   end
 
@@ -220,10 +238,10 @@ module btr_buffer_writer (
     logic [15:0] history_before;
     logic [CANDIDATES-1:0][15:0] candidate;
 
-    assign history_enable = win_valid & (win_carrier == 2'(c));
-    assign candidate_enable = start[2 * c] | start[2 * c + 1]
-                            | (complete[2 * c] & head[2 * c])
-                            | (complete[2 * c + 1] & head[2 * c + 1]);
+    assign history_enable = win_valid & carrier_hit[c];
+    assign candidate_enable = carrier_hit[c]
+                            & ((win_start & (free[2 * c] | free[2 * c + 1]))
+                            | (win_valid & (head_complete[2 * c] | head_complete[2 * c + 1])));
 
     btr_clock_gate u_history_gate (
       .clk       (clk),

@@ -251,31 +251,27 @@ module btr_config #(
     end
   end
 
-  // read data
+  // Read data. The address ranges do not overlap, so every source is gated
+  // by its own hit and the results are ORed.
+  logic [9:0]  coefficient_value;
   logic [31:0] read_value;
 
   always_comb begin
-    read_value = 32'd0;
-    if (table_hit) begin
-      read_value = table_rdata;
-    end else if (coefficient_hit) begin
-      for (int m = 0; m < HALF; m++) begin
-        if (coefficient_tap == 4'(m)) begin
-          read_value[9:0] = pending[coefficient_carrier][m];
-        end
+    coefficient_value = '0;
+    for (int m = 0; m < HALF; m++) begin
+      if (coefficient_tap == 4'(m)) begin
+        coefficient_value = pending[coefficient_carrier][m];
       end
-    end else if (gain_hit) begin
-      read_value[7:0] = {gain_ki[register_carrier], gain_kp[register_carrier]};
-    end else if (enable_hit) begin
-      read_value[3:0] = carrier_enable;
-    end else if (drop_hit) begin
-      read_value[7:0] = drop_count[register_carrier];
-    end else if (pass_hit) begin
-      read_value[12:0] = pass_cycles[register_carrier];
-    end else if (identification_hit) begin
-      read_value = IDENTIFICATION;
     end
   end
+
+  assign read_value = ({32{table_hit}} & table_rdata)
+                    | ({32{coefficient_hit}} & {22'd0, coefficient_value})
+                    | ({32{gain_hit}} & {24'd0, gain_ki[register_carrier], gain_kp[register_carrier]})
+                    | ({32{enable_hit}} & {28'd0, carrier_enable})
+                    | ({32{drop_hit}} & {24'd0, drop_count[register_carrier]})
+                    | ({32{pass_hit}} & {19'd0, pass_cycles[register_carrier]})
+                    | ({32{identification_hit}} & IDENTIFICATION);
 
   // acknowledge until the request is seen low
   always_ff @(posedge clk or negedge rst_n) begin

@@ -234,22 +234,47 @@ module btr_matched_filter #(
     return value[9:0];
   endfunction
 
-  // centre sample tag
+  // Centre sample tag. A one-hot copy of the output carrier, registered with
+  // it, selects the carrier's count.
   logic [3:0]       centre_synced;
   logic [3:0][16:0] centre_position;
+  logic [3:0]       out_select;
   logic [1:0]       out_carrier;
+  logic             selected_synced;
+  logic [16:0]      selected_position;
   logic             next_synced;
   logic [16:0]      next_position;
 
   assign out_carrier = pipe_carrier[PIPE-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_select <= 4'b0001;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        out_select[c] <= pipe_carrier[PIPE-2] == 2'(c);
+      end
+    end
+  end
+
+  always_comb begin
+    selected_synced = 1'b0;
+    selected_position = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (out_select[c]) begin
+        selected_synced = selected_synced | centre_synced[c];
+        selected_position = selected_position | centre_position[c];
+      end
+    end
+  end
 
   always_comb begin
     if (pipe_origin[PIPE-1]) begin
       next_synced   = 1'b1;
       next_position = '0;
     end else begin
-      next_synced   = centre_synced[out_carrier];
-      next_position = centre_position[out_carrier] + 17'(centre_synced[out_carrier]);
+      next_synced   = selected_synced;
+      next_position = selected_position + 17'(selected_synced);
     end
   end
 
@@ -257,9 +282,13 @@ module btr_matched_filter #(
     if (!rst_n) begin
       centre_synced   <= '0;
       centre_position <= '0;
-    end else if (pipe_valid[PIPE-1]) begin
-      centre_synced[out_carrier]   <= next_synced;
-      centre_position[out_carrier] <= next_position;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (pipe_valid[PIPE-1] && out_select[c]) begin
+          centre_synced[c]   <= next_synced;
+          centre_position[c] <= next_position;
+        end
+      end
     end
   end
 

@@ -118,20 +118,25 @@ module btr_preamble_search
   // step register: one window sample or one readout step
   logic               step_valid;
   logic [1:0]         step_carrier;
-  logic               step_clear;
+  logic [3:0]         step_select;
   logic [4:0]         step_index;
   logic [OFFSETS-1:0] step_term_valid;
   logic [OFFSETS-1:0] step_term_a;
   logic [OFFSETS-1:0] step_term_b;
   logic signed [10:0] step_sum;
   logic signed [10:0] step_difference;
+  logic [1:0]         next_carrier;
+  logic               next_clear;
+
+  assign next_carrier = accumulate ? win_carrier : engine_carrier;
+  assign next_clear = accumulate && symbol == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid      <= 1'b0;
       step_read       <= 1'b0;
       step_carrier    <= '0;
-      step_clear      <= 1'b0;
+      step_select     <= '0;
       step_index      <= '0;
       step_term_valid <= '0;
       step_term_a     <= '0;
@@ -141,14 +146,16 @@ module btr_preamble_search
     end else begin
       step_valid      <= accumulate || issue_read;
       step_read       <= issue_read;
-      step_carrier    <= accumulate ? win_carrier : engine_carrier;
-      step_clear      <= accumulate && symbol == '0;
+      step_carrier    <= next_carrier;
       step_index      <= read_index;
       step_term_valid <= term_valid;
       step_term_a     <= term_a;
       step_term_b     <= term_b;
       step_sum        <= 11'(signed'(win_i)) + 11'(signed'(win_q));
       step_difference <= 11'(signed'(win_i)) - 11'(signed'(win_q));
+      for (int c = 0; c < 4; c++) begin
+        step_select[c] <= next_carrier == 2'(c) && !next_clear;
+      end
     end
   end
 
@@ -157,43 +164,97 @@ module btr_preamble_search
   // 143 and again after the 20 readout steps the head holds phase 0.
   logic [OFFSETS-1:0][16:0] bank_head_i [4];
   logic [OFFSETS-1:0][16:0] bank_head_q [4];
-  logic [OFFSETS-1:0][16:0] head_i;
-  logic [OFFSETS-1:0][16:0] head_q;
-  logic [OFFSETS-1:0][16:0] tail_i;
-  logic [OFFSETS-1:0][16:0] tail_q;
+  logic [OFFSETS-1:0][16:0] selected_i;
+  logic [OFFSETS-1:0][16:0] selected_q;
 
-  assign head_i = bank_head_i[step_carrier];
-  assign head_q = bank_head_q[step_carrier];
+  // Take the head of the step's carrier a cycle ahead of the addition, zero
+  // for the first window sample. With the carriers in order, one carrier has
+  // steps in consecutive cycles only at a window start after a readout step,
+  // and a window start does not use the head, so the head is never stale.
+  always_comb begin
+    selected_i = '0;
+    selected_q = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (step_select[c]) begin
+        selected_i = selected_i | bank_head_i[c];
+        selected_q = selected_q | bank_head_q[c];
+      end
+    end
+  end
 
-  // add conj(p) * y as one of +-(y_i + y_q) and +-(y_i - y_q) on each rail
+  // add conj(p) * y as one of +-(y_i + y_q) and +-(y_i - y_q) on each rail,
+  // negated as the complement plus a carry into the accumulator
+  logic [OFFSETS-1:0][10:0] operand_i;
+  logic [OFFSETS-1:0][10:0] operand_q;
+  logic [OFFSETS-1:0]       negate_i;
+  logic [OFFSETS-1:0]       negate_q;
+
   always_comb begin
     for (int u = 0; u < OFFSETS; u++) begin
-      logic               use_difference_i;
-      logic               use_difference_q;
-      logic               negate_i;
-      logic               negate_q;
-      logic signed [16:0] operand_i;
-      logic signed [16:0] operand_q;
-      logic signed [16:0] base_i;
-      logic signed [16:0] base_q;
+      logic use_difference_i;
+      logic use_difference_q;
 
       use_difference_i = step_term_a[u] ^ step_term_b[u];
       use_difference_q = !use_difference_i;
-      negate_i = step_term_valid[u] && step_term_a[u];
-      negate_q = step_term_valid[u] && !step_term_b[u];
+      negate_i[u] = step_term_valid[u] && step_term_a[u];
+      negate_q[u] = step_term_valid[u] && !step_term_b[u];
 
-      operand_i = 17'(use_difference_i ? step_difference : step_sum);
-      operand_q = 17'(use_difference_q ? step_difference : step_sum);
+      operand_i[u] = (use_difference_i ? step_difference : step_sum) ^ {11{negate_i[u]}};
+      operand_q[u] = (use_difference_q ? step_difference : step_sum) ^ {11{negate_q[u]}};
       if (!step_term_valid[u]) begin
-        operand_i = '0;
-        operand_q = '0;
+        operand_i[u] = '0;
+        operand_q[u] = '0;
       end
+    end
+  end
 
-      base_i = step_clear ? '0 : signed'(head_i[u]);
-      base_q = step_clear ? '0 : signed'(head_q[u]);
+  // addition stage
+  logic                     add_read;
+  logic [1:0]               add_carrier;
+  logic [3:0]               add_enable;
+  logic [4:0]               add_index;
+  logic [OFFSETS-1:0][10:0] add_operand_i;
+  logic [OFFSETS-1:0][10:0] add_operand_q;
+  logic [OFFSETS-1:0]       add_negate_i;
+  logic [OFFSETS-1:0]       add_negate_q;
+  logic [OFFSETS-1:0][16:0] head_i;
+  logic [OFFSETS-1:0][16:0] head_q;
 
-      tail_i[u] = base_i + (operand_i ^ {17{negate_i}}) + 17'(negate_i);
-      tail_q[u] = base_q + (operand_q ^ {17{negate_q}}) + 17'(negate_q);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_read      <= 1'b0;
+      add_carrier   <= '0;
+      add_enable    <= '0;
+      add_index     <= '0;
+      add_operand_i <= '0;
+      add_operand_q <= '0;
+      add_negate_i  <= '0;
+      add_negate_q  <= '0;
+      head_i        <= '0;
+      head_q        <= '0;
+    end else begin
+      add_read      <= step_read;
+      add_carrier   <= step_carrier;
+      add_index     <= step_index;
+      add_operand_i <= operand_i;
+      add_operand_q <= operand_q;
+      add_negate_i  <= negate_i;
+      add_negate_q  <= negate_q;
+      head_i        <= selected_i;
+      head_q        <= selected_q;
+      for (int c = 0; c < 4; c++) begin
+        add_enable[c] <= step_valid && step_carrier == 2'(c);
+      end
+    end
+  end
+
+  logic [OFFSETS-1:0][16:0] tail_i;
+  logic [OFFSETS-1:0][16:0] tail_q;
+
+  always_comb begin
+    for (int u = 0; u < OFFSETS; u++) begin
+      tail_i[u] = head_i[u] + 17'(signed'(add_operand_i[u])) + 17'(add_negate_i[u]);
+      tail_q[u] = head_q[u] + 17'(signed'(add_operand_q[u])) + 17'(add_negate_q[u]);
     end
   end
 
@@ -205,7 +266,7 @@ module btr_preamble_search
     btr_clock_gate u_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (step_valid && step_carrier == 2'(c)),
+      .enable    (add_enable[c]),
       .scan_en   (scan_en),
       .gated_clk (bank_clk)
     );
@@ -228,8 +289,8 @@ module btr_preamble_search
   logic [12:0] offset_i;
   logic [12:0] offset_q;
 
-  assign offset_i = 13'(head_i[step_index[4:2]] >> 4);
-  assign offset_q = 13'(head_q[step_index[4:2]] >> 4);
+  assign offset_i = 13'(head_i[add_index[4:2]] >> 4);
+  assign offset_q = 13'(head_q[add_index[4:2]] >> 4);
 
   logic               candidate_fresh;
   logic [1:0]         candidate_carrier;
@@ -245,10 +306,10 @@ module btr_preamble_search
       candidate_i       <= '0;
       candidate_q       <= '0;
     end else begin
-      candidate_fresh <= step_read;
-      if (step_read) begin
-        candidate_carrier <= step_carrier;
-        candidate_index   <= step_index;
+      candidate_fresh <= add_read;
+      if (add_read) begin
+        candidate_carrier <= add_carrier;
+        candidate_index   <= add_index;
         candidate_i       <= offset_i;
         candidate_q       <= offset_q;
       end
@@ -257,21 +318,25 @@ module btr_preamble_search
 
   // Shared squarer, I in the first cycle and Q in the second. With at most
   // 32 terms of 1,024 an accumulator stays within 2^15, so |a| <= 2048,
-  // a^2 < 2^23 and M <= 2^23.
-  logic signed [12:0] square_input;
+  // a^2 < 2^23 and M <= 2^23. The squarer takes a registered magnitude, of
+  // the new I after a readout step and of the held Q otherwise.
+  logic signed [12:0] square_value;
+  logic [11:0]        square_input;
   logic [22:0]        square;
   logic               square_first;
   logic               square_second;
 
-  assign square_input = candidate_fresh ? candidate_i : candidate_q;
+  assign square_value = add_read ? signed'(offset_i) : candidate_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      square_input  <= '0;
       square        <= '0;
       square_first  <= 1'b0;
       square_second <= 1'b0;
     end else begin
-      square        <= 23'(square_input * square_input);
+      square_input  <= 12'(square_value[12] ? -square_value : square_value);
+      square        <= 23'(square_input) * 23'(square_input);
       square_first  <= candidate_fresh;
       square_second <= square_first;
     end
