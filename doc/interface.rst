@@ -388,7 +388,7 @@ mapped.
      - Pass cycles of carrier ``c``'s last finished burst, bits 12:0
    * - 0x0150
      - R
-     - 0xB7B00011 for ``T`` = 17
+     - 0xB7B0000D for ``T`` = 13
      - Identification: 0xB7B000 in bits 31:8, ``T`` in bits 7:0
 
 The coefficient reset values are listed in the Coconut-BTR specification,
@@ -460,11 +460,13 @@ A ring write never changes a burst in flight:
        the burst for both passes. A write applies to bursts whose slots start
        after it.
    * - Coefficients
-     - A written coefficient is held pending and applied in the first cycle in
-       which its carrier has no burst being searched or written. A burst is
-       therefore filtered with one set of coefficients from its window start
-       to its last stored word. When the carrier's bursts follow each other at
-       the minimum spacing, such a cycle can be late in coming.
+     - A written coefficient is held pending and applied at the first slot
+       start of its carrier at which the carrier has no burst armed from an
+       earlier slot and none being searched or written. Filter outputs from
+       sample 1 of that slot on use the new set, so every burst, its pre
+       sample included, is filtered with one set of coefficients. A schedule
+       in which a window always spans the carrier's slot start defers the
+       change until a slot start is quiet.
    * - Carrier enable
      - Each carrier samples its enable at each of its slot starts.
    * - Drop count

@@ -552,7 +552,6 @@ class Block:
             state = self.carriers[carrier]
             state.written[m] = to_signed(data, 10)
             state.pending[m] = to_signed(data, 10)
-            self.apply_pending(cycle, carrier)
             return True
         if ADDRESS_GAINS <= address < ADDRESS_GAINS + CARRIERS:
             self.gains[address - ADDRESS_GAINS] = (data & 15, (data >> 4) & 15)
@@ -647,7 +646,12 @@ class Block:
             burst.buffer = free[0]
             state.buffers[free[0]] = burst
             before_position = centre - 2
-            burst.before = state.outputs[before_position] if before_position >= 0 else (0, 0)
+            if before_position >= 0:
+                burst.before = state.outputs[before_position]
+            else:
+                support = [state.history[k] if k >= 0 else (0, 0)
+                           for k in range(before_position - self.half, before_position + self.half + 1)]
+                burst.before = filter_point(support, state.coefficients)
             state.windows.append(burst)
 
         # collect window samples

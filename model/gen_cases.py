@@ -22,8 +22,11 @@ READ_MARGIN = 300
 END_MARGIN = 400
 TAIL_SAMPLES = 64
 SATURATION_LIMIT = 500
-LAYOUT_CYCLES = 60000
+LAYOUT_CYCLES = 120000
 CENTRE_TAP = (bm.TAPS - 1) // 2
+QUIET_MARGIN = 16
+CLAMP = 1 << 18
+RING_CYCLE = 5.76
 
 QPSK = bm.MOD_QPSK
 PSK8 = bm.MOD_8PSK
@@ -35,7 +38,7 @@ FREQUENCY = {QPSK: 500.0, PSK8: 200.0, QAM16: 100.0}
 
 class PlannedBurst:
     def __init__(self, carrier, slot, length, mod, window, u=2, ph=0, epoch=0, phase=0.0, frequency=0.0,
-                 clock_ppm=0.0, fraction=None):
+                 clock_ppm=0.0, fraction=None, runaway=False, pulses=None, correlation=None):
         self.carrier = carrier
         self.slot = slot
         self.length = length
@@ -48,6 +51,9 @@ class PlannedBurst:
         self.frequency = frequency
         self.clock_ppm = clock_ppm
         self.fraction = fraction
+        self.runaway = runaway
+        self.pulses = pulses
+        self.correlation = correlation
         self.symbols = None
 
 
@@ -157,7 +163,7 @@ class Run:
         for carrier in range(bm.CARRIERS):
             length = len(self.valid_cycles) // bm.CARRIERS + 1
             bursts = []
-            for burst in [b for b in self.placed() if b.carrier == carrier]:
+            for burst in [b for b in self.placed() if b.carrier == carrier and b.pulses is None]:
                 burst.symbols = ch.burst_symbols(self.rng, burst.mod, burst.length)
                 fraction = burst.fraction if burst.fraction is not None else self.rng.uniform(-0.12, 0.12)
                 start = (self.slot_position(carrier, burst.slot, burst.epoch)
@@ -166,6 +172,15 @@ class Run:
                                        burst.clock_ppm))
             used = (self.samples_end - self.first_cycle) // bm.CARRIERS + 2
             streams[carrier] = ch.carrier_stream(self.rng, min(length, used), bursts, AMPLITUDE, ES_N0_DB)
+
+            # quiet windows that hold only the listed input samples
+            for burst in [b for b in self.placed() if b.carrier == carrier and b.pulses is not None]:
+                start = self.slot_position(carrier, burst.slot, burst.epoch) + bm.SAMPLES_PER_SYMBOL * burst.window
+                stop = start + bm.SAMPLES_PER_SYMBOL * (burst.length + 8)
+                for position in range(start - QUIET_MARGIN, stop + QUIET_MARGIN):
+                    streams[carrier][position] = (0, 0)
+                for offset, sample in burst.pulses:
+                    streams[carrier][start + offset] = sample
         sof_positions = {(carrier, position) for (carrier, _), position in self.sof.items()}
         samples = [(0, 0, 0, 0, 0)] * self.samples_end
         for index, cycle in enumerate(self.valid_cycles):
@@ -252,6 +267,31 @@ def compare(run, early, late):
         raise ValueError(f"{run.name}: " + "; ".join(problems))
 
 
+def clamp_hits(record):
+    hits = 0
+    ph = record.search["ph"]
+    for entry in record.result["trace"][1:]:
+        j = entry["j"]
+        k = j if j < record.length else 2 * record.length - 1 - j
+        nominal = ph * (1 << 15) + k * (1 << 17)
+        if abs(entry["x"] - nominal) == CLAMP:
+            hits += 1
+    return hits
+
+
+# a runaway burst must reach the position clamp, and a quiet window its planned peak
+def check_corners(run, block):
+    for record in block.bursts:
+        if record.dropped or record.result is None:
+            continue
+        planned = run.find(record.carrier, record.slot, epoch_of(run, record))
+        if planned.runaway and clamp_hits(record) == 0:
+            raise ValueError(f"{run.name}: carrier {record.carrier} slot {record.slot} never reaches the clamp")
+        found = (record.search["a_i"], record.search["a_q"])
+        if planned.correlation is not None and found != planned.correlation:
+            raise ValueError(f"{run.name}: carrier {record.carrier} slot {record.slot} peaks at {found}")
+
+
 def check_responses(run, block):
     for access in block.scenario.ring:
         expect_error = {bm.OP_WRITE: False, bm.OP_READ: False, bm.OP_READ_ANY: False,
@@ -267,6 +307,8 @@ def symbol_errors(run, block):
         if record.dropped or record.result is None:
             continue
         planned = run.find(record.carrier, record.slot, epoch_of(run, record))
+        if planned.runaway or planned.pulses is not None:
+            continue
         decisions = ch.expected_decisions(planned.symbols, planned.mod)
         for symbol in record.symbols:
             k = symbol["index"]
@@ -334,6 +376,7 @@ def finish(run):
     late = simulate(run, False, horizon)
     compare(run, early, late)
     check_responses(run, early)
+    check_corners(run, early)
     cycles = max(last_transfer(late), last_transfer(early), run.ring_free(), run.samples_end) + END_MARGIN
     return early, late, cycles
 
@@ -345,6 +388,8 @@ def report(run, early, cycles):
     misplaced = []
     for record in early.bursts:
         planned = run.find(record.carrier, record.slot, epoch_of(run, record))
+        if planned.runaway or planned.pulses is not None:
+            continue
         if record.search and (record.search["u"], record.search["ph"]) != (planned.u, planned.ph):
             misplaced.append((record.carrier, record.slot))
     peak = peak_filter_output(early)
@@ -422,21 +467,38 @@ def run_modulations():
         2: [(512, QAM16, 0, -100.0, 800.0), (256, QPSK, 4, 170.0, 0.0), (64, PSK8, 1, 30.0, 2000.0)],
         3: [(400, QPSK, 7, -100.0, -500.0), (150, PSK8, 0, 30.0, 0.0), (64, QAM16, 30, 170.0, 1000.0)],
     }
+
+    # Short bursts fill the later slots. A burst late in one slot and an early
+    # one in the next makes the second take buffer 1.
+    mods = [QPSK, PSK8, QAM16]
+    for carrier, bursts in plan.items():
+        for index in range(7):
+            mod = mods[(index + carrier) % 3]
+            phase = float(run.rng.uniform(-180, 180))
+            ppm = float(run.rng.uniform(-2000, 2000))
+            if index % 2 == 1:
+                bursts.append((64, mod, 440, phase, ppm))
+            else:
+                bursts.append((64 + 48 * ((index + carrier) % 8), mod, 2 * carrier, phase, ppm))
+
+    # Each carrier starts its bursts at every offset with the first position
+    # on or halfway past a stored sample, so that symbol 0 uses the pre sample.
+    starts = [(u, ph) for u in range(5) for ph in (0, 1)]
     sign = 1
     for carrier, bursts in plan.items():
         for slot, (length, mod, window, phase, ppm) in enumerate(bursts):
-            u = int(run.rng.integers(0, 5))
-            ph = int(run.rng.integers(0, 4))
+            u, ph = starts[(slot + 7 * carrier) % len(starts)]
             run.add(carrier, slot, length, mod, window, u=u, ph=ph, phase=phase,
                     frequency=sign * FREQUENCY[mod], clock_ppm=ppm)
             sign = -sign
+
     run.write(0, bm.ADDRESS_GAINS + 1, gains(3, 8))
     run.write_entries(0, range(4), [0, 1])
     run.write(0, bm.ADDRESS_ENABLE, 0xF)
     sof_cycle = run.ring_free() + CONFIG_MARGIN
     for carrier in range(4):
         run.add_sof([carrier], sof_cycle + 148 * carrier)
-    run.write_entries(sof_cycle + 100, range(4), [2])
+    run.write_entries(sof_cycle + 100, range(4), range(2, len(starts)))
     run.end_samples_after_bursts()
     return run
 
@@ -448,7 +510,31 @@ def run_edges():
     for carrier, (window, u, ph, mod, ppm, fraction) in enumerate(setting):
         run.add(carrier, 0, 512, mod, window, u=u, ph=ph, phase=45.0 * carrier - 60.0,
                 frequency=FREQUENCY[mod] / 2, clock_ppm=ppm, fraction=fraction)
-    configure(run, range(4), [0, 1], 0xF)
+
+    # A symbol clock 3% off drives the loop into the position clamp. The
+    # fraction puts the middle of the preamble on the planned phase.
+    drift = 15.5 * bm.SAMPLES_PER_SYMBOL * 0.03
+    for carrier in range(4):
+        run.add(carrier, 1, 256, QPSK, 8, u=0, ph=1 + carrier % 2, phase=30.0 * carrier, clock_ppm=30000.0,
+                fraction=-drift, runaway=True)
+        run.add(carrier, 2, 200, PSK8, 8, u=2, ph=2 - carrier % 2, phase=-40.0 * carrier, clock_ppm=-30000.0,
+                fraction=drift, runaway=True)
+
+    # Quiet windows with one or two small pulses. The best candidate has
+    # a_q = 1 and M of 1 or 2, so the derotation saturates, and it lies at
+    # u = 0, ph = 1 with a pre sample of 0 or -1 on both rails. The first
+    # window ends late in its slot, so the second one takes buffer 1.
+    single = [(5, (-14, 0))]
+    double = [(-2, (-4, -4)), (5, (-15, 0))]
+    for carrier in range(4):
+        run.add(carrier, 3, 64, QPSK, 440, pulses=single, correlation=(0, 1))
+        run.add(carrier, 4, 64, QPSK, 8, pulses=double, correlation=(1, 1))
+        if carrier > 0:
+            run.add(carrier, 5, 64, QPSK, 8, pulses=double, correlation=(1, 1))
+
+    # an empty window, where M = 0
+    run.add(0, 5, 64, QPSK, 8, pulses=[], correlation=(0, 0))
+    configure(run, range(4), range(6), 0xF)
     run.end_samples_after_bursts()
     return run
 
@@ -500,18 +586,37 @@ def run_long_stall():
     run.add(0, 1, 512, PSK8, 4, u=2, ph=2, phase=-100.0, clock_ppm=500.0)
     run.add(0, 2, 64, QAM16, 8, u=1, ph=0, phase=170.0)
     run.add(0, 3, 64, QPSK, 0, u=3, ph=3, phase=10.0)
-    run.add(1, 0, 128, QAM16, 3, u=0, ph=2, phase=-40.0)
+    run.add(1, 0, 400, QAM16, 100, u=0, ph=2, phase=-40.0)
     run.add(1, 1, 128, PSK8, 6, u=4, ph=1, phase=80.0)
     run.add(1, 2, 64, QPSK, 2, u=2, ph=0, phase=-150.0)
-    sof_cycle = configure(run, [0, 1], [0, 1], 0x3)
-    run.write_entries(sof_cycle + 100, [0, 1], [2, 3])
+    run.add(2, 0, 512, PSK8, 0, u=4, ph=0, phase=140.0)
+    run.add(2, 1, 200, QAM16, 10, u=1, ph=3, phase=-70.0)
+    run.add(2, 2, 64, QPSK, 20, u=3, ph=2, phase=20.0)
+    run.add(3, 0, 450, QPSK, 40, u=3, ph=3, phase=-110.0)
+    run.add(3, 1, 100, PSK8, 30, u=0, ph=1, phase=50.0)
+    run.add(3, 2, 64, QAM16, 12, u=2, ph=1, phase=160.0)
+    run.add(3, 3, 64, PSK8, 16, u=1, ph=2, phase=-10.0)
+    sof_cycle = configure(run, range(4), [0, 1], 0xF)
+    run.write_entries(sof_cycle + 100, range(4), [2, 3])
     run.end_samples_after_bursts()
     run.scenario.ready_mode = 4
     run.scenario.stall_start = stall_plan(run, first)
     run.scenario.stall_length = 8000
+
     early, late = settle(run)
-    start = max(last_release(early), last_release(late)) + READ_MARGIN
-    read_after(run, start, [bm.ADDRESS_DROP_COUNT, bm.ADDRESS_DROP_COUNT + 1, slot_address(0, 2), slot_address(0, 3)])
+    dropped = max(b.window_start_cycle for b in early.bursts + late.bursts if b.dropped) + READ_MARGIN
+    released = max(last_release(early), last_release(late)) + READ_MARGIN
+
+    # writes to other registers leave the drop counters alone, and a clear hits its own carrier only
+    for carrier in range(4):
+        run.write(dropped, bm.ADDRESS_GAINS + carrier, gains(bm.DEFAULT_KP, bm.DEFAULT_KI))
+    run.write(dropped, bm.ADDRESS_ENABLE, 0xF)
+    run.write(dropped, bm.ADDRESS_COEFFICIENT + 16 * 3 + 3, bm.default_coefficients()[3])
+    read_after(run, dropped, [bm.ADDRESS_DROP_COUNT + c for c in range(4)])
+    run.write(dropped, bm.ADDRESS_DROP_COUNT + 2, 0)
+    read_after(run, dropped, [bm.ADDRESS_DROP_COUNT + c for c in range(4)])
+    read_after(run, released, [bm.ADDRESS_DROP_COUNT + c for c in range(4)]
+               + [slot_address(c, 2) for c in range(4)] + [slot_address(0, 3), slot_address(3, 3)])
     return run
 
 
@@ -519,8 +624,10 @@ def run_clk_reset():
     run = Run("clk_reset", 18)
     run.add(0, 0, 64, QPSK, 0, u=2, ph=0, phase=30.0)
     victim = run.add(1, 0, 256, PSK8, 10, u=3, ph=1, phase=-100.0)
-    run.add(0, 0, 128, QAM16, 2, u=1, ph=2, epoch=1, phase=170.0)
-    run.add(1, 0, 200, PSK8, 5, u=4, ph=3, epoch=1, phase=30.0, frequency=FREQUENCY[PSK8])
+    run.add(0, 0, 128, QAM16, 0, u=0, ph=2, epoch=1, phase=170.0)
+    run.add(1, 0, 200, PSK8, 0, u=0, ph=1, epoch=1, phase=30.0, frequency=FREQUENCY[PSK8])
+    run.add(2, 0, 64, QPSK, 0, u=0, ph=0, epoch=1, phase=-60.0)
+    run.add(3, 0, 100, QAM16, 0, u=0, ph=3, epoch=1, phase=90.0)
     configure(run, [0, 1], [0, 1], 0x3, extra=[(bm.ADDRESS_GAINS + 1, gains(2, 9))])
     run.end_samples_after_bursts()
 
@@ -528,21 +635,28 @@ def run_clk_reset():
     early, late = settle(run)
     record = [b for b in early.bursts if (b.carrier, b.slot) == (1, 0)][0]
     reset = record.first_cycle + 4 * victim.length + 600
-    length = 200
+
+    # Keep the reset shorter than the filter's delay line, which shifts in
+    # zeros while the clock gates are open in reset. The write in flight
+    # holds the reset value, because it may land before or after the reset.
+    length = 12
     run.scenario.reset_start = reset
     run.scenario.reset_length = length
-    run.access(reset - 50, bm.OP_WRITE_EITHER, bm.ADDRESS_GAINS + 2, gains(5, 5))
+    run.access(reset - 50, bm.OP_WRITE_EITHER, bm.ADDRESS_GAINS + 2, gains(bm.DEFAULT_KP, bm.DEFAULT_KI))
     release = reset + length
     run.check(release + 1, bm.ADDRESS_IDENTIFICATION)
     read_after(run, release + 1, [bm.ADDRESS_GAINS + 1, bm.ADDRESS_ENABLE, bm.ADDRESS_COEFFICIENT,
                                   bm.ADDRESS_DROP_COUNT + 1, slot_address(0, 0), slot_address(1, 0)])
 
-    # configure again and restart the slot count
+    # Configure again and restart the slot count. No sample arrives between the
+    # release and the new slot start, so the windows at symbol 0 see the
+    # cleared filter history.
     run.write(release + 1, bm.ADDRESS_GAINS + 1, gains(2, 9))
-    run.write_entries(release + 1, [0, 1], [0, 1], epoch=1)
-    run.write(release + 1, bm.ADDRESS_ENABLE, 0x3)
+    run.write_entries(release + 1, range(4), [0, 1], epoch=1)
+    run.write(release + 1, bm.ADDRESS_ENABLE, 0xF)
     sof_cycle = run.ring_free() + CONFIG_MARGIN
-    run.add_sof([0, 1], sof_cycle, epoch=1)
+    run.add_gap(release, sof_cycle - release)
+    run.add_sof(range(4), sof_cycle, epoch=1)
     run.scenario.check_from = release + 100
     run.end_samples_after_bursts()
     return run
@@ -566,7 +680,9 @@ def run_ring_reset():
     pulse = 10
     run.scenario.ring_reset_start = cut_start + 55
     run.scenario.ring_reset_length = pulse
-    after = cut_start + 55 + int(np.ceil(pulse * 5.76)) + 18
+
+    # The bench first sends a frame that the node must ignore, which takes ten ring cycles.
+    after = cut_start + 55 + int(np.ceil((pulse + 10) * RING_CYCLE)) + 18
     run.check(after, slot_address(0, 0))
     read_after(run, after, [bm.ADDRESS_GAINS + 2, bm.ADDRESS_GAINS + 3, bm.ADDRESS_ENABLE, coefficient,
                             slot_address(0, 1), slot_address(3, 1)])
@@ -576,27 +692,40 @@ def run_ring_reset():
 
 def run_config_during_burst():
     run = Run("config_during_burst", 20)
+
+    # every slot-0 window spans the slot-1 start, so new coefficients wait for slot 2
     run.add(0, 0, 512, QPSK, 0, u=2, ph=1, phase=30.0)
     run.add(0, 1, 256, QAM16, 64, u=3, ph=2, phase=-100.0)
-    run.add(1, 0, 300, PSK8, 8, u=1, ph=0, phase=170.0)
-    run.add(1, 1, 128, QPSK, 30, u=2, ph=3, phase=60.0)
-    sof_cycle = configure(run, [0, 1], [0, 1], 0x3)
+    run.add(0, 2, 128, PSK8, 10, u=1, ph=3, phase=120.0)
+    run.add(1, 0, 300, PSK8, 250, u=1, ph=0, phase=170.0)
+    run.add(1, 1, 128, QPSK, 60, u=2, ph=3, phase=60.0)
+    run.add(1, 2, 100, QAM16, 20, u=4, ph=1, phase=-20.0)
+    run.add(2, 0, 400, QAM16, 140, u=3, ph=1, phase=-60.0)
+    run.add(2, 1, 150, PSK8, 40, u=0, ph=2, phase=80.0)
+    run.add(2, 2, 64, QPSK, 5, u=2, ph=0, phase=-150.0)
+    run.add(3, 0, 200, QPSK, 400, u=0, ph=2, phase=100.0)
+    run.add(3, 1, 64, QAM16, 100, u=4, ph=0, phase=-30.0)
+    run.add(3, 2, 256, PSK8, 30, u=1, ph=1, phase=10.0)
+    sof_cycle = configure(run, range(4), [0, 1, 2], 0xF)
     run.end_samples_after_bursts()
 
-    # changes that land while the slot-0 bursts are in flight
+    # changes that land while the slot-0 bursts are armed or in flight
     during = sof_cycle + 3000
     new_entry = bm.make_entry(100, QAM16, 50)
     run.write(during, bm.ADDRESS_GAINS + 0, gains(4, 9))
     run.write(during, bm.ADDRESS_COEFFICIENT + CENTRE_TAP, 240)
     run.write(during, bm.ADDRESS_COEFFICIENT + CENTRE_TAP - 1, 230)
     run.write(during, bm.ADDRESS_COEFFICIENT + 16 + CENTRE_TAP, 250)
+    run.write(during, bm.ADDRESS_COEFFICIENT + 32 + CENTRE_TAP - 1, 212)
+    run.write(during, bm.ADDRESS_COEFFICIENT + 48 + CENTRE_TAP, 236)
     run.write(during, slot_address(0, 0), new_entry)
     read_after(run, during, [bm.ADDRESS_COEFFICIENT + CENTRE_TAP, bm.ADDRESS_GAINS + 0])
 
     early, late = settle(run)
     start = max(last_release(early), last_release(late)) + READ_MARGIN
-    read_after(run, start, [slot_address(0, 0), slot_address(0, 1), slot_address(1, 0),
-                            bm.ADDRESS_COEFFICIENT + CENTRE_TAP - 1, bm.ADDRESS_COEFFICIENT + 16 + CENTRE_TAP])
+    read_after(run, start, [slot_address(0, 0), slot_address(0, 1), slot_address(1, 0), slot_address(3, 2),
+                            bm.ADDRESS_COEFFICIENT + CENTRE_TAP - 1, bm.ADDRESS_COEFFICIENT + 16 + CENTRE_TAP,
+                            bm.ADDRESS_COEFFICIENT + 32 + CENTRE_TAP - 1, bm.ADDRESS_COEFFICIENT + 48 + CENTRE_TAP])
     return run
 
 
@@ -678,6 +807,9 @@ def run_registers():
     start = max(last_release(early), last_release(late)) + READ_MARGIN
     read_after(run, start, [slot_address(0, 0), slot_address(0, 1), slot_address(1, 0), slot_address(1, 1),
                             bm.ADDRESS_PASS_CYCLES + 1, bm.ADDRESS_DROP_COUNT + 1])
+
+    # every coefficient reads back after the writes to other registers
+    read_after(run, start, [bm.ADDRESS_COEFFICIENT + 16 * c + m for c in range(4) for m in range(CENTRE_TAP + 1)])
     return run
 
 

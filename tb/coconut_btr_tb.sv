@@ -4,7 +4,7 @@ module coconut_btr_tb;
 
   // vector file sizes
   localparam int PARAM_LINES = 64;
-  localparam int SAMPLE_LINES = 65536;
+  localparam int SAMPLE_LINES = 131072;
   localparam int SYMBOL_LINES = 16384;
   localparam int RING_LINES = 8192;
   localparam int BURST_LINES = 1024;
@@ -21,6 +21,7 @@ module coconut_btr_tb;
   localparam int SCRIPTED = 0;
   localparam int PASS_READ = 1;
   localparam int DROP_READ = 2;
+  localparam int PROBE = 3;
 
   // ports
   logic         clk = 1'b0;
@@ -146,10 +147,12 @@ module coconut_btr_tb;
   logic [31:0]  mon_state = 32'h2545_F491;
   logic [128:0] mon_sent_1 = '0;
   logic [128:0] mon_sent_2 = '0;
+  logic [128:0] mon_expected;
   int           mon_checked = 0;
 
   // ring controller state
   int          ring_reset_target = 4;
+  bit          ring_pulse = 0;
   int          ring_reset_seen = 0;
   int          ring_hold = 0;
   int          ring_next = 0;
@@ -196,12 +199,12 @@ module coconut_btr_tb;
   function automatic string review_cases(string name);
     case (name)
       "workload":            return "DR-3 (sustained workload of all four carriers, pass_cycles and drain_cycles)";
-      "modulations":         return "every modulation with carrier phase and frequency offset (per-burst derotation)";
-      "edges":               return "DR-1 (512-symbol bursts at the extreme offsets and every phase)";
+      "modulations":         return "every modulation with carrier phase and frequency offset (per-burst derotation), every start offset";
+      "edges":               return "DR-1 (512-symbol bursts at the extreme offsets and every phase), position clamp, search corners";
       "backpressure":        return "DR-2 (sym_ready 0, 1, 1, 0)";
       "random_stalls":       return "DR-2 (random sym_ready stalls)";
       "ready_after_valid":   return "sym_ready raised only after sym_valid";
-      "long_stall":          return "DR-5 (long stall forcing a dropped burst)";
+      "long_stall":          return "DR-5 (long stall forcing a dropped burst on every carrier)";
       "clk_reset":           return "DR-4 (rst_n alone in mid-traffic and mid-handshake)";
       "ring_reset":          return "DR-4 (ring_rst_n alone in mid-traffic and mid-handshake)";
       "config_during_burst": return "slot-table and coefficient writes during a burst";
@@ -400,11 +403,13 @@ module coconut_btr_tb;
     logic         ready;
     logic         transfer;
     logic [128:0] mon_value;
+    logic [128:0] mon_seen;
     bit           reset_edge;
 
     // sample the outputs that the coming edge will see
     word = {sym_carrier, sym_slot, sym_index, sym_mod, sym_last, sym_i, sym_q};
     valid = sym_valid;
+    mon_seen = mon_out;
 
     // apply the reset pulses
     reset_edge = 0;
@@ -422,6 +427,7 @@ module coconut_btr_tb;
     end
     if (ring_reset_start != 0 && edge_number == ring_reset_start) begin
       ring_rst_n = 1'b0;
+      ring_pulse = 1;
       ring_reset_target = (ring_reset_length > 0) ? ring_reset_length : 1;
       $display("cycle %0d: ring_rst_n asserted for %0d ring_clk cycles", edge_number, ring_reset_length);
     end
@@ -470,14 +476,17 @@ module coconut_btr_tb;
     last_valid = valid;
     last_transfer = transfer;
 
-    // check the pass-through bus two edges behind
-    if (!core_in_reset && edge_number >= core_release_edge + 6) begin
-      if (mon_out != mon_sent_2) begin
-        fail($sformatf("cycle %0d: mon_out %h, mon_in two cycles earlier %h", edge_number, mon_out, mon_sent_2));
-        return;
-      end
-      mon_checked++;
+    // The clk domain leaves reset at the second edge after rst_n rises and
+    // first loads at the third, so mon_out stays 0 up to the fourth edge.
+    if ((core_in_reset && !reset_edge) || edge_number <= core_release_edge + 3)
+      mon_expected = '0;
+    else
+      mon_expected = mon_sent_2;
+    if (mon_seen != mon_expected) begin
+      fail($sformatf("cycle %0d: mon_out %h, expected %h", edge_number, mon_seen, mon_expected));
+      return;
     end
+    mon_checked++;
     for (int w = 0; w < 5; w++) begin
       mon_state = next_random(mon_state);
       mon_value = {mon_value[96:0], mon_state};
@@ -524,6 +533,8 @@ module coconut_btr_tb;
     direction = (request[0][7:6] == 2'd1) ? "write" : "read";
     if (access_kind == SCRIPTED)
       return $sformatf("ring access %0d (op %0d, %s 0x%04h)", ring_next, access_op, direction, access_address);
+    if (access_kind == PROBE)
+      return $sformatf("frame in the third ring_clk cycle after release (%s 0x%04h)", direction, access_address);
     return $sformatf("bench %s 0x%04h", direction, access_address);
   endfunction
 
@@ -646,10 +657,12 @@ module coconut_btr_tb;
 
       // Release, then keep the line idle for two more edges so that the node's
       // reset synchronizer has released and the node has seen ring_in_valid low.
+      // After the pulse of the run, start a frame one edge earlier instead: the
+      // node first loads at that edge and must ignore the whole frame.
       if (ring_reset_seen >= ring_reset_target) begin
         ring_rst_n = 1'b1;
         ring_reset_seen = 0;
-        ring_hold = 2;
+        ring_hold = ring_pulse ? 1 : 2;
         if (cycle >= 0)
           $display("cycle %0d: ring_rst_n released", cycle);
       end
@@ -680,7 +693,7 @@ module coconut_btr_tb;
         ring_in_valid = 1'b0;
         ring_in_data = 8'h00;
         ring_sending = 0;
-        ring_waiting = 1;
+        ring_waiting = (access_kind != PROBE);
         wait_cycles = 0;
       end
       return;
@@ -698,6 +711,16 @@ module coconut_btr_tb;
 
     if (ring_hold > 0) begin
       ring_hold--;
+      return;
+    end
+
+    // A response to this frame fails the run, as an unexpected frame or with
+    // the wrong address for the next access, so no quiet time follows it.
+    if (ring_pulse) begin
+      ring_pulse = 0;
+      line = ring_line[ring_next];
+      $display("cycle %0d: frame sent in the third ring_clk cycle after release, to be ignored", cycle);
+      start_access(PROBE, 1, (line[47:32] == 16'h0150) ? 16'h0144 : 16'h0150, 32'h0, 0);
       return;
     end
 
