@@ -1,4 +1,17 @@
-# Grid check
+# Placement timing repair and grid check
+
+# Repair setup on the placed design with placement parasitics, so that placed
+# timing is judged after the usual placement optimization, then legalize again.
+# Hold scan_en at its functional value for this repair: its shift paths have
+# 40 ns at 25 MHz and need no setup repair at the core clock.
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
 
 # Every cell and SRAM supply pin must reach the block pins
 foreach net {VDD VSS} {

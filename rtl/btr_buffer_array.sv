@@ -20,7 +20,7 @@ module btr_buffer_array (
   logic [7:0][31:0] macro_data;
   logic [7:0][31:0] captured;
   logic [2:0]       select_read;
-  logic [2:0]       select_captured;
+  logic [7:0]       select_captured;
   logic [31:0]      selected;
 
   // connect the buffers of carrier 0
@@ -108,21 +108,36 @@ module btr_buffer_array (
   );
 
   // Capture each macro output alone in its cycle, because clock-to-output
-  // leaves no time for the multiplexer.
+  // leaves no time for a multiplexer. The capture runs in frozen cycles too,
+  // which is safe because a macro is read at most once a turn and holds its
+  // output in between.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured <= '0;
+    end else begin
+      captured <= macro_data;
+    end
+  end
+
+  // decode the buffer of each read one cycle before its multiplexer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       select_read <= '0;
       select_captured <= '0;
     end else if (read_advance) begin
-      captured <= macro_data;
       select_read <= read_select;
-      select_captured <= select_read;
+      select_captured <= '0;
+      select_captured[select_read] <= 1'b1;
     end
   end
 
   // select the word of the read
-  assign selected = captured[select_captured];
+  always_comb begin
+    selected = '0;
+    for (int buffer = 0; buffer < 8; buffer++) begin
+      selected |= select_captured[buffer] ? captured[buffer] : '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

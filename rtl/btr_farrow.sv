@@ -3,14 +3,13 @@
 module btr_farrow (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        advance,
 
   // four samples around the instant, oldest first
   input  logic [3:0][7:0] samples_i,
   input  logic [3:0][7:0] samples_q,
   input  logic [9:0]  mu,
 
-  // interpolant four advancing cycles later
+  // interpolant four clock edges later
   output logic [13:0] z_i,
   output logic [13:0] z_q
 );
@@ -33,7 +32,7 @@ module btr_farrow (
       mu_c <= '0;
       mu_t1 <= '0;
       mu_t2 <= '0;
-    end else if (advance) begin
+    end else begin
       mu_c <= mu;
       mu_t1 <= mu_c;
       mu_t2 <= mu_t1;
@@ -69,6 +68,9 @@ module btr_farrow (
     logic signed [22:0] c3_product;
     logic signed [23:0] t1_product;
     logic signed [24:0] t2_product;
+    logic signed [23:0] t1_sum;
+    logic signed [24:0] t2_sum;
+    logic signed [25:0] z_sum;
     logic signed [12:0] t1_next;
     logic signed [13:0] t2_next;
     logic signed [13:0] z_next;
@@ -91,13 +93,18 @@ module btr_farrow (
     assign c2_next = (outer_sum <<< 1) + outer_sum - six_s0;
     assign c3_next = x_2 - x_m1 + (inner_difference <<< 1) + inner_difference;
 
-    // run the Horner steps in mu
+    // Run the Horner steps in mu. Each coefficient is added to the whole
+    // product, which floors the same as adding it after the shift and leaves
+    // one carry chain in the stage.
     assign c3_product = c3 * signed'({1'b0, mu_c});
-    assign t1_next = 13'(c3_product >>> 10) + 13'(c2);
+    assign t1_sum = 24'(c3_product) + (24'(c2) <<< 10);
+    assign t1_next = 13'(t1_sum >>> 10);
     assign t1_product = t1 * signed'({1'b0, mu_t1});
-    assign t2_next = 14'(t1_product >>> 10) + 14'(c1_t1);
+    assign t2_sum = 25'(t1_product) + (25'(c1_t1) <<< 10);
+    assign t2_next = 14'(t2_sum >>> 10);
     assign t2_product = t2 * signed'({1'b0, mu_t2});
-    assign z_next = 14'(t2_product >>> 10) + 14'(c0_t2);
+    assign z_sum = 26'(t2_product) + (26'(c0_t2) <<< 10);
+    assign z_next = 14'(z_sum >>> 10);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -111,7 +118,7 @@ module btr_farrow (
         t2 <= '0;
         c0_t2 <= '0;
         z <= '0;
-      end else if (advance) begin
+      end else begin
         c0 <= c0_next;
         c1 <= c1_next;
         c2 <= c2_next;

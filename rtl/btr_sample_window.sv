@@ -5,26 +5,61 @@ module btr_sample_window (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // word arriving for one context
+  // word arriving for one context, stored in the next cycle
   input  logic        write_enable,
   input  logic [1:0]  write_carrier,
   input  logic [2:0]  write_slot,
   input  logic [31:0] write_data,
 
-  // four taps of one context, sample index modulo 16
+  // context of the next cycle, and four taps of the staged context
+  // by sample index modulo 16
   input  logic [1:0]       read_carrier,
   input  logic [3:0][3:0]  tap_index,
   output logic [3:0][15:0] tap_sample
 );
 
+  // register the arriving word and decode its place
+  logic        pending_clk;
+  logic [31:0] pending_word;
+  logic [3:0]  pending_carrier;
+  logic [7:0]  pending_slot;
+
+  btr_clock_gate u_pending_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_word <= '0;
+    end else begin
+      pending_word <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_carrier <= '0;
+      pending_slot <= '0;
+    end else begin
+      for (int carrier = 0; carrier < 4; carrier++) begin
+        pending_carrier[carrier] <= write_enable && write_carrier == 2'(carrier);
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        pending_slot[slot] <= write_slot == 3'(slot);
+      end
+    end
+  end
+
   // keep eight words per context, word v in slot v mod 8
-  logic [1023:0]         words;
-  logic [7:0][31:0]      context_words;
-  logic [15:0][15:0]     context_samples;
+  logic [3:0][255:0] words;
 
   for (genvar index = 0; index < 32; index++) begin : gen_word
-    localparam logic [1:0] CARRIER = 2'(index / 8);
-    localparam logic [2:0] SLOT = 3'(index % 8);
+    localparam int CARRIER = index / 8;
+    localparam int SLOT = index % 8;
 
     logic        word_clk;
     logic [31:0] word;
@@ -32,7 +67,7 @@ module btr_sample_window (
     btr_clock_gate u_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (write_enable && write_carrier == CARRIER && write_slot == SLOT),
+      .enable    (pending_carrier[CARRIER] && pending_slot[SLOT]),
       .scan_en   (scan_en),
       .gated_clk (word_clk)
     );
@@ -41,19 +76,28 @@ module btr_sample_window (
       if (!rst_n) begin
         word <= '0;
       end else begin
-        word <= write_data;
+        word <= pending_word;
       end
     end
 
-    assign words[32 * index +: 32] = word;
+    assign words[CARRIER][32 * SLOT +: 32] = word;
   end
 
-  // pick the taps of the selected context
-  assign context_words = words[256 * read_carrier +: 256];
-  assign context_samples = context_words;
+  // Stage the words of the next cycle's context. A word stored in this cycle
+  // belongs to the context before the current one, so the copy never needs it.
+  logic [15:0][15:0] staged_samples;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_samples <= '0;
+    end else begin
+      staged_samples <= words[read_carrier];
+    end
+  end
+
+  // pick the taps
   for (genvar tap = 0; tap < 4; tap++) begin : gen_tap
-    assign tap_sample[tap] = context_samples[tap_index[tap]];
+    assign tap_sample[tap] = staged_samples[tap_index[tap]];
   end
 
 endmodule

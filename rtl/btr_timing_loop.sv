@@ -63,27 +63,12 @@ module btr_timing_loop (
   localparam logic signed [27:0] SYMBOL_STEP = 28'sd131072;
   localparam logic signed [27:0] TRACK_RANGE = 28'sd262144;
 
-  // count bank slots
-  logic       advance;
-  logic [1:0] phase;
-  logic [1:0] late_carrier;
-  logic [1:0] gain_carrier;
+  // Gate every pipeline register with one cell, because freeze stops them together.
+  logic advance;
+  logic pipe_clk;
 
   assign advance = !freeze;
   assign read_advance = advance;
-  assign late_carrier = phase + 2'd1;
-  assign gain_carrier = phase + 2'd3;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else if (advance) begin
-      phase <= phase + 2'd1;
-    end
-  end
-
-  // Gate every pipeline register with one cell, because freeze stops them together.
-  logic pipe_clk;
 
   btr_clock_gate u_pipeline_gate (
     .clk       (clk),
@@ -92,6 +77,22 @@ module btr_timing_loop (
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
+
+  // count bank slots
+  logic [1:0] phase;
+  logic [1:0] next_phase;
+  logic [1:0] late_carrier;
+
+  assign next_phase = advance ? phase + 2'd1 : phase;
+  assign late_carrier = phase + 2'd1;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
 
   // hold one context for each carrier
   logic [3:0][9:0]  ctx_length;
@@ -107,28 +108,58 @@ module btr_timing_loop (
   logic [3:0][1:0]  ctx_state;
   logic [3:0][10:0] ctx_instant;
   logic [3:0][27:0] ctx_position;
-  logic [3:0][21:0] ctx_sample_position;
   logic [3:0][10:0] ctx_low;
-  logic [3:0][10:0] ctx_high;
 
-  // pick the context of this bank slot
-  logic [9:0]         sel_length;
-  logic [1:0]         sel_state;
-  logic [10:0]        sel_instant;
-  logic [21:0]        sel_position;
+  // Pass a capture of this cycle on to the copy below for the four fields
+  // that the first prefill turn reads. The other fields may lag a capture by
+  // one cycle.
+  logic [3:0][1:0]  next_state;
+  logic [3:0][9:0]  next_length;
+  logic [3:0][10:0] next_instant;
+  logic [3:0][10:0] next_high;
+
+  // Copy the context of the bank slot into registers one cycle ahead, so that
+  // the interpolant select starts from flops. A context's own turn never
+  // comes right before its next turn, so its own updates need no path here.
+  // The NCO writes the next slot's position in the same cycle and goes
+  // around the copy's multiplexer.
+  logic [9:0]  sel_length;
+  logic [2:0]  sel_offset;
+  logic        sel_buffer;
+  logic [1:0]  sel_state;
+  logic [10:0] sel_instant;
+  logic [21:0] sel_position;
+  logic [10:0] sel_low_bits;
+  logic [10:0] sel_high_bits;
+  logic [21:0] nco_position;
+  logic        nco_update;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_length <= '0;
+      sel_offset <= '0;
+      sel_buffer <= 1'b0;
+      sel_state <= STATE_IDLE;
+      sel_instant <= '0;
+      sel_position <= '0;
+      sel_low_bits <= '0;
+      sel_high_bits <= '0;
+    end else begin
+      sel_length <= next_length[next_phase];
+      sel_offset <= ctx_offset[next_phase];
+      sel_buffer <= ctx_buffer[next_phase];
+      sel_state <= next_state[next_phase];
+      sel_instant <= next_instant[next_phase];
+      sel_position <= nco_update ? nco_position : ctx_position[next_phase][27:6];
+      sel_low_bits <= ctx_low[next_phase];
+      sel_high_bits <= next_high[next_phase];
+    end
+  end
+
+  // derive instant, symbol and direction
   logic signed [10:0] sel_low;
   logic signed [10:0] sel_high;
   logic [2:0]         sel_buffer_index;
-
-  assign sel_length = ctx_length[phase];
-  assign sel_state = ctx_state[phase];
-  assign sel_instant = ctx_instant[phase];
-  assign sel_position = ctx_sample_position[phase];
-  assign sel_low = signed'(ctx_low[phase]);
-  assign sel_high = signed'(ctx_high[phase]);
-  assign sel_buffer_index = {phase, ctx_buffer[phase]};
-
-  // derive instant, symbol and direction
   logic signed [11:0] length_value;
   logic signed [11:0] instant_value;
   logic signed [11:0] sample_index;
@@ -141,6 +172,9 @@ module btr_timing_loop (
   logic               zero_error;
   logic [8:0]         symbol_index;
 
+  assign sel_low = signed'(sel_low_bits);
+  assign sel_high = signed'(sel_high_bits);
+  assign sel_buffer_index = {phase, sel_buffer};
   assign length_value = signed'({2'b00, sel_length});
   assign instant_value = signed'({1'b0, sel_instant});
   assign sample_index = signed'(sel_position[21:10]);
@@ -153,26 +187,33 @@ module btr_timing_loop (
   assign zero_error = first_instant || instant_value == length_value;
   assign symbol_index = backward ? 9'((length_value <<< 1) - 12'sd1 - instant_value) : sel_instant[8:0];
 
-  // clamp taps n - 1 to n + 2 to the stored burst
-  logic signed [11:0] last_sample;
+  // Clamp taps n - 1 to n + 2 to the stored burst [-1, 2L + 3]. Both limits
+  // are compared with n alone, so the stage has one carry chain.
+  logic signed [11:0] beyond_end;
+  logic [3:0]         last_slot;
   logic [3:0][3:0]    tap_index;
   logic [3:0][15:0]   tap_sample;
 
-  assign last_sample = (length_value <<< 1) + 12'sd3;
+  assign beyond_end = sample_index - (length_value <<< 1);
+  assign last_slot = {sel_length[2:0], 1'b1} + 4'd2;
 
   for (genvar tap = 0; tap < 4; tap++) begin : gen_tap
-    logic signed [11:0] tap_value;
+    logic below;
+    logic above;
 
-    assign tap_value = sample_index - 12'sd1 + 12'(tap);
-    assign tap_index[tap] = tap_value < -12'sd1 ? 4'hF :
-                            tap_value > last_sample ? last_sample[3:0] : tap_value[3:0];
+    assign below = sample_index < -12'(tap);
+    assign above = beyond_end > 12'sd4 - 12'(tap);
+    assign tap_index[tap] = below ? 4'hF : above ? last_slot : sample_index[3:0] - 4'd1 + 4'(tap);
   end
 
   // Fetch one word a turn, ahead in the direction of the pass. A word may be
-  // dropped only when no instant from the next-but-one on can use it.
+  // dropped only when no instant from the next-but-one on can use it, which
+  // is compared as twice the word index against n.
   logic               window_full;
-  logic signed [11:0] forward_keep;
-  logic signed [11:0] backward_keep;
+  logic signed [11:0] low_lead;
+  logic signed [11:0] high_lead;
+  logic               low_spent;
+  logic               high_spent;
   logic               forward_ok;
   logic               backward_ok;
   logic               fetch_active;
@@ -182,24 +223,26 @@ module btr_timing_loop (
   logic [8:0]         fetch_addr;
 
   assign window_full = sel_high - sel_low == 11'sd7;
-  assign forward_keep = (sample_index + 12'sd2) >>> 1;
+  assign low_lead = sample_index - (12'(sel_low) <<< 1);
+  assign high_lead = sample_index - (12'(sel_high) <<< 1);
+  assign low_spent = low_lead >= 12'sd0;
 
   always_comb begin
     if (instant_value + 12'sd2 == length_value) begin
-      backward_keep = (sample_index + 12'sd5) >>> 1;
+      high_spent = high_lead < -12'sd5;
     end else if (instant_value + 12'sd1 == length_value) begin
-      backward_keep = (sample_index + 12'sd1) >>> 1;
+      high_spent = high_lead < -12'sd1;
     end else begin
-      backward_keep = (sample_index - 12'sd1) >>> 1;
+      high_spent = high_lead < 12'sd1;
     end
   end
 
-  assign forward_ok = 12'(sel_high) < length_value + 12'sd1 && (!window_full || 12'(sel_low) < forward_keep);
-  assign backward_ok = sel_low >= 11'sd0 && (!window_full || 12'(sel_high) > backward_keep);
+  assign forward_ok = 12'(sel_high) < length_value + 12'sd1 && (!window_full || low_spent);
+  assign backward_ok = sel_low >= 11'sd0 && (!window_full || high_spent);
   assign fetch_active = sel_state == STATE_PREFILL || (select_run && instant_value + 12'sd3 <= length_value <<< 1);
   assign fetch = fetch_active && (forward_fetch ? forward_ok : backward_ok);
   assign fetch_word = forward_fetch ? sel_high + 11'sd1 : sel_low - 11'sd1;
-  assign fetch_addr = 9'(ctx_offset[phase]) + fetch_word[8:0];
+  assign fetch_addr = 9'(sel_offset) + fetch_word[8:0];
 
   always_comb begin
     if (fetch_word[10]) begin
@@ -288,7 +331,7 @@ module btr_timing_loop (
     .write_carrier (phase),
     .write_slot    (arrive_slot[3]),
     .write_data    (arrive_word),
-    .read_carrier  (phase),
+    .read_carrier  (next_phase),
     .tap_index     (tap_index),
     .tap_sample    (tap_sample)
   );
@@ -313,14 +356,14 @@ module btr_timing_loop (
     end
   end
 
-  // interpolate in stages 1 to 4
+  // Interpolate in stages 1 to 4. The Farrow runs on the pipeline clock and
+  // needs no load enable.
   logic [13:0] farrow_z_i;
   logic [13:0] farrow_z_q;
 
   btr_farrow u_farrow (
-    .clk       (clk),
+    .clk       (pipe_clk),
     .rst_n     (rst_n),
-    .advance   (advance),
     .samples_i (s0_samples_i),
     .samples_q (s0_samples_q),
     .mu        (s0_mu),
@@ -382,6 +425,8 @@ module btr_timing_loop (
   logic signed [9:0]  s6_i;
   logic signed [9:0]  s6_q;
   logic [13:0]        s6_tag;
+  logic [5:0]         s6_slot;
+  logic [1:0]         s6_mod;
 
   assign rotated_i = 30'(s5_ii) - 30'(s5_qq) + 30'sd512;
   assign rotated_q = 30'(s5_iq) + 30'(s5_qi) + 30'sd512;
@@ -390,24 +435,30 @@ module btr_timing_loop (
   assign symbol_i = scaled_i > 20'sd511 ? 10'sd511 : scaled_i < -20'sd512 ? -10'sd512 : 10'(scaled_i);
   assign symbol_q = scaled_q > 20'sd511 ? 10'sd511 : scaled_q < -20'sd512 ? -10'sd512 : 10'(scaled_q);
 
+  // The context of a symbol in flight cannot change before the symbol has
+  // passed the slicer, so its slot and modulation are taken here.
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       s6_i <= '0;
       s6_q <= '0;
       s6_tag <= '0;
+      s6_slot <= '0;
+      s6_mod <= '0;
     end else begin
       s6_i <= symbol_i;
       s6_q <= symbol_q;
       s6_tag <= s5_tag;
+      s6_slot <= ctx_slot[phase + 2'd2];
+      s6_mod <= ctx_mod[phase + 2'd2];
     end
   end
 
   // offer each backward symbol once, in an advancing cycle
   assign out_valid = advance && s6_tag[13] && s6_tag[9];
   assign out_carrier = late_carrier;
-  assign out_slot = ctx_slot[late_carrier];
+  assign out_slot = s6_slot;
   assign out_index = s6_tag[8:0];
-  assign out_mod = ctx_mod[late_carrier];
+  assign out_mod = s6_mod;
   assign out_last = s6_tag[8:0] == '0;
   assign out_i = s6_i;
   assign out_q = s6_q;
@@ -445,10 +496,10 @@ module btr_timing_loop (
     if (preamble) begin
       negative_i = PREAMBLE_I_BITS[s6_tag[4:0]];
       negative_q = PREAMBLE_Q_BITS[s6_tag[4:0]];
-    end else if (ctx_mod[late_carrier] == MOD_16QAM) begin
+    end else if (s6_mod == MOD_16QAM) begin
       level_i = magnitude_i < 10'(QAM16_THRESHOLD) ? 9'(QAM16_INNER) : 9'(QAM16_OUTER);
       level_q = magnitude_q < 10'(QAM16_THRESHOLD) ? 9'(QAM16_INNER) : 9'(QAM16_OUTER);
-    end else if (ctx_mod[late_carrier] == MOD_8PSK) begin
+    end else if (s6_mod == MOD_8PSK) begin
       if (axis_i) begin
         level_i = 9'(PSK8_AXIS);
         level_q = '0;
@@ -545,8 +596,8 @@ module btr_timing_loop (
       s9_error <= s8_tag[1] ? '0 : absolute_error;
       s9_order_error <= s8_tag[1] ? '0 : order_error;
       s9_tag <= s8_tag[4:2];
-      kp <= ctx_kp[gain_carrier];
-      ki <= ctx_ki[gain_carrier];
+      kp <= ctx_kp[phase + 2'd3];
+      ki <= ctx_ki[phase + 2'd3];
     end
   end
 
@@ -559,7 +610,8 @@ module btr_timing_loop (
   logic signed [15:0] integral;
   logic signed [15:0] s10_proportional;
   logic signed [15:0] s10_integral;
-  logic [1:0]         s10_tag;
+  logic               s10_run;
+  logic [3:0]         s10_finish;
   logic [2:0][15:0]   previous_integral;
 
   assign proportional_shifted = s9_error >>> kp;
@@ -575,26 +627,36 @@ module btr_timing_loop (
     if (!rst_n) begin
       s10_proportional <= '0;
       s10_integral <= '0;
-      s10_tag <= '0;
+      s10_run <= 1'b0;
+      s10_finish <= '0;
       previous_integral <= '0;
     end else begin
       s10_proportional <= proportional;
       s10_integral <= integral;
-      s10_tag <= {s9_tag[2], s9_tag[1]};
+      s10_run <= s9_tag[2];
+      s10_finish <= '0;
+      s10_finish[phase + 2'd2] <= s9_tag[2] && s9_tag[1];
       previous_integral <= {previous_integral[1:0], s10_integral};
     end
   end
 
   // Take the NCO operands one cycle early, while the context cannot change.
+  // The limits are also kept relative to the base, so that the clamp compares
+  // the short correction and not the new position.
   logic [1:0]         loop_carrier;
   logic signed [27:0] loop_position;
   logic               loop_forward;
   logic               loop_backward;
   logic [9:0]         loop_symbol;
   logic signed [27:0] loop_nominal;
+  logic signed [28:0] loop_span;
+  logic signed [27:0] loop_base;
+  logic signed [28:0] loop_step;
   logic signed [27:0] nco_base;
   logic signed [27:0] nco_low;
   logic signed [27:0] nco_high;
+  logic signed [28:0] nco_low_margin;
+  logic signed [28:0] nco_high_margin;
   logic               nco_forward;
   logic               nco_backward;
   logic               nco_running;
@@ -605,25 +667,36 @@ module btr_timing_loop (
   assign loop_backward = ctx_instant[loop_carrier] > 11'(ctx_length[loop_carrier]);
   assign loop_symbol = loop_forward ? ctx_instant[loop_carrier][9:0] : 10'(({1'b0, ctx_length[loop_carrier]} << 1) - 11'd1 - ctx_instant[loop_carrier]);
   assign loop_nominal = signed'({2'd0, loop_symbol[8:0], ctx_phase[loop_carrier], 15'd0});
+  assign loop_span = 29'(loop_nominal) - 29'(loop_position);
+
+  always_comb begin
+    if (loop_forward) begin
+      loop_step = 29'(SYMBOL_STEP);
+    end else if (loop_backward) begin
+      loop_step = -29'(SYMBOL_STEP);
+    end else begin
+      loop_step = '0;
+    end
+  end
+
+  assign loop_base = loop_position + 28'(loop_step);
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_base <= '0;
       nco_low <= '0;
       nco_high <= '0;
+      nco_low_margin <= '0;
+      nco_high_margin <= '0;
       nco_forward <= 1'b0;
       nco_backward <= 1'b0;
       nco_running <= 1'b0;
     end else begin
-      if (loop_forward) begin
-        nco_base <= loop_position + SYMBOL_STEP;
-      end else if (loop_backward) begin
-        nco_base <= loop_position - SYMBOL_STEP;
-      end else begin
-        nco_base <= loop_position;
-      end
+      nco_base <= loop_base;
       nco_low <= loop_nominal - TRACK_RANGE;
       nco_high <= loop_nominal + TRACK_RANGE;
+      nco_low_margin <= loop_span - 29'(TRACK_RANGE) - loop_step;
+      nco_high_margin <= loop_span + 29'(TRACK_RANGE) - loop_step;
       nco_forward <= loop_forward;
       nco_backward <= loop_backward;
       nco_running <= ctx_state[loop_carrier] == STATE_RUN && ctx_instant[loop_carrier] != '0;
@@ -634,12 +707,12 @@ module btr_timing_loop (
   logic signed [15:0] nco_integral;
   logic signed [15:0] nco_proportional;
   logic signed [15:0] nco_step;
+  logic signed [17:0] nco_correction;
   logic signed [27:0] nco_sum;
   logic [27:0]        nco_next;
-  logic               nco_update;
 
-  assign nco_integral = s10_tag[1] ? s10_integral : '0;
-  assign nco_proportional = s10_tag[1] ? s10_proportional : '0;
+  assign nco_integral = s10_run ? s10_integral : '0;
+  assign nco_proportional = s10_run ? s10_proportional : '0;
   assign nco_update = advance && nco_running;
 
   // negate I as its complement plus a carry
@@ -653,8 +726,11 @@ module btr_timing_loop (
     end
   end
 
+  assign nco_correction = 18'(nco_step) + 18'(nco_proportional) + 18'(nco_backward);
   assign nco_sum = 28'(nco_base) + 28'(nco_step) + 28'(nco_proportional) + 28'(nco_backward);
-  assign nco_next = nco_sum < nco_low ? nco_low : nco_sum > nco_high ? nco_high : nco_sum;
+  assign nco_next = 29'(nco_correction) < nco_low_margin ? nco_low :
+                    29'(nco_correction) > nco_high_margin ? nco_high : nco_sum;
+  assign nco_position = nco_next[27:6];
 
   // report the frequency of the last instant
   logic signed [6:0] frequency;
@@ -697,7 +773,7 @@ module btr_timing_loop (
     assign capture = pass_start[carrier] && state == STATE_IDLE;
     assign select = turn && select_run;
     assign finish_select = select && last_instant;
-    assign finish = advance && late_carrier == carrier && s10_tag[1] && s10_tag[0];
+    assign finish = advance && s10_finish[carrier];
     assign buffer_index = {2'(carrier), pass_buffer[carrier]};
     assign cycles_next = cycles == '1 ? cycles : cycles + 13'd1;
 
@@ -816,22 +892,26 @@ module btr_timing_loop (
       end
     end
 
+    // values for the copy of the next bank slot
+    assign next_state[carrier] = capture ? STATE_PREFILL : state;
+    assign next_length[carrier] = capture ? desc_length[buffer_index] : length;
+    assign next_instant[carrier] = capture ? '0 : instant;
+    assign next_high[carrier] = capture ? 11'h7FE : high;
+
     assign ctx_length[carrier] = length;
+    assign ctx_offset[carrier] = offset;
+    assign ctx_buffer[carrier] = buffer;
     assign ctx_mod[carrier] = mod;
     assign ctx_slot[carrier] = slot;
-    assign ctx_offset[carrier] = offset;
     assign ctx_rot_i[carrier] = rotation_i;
     assign ctx_rot_q[carrier] = rotation_q;
     assign ctx_kp[carrier] = gain_kp;
     assign ctx_ki[carrier] = gain_ki;
-    assign ctx_buffer[carrier] = buffer;
     assign ctx_phase[carrier] = start_phase;
     assign ctx_state[carrier] = state;
     assign ctx_instant[carrier] = instant;
     assign ctx_position[carrier] = position;
-    assign ctx_sample_position[carrier] = position[27:6];
     assign ctx_low[carrier] = low;
-    assign ctx_high[carrier] = high;
     assign pass_cycles[carrier] = cycles_result;
     assign buffer_done[carrier] = done_pulse;
     assign pass_done[carrier] = finish;
