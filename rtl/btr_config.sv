@@ -256,11 +256,15 @@ module btr_config #(
   logic [9:0]  coefficient_value;
   logic [31:0] read_value;
 
+  logic [HALF-1:0][9:0] carrier_pending;
+
+  assign carrier_pending = pending[coefficient_carrier];
+
   always_comb begin
     coefficient_value = '0;
     for (int m = 0; m < HALF; m++) begin
       if (coefficient_tap == 4'(m)) begin
-        coefficient_value = pending[coefficient_carrier][m];
+        coefficient_value = carrier_pending[m];
       end
     end
   end

@@ -129,6 +129,9 @@ module btr_timing_loop (
   logic [1:0]  sel_state;
   logic [10:0] sel_instant;
   logic [21:0] sel_position;
+  logic [27:0] next_position;
+
+  assign next_position = ctx_position[next_phase];
   logic [10:0] sel_low_bits;
   logic [10:0] sel_high_bits;
   logic [21:0] nco_position;
@@ -150,7 +153,7 @@ module btr_timing_loop (
       sel_buffer <= ctx_buffer[next_phase];
       sel_state <= next_state[next_phase];
       sel_instant <= next_instant[next_phase];
-      sel_position <= nco_update ? nco_position : ctx_position[next_phase][27:6];
+      sel_position <= nco_update ? nco_position : next_position[27:6];
       sel_low_bits <= ctx_low[next_phase];
       sel_high_bits <= next_high[next_phase];
     end
@@ -647,6 +650,7 @@ module btr_timing_loop (
   logic signed [27:0] loop_position;
   logic               loop_forward;
   logic               loop_backward;
+  logic [10:0]        loop_instant;
   logic [9:0]         loop_symbol;
   logic signed [27:0] loop_nominal;
   logic signed [28:0] loop_span;
@@ -665,7 +669,8 @@ module btr_timing_loop (
   assign loop_position = signed'(ctx_position[loop_carrier]);
   assign loop_forward = ctx_instant[loop_carrier] < 11'(ctx_length[loop_carrier]);
   assign loop_backward = ctx_instant[loop_carrier] > 11'(ctx_length[loop_carrier]);
-  assign loop_symbol = loop_forward ? ctx_instant[loop_carrier][9:0] : 10'(({1'b0, ctx_length[loop_carrier]} << 1) - 11'd1 - ctx_instant[loop_carrier]);
+  assign loop_instant = ctx_instant[loop_carrier];
+  assign loop_symbol = loop_forward ? loop_instant[9:0] : 10'(({1'b0, ctx_length[loop_carrier]} << 1) - 11'd1 - loop_instant);
   assign loop_nominal = signed'({2'd0, loop_symbol[8:0], ctx_phase[loop_carrier], 15'd0});
   assign loop_span = 29'(loop_nominal) - 29'(loop_position);
 
