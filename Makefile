@@ -108,3 +108,8 @@ ci: function early check-layout
 .PHONY: picture
 picture: $(FLOW_RESULTS)/3_place.odb
 	$(OPENROAD) -python -no_splash -exit flow/layout_picture.py $< doc/images/placed.png
+
+# Placed timing, slow corner, functional constraints
+.PHONY: placed-timing
+placed-timing: $(FLOW_RESULTS)/3_place.odb
+	PLACED_DB=$< $(OPENROAD) -threads $(NUM_CORES) -no_splash -exit flow/report_placed.tcl | tee $(FLOW_BUILD)/placed_timing.log
