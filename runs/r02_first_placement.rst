@@ -1,8 +1,9 @@
 Run 02: first placement of the integrated RTL
 =============================================
 
-The integrated RTL with the 17-tap filter default of the time (synthesis
-without Booth recoding, 66,801 cells) went through floorplan, scan insertion,
+The integrated RTL of commit 9465a78, with the 13-tap filter and the flow
+scripts later committed as 5c6a9e5 (synthesis without Booth recoding, 66,801
+cells), went through floorplan, scan insertion,
 global and detailed placement on the planned die of 2,508 x 1,672 um, and a
 trial clock tree. Timing is the slow corner with ideal clocks, the functional
 constraints (scan_en held at 0), 5% derates and 0.25 ns setup uncertainty,
