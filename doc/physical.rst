@@ -11,54 +11,54 @@ holds the slot table, the control logic, the ring node and the test pins. A CI
 script holds the placed design to this plan (utilization, keep-outs, pin sides,
 macro orientation, scan chains and routing layers).
 
-Figures marked as estimates rest on the planned cell count and have not yet
-been measured by the flow.
+Figures marked as estimates have not yet been measured by the flow.
 
 Die and core
 ~~~~~~~~~~~~
 
 The die outline is a 1.5:1 rectangle with its long side east-west, and the
 utilization is the area of standard cells and macros over the core area, at
-52%.
+52%. The plan estimated 31,000 cells in 0.85 mm2. The design as built holds
+about 58,300 logic cells, and its placed cell area, with scan flops and the
+placement repair, is 1.320 mm2 (run 03 of the run table). The tree, hold
+buffers and repair after it add about 15%, so the core is sized for 1.5 mm2.
 
 ==========================================  ====================  ===========================================
 item                                        area                  derivation
 ==========================================  ====================  ===========================================
 eight buffer macros                         1.205 mm2             8 x 685.49 x 219.77 um
 slot-table macro                            0.049 mm2             416.64 x 118.78 um
-standard cells after scan and clock tree    0.85 mm2 (estimate)   about 31,000 cells, 27.4 um2 on average
-core at 52%                                 4.05 mm2              (1.255 + 0.85) / 0.52
+standard cells, placed (run 03)             1.320 mm2             measured
+standard cells after tree and repair        1.5 mm2 (estimate)    placed area plus about 15%
+core at 52%                                 5.30 mm2              (1.255 + 1.5) / 0.52
 ==========================================  ====================  ===========================================
 
 The buffer macro is ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and the slot-table
 macro ``RM_IHPSG13_1P_256x32_c2_bm_bist``.
 
-A 1.5:1 core of 4.05 mm2 would be 2,464 x 1,643 um. The regions below need
-2,481 um across and 1,650 um up, so the core is about 2,480 x 1,650 um
-(4.09 mm2), which puts the estimated utilization at 51.4%. The die is set at
-RTL freeze from the measured cell area. Until then the flow uses a core of
-2,485 x 1,650 um inside a die of 2,505 x 1,670 um, which keeps the outline at
-1.5:1.
+A 1.5:1 die of 2,835 x 1,890 um with a core inset of about 10 um on every side
+gives a core of 2,814.84 x 1,867.32 um (5.256 mm2). Placement fills it to
+49.0% before the tree. The outline becomes final at RTL freeze.
 
 Regions
 ~~~~~~~
 
-==============  ==================  =====================================================  ===========  ===========
-region          size (um)           contents                                               cells        local use
-==============  ==================  =====================================================  ===========  ===========
-west column     520 x 1,100         input registers, matched filter, buffer writer          10,900       52%
-north band      2,480 x 275         preamble search in the western two-thirds,              6,300        36% (west)
+==============  ==================  =====================================================  ===========
+region          size (um)           contents                                               cells (run 03)
+==============  ==================  =====================================================  ===========
+west column     620 x 1,100         input registers, matched filter, buffer writer          16,700
+north band      2,815 x 380         preamble search in the western two-thirds,              9,300
                                     pass-through
-centre block    1,411 x 1,100       eight buffer macros, channels A and B                   1,700        see below
-east column     550 x 1,100         Farrow bank, timing loop, symbol output                 8,400        38%
-south band      2,480 x 275         slot-table macro, sequencer, arbiter, ring node,        3,500        21%
+centre block    1,411 x 1,100       eight buffer macros, channels A and B                   3,200
+east column     784 x 1,100         Farrow bank, timing loop, symbol output                 28,900
+south band      2,815 x 380         slot-table macro, sequencer, arbiter, ring node,        6,000
                                     configuration, test pins
-==============  ==================  =====================================================  ===========  ===========
+==============  ==================  =====================================================  ===========
 
-Cell counts and local use are estimates at 27.4 um2 a cell, and the local use
-of the south band includes its macro. The bands span the full width, so the
-columns are 1,100 um tall. The west column is 0.57 mm2 and holds about 0.30 mm2
-of cells. It would be over-full with the preamble search as well, so the search
+Cell counts are the placed instances of each unit, its buffers included.
+Another 6,000 repair and tie cells sit at the top level. The
+bands span the full width, so the columns are 1,100 um tall. The west column
+would be over-full with the preamble search as well, so the search
 sits in the western two-thirds of the north band, next to the matched filter
 that feeds it. The eastern third of the north band stays lightly filled for
 revision B. The first pass-through register sits at the ``mon_in`` pins and the
