@@ -1,11 +1,11 @@
 Coconut-BTR design review
 =========================
 
-The plan of the block was reviewed before design work started, by readers who
-had no part in it. They worked concrete cases through it by hand and with short
-calculations, and each finding below comes with the case that fails. Findings DR-1 to DR-22 come from that review.
-Findings DR-23 to DR-27 were found later by reading the plan, and each now has
-a rule in the Coconut-BTR specification.
+The plan of the block was reviewed before design work started. Concrete cases
+were worked through it by hand and with short calculations, and each finding
+below comes with the case that fails. Findings DR-1 to DR-22 come from that
+review. Findings DR-23 to DR-27 were found later by reading the plan, and each
+now has a rule in the Coconut-BTR specification.
 
 The last column names the bench run or check that covers the case. The bench
 runs are those of the self-checking testbench, and the result of each run is
@@ -260,7 +260,8 @@ Later findings
        next slot start, which can fall inside the burst.
      - serious
      - The gains are captured with the burst at its slot start. Coefficients
-       stay pending until the carrier has no burst being searched or written.
+       stay pending until a slot start of the carrier at which it has no burst
+       armed from an earlier slot and none being searched or written.
      - ``config_during_burst``
    * - DR-26
      - A reset of either clock domain alone in mid-handshake can repeat an
