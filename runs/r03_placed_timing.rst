@@ -39,3 +39,10 @@ it times ``scan_en`` free at the core clock. Those paths are shift paths with
 The closest recovery paths run from the core reset synchronizer to the
 pass-through registers (+0.25 ns through a chain of weak buffers). Hold is
 repaired after the clock tree and is not judged here.
+
+Run 04 repeated the flow from a clean build folder on commit e15068e, whose
+RTL differs from run 03 only by two named selections that Icarus needs. It
+gave 62,036 synthesized cells (58,286 logic cells), 49.0% utilization, a worst
+setup slack of -0.07 ns and a total of -0.30 ns, the worst endpoints again in
+the bank (read address, derotation products, interpolant select), and the
+same chains of 1,568 to 1,569 flops.

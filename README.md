@@ -34,14 +34,14 @@ run are open.
 | last input sample to last symbol | 4,200 cycles | 4,142 (bench_drain_cycles) | same | closed |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | same | closed |
 | coverage, lines / branches | 90% / 90% | 99.9% / 98.7% | `signoff --only coverage`, 25b1b0f | closed |
-| logic cells at synthesis | 62,001 (1.5 x 41,334) | 58,345 | run 03, 17dec14 | closed |
-| placed setup slack, slow corner | -0.43 ns | -0.09 ns (TNS -0.58 ns) | run 03, 17dec14 | closed |
-| utilization | 52% at the end | 49.0% placed, before the tree | run 03, 17dec14 | open until routing |
-| outline | 1.5:1, long side east-west | 2,835 x 1,890 um | run 03, 17dec14 | set, final at RTL freeze |
-| scan chains on clk | 8, balanced within 5% | 1,568 to 1,569 (0.06%), flush passes | run 03, 17dec14 | closed |
+| logic cells at synthesis | 62,001 (1.5 x 41,334) | 58,286 | run 04, e15068e | closed |
+| placed setup slack, slow corner | -0.43 ns | -0.07 ns (TNS -0.30 ns) | run 04, e15068e | closed |
+| utilization | 52% at the end | 49.0% placed, before the tree | run 04, e15068e | open until routing |
+| outline | 1.5:1, long side east-west | 2,835 x 1,890 um | run 04, e15068e | set, final at RTL freeze |
+| scan chains on clk | 8, balanced within 5% | 1,568 to 1,569 (0.06%), flush passes on run 03 | run 04, e15068e | closed |
 | scan chain on ring_clk | 1 | 79 flops, flush passes | run 03, 17dec14 | closed |
 | no unknown control output after reset | none | none (Icarus, RTL) | `make four-state`, e15068e | closed |
-| constraints, early sign-off | PASS of sdc, constrained, exceptions | 23/23, 19/19, 3/3 | run 03, 17dec14 | closed |
+| constraints, early sign-off | sdc, constrained, exceptions pass | 23/23, 19/19, 3/3 | run 03, 17dec14 | closed |
 | clock skew, slow corner | 0.6 ns | TREE_SKEW | TREE_RUN | open |
 | clock insertion delay, slow corner | 2.7 ns | TREE_INSERTION | TREE_RUN | open |
 | setup and hold at every corner, routed | 0 | not run | | open |
