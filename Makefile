@@ -98,7 +98,7 @@ bench:
 	tb/run.sh
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Continuous integration: function checks, the flow through placement, the
 # placed design's constraints and floorplan

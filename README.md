@@ -29,11 +29,11 @@ run are open.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| testbench, twelve runs on the RTL | all pass | 12 of 12 pass | `signoff --only lock,design,bench,mutants`, 25b1b0f | closed |
-| both passes of a 512-symbol burst | 4,096 cycles | 4,093 (bench_pass_cycles) | same | closed |
-| last input sample to last symbol | 4,200 cycles | 4,142 (bench_drain_cycles) | same | closed |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | same | closed |
-| coverage, lines / branches | 90% / 90% | 99.9% / 98.7% | `signoff --only coverage`, 25b1b0f | closed |
+| testbench, twelve runs on the RTL | all pass | 12 of 12 pass | CI in a fresh clone, 4663918 | closed |
+| both passes of a 512-symbol burst | 4,096 cycles | 4,093 (bench_pass_cycles) | CI in a fresh clone, 4663918 | closed |
+| last input sample to last symbol | 4,200 cycles | 4,142 (bench_drain_cycles) | CI in a fresh clone, 4663918 | closed |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | CI in a fresh clone, 4663918 | closed |
+| coverage, lines / branches | 90% / 90% | 99.9% / 98.8% | `signoff --only coverage`, d858435 | closed |
 | logic cells at synthesis | 62,001 (1.5 x 41,334) | 58,286 | run 04, e15068e | closed |
 | placed setup slack, slow corner | -0.43 ns | -0.07 ns (TNS -0.30 ns) | run 04, e15068e | closed |
 | utilization | 52% at the end | 49.0% placed, before the tree | run 04, e15068e | open until routing |
@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/coconut_btr.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/coconut_btr.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, `signoff run --early` on the placed
 database and the layout check. Other targets:
 
