@@ -66,9 +66,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The hooks build the trunk and balance it, and the stock builder makes the trees of the hubs and
+# gates below it. CTS_ARGS replaces the cluster and distance variables, so every flag is given:
+# leaves of 8 sinks at most for the fanout limit, and no CTS rule, since the trunk gets its own.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 300 -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03

@@ -1,4 +1,434 @@
-# Timing after the clock tree
+# Clock tree balance and timing after the tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]
+set root_net [[$block findBTerm $clock_port] getNet]
+set_propagated_clock [all_clocks]
+
+set ::clock_pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+set ::clock_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set ::clock_fanout_limit 8
+set ::clock_edit_count 0
+set ::clock_dbu $dbu
+
+# Cells that pass the clock on: buffers, inverters and clock gates
+set ::clock_passing [dict create]
+foreach lib_cell [get_lib_cells */*] {
+  if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+    dict set ::clock_passing [get_name $lib_cell] 1
+  }
+}
+set ::clock_gate_masters [dict create]
+foreach cell [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
+  dict set ::clock_passing [get_property $cell ref_name] 1
+  dict set ::clock_gate_masters [get_property $cell ref_name] 1
+}
+
+# Centre of a cell
+proc clock_cell_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Late arrival of the clock at a pin, in ns
+proc clock_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Loads and driver of a net
+proc clock_loads {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Walk the tree under a net. Each net is kept with the entry above it, which is the hub buffer
+# or clock gate that the trunk drives, and each sink pin is listed with its net and entry.
+proc clock_walk {net entry} {
+  dict set ::clock_nets [$net getName] [list $net $entry]
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {![dict exists $::clock_passing [[$inst getMaster] getName]]} {
+      lappend ::clock_sinks [list $iterm $net $entry]
+      continue
+    }
+    set next $entry
+    if {[dict exists $::clock_entries [$inst getName]]} {
+      set next [$inst getName]
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        clock_walk [$output getNet] $next
+      }
+    }
+  }
+}
+
+proc clock_walk_all {roots} {
+  set ::clock_nets [dict create]
+  set ::clock_sinks {}
+  foreach root $roots {
+    clock_walk $root ""
+  }
+}
+
+# Time the tree: the sink arrivals under each entry, and the ungated nets that can take a load,
+# with their place, arrival and fanout. Padding is too weak to drive more.
+proc clock_measure {root} {
+  estimate_parasitics -placement
+  clock_walk_all [list $root]
+  set ::clock_entry_times [dict create]
+  foreach sink $::clock_sinks {
+    lassign $sink iterm net entry
+    dict lappend ::clock_entry_times $entry [clock_arrival $iterm]
+  }
+  set ::clock_taps {}
+  dict for {name record} $::clock_nets {
+    lassign $record net entry
+    set driver [clock_driver $net]
+    if {$driver eq "" || [[$driver getInst] getMaster] in [list $::clock_pad_master $::clock_delay_master]} {
+      continue
+    }
+    if {$entry ne "" && ![string match clock_hub_* $entry]} {
+      continue
+    }
+    lassign [clock_cell_xy [$driver getInst]] x y
+    lappend ::clock_taps [list $net $x $y [clock_arrival $driver] [llength [clock_loads $net]]]
+  }
+}
+
+# Create a buffer at a point, driven from a net, with a new output net
+proc clock_new_buffer {block master x y input_net} {
+  set index [incr ::clock_edit_count]
+  set inst [odb::dbInst_create $block $master clock_tree_$index]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_tree_net_$index]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+# Drive a pin from a net through padding placed at the pin: delay cells for the whole steps
+# that they give, then buffers. A buffer always drives the pin, so its clock slew stays sharp.
+proc clock_hang {block iterm net delay} {
+  lassign [clock_cell_xy [$iterm getInst]] x y
+  set cells [expr {max(0, int(floor(($delay - 0.5 * $::clock_pad_delay) / $::clock_delay_cell_delay)))}]
+  set pads [expr {int(round(($delay - $cells * $::clock_delay_cell_delay) / $::clock_pad_delay))}]
+  if {$cells && !$pads} {
+    set pads 1
+  }
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set net [clock_new_buffer $block $::clock_delay_master $x $y $net]
+  }
+  for {set pad 0} {$pad < $pads} {incr pad} {
+    set net [clock_new_buffer $block $::clock_pad_master $x $y $net]
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# The net that best gives a pin at (x y) its required arrival: the latest within reach that is
+# not late, with its slack, which padding makes up
+proc clock_tap {x y required} {
+  set best {}
+  foreach tap $::clock_taps {
+    lassign $tap net tap_x tap_y time fanout
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::clock_dbu)}]
+    set slack [expr {$required - $time - 0.0001 * $distance}]
+    set cost [expr {$slack + 0.0002 * $distance}]
+    if {$fanout < $::clock_fanout_limit && $distance < 600 && $slack >= 0 && ($best eq "" || $cost < [lindex $best 0])} {
+      set best [list $cost $net $slack]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Take a padding cell out from in front of a pin, if it has one of its own. Delay cells only go
+# with the whole padding, so that a buffer always drives the pin.
+proc clock_unpad {iterm {whole 0}} {
+  set net [$iterm getNet]
+  set driver [clock_driver $net]
+  if {$driver eq "" || [llength [clock_loads $net]] != 1} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![string match clock_tree_* [$inst getName]] || $master ni [list $::clock_pad_master $::clock_delay_master]} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  set before [clock_driver $input]
+  if {!$whole && ($master eq $::clock_delay_master || ($before ne "" && [[$before getInst] getMaster] eq $::clock_delay_master))} {
+    return 0
+  }
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  $iterm connect $input
+  return 1
+}
+
+# Width plus height of the box around a set of points {x y ...}, in um
+proc clock_span {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::clock_dbu)}]
+}
+
+# Split a net into groups of at most a given size and span, halved as the trunk hook halves its
+# ends, and drive each group from a copy of the net's driver placed among its loads. The copies
+# share the driver's input, so the loads keep their level. A clock gate is never copied.
+proc clock_split {block net limit {span 1e9}} {
+  set loads [clock_loads $net]
+  set driver [clock_driver $net]
+  if {$driver eq "" || [llength $loads] < 2} {
+    return 0
+  }
+  set groups [list [lmap iterm $loads { concat [clock_cell_xy [$iterm getInst]] [list $iterm] }]]
+  if {[llength $loads] <= $limit && [clock_span [lindex $groups 0]] <= $span} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {[dict exists $::clock_gate_masters [[$inst getMaster] getName]]} {
+    puts "Clock tree: [$net getName] keeps [llength $loads] loads behind clock gate [$inst getName]"
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  set done {}
+  while {[llength $groups]} {
+    set group [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    if {[llength $group] > $limit || ([llength $group] > 1 && [clock_span $group] > $span)} {
+      lappend groups {*}[clock_trunk_halves $group]
+    } else {
+      lappend done $group
+    }
+  }
+  foreach group [lrange $done 1 end] {
+    set x [clock_mean [lmap point $group { lindex $point 0 }]]
+    set y [clock_mean [lmap point $group { lindex $point 1 }]]
+    set copy [clock_new_buffer $block [$inst getMaster] $x $y $input]
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $copy
+    }
+  }
+  return [expr {[llength $done] - 1}]
+}
+
+# Entries of the trunk: the hubs and the clock gates, each by its input pin
+set ::clock_entries [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clock_hub_* [$inst getName]]} {
+    dict set ::clock_entries [$inst getName] [$inst findITerm A]
+  }
+}
+foreach iterm $::clock_gate_pins {
+  dict set ::clock_entries [[$iterm getInst] getName] $iterm
+}
+
+# Roots of the clock trees, one for each clock port
+set roots {}
+foreach clock [all_clocks] {
+  lappend roots [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
+}
+
+# Keep spare fanout at the leaves of the north-east corner, where revision B moves flops
+source $::env(FLOORPLAN_DIR)/guides.tcl
+lassign [lmap value $revision_b_area { expr {round($value * $dbu)} }] spare_x0 spare_y0
+set spare_limit 4
+set copies 0
+clock_walk_all $roots
+foreach sink $::clock_sinks {
+  set net [lindex $sink 1]
+  set driver [clock_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [clock_cell_xy [$driver getInst]] x y
+  if {$x >= $spare_x0 && $y >= $spare_y0} {
+    incr copies [clock_split $block $net $spare_limit]
+  }
+}
+puts "Clock tree: $copies leaf copies for spare fanout in the north-east corner"
+
+# Split every leaf net whose sinks spread over more than 150 um, which slows the clock edge at
+# the far ones, and every clock net over the fanout limit. A copy adds a load to the net above,
+# so repeat until none is over.
+set leaf_span 150
+set copies 0
+clock_walk_all $roots
+foreach net [lsort -unique [lmap sink $::clock_sinks { lindex $sink 1 }]] {
+  incr copies [clock_split $block $net $::clock_fanout_limit $leaf_span]
+}
+puts "Clock tree: $copies leaf copies for the span of the leaves"
+set copies 0
+set more 1
+while {$more} {
+  set more 0
+  clock_walk_all $roots
+  dict for {name record} $::clock_nets {
+    incr more [clock_split $block [lindex $record 0] $::clock_fanout_limit]
+  }
+  incr copies $more
+}
+puts "Clock tree: $copies buffer copies for the fanout limit"
+
+# The target arrival is that of the latest entry
+clock_measure $root_net
+set target 0.0
+dict for {entry times} $::clock_entry_times {
+  if {$entry ne "" && [clock_mean $times] > $target} {
+    set target [clock_mean $times]
+    set latest $entry
+  }
+}
+puts [format "Clock tree: target arrival %.3f ns, from %s" $target $latest]
+
+# Pad each entry up to the target. The first round learns what a padding buffer and a delay
+# cell give, and the later ones trim what is still off by more than half a buffer: padding is
+# added to the early entries and taken off the late ones, and a late entry with none to take
+# off moves to an earlier net. Each round is legalized before it is timed, since the padding
+# is stacked at its pin until then.
+set ::clock_pad_delay 0.14
+set ::clock_delay_cell_delay 0.6
+foreach round {1 2 3} {
+  set added 0
+  set removed 0
+  set moved 0
+  dict for {entry times} $::clock_entry_times {
+    if {$entry eq ""} {
+      continue
+    }
+    set iterm [dict get $::clock_entries $entry]
+    set delay [expr {$target - [clock_mean $times]}]
+    if {$delay > 0.5 * $::clock_pad_delay} {
+      clock_hang $block $iterm [$iterm getNet] $delay
+      incr added
+    }
+    set below [expr {[clock_mean $times] - [clock_arrival $iterm]}]
+    while {$delay < -0.5 * $::clock_pad_delay && [clock_unpad $iterm]} {
+      set delay [expr {$delay + $::clock_pad_delay}]
+      incr removed
+    }
+    if {$delay < -0.5 * $::clock_pad_delay} {
+      while {[clock_unpad $iterm 1]} {
+        incr removed
+      }
+      lassign [clock_cell_xy [$iterm getInst]] x y
+      lassign [clock_tap $x $y [expr {$target - $below}]] net slack
+      if {$net ne ""} {
+        clock_hang $block $iterm $net $slack
+        incr moved
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  clock_measure $root_net
+  if {$round == 1} {
+    foreach {master name} [list $::clock_pad_master ::clock_pad_delay $::clock_delay_master ::clock_delay_cell_delay] {
+      set steps {}
+      foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $master && [string match clock_tree_* [$inst getName]]} {
+          set output [[$inst findITerm X] getNet]
+          lappend steps [expr {[clock_arrival [lindex [clock_loads $output] 0]] - [clock_arrival [$inst findITerm A]]}]
+        }
+      }
+      if {[llength $steps]} {
+        set $name [clock_mean $steps]
+      }
+    }
+  }
+  puts [format "Clock tree: round %d padded %d entries, took %d buffers off and moved %d; buffer %.3f ns, delay cell %.3f ns" \
+    $round $added $removed $moved $::clock_pad_delay $::clock_delay_cell_delay]
+}
+
+# Hang each SRAM clock pin on a near net that reaches it a little ahead of the registers, which
+# the read path and the SRAM input hold both gain from. A net 500 um away costs as much as
+# 0.1 ns off the aim.
+set sram_lead 0.15
+foreach iterm $::clock_sram_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  foreach tap $::clock_taps {
+    lassign $tap net tap_x tap_y time fanout
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set cost [expr {abs($target - $sram_lead - $time) + 0.0002 * $distance}]
+    if {$fanout < $::clock_fanout_limit && ($best eq "" || $cost < [lindex $best 0])} {
+      set best [list $cost $net]
+    }
+  }
+  set net [lindex $best 1]
+  $iterm connect $net
+  set index [lsearch -exact -index 0 $::clock_taps $net]
+  lset ::clock_taps $index 4 [expr {[lindex $::clock_taps $index 4] + 1}]
+}
+
+# Give the nets that drive only clock cells a double width and spacing on Metal4 and Metal5
+set tech [ord::get_db_tech]
+set rule_widths {}
+set rule_spacings {}
+foreach name {Metal4 Metal5} {
+  set layer [$tech findLayer $name]
+  lappend rule_widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend rule_spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+}
+create_ndr -name clock_trunk -width $rule_widths -spacing $rule_spacings
+set ndr [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+clock_walk_all $roots
+dict for {name record} $::clock_nets {
+  set net [lindex $record 0]
+  set loads [clock_loads $net]
+  set passing [lmap iterm $loads { expr {[dict exists $::clock_passing [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]} }]
+  if {[llength $loads] && [llength $passing] == [llength $loads]} {
+    $net setNonDefaultRule $ndr
+    incr trunk_nets
+  }
+}
+puts "Clock tree: double width and spacing on $trunk_nets nets that drive clock cells"
+
+# Report the spread of the sinks and the entries still off the target
+clock_measure $root_net
+set all {}
+set off 0
+dict for {entry times} $::clock_entry_times {
+  lappend all {*}$times
+  set mean [clock_mean $times]
+  if {$entry ne "" && abs($mean - $target) > 0.5 * $::clock_pad_delay} {
+    puts [format "Clock tree: %s, %d sinks, %.3f to %.3f ns, mean %.3f" $entry [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+    incr off
+  }
+}
+set sram [lmap iterm $::clock_sram_pins { clock_arrival $iterm }]
+puts [format "Clock tree: %d sinks from %.3f to %.3f ns, %d entries off the target, SRAM clock pins %.3f to %.3f ns" \
+  [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $off \
+  [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram]]
+if {$::env(CTS_SNAPSHOTS)} {
+  save_progress 4_1_clock_tree
+}
 
 # Port budgets follow the built tree, so read the constraints again with propagated clocks
 # before the repair that the stock step was told to skip.
@@ -7,7 +437,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Report the tree before repair
-report_clock_latency -clock clk
+report_clock_latency -clocks clk
 puts "Mean clk arrival at the registers: [mean_clock_arrival clk slow] ns (slow), [mean_clock_arrival clk fast] ns (fast)"
 
 # Repair and legalize
