@@ -24,8 +24,13 @@ corner left free for revision B.
 
 The design is **not signed off**. The RTL, reference model, testbench,
 constraints and flow through placement exist and are checked as the table
-says. Timing at placement, the clock tree, routing, GDS and a whole sign-off
-run are open.
+says; placed timing is within its margin and a trial clock tree meets skew
+and insertion. Timing repair after the tree, routing, GDS, static IR drop,
+DRC, LVS and a whole sign-off run are open. The power grid lacks the planned
+Metal5 stripes over the core (the grid generator stalled with them): only the
+macro grid over the SRAMs uses Metal5 so far. Figures are from the commits
+named in the table; this README was last brought up to date at the commit
+that follows b05f86b.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -42,8 +47,8 @@ run are open.
 | scan chain on ring_clk | 1 | 79 flops, flush passes | run 03, 17dec14 | closed |
 | no unknown control output after reset | none | none (Icarus, RTL) | `make four-state`, e15068e | closed |
 | constraints, early sign-off | sdc, constrained, exceptions pass | 23/23, 19/19, 3/3 | run 03, 17dec14 | closed |
-| clock skew, slow corner | 0.6 ns | TREE_SKEW | TREE_RUN | open |
-| clock insertion delay, slow corner | 2.7 ns | TREE_INSERTION | TREE_RUN | open |
+| clock skew, slow corner | 0.6 ns | 0.441 ns (trial tree) | run 05, 17dec14 | open until the routed tree |
+| clock insertion delay, slow corner | 2.7 ns | 2.640 ns largest, 2.422 ns mean (trial tree) | run 05, 17dec14 | open until the routed tree |
 | setup and hold at every corner, routed | 0 | not run | | open |
 | static IR drop per rail | 3% | not run | | open |
 | routing, antennas, DRC, LVS | clean | not run | | open |
