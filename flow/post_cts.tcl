@@ -105,7 +105,7 @@ proc clock_measure {root} {
       continue
     }
     lassign [clock_cell_xy [$driver getInst]] x y
-    lappend ::clock_taps [list $net $x $y [clock_arrival $driver] [llength [clock_loads $net]]]
+    lappend ::clock_taps [list $net $x $y [clock_arrival $driver] [llength [clock_loads $net]] $entry]
   }
 }
 
@@ -143,16 +143,19 @@ proc clock_hang {block iterm net delay} {
   $iterm connect $net
 }
 
-# The net that best gives a pin at (x y) its required arrival: the latest within reach that is
-# not late, with its slack, which padding makes up
-proc clock_tap {x y required} {
+# The net that best gives an entry at (x y) its required arrival: the latest within reach that
+# is not late and not under the entry itself, with its slack, which padding makes up
+proc clock_tap {x y required entry} {
   set best {}
   foreach tap $::clock_taps {
-    lassign $tap net tap_x tap_y time fanout
+    lassign $tap net tap_x tap_y time fanout owner
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::clock_dbu)}]
     set slack [expr {$required - $time - 0.0001 * $distance}]
     set cost [expr {$slack + 0.0002 * $distance}]
-    if {$fanout < $::clock_fanout_limit && $distance < 600 && $slack >= 0 && ($best eq "" || $cost < [lindex $best 0])} {
+    if {$owner eq $entry || $fanout >= $::clock_fanout_limit || $distance >= 600 || $slack < 0} {
+      continue
+    }
+    if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net $slack]
     }
   }
@@ -193,8 +196,9 @@ proc clock_span {points} {
 }
 
 # Split a net into groups of at most a given size and span, halved as the trunk hook halves its
-# ends, and drive each group from a copy of the net's driver placed among its loads. The copies
-# share the driver's input, so the loads keep their level. A clock gate is never copied.
+# ends. The driver keeps the group nearest to it, and a copy of it drives each other group from
+# among its loads. The copies share the driver's input, so the loads keep their level. A clock
+# gate is never copied.
 proc clock_split {block net limit {span 1e9}} {
   set loads [clock_loads $net]
   set driver [clock_driver $net]
@@ -221,7 +225,15 @@ proc clock_split {block net limit {span 1e9}} {
       lappend done $group
     }
   }
-  foreach group [lrange $done 1 end] {
+  lassign [clock_cell_xy $inst] driver_x driver_y
+  set nearest [lindex [lsort -real -index 0 [lmap group $done {
+    list [expr {abs([clock_mean [lmap point $group { lindex $point 0 }]] - $driver_x) +
+      abs([clock_mean [lmap point $group { lindex $point 1 }]] - $driver_y)}] $group
+  }]] 0 1]
+  foreach group $done {
+    if {$group eq $nearest} {
+      continue
+    }
     set x [clock_mean [lmap point $group { lindex $point 0 }]]
     set y [clock_mean [lmap point $group { lindex $point 1 }]]
     set copy [clock_new_buffer $block [$inst getMaster] $x $y $input]
@@ -292,12 +304,27 @@ while {$more} {
 }
 puts "Clock tree: $copies buffer copies for the fanout limit"
 
-# The target arrival is that of the latest entry
+# The target arrival is that of the latest entry, where each entry may move to the earliest
+# net within reach. The late ones move in the first round below.
 clock_measure $root_net
 set target 0.0
 dict for {entry times} $::clock_entry_times {
-  if {$entry ne "" && [clock_mean $times] > $target} {
-    set target [clock_mean $times]
+  if {$entry eq ""} {
+    continue
+  }
+  set iterm [dict get $::clock_entries $entry]
+  set mean [clock_mean $times]
+  set below [expr {$mean - [clock_arrival $iterm]}]
+  lassign [clock_cell_xy [$iterm getInst]] x y
+  foreach tap $::clock_taps {
+    lassign $tap net tap_x tap_y time fanout owner
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    if {$owner ne $entry && $fanout < $::clock_fanout_limit && $distance < 600} {
+      set mean [expr {min($mean, $time + 0.0001 * $distance + $below)}]
+    }
+  }
+  if {$mean > $target} {
+    set target $mean
     set latest $entry
   }
 }
@@ -334,7 +361,7 @@ foreach round {1 2 3} {
         incr removed
       }
       lassign [clock_cell_xy [$iterm getInst]] x y
-      lassign [clock_tap $x $y [expr {$target - $below}]] net slack
+      lassign [clock_tap $x $y [expr {$target - $below}] $entry] net slack
       if {$net ne ""} {
         clock_hang $block $iterm $net $slack
         incr moved
@@ -363,8 +390,8 @@ foreach round {1 2 3} {
 }
 
 # Hang each SRAM clock pin on a near net that reaches it a little ahead of the registers, which
-# the read path and the SRAM input hold both gain from. A net 500 um away costs as much as
-# 0.1 ns off the aim.
+# the read path and the SRAM input hold both gain from. A net 100 um away costs as much as
+# 0.1 ns off the aim, since a long wire slows the clock edge at the pin.
 set sram_lead 0.15
 foreach iterm $::clock_sram_pins {
   set box [$iterm getBBox]
@@ -374,7 +401,7 @@ foreach iterm $::clock_sram_pins {
   foreach tap $::clock_taps {
     lassign $tap net tap_x tap_y time fanout
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set cost [expr {abs($target - $sram_lead - $time) + 0.0002 * $distance}]
+    set cost [expr {abs($target - $sram_lead - $time) + 0.001 * $distance}]
     if {$fanout < $::clock_fanout_limit && ($best eq "" || $cost < [lindex $best 0])} {
       set best [list $cost $net]
     }

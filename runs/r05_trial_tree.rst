@@ -27,3 +27,13 @@ trial. Their full tree step with post-tree repair had not finished when this
 was written: repair was at -1.0 ns of setup on the SRAM read-data capture
 registers, whose clock now arrives after the macros'. Not run: hold repair,
 routing of the tree, the fast-corner hold check.
+
+The committed hooks were then run whole (ORFS do-cts, 15 min 38 s on 4
+threads, same placement): clk insertion 2.185 to 2.583 ns (mean 2.428) and
+skew 0.399 ns at the slow corner, 0.987 to 1.172 ns and 0.185 ns at the fast
+corner; SRAM clock pins 2.185 to 2.481 ns; ring_clk skew 0.054 ns; worst clock
+fanout 8; clock-pin slew at most 84 ps at typical; 53 north-east leaves with at
+most 4 sinks. The tree holds 4,741 buffers, inverters and delay cells. After
+the post-tree repair, setup misses by 0.94 ns (TNS -441 ns over 1,726
+endpoints; an SRAM read capture and the reset and scan_en fanout chains) and
+hold is +0.03 ns. All figures rest on placement parasitics, not routed SPEF.

@@ -47,8 +47,8 @@ that follows b05f86b.
 | scan chain on ring_clk | 1 | 79 flops, flush passes | run 03, 17dec14 | closed |
 | no unknown control output after reset | none | none (Icarus, RTL) | `make four-state`, e15068e | closed |
 | constraints, early sign-off | sdc, constrained, exceptions pass | 23/23, 19/19, 3/3 | run 03, 17dec14 | closed |
-| clock skew, slow corner | 0.6 ns | 0.441 ns (trial tree) | run 05, 17dec14 | open until the routed tree |
-| clock insertion delay, slow corner | 2.7 ns | 2.640 ns largest, 2.422 ns mean (trial tree) | run 05, 17dec14 | open until the routed tree |
+| clock skew, slow corner | 0.6 ns | 0.399 ns (trial tree, placement parasitics) | run 05, 17dec14 | open until the routed tree |
+| clock insertion delay, slow corner | 2.7 ns | 2.583 ns largest, 2.428 ns mean (trial tree) | run 05, 17dec14 | open until the routed tree |
 | setup and hold at every corner, routed | 0 | not run | | open |
 | static IR drop per rail | 3% | not run | | open |
 | routing, antennas, DRC, LVS | clean | not run | | open |
