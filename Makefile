@@ -19,15 +19,22 @@ SIGNOFF_CONFIG ?= signoff/coconut_btr.toml
 SYNTH_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Synthesis constraints/coconut_btr_func.sdc $(FLOW_RTL)
 FLOORPLAN_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Floorplan,Macros,Power\ grid,Placement,Routing flow/floorplan.py flow/settings.py flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/post_floorplan.tcl flow/post_macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Routing flow/post_global_place.tcl flow/post_detail_place.tcl
+PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Routing flow/post_global_place.tcl flow/post_detail_place.tcl flow/fanout_trees.tcl
+GRT_INPUTS = flow/config.mk@Design,Corners,Routing flow/fastroute.tcl constraints/coconut_btr_func.sdc
+ROUTE_INPUTS = flow/config.mk@Design,Corners,Routing,Finishing flow/pre_detail_route.tcl
+FINAL_INPUTS = flow/config.mk@Design,Corners,Finishing
 CTS_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Routing flow/pre_cts.tcl flow/post_cts.tcl $(FLOW_BUILD)/floorplan/guides.tcl constraints/coconut_btr_func.sdc
 
-.PHONY: synth floorplan place cts-trial early feed-points check-layout test-check-layout FORCE
+.PHONY: synth floorplan place cts cts-trial grt route final early feed-points check-layout test-check-layout FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
-cts-trial: $(FLOW_RESULTS)/4_cts.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+cts-trial: cts
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
 
 # Stamps change only with the content of their inputs
 $(FLOW_STAMPS)/synth.sha: FORCE
@@ -42,6 +49,15 @@ $(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 $(FLOW_STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(CTS_INPUTS)
 
+$(FLOW_STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(GRT_INPUTS)
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(ROUTE_INPUTS)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(FINAL_INPUTS)
+
 # Synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -55,9 +71,21 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha
 	$(ORFS) do-place
 
-# Trial clock tree
+# Clock tree and its timing repair
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-cts
+
+# Global routing with timing and antenna repair
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+# Filler cells, detailed routing and antenna repair
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, parasitics and GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha
+	$(ORFS) do-finish do-gds
 
 # Constraints on the placed design
 early: $(FLOW_RESULTS)/3_place.odb
@@ -113,3 +141,27 @@ picture: $(FLOW_RESULTS)/3_place.odb
 .PHONY: placed-timing
 placed-timing: $(FLOW_RESULTS)/3_place.odb
 	PLACED_DB=$< $(OPENROAD) -threads $(NUM_CORES) -no_splash -exit flow/report_placed.tcl | tee $(FLOW_BUILD)/placed_timing.log
+
+# Sign-off: the whole run of the sign-off command on the final database and GDS, then the
+# project's own checks of the final netlist: clock tree, floorplan and scan targets, scan flush
+# through every chain and the four-state reset simulation.
+.PHONY: signoff signoff-run final-checks clock-report-final check-layout-final scan-flush-final four-state-final
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+signoff: signoff-run final-checks
+
+signoff-run: $(FLOW_RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG)
+
+final-checks: clock-report-final check-layout-final scan-flush-final four-state-final
+
+clock-report-final: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON) scripts/clock_report.py $(FINAL_DB) | tee $(FLOW_BUILD)/clock_report_final.log
+
+check-layout-final: $(FLOW_RESULTS)/6_final.gds
+	$(OPENROAD) -python -no_splash -exit flow/check_layout.py --config flow/config.mk $(FINAL_DB) | tee $(FLOW_BUILD)/check_layout_final.log
+
+scan-flush-final: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON) scripts/scan_flush.py $(FINAL_DB) --build build/checks/scan_flush_final | tee $(FLOW_BUILD)/scan_flush_final.log
+
+four-state-final: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON) scripts/four_state.py $(FINAL_DB) --build build/checks/four_state_final | tee $(FLOW_BUILD)/four_state_final.log

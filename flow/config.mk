@@ -73,7 +73,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
@@ -81,3 +81,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Finishing
+# Plain filler cells only: decap cells break Metal1 spacing (M1.b) beside some cells. They are
+# placed before detailed routing, so the router sees them.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl

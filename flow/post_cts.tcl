@@ -389,11 +389,39 @@ foreach round {1 2 3} {
     $round $added $removed $moved $::clock_pad_delay $::clock_delay_cell_delay]
 }
 
-# Hang each SRAM clock pin on a near net that reaches it a little ahead of the registers, which
-# the read path and the SRAM input hold both gain from. A net 100 um away costs as much as
-# 0.1 ns off the aim, since a long wire slows the clock edge at the pin.
-set sram_lead 0.15
+# Hang each SRAM clock pin on a near net that reaches it ahead of the registers that capture
+# its read data, by up to the 0.3 ns that the physical plan allows: the read path is the
+# tightest in the block (a 7 ns access at the slow corner), and the SRAM input hold gains too.
+# The aim is the mean clock arrival of those registers less the lead. A clock pin whose port
+# reads nothing (the buffers' write ports) aims at the target less the lead. A net 100 um away
+# costs as much as 0.1 ns off the aim, since a long wire slows the clock edge at the pin.
+set sram_lead 0.25
+proc sram_capture_arrival {iterm} {
+  set inst [$iterm getInst]
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set outputs [get_pins -quiet [$inst getName]/${port}_DOUT*]
+  if {![llength $outputs]} {
+    return ""
+  }
+  set times {}
+  foreach end [all_fanout -from $outputs -endpoints_only -flat] {
+    set capture [[sta::sta_to_db_pin $end] getInst]
+    set clock [$capture findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      lappend times [clock_arrival $clock]
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [clock_mean $times]
+}
 foreach iterm $::clock_sram_pins {
+  set aim [sram_capture_arrival $iterm]
+  if {$aim eq ""} {
+    set aim $target
+  }
+  set aim [expr {$aim - $sram_lead}]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -401,7 +429,7 @@ foreach iterm $::clock_sram_pins {
   foreach tap $::clock_taps {
     lassign $tap net tap_x tap_y time fanout
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set cost [expr {abs($target - $sram_lead - $time) + 0.001 * $distance}]
+    set cost [expr {abs($aim - $time) + 0.001 * $distance}]
     if {$fanout < $::clock_fanout_limit && ($best eq "" || $cost < [lindex $best 0])} {
       set best [list $cost $net]
     }
@@ -410,6 +438,7 @@ foreach iterm $::clock_sram_pins {
   $iterm connect $net
   set index [lsearch -exact -index 0 $::clock_taps $net]
   lset ::clock_taps $index 4 [expr {[lindex $::clock_taps $index 4] + 1}]
+  puts [format "Clock tree: %s/%s aims at %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $aim]
 }
 
 # Give the nets that drive only clock cells a double width and spacing on Metal4 and Metal5

@@ -1,4 +1,7 @@
-# Placement timing repair and grid check
+# Reset and scan-enable trees, placement timing repair and grid check
+
+# Rebuild the reset and scan_en nets as balanced trees of strong buffers
+source $::env(FLOW_DIR)/fanout_trees.tcl
 
 # Repair setup on the placed design with placement parasitics, so that placed
 # timing is judged after the usual placement optimization, then legalize again.
