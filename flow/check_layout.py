@@ -78,16 +78,22 @@ def check_utilization(block, dbu, target, tolerance):
     core = block.getCoreArea()
     core_area = microns(core.dx(), dbu) * microns(core.dy(), dbu)
     cell_area = macro_area = 0.0
+    fillers = diodes = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = microns(master.getWidth(), dbu) * microns(master.getHeight(), dbu)
         if master.isBlock():
             macro_area += area
-        elif not master.isFiller():
+        elif master.isFiller():
+            fillers += 1
+        elif master.getType() == "CORE_ANTENNACELL":
+            diodes += 1
+        else:
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print(f"  cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2, "
           f"core {core_area / 1e6:.3f} mm2, utilization {utilization:.1f}%")
+    print(f"  {fillers} filler and {diodes} antenna diode cells left out of the cell area")
     if abs(utilization - target) > tolerance:
         fail(f"utilization {utilization:.1f}%, outside {target:.0f} +- {tolerance:.0f}%")
 

@@ -399,17 +399,40 @@ set sram_lead 0.25
 proc sram_capture_arrival {iterm} {
   set inst [$iterm getInst]
   set port [string index [[$iterm getMTerm] getName] 0]
-  set outputs [get_pins -quiet [$inst getName]/${port}_DOUT*]
-  if {![llength $outputs]} {
-    return ""
-  }
-  set times {}
-  foreach end [all_fanout -from $outputs -endpoints_only -flat] {
-    set capture [[sta::sta_to_db_pin $end] getInst]
-    set clock [$capture findITerm CLK]
-    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-      lappend times [clock_arrival $clock]
+  set nets {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [string match ${port}_DOUT* [[$output getMTerm] getName]]} {
+      lappend nets [$output getNet]
     }
+  }
+
+  # Follow the read data through the logic ahead of the registers, a few levels deep
+  set times {}
+  set seen [dict create]
+  for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || [dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock]} {
+          continue
+        }
+        dict set seen [$cell getName] 1
+        set clock [$cell findITerm CLK]
+        if {$clock ne "NULL"} {
+          if {[$clock getNet] ne "NULL"} {
+            lappend times [clock_arrival $clock]
+          }
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
   }
   if {![llength $times]} {
     return ""
@@ -418,7 +441,7 @@ proc sram_capture_arrival {iterm} {
 }
 foreach iterm $::clock_sram_pins {
   set aim [sram_capture_arrival $iterm]
-  if {$aim eq ""} {
+  if {$aim eq "" || abs($aim - $target) > 1.0} {
     set aim $target
   }
   set aim [expr {$aim - $sram_lead}]

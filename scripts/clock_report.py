@@ -59,7 +59,7 @@ def read_walk(path):
         words = line.split()
         if words[0] == "clock":
             current = clocks[words[1]] = {"source": words[2], "propagated": words[3] == "1",
-                                          "nets": {}, "cells": {}, "sinks": {}}
+                                          "nets": {}, "cells": {}, "sinks": {}, "diodes": {}}
         elif words[0] == "net":
             name, driver, fanout, depth = words[1:]
             current["nets"][name] = {"driver": driver, "fanout": int(fanout), "depth": int(depth)}
@@ -74,6 +74,8 @@ def read_walk(path):
                                       "late": None if late == "none" else float(late),
                                       "early": None if early == "none" else float(early),
                                       "checked": checked == "1", "inversions": int(inversions)}
+        elif words[0] == "diode":
+            current["diodes"][words[1]] = words[2]
     return clocks
 
 
@@ -254,6 +256,11 @@ def main():
         for sink in data[clock]["sinks"].values():
             kinds[sink["kind"]] = kinds.get(sink["kind"], 0) + 1
         print(f"{clock}: " + ", ".join(f"{count} {kind} pins" for kind, count in sorted(kinds.items())))
+        diodes = data[clock]["diodes"]
+        if diodes:
+            nets = len(set(diodes.values()))
+            print(f"{clock}: {len(diodes)} antenna {'diode' if len(diodes) == 1 else 'diodes'} on {nets} "
+                  f"{'net' if nets == 1 else 'nets'}, counted in net fanout only")
         print(f"{clock}: earliest {figures['earliest'][1]} {figures['earliest'][0]:.3f} ns, "
               f"latest {figures['latest'][1]} {figures['latest'][0]:.3f} ns")
         print(f"{clock}: {figures['leaves']} leaf nets, {figures['leaf_mean']:.1f} sinks on average, "

@@ -72,6 +72,12 @@ foreach clock [all_clocks] {
         set inverter [get_property $inst is_inverter]
         set gate [get_property $inst is_clock_gate]
 
+        # List antenna diodes apart from the sinks. They load the net and count in its fanout, but take no clock.
+        if {[[[sta::sta_to_db_inst $inst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          puts $out "diode [get_full_name $pin] $net_name"
+          continue
+        }
+
         # Sinks end the walk
         if {!$buffer && !$inverter && !$gate} {
           set pin_name [get_full_name $pin]

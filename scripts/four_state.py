@@ -67,7 +67,21 @@ def delayed_cells(source, target, delay):
 def write_netlist(database, target):
     need_tool("openroad")
     script = target.with_suffix(".tcl")
-    script.write_text(f"read_db {database}\nwrite_verilog {target}\n")
+    # Leave out the filler and decap cells. They have no signal pins, and the half million of them in a
+    # finished database slow the simulator down.
+    lines = [
+        f"read_db {database}",
+        "set spacers {}",
+        "foreach library [[ord::get_db] getLibs] {",
+        "  foreach master [$library getMasters] {",
+        "    if {[$master getType] eq \"CORE_SPACER\"} {",
+        "      lappend spacers [$master getName]",
+        "    }",
+        "  }",
+        "}",
+        f"write_verilog -remove_cells $spacers {target}",
+    ]
+    script.write_text("\n".join(lines) + "\n")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(script)],
                             capture_output=True, text=True)
     if result.returncode != 0 or not target.is_file():
@@ -103,7 +117,7 @@ def main():
         if not netlist.is_file():
             fail(f"netlist {shown(netlist)} is missing")
         if netlist.suffix == ".odb":
-            step(f"writing Verilog from {shown(netlist)}")
+            step(f"writing Verilog from {shown(netlist)}, filler and decap cells left out")
             written = build / "netlist.v"
             write_netlist(netlist, written)
             netlist = written

@@ -32,4 +32,18 @@ if damage == "chain":
             print(f"damage_layout: cut chain 0 after {first.getName()}")
             break
 
+# Route the scan_in[0] net on TopMetal1, above the signal layers
+if damage == "wire":
+    net = block.findBTerm("scan_in[0]").getNet()
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    x, y = next(iterm.getInst().getLocation() for iterm in net.getITerms())
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(net))
+    encoder.newPath(block.getTech().findLayer("TopMetal1"), "ROUTED")
+    encoder.addPoint(x, y)
+    encoder.addPoint(x, y + int(10 * dbu))
+    encoder.end()
+    print(f"damage_layout: routed {net.getName()} on TopMetal1")
+
 odb.write_db(database, target)

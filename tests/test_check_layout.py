@@ -3,6 +3,7 @@
 
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -43,12 +44,14 @@ wrong_config.write_text(re.sub(r"(?m)^export MAX_ROUTING_LAYER = .*$", "export M
                                config.read_text()))
 passed = expect_failure("signal layers up to TopMetal1", wrong_config, placed, clean_failures, r"MAX_ROUTING_LAYER")
 
-# A moved and mirrored buffer macro, and a cut scan chain
-for damage, pattern in (("macro", r"buffer \(1, 0\) is MX|off the .* grid"), ("chain", r"chain 0")):
+# A moved and mirrored buffer macro, a cut scan chain and a net routed on TopMetal1
+for damage, pattern in (("macro", r"buffer \(1, 0\) is MX|off the .* grid"), ("chain", r"chain 0"),
+                        ("wire", r"routed on TopMetal1")):
     damaged = work / f"{damage}.odb"
     subprocess.run(OPENROAD + ["tests/damage_layout.py", str(placed), str(damaged), damage], check=True,
                    capture_output=True)
     passed &= expect_failure(f"damaged {damage}", config, damaged, clean_failures, pattern)
 
+shutil.rmtree(work)
 print("test_check_layout: PASS" if passed else "test_check_layout: FAIL")
 sys.exit(0 if passed else 1)
