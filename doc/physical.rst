@@ -129,9 +129,24 @@ Power grid
 ~~~~~~~~~~
 
 The grid has Metal1 followpins on every row, horizontal Metal5 stripes and
-vertical TopMetal1 stripes, with one VDD and one VSS stripe every 100 um on
-each layer. Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
-The TopMetal1 stripes are the block's supply pins.
+vertical TopMetal1 stripes. Signals route on Metal1 to Metal5. TopMetal2
+belongs to the chip. The TopMetal1 stripes are the block's supply pins.
+
+==========  ===========  ======  =========================================
+layer       direction    width   pitch of each rail
+==========  ===========  ======  =========================================
+TopMetal1   vertical     4 um    100 um, VSS 50 um from VDD
+Metal5      horizontal   2 um    98.28 um (26 rows), VSS 49.14 um from VDD
+Metal1      horizontal   0.44    every row boundary (followpins)
+==========  ===========  ======  =========================================
+
+Metal5 runs parallel to the followpins, so each Metal5 stripe lies in the
+middle of a row, between a VDD and a VSS rail, and joins the grid where the
+TopMetal1 stripes cross it. Two other arrangements failed in run 06. A stripe
+centred on a rail of its own net and joined to it along its length became a via
+array as long as the core, which closed Metal2 to Metal4 to vertical routing,
+and a stripe wide enough to cover rails of both nets cut off the other net's
+via stacks to TopMetal1.
 
 The SRAM supply pins are vertical Metal4 bars. ``VSS!`` runs the full height,
 ``VDD!`` fills a band next to the pin edge (47.0 um on the buffer macro,

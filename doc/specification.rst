@@ -606,4 +606,13 @@ burst ready (last word stored) to its first interpolant     32 cycles
 a backward-pass interpolant selected to its ``sym_valid``   16 cycles
 =========================================================  ==============
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e15068e, the last commit that changed ``rtl/``.
+Run 06 took it through the clock tree without a change to the RTL: the reset
+and scan-enable fanout, which missed recovery and setup in run 05, was rebuilt
+in the flow. Any later change to the RTL needs a reason from a report, a review
+item or a failing test, named in its commit message.
+
 .. include:: physical.rst

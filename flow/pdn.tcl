@@ -18,15 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -spacing 46.0 -offset 20.0
-# Metal5 runs parallel to the followpins, so each stripe lies over a followpin of its own net
-# and joins it along its length. Rows are 3.78 um high and the rails alternate, so a pitch of
-# 26 rows (98.28 um) keeps every VDD stripe on a VDD rail, and 13 rows (49.14 um) between
-# centres puts the VSS stripe on a VSS rail. At 2 um wide a stripe stays clear of the rails of
-# the other net beside it (3.78 um away), whose via stacks up to TopMetal1 pass it. Wider
-# stripes over rails of both nets cut those stacks off, and the grid builder stops with
-# unrepaired channels (PDN-0179).
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 98.28 -spacing 47.14 -offset 26.46
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# Metal5 runs parallel to the followpins, so each stripe lies in the middle of a row, between a
+# VDD and a VSS rail, and joins the grid only where the TopMetal1 stripes cross it. A stripe
+# over a rail of its own net and joined to it along its length was a via array the length of the
+# core, which closed Metal2 to Metal4 to vertical routing on its whole width. One wide enough to
+# cover rails of both nets cuts off the other net's via stacks, and pdngen stops with PDN-0179.
+# The pitch is 26 rows (98.28 um), and 13 rows (49.14 um) between the VDD and VSS stripes.
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 98.28 -spacing 47.14 -offset 28.35
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
