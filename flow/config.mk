@@ -82,6 +82,9 @@ export MAX_ROUTING_LAYER = Metal5
 # Reports
 export SKIP_REPORT_METRICS = 1
 
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+
 # Finishing
 # Plain filler cells only: decap cells break Metal1 spacing (M1.b) beside some cells. They are
 # placed before detailed routing, so the router sees them.

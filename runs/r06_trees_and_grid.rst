@@ -27,8 +27,8 @@ Fixes, all in the flow (commit f872838 and 8efe110):
 * The core grid gets its horizontal Metal5 stripes. A 4 um stripe over rails of
   both nets cut off the TopMetal1 via stacks of the other net and pdngen
   stopped with ``PDN-0179 Unable to repair all channels``. Stripes of 2 um,
-  each centred on a followpin of its own net at a pitch of 26 rows, join their
-  rail along its length and leave the other rails' stacks free.
+  each centred on a followpin of its own net and joined to it, passed the grid
+  check, and this run used them.
 
 The whole flow was run again from synthesis on the unchanged RTL (commit
 8efe110, 8 threads).
@@ -53,3 +53,17 @@ clock wires estimated on Metal4 and Metal5. The early sign-off run on the
 placed database passed (sdc 23/23, constrained 19/19, exceptions 3/3) and the
 layout check passed with chains of 1,568 to 1,569 flops. All timing here uses
 placement parasitics.
+
+Global routing of this database was stopped in its sixth congestion iteration.
+Its report (``congestion-5.rpt``) held 20,000 overflowed gcells, 390,000 tracks
+of vertical overflow against 32,500 horizontal, and 17,800 gcells with no
+vertical capacity at all, in rows every 49 um across the whole core::
+
+  violation type: Vertical congestion
+    comment: capacity:0 usage:2 overflow:2
+
+The Metal1-to-Metal5 connection along each stripe had become one via array as
+long as the stripe (252 arrays, the longest 2,814 um), and its Metal2 to Metal4
+landing shapes closed those layers to vertical routing. Run 07 moves the
+stripes into the middle of the rows, where they join only the TopMetal1
+stripes.

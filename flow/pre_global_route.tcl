@@ -1,0 +1,10 @@
+# Global routing capacity
+
+# Give the router more of Metal2 and Metal3 than the placer's estimate reserves. The descriptor
+# and read buses cross the SRAM block on Metal5 and in its channels, and with the placement
+# settings (0.65 and 0.5) the router still had 56,000 tracks of overflow there after five
+# rounds; with these it had none after eleven (run 07).
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
