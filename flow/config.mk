@@ -86,7 +86,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
 # Finishing
-# Plain filler cells only: decap cells break Metal1 spacing (M1.b) beside some cells. They are
-# placed before detailed routing, so the router sees them.
+# Plain filler cells only: decap cells break Metal1 spacing (M1.b) beside some cells. They go in
+# after detailed routing, since the antenna repair that follows the router has to place diodes.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl

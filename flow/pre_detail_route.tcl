@@ -1,4 +1,4 @@
-# Pins, filler cells
+# Pins
 
 # Move every pin inside the die. place_pin centres a pin on the location that the floorplan
 # gives, which lies on the die edge, so half of each pin stood outside the die.
@@ -24,8 +24,3 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Pins: $moved moved inside the die"
-
-# Place the filler cells ahead of detailed routing, so that the router sees the finished rows
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
