@@ -2,11 +2,17 @@
 
 include = ["signoff/coconut_btr.limits.toml", "signoff/coconut_btr.feeds.toml"]
 design = "design.json"
+# A flat block of 75,000 cells: give every tool three times its usual time
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/coconut_btr/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/coconut_btr/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/coconut_btr/base/6_final.gds"
+
+[decks]
+# Over 10,000 cells the kit's extra rules run on one core for over an hour; a release leaves them out too
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -12,7 +12,7 @@ on its own clock. The block is built flat, as one level.
 
 ![Placed layout, cells coloured by unit](doc/images/placed.png)
 
-The placed design of run 03 (commit 17dec14), drawn by `flow/layout_picture.py`:
+The placed design of run 06 (commit 8efe110), drawn by `flow/layout_picture.py`:
 the eight buffer SRAMs in two face-to-face row pairs around channels A and B,
 the slot-table SRAM in the south band, the matched filter (blue) and writer
 (green) in the west column, the preamble search (purple) in the north band,
@@ -22,37 +22,39 @@ corner left free for revision B.
 
 ## Status
 
-The design is **not signed off**. The RTL, reference model, testbench,
-constraints and flow through placement exist and are checked as the table
-says; placed timing is within its margin and a trial clock tree meets skew
-and insertion. Timing repair after the tree, routing, GDS, static IR drop,
-DRC, LVS and a whole sign-off run are open. The power grid lacks the planned
-Metal5 stripes over the core (the grid generator stalled with them): only the
-macro grid over the SRAMs uses Metal5 so far. Figures are from the commits
-named in the table; this README was last brought up to date at the commit
-that follows b05f86b.
+The design is **not signed off**. Run 07 takes the frozen RTL (commit
+e15068e) through placement, the clock tree, global routing and detailed
+routing with the committed flow. The placed and clock-tree figures below meet
+their targets. The whole sign-off run of the routed database, static IR drop,
+DRC and LVS are not yet recorded here, and their rows stay open until they
+are. Figures name the run and commit that made them; this README was last
+brought up to date at the commit that follows 703ed8d.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| testbench, twelve runs on the RTL | all pass | 12 of 12 pass | CI in a fresh clone, 4663918 | closed |
-| both passes of a 512-symbol burst | 4,096 cycles | 4,093 (bench_pass_cycles) | CI in a fresh clone, 4663918 | closed |
-| last input sample to last symbol | 4,200 cycles | 4,142 (bench_drain_cycles) | CI in a fresh clone, 4663918 | closed |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | CI in a fresh clone, 4663918 | closed |
-| coverage, lines / branches | 90% / 90% | 99.9% / 98.8% | `signoff --only coverage`, d858435 | closed |
-| logic cells at synthesis | 62,001 (1.5 x 41,334) | 58,286 | run 04, e15068e | closed |
-| placed setup slack, slow corner | -0.43 ns | -0.07 ns (TNS -0.30 ns) | run 04, e15068e | closed |
-| utilization | 52% at the end | 49.0% placed, before the tree | run 04, e15068e | open until routing |
-| outline | 1.5:1, long side east-west | 2,835 x 1,890 um | run 04, e15068e | set, final at RTL freeze |
-| scan chains on clk | 8, balanced within 5% | 1,568 to 1,569 (0.06%), flush passes on run 03 | run 04, e15068e | closed |
-| scan chain on ring_clk | 1 | 79 flops, flush passes | run 03, 17dec14 | closed |
-| no unknown control output after reset | none | none (Icarus, RTL) | `make four-state`, e15068e | closed |
-| constraints, early sign-off | sdc, constrained, exceptions pass | 23/23, 19/19, 3/3 | run 03, 17dec14 | closed |
-| clock skew, slow corner | 0.6 ns | 0.399 ns (trial tree, placement parasitics) | run 05, 17dec14 | open until the routed tree |
-| clock insertion delay, slow corner | 2.7 ns | 2.583 ns largest, 2.428 ns mean (trial tree) | run 05, 17dec14 | open until the routed tree |
-| setup and hold at every corner, routed | 0 | not run | | open |
-| static IR drop per rail | 3% | not run | | open |
-| routing, antennas, DRC, LVS | clean | not run | | open |
-| whole `signoff run` | SIGNOFF PASS | not run | | open |
+| testbench, twelve runs on the RTL | all pass | 12 of 12 pass | `make function`, 36fb73e | closed |
+| both passes of a 512-symbol burst | 4,096 cycles | 4,093 (bench_pass_cycles) | `make function`, 36fb73e | closed |
+| last input sample to last symbol | 4,200 cycles | 4,142 (bench_drain_cycles) | `make function`, 36fb73e | closed |
+| mutants, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | `make function`, 36fb73e | closed |
+| coverage, lines / branches | 90% / 90% | 99.9% / 98.8% | `make function`, 36fb73e | closed |
+| logic cells at synthesis | 62,001 (1.5 x 41,334) | 58,286 (62,027 with buffers and ties), size check passes | run 07, 5d58f39 | closed |
+| RTL freeze | named | e15068e | | closed |
+| placed setup slack, slow corner | -0.43 ns | -0.03 ns (TNS -0.05 ns) | run 07, 5d58f39 | closed |
+| utilization | 52% at the end | 49.8% placed (cells 1.362 mm2, run 06) | run 06, 8efe110 | open until the final database |
+| outline | 1.5:1, long side east-west | 2,835 x 1,890 um | run 07 | closed |
+| scan chains on clk | 8, balanced within 5% | 1,568 to 1,569 (0.06%) | run 06, 8efe110 | closed |
+| scan chain on ring_clk | 1 | 79 flops | run 06, 8efe110 | closed |
+| scan flush through every chain | passes | passes on the clock-tree netlist | run 06, 8efe110 | open until the final netlist |
+| no unknown control output after reset | none | none (RTL and the clock-tree netlist) | run 06, 8efe110 | open until the final netlist |
+| constraints, early sign-off | sdc, constrained, exceptions pass | 23/23, 19/19, 3/3 | run 06, 8efe110 | closed |
+| clock skew, slow corner | 0.6 ns | 0.418 ns (placement parasitics) | run 07, 5d58f39 | open until the routed tree |
+| clock insertion delay, slow corner | 2.7 ns | 2.497 ns largest, 2.340 ns mean | run 07, 5d58f39 | open until the routed tree |
+| setup and hold after the tree | 0 | setup 0.00 ns, hold +0.05 ns (placement parasitics) | run 07, 5d58f39 | closed |
+| global route | no overflow | 0 overflow; setup -0.030 ns after repair | run 07, 36fb73e | closed |
+| setup and hold at every corner, routed | 0 | not yet recorded | | open |
+| static IR drop per rail | 3% | not yet recorded | | open |
+| routing, antennas, DRC, LVS | clean | not yet recorded | | open |
+| whole `signoff run` | SIGNOFF PASS | not yet recorded | | open |
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
 the first synthesis held far more cells than the planned 31,000 at every
@@ -65,19 +67,32 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/coconut_btr.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement, `signoff run --early` on the placed
-database and the layout check. Other targets:
+the flow through placement, `signoff run --early` on the placed database and
+the layout check.
+
+The whole build, from a clean checkout to GDS and sign-off:
+
+    make signoff
+
+It runs every flow stage that is out of date, `signoff run signoff/coconut_btr.toml`
+on the final database and GDS, and then the project's own checks of the final
+netlist (clock tree, floorplan and scan targets, scan flush, four-state reset).
+On 8 to 12 threads the flow takes about two and a half hours and the sign-off
+run about an hour. Other targets:
 
 | target | what it does |
 |---|---|
 | `make cases` | regenerates the testbench vectors from the reference model |
 | `make bench` | builds and runs the twelve testbench runs (`tb/run.sh`) |
-| `make synth`, `make floorplan`, `make place`, `make cts-trial` | the flow stages, saved in `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, saved in `build/flow` |
 | `make early`, `make check-layout` | constraint and floorplan checks of the placed database |
-| `make four-state`, `make scan-flush` | the project's own reset and scan checks |
+| `make four-state`, `make scan-flush` | the project's own reset and scan checks, on the RTL and the placed database |
+| `make final-checks` | the same checks and the clock report on the final database |
+| `make picture` | the layout picture of the placed design |
 
 `build/` may be a link to a folder outside the checkout. Every stage is redone
-when the content of its inputs changes.
+when the content of its inputs changes, and each stage's thread count is set
+on the command line (`NUM_CORES`).
 
 ## Tools
 
@@ -97,7 +112,7 @@ IHP SG13G2 process kit in `$PDK_ROOT`.
 | `tests/` | generated vectors (`tests/cases/`) and the tests of the project's own checks |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | ORFS configuration, stage hooks, floorplan generator, power grid, layout check |
-| `scripts/` | the four-state reset check and the scan flush |
+| `scripts/` | the four-state reset check, the scan flush and the clock report |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, review table |
 | `runs/` | the run table and a record of each run that decided something |
