@@ -1,6 +1,10 @@
 # Coconut-BTR
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# A check piped into tee still fails the target
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 NUM_CORES ?= 4
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -155,7 +159,8 @@ signoff-run: $(FLOW_RESULTS)/6_final.gds
 final-checks: clock-report-final check-layout-final scan-flush-final four-state-final
 
 clock-report-final: $(FLOW_RESULTS)/6_final.gds
-	$(PYTHON) scripts/clock_report.py $(FINAL_DB) | tee $(FLOW_BUILD)/clock_report_final.log
+	$(PYTHON) scripts/clock_report.py $(FINAL_DB) --spef slow=$(FLOW_RESULTS)/6_final.spef --spef fast=$(FLOW_RESULTS)/6_final.spef \
+		| tee $(FLOW_BUILD)/clock_report_final.log
 
 check-layout-final: $(FLOW_RESULTS)/6_final.gds
 	$(OPENROAD) -python -no_splash -exit flow/check_layout.py --config flow/config.mk $(FINAL_DB) | tee $(FLOW_BUILD)/check_layout_final.log
