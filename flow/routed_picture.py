@@ -11,7 +11,7 @@ HEIGHT = 1000
 view = pya.LayoutView()
 view.load_layout(gds, False)
 view.load_layer_props(lyp)
-view.max_hier_levels = 0
+view.max_hier_levels = 1
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

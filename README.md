@@ -23,12 +23,23 @@ corner left free for revision B.
 ## Status
 
 The design is **not signed off**. Run 07 takes the frozen RTL (commit
-e15068e) through placement, the clock tree, global routing and detailed
-routing with the committed flow. The placed and clock-tree figures below meet
-their targets. The whole sign-off run of the routed database, static IR drop,
-DRC and LVS are not yet recorded here, and their rows stay open until they
-are. Figures name the run and commit that made them; this README was last
-brought up to date at the commit that follows 703ed8d.
+e15068e) through the whole committed flow to a routed database and GDS
+(commit 703ed8d for the route, 72fea77 for the final stage), and the whole
+sign-off run of that database is recorded below. The function, logic and
+placement checks pass. The routed database misses setup at the slow corner by
+1.145 ns on 59 endpoints and breaks the slew and capacitance limits on the
+long descriptor buses, because the flow's last timing repair worked with
+global-route parasitics and no repair round on the routed database has run
+yet. Two nets break the antenna rule, and the [[crossing]] entries of the
+sign-off configuration do not yet match the ring node's reset crossing. Each
+miss stands in `signoff/pending` with its figure. Figures name the run and
+commit that made them; this README was last brought up to date at the commit
+that follows 72fea77.
+
+![Routed layout, top-level wiring](doc/images/routed.png)
+
+The routed layout of run 07, drawn from the GDS by `flow/routed_picture.py`
+(top-level shapes and cell outlines).
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -40,20 +51,24 @@ brought up to date at the commit that follows 703ed8d.
 | logic cells at synthesis | 62,001 (1.5 x 41,334) | 58,286 (62,027 with buffers and ties), size check passes | run 07, 5d58f39 | closed |
 | RTL freeze | named | e15068e | | closed |
 | placed setup slack, slow corner | -0.43 ns | -0.03 ns (TNS -0.05 ns) | run 07, 5d58f39 | closed |
-| utilization | 52% at the end | 49.8% placed (cells 1.362 mm2, run 06) | run 06, 8efe110 | open until the final database |
+| utilization | 52% at the end | 53.7% (cells 1.569 mm2, macros 1.255 mm2, core 5.256 mm2) | run 07, `make final-checks`, 72fea77 | open: 52% needs a die of about 2,882 x 1,921 um |
 | outline | 1.5:1, long side east-west | 2,835 x 1,890 um | run 07 | closed |
-| scan chains on clk | 8, balanced within 5% | 1,568 to 1,569 (0.06%) | run 06, 8efe110 | closed |
-| scan chain on ring_clk | 1 | 79 flops | run 06, 8efe110 | closed |
-| scan flush through every chain | passes | passes on the clock-tree netlist | run 06, 8efe110 | open until the final netlist |
-| no unknown control output after reset | none | none (RTL and the clock-tree netlist) | run 06, 8efe110 | open until the final netlist |
+| scan chains on clk | 8, balanced within 5% | 1,568 to 1,569 (0.06%) on the final database | run 07, `make final-checks`, 72fea77 | closed |
+| scan chain on ring_clk | 1 | 79 flops | run 07, `make final-checks`, 72fea77 | closed |
+| scan flush through every chain | passes | passes on the final netlist (9 chains, 12,625 flops) | run 07, `make final-checks`, 72fea77 | closed |
+| no unknown control output after reset | none | none (Icarus, RTL and the final netlist) | run 07, `make final-checks`, 72fea77 | closed |
 | constraints, early sign-off | sdc, constrained, exceptions pass | 23/23, 19/19, 3/3 | run 06, 8efe110 | closed |
-| clock skew, slow corner | 0.6 ns | 0.418 ns (placement parasitics) | run 07, 5d58f39 | open until the routed tree |
-| clock insertion delay, slow corner | 2.7 ns | 2.497 ns largest, 2.340 ns mean | run 07, 5d58f39 | open until the routed tree |
+| clock skew, slow corner | 0.6 ns | 0.475 ns over 12,563 sinks, SRAM pins included | run 07, `make final-checks`, 72fea77 | closed |
+| clock insertion delay, slow corner | 2.7 ns | 2.627 ns largest, 2.419 ns mean | run 07, `make final-checks`, 72fea77 | closed |
 | setup and hold after the tree | 0 | setup 0.00 ns, hold +0.05 ns (placement parasitics) | run 07, 5d58f39 | closed |
 | global route | no overflow | 0 overflow; setup -0.030 ns after repair | run 07, 36fb73e | closed |
-| setup and hold at every corner, routed | 0 | not yet recorded | | open |
+| setup and hold at every corner, routed | 0 | setup -1.145 ns at the slow corner (59 endpoints, TNS -12.74 ns); hold and the other corners pass | run 07, `signoff run`, 72fea77 | open (pending) |
 | static IR drop per rail | 3% | not yet recorded | | open |
-| routing, antennas, DRC, LVS | clean | not yet recorded | | open |
+| routing | clean | router and sign-off routing check clean (0 violations, no open or short) | run 07, `signoff run`, 72fea77 | closed |
+| antennas | clean | 2 nets over the ratio of 200 (269.6 and 236.8) | run 07, `signoff run`, 72fea77 | open (pending) |
+| slew, capacitance and fanout limits | none over | 1,596 slew and 592 capacitance pins over at the slow corner | run 07, `signoff run`, 72fea77 | open (pending) |
+| clock-domain crossings | every crossing listed | reset crossing into the ring node unlisted | run 07, `signoff run`, 72fea77 | open (pending) |
+| DRC, LVS | clean | not yet recorded | | open |
 | whole `signoff run` | SIGNOFF PASS | not yet recorded | | open |
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
