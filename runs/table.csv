@@ -5,3 +5,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 04,e15068e,placement,-0.07,-0.30,-0.49,,,1.319,"clean rebuild of run 03's flow; RTL differs by two named selections"
 05,17dec14,trial clock tree,,,,,,,"skew 0.441 ns, insertion 2.640 ns (mean 2.422) at the slow corner, 4,289 buffers"
 06,8efe110,placement and clock tree,0.00,0.00,0.05,,,1.362,"reset and scan_en trees, core Metal5 stripes; skew 0.459 ns, insertion 2.599 ns; post-tree repair at placement parasitics"
+07,72fea77,routed and signed off in part,-1.145,-12.74,,0,0,1.569,"first routed database and GDS; skew 0.475 ns, insertion 2.627 ns, utilization 53.7%, IR drop 0.57%/0.37%; misses: slow setup, slew/cap, 2 antennas, one crossing entry, rtl matching"
