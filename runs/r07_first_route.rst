@@ -127,3 +127,14 @@ capacitance misses are the writer's descriptor registers driving buses of
 up to 2 mm to the timing loop. Both call for a repair round on the routed,
 extracted database (resizing and buffering, then an incremental route), which
 this run did not reach.
+
+The run then passed ir (VDD 0.57%, VSS 0.37%), drc (main rules, 3 of 3) and
+lvs (11 of 11), failed rtl (235 registers unmatched through 49 registers that
+synthesis merged or recoded) and ended::
+
+  figures: ... cell_area_um2=1.5728e+06 wire_length_um=7.4326e+06 power_mw=92.301
+           period_ns=8.68 setup_slack_ns=-1.1451 hold_slack_ns=0.004166 ...
+  SIGNOFF FAIL coconut_btr (not signed off): 24 passed; failed: rtl, crossings,
+  antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Hold passes by only 4 ps, against the flow's 0.05 ns margin after the tree.

@@ -62,15 +62,23 @@ The routed layout of run 07, drawn from the GDS by `flow/routed_picture.py`
 | clock insertion delay, slow corner | 2.7 ns | 2.627 ns largest, 2.419 ns mean | run 07, `make final-checks`, 72fea77 | closed |
 | setup and hold after the tree | 0 | setup 0.00 ns, hold +0.05 ns (placement parasitics) | run 07, 5d58f39 | closed |
 | global route | no overflow | 0 overflow; setup -0.030 ns after repair | run 07, 36fb73e | closed |
-| setup and hold at every corner, routed | 0 | setup -1.145 ns at the slow corner (59 endpoints, TNS -12.74 ns); hold and the other corners pass | run 07, `signoff run`, 72fea77 | open (pending) |
+| setup and hold at every corner, routed | 0 | setup -1.145 ns at the slow corner (59 endpoints, TNS -12.74 ns); hold passes by 0.004 ns, the other corners pass | run 07, `signoff run`, 72fea77 | open (pending) |
 | static IR drop per rail | 3% | VDD 0.57% (6.8 mV), VSS 0.37% (4.5 mV), fed at 425 and 400 points where the chip's straps cross the TopMetal1 stripes | run 07, `signoff run`, 72fea77 | closed |
 | routing | clean | router and sign-off routing check clean (0 violations, no open or short) | run 07, `signoff run`, 72fea77 | closed |
 | antennas | clean | 2 nets over the ratio of 200 (269.6 and 236.8) | run 07, `signoff run`, 72fea77 | open (pending) |
 | slew, capacitance and fanout limits | none over | 1,596 slew and 592 capacitance pins over at the slow corner | run 07, `signoff run`, 72fea77 | open (pending) |
 | clock-domain crossings | every crossing listed | reset crossing into the ring node unlisted | run 07, `signoff run`, 72fea77 | open (pending) |
 | match to the RTL (rtl check) | proved | 235 registers unmatched through 49 merged or recoded ones | run 07, `signoff run`, 72fea77 | open (pending) |
-| DRC, LVS | clean | not yet recorded | | open |
-| whole `signoff run` | SIGNOFF PASS | not yet recorded | | open |
+| DRC (kit deck, main rules), LVS | clean | DRC 3 of 3 and LVS 11 of 11 pass; the SRAMs are the kit's black boxes; extra rules and density not run | run 07, `signoff run`, 72fea77 | closed |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, 5 fail (slack, electrical, antenna, crossings, rtl); power 92.3 mW | run 07, `signoff run`, 72fea77 | open (pending) |
+
+The sign-off run of run 07 took 33 minutes and wrote its figures to
+`runs/signoff.csv`. `signoff/pending` was written after that run from its
+failures, so the run's own verdict reads FAIL; the next run reads those rows.
+The kit's extra DRC rules were left out (`decks.extra_rules = false`, as a
+release of a block over 10,000 cells does) and density was not checked. The
+clock figures of the final database come from `scripts/clock_report.py` with
+the flow's extracted parasitics (nominal RC) at both corners.
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
 the first synthesis held far more cells than the planned 31,000 at every
