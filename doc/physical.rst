@@ -38,7 +38,11 @@ macro ``RM_IHPSG13_1P_256x32_c2_bm_bist``.
 
 A 1.5:1 die of 2,835 x 1,890 um with a core inset of about 10 um on every side
 gives a core of 2,814.84 x 1,867.32 um (5.256 mm2). Placement fills it to
-49.0% before the tree. The outline becomes final at RTL freeze.
+49.8% before the tree (run 06), and the routed database of run 07 to 53.7%,
+with 1.569 mm2 of standard cells after the tree, timing repair and antenna
+diodes. At 52% those cells and the macros need a core of 5.43 mm2, a 1.5:1
+die of about 2,882 x 1,921 um with the same insets. The RTL is frozen, so that
+is the outline for the next full rebuild.
 
 Regions
 ~~~~~~~

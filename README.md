@@ -101,8 +101,9 @@ The whole build, from a clean checkout to GDS and sign-off:
 It runs every flow stage that is out of date, `signoff run signoff/coconut_btr.toml`
 on the final database and GDS, and then the project's own checks of the final
 netlist (clock tree, floorplan and scan targets, scan flush, four-state reset).
-On 8 to 12 threads the flow takes about two and a half hours and the sign-off
-run about an hour. Other targets:
+In run 07, on 8 to 14 threads, the flow took about four and a half hours
+(detailed routing with its antenna repair rounds 2 h 34 min) and the sign-off
+run 33 minutes. Other targets:
 
 | target | what it does |
 |---|---|
