@@ -5,7 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 # A check piped into tee still fails the target
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-NUM_CORES ?= 4
+# Threads of each stage, pinned: the placer, the router and the repairs give the same result
+# only on the same thread count (run 07 used these)
+FLOW_CORES = 8
+ROUTE_CORES = 14
+NUM_CORES = $(FLOW_CORES)
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -85,7 +89,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 
 # Filler cells, detailed routing and antenna repair
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, parasitics and GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha
