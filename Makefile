@@ -9,6 +9,7 @@ SHELL := /bin/bash
 # only on the same thread count (run 07 used these)
 FLOW_CORES = 8
 ROUTE_CORES = 14
+ECO_CORES = 8
 NUM_CORES = $(FLOW_CORES)
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -30,10 +31,11 @@ FLOORPLAN_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Floorplan,Macros,Po
 PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Routing flow/post_global_place.tcl flow/post_detail_place.tcl flow/fanout_trees.tcl
 GRT_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing flow/fastroute.tcl flow/pre_global_route.tcl constraints/coconut_btr_func.sdc
 ROUTE_INPUTS = flow/config.mk@Design,Corners,Routing,Finishing flow/pre_detail_route.tcl
+ECO_INPUTS = flow/config.mk@Design,Corners,Finishing,Post-route\ repair flow/eco.tcl
 FINAL_INPUTS = flow/config.mk@Design,Corners,Finishing
 CTS_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Routing flow/pre_cts.tcl flow/post_cts.tcl $(FLOW_BUILD)/floorplan/guides.tcl constraints/coconut_btr_func.sdc
 
-.PHONY: synth floorplan place cts cts-trial grt route final early feed-points check-layout test-check-layout FORCE
+.PHONY: synth floorplan place cts cts-trial grt route eco final early feed-points check-layout test-check-layout FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -42,6 +44,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 cts-trial: cts
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_4_eco.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
 # Stamps change only with the content of their inputs
@@ -63,7 +66,10 @@ $(FLOW_STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
 $(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_INPUTS)
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
+$(FLOW_STAMPS)/eco.sha: $(FLOW_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(ECO_INPUTS)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_4_eco.odb FORCE
 	@$(STAMP) $@ $< $(FINAL_INPUTS)
 
 # Synthesis
@@ -91,9 +97,17 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, netlist, parasitics and GDS
+# Post-route repair on the extracted routed database, rerouting of the nets it changed
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
+	rm -f $@
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+# Final database, netlist, parasitics and GDS, from the repaired database
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha
-	$(ORFS) do-finish do-gds
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 # Constraints on the placed design
 early: $(FLOW_RESULTS)/3_place.odb

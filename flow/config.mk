@@ -90,3 +90,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # after detailed routing, since the antenna repair that follows the router has to place diodes.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
+
+# Post-route repair
+# flow/eco.tcl repairs the routed database on its extracted parasitics (margins in percent of the
+# limits for slew and capacitance, in ns for slack) and then reroutes the nets that it changed.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1
+export ECO_ANTENNA_ROUNDS = 3
