@@ -177,7 +177,8 @@ signoff-run: $(FLOW_RESULTS)/6_final.gds
 final-checks: clock-report-final check-layout-final scan-flush-final four-state-final
 
 clock-report-final: $(FLOW_RESULTS)/6_final.gds
-	$(PYTHON) scripts/clock_report.py $(FINAL_DB) --spef slow=$(FLOW_RESULTS)/6_final.spef --spef fast=$(FLOW_RESULTS)/6_final.spef \
+	$(PYTHON) scripts/clock_report.py $(FINAL_DB) --spef slow=$(FLOW_RESULTS)/5_4_eco_extracted_slow.spef \
+		--spef fast=$(FLOW_RESULTS)/5_4_eco_extracted_fast.spef \
 		| tee $(FLOW_BUILD)/clock_report_final.log
 
 check-layout-final: $(FLOW_RESULTS)/6_final.gds

@@ -28,6 +28,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
+# Estimated wire parasitics scaled to the corners' RC, as sign-off extracts them
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

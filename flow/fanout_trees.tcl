@@ -170,8 +170,10 @@ foreach load [$port_net getITerms] {
   }
 }
 lappend tree_nets $port_net
-foreach net [lsort -unique $tree_nets] {
-  tree_rebuild $net
+# In the order of their names: sorting the objects themselves sorts by address, which differs
+# from run to run (runs 07 and 08 built the two reset trees in a different order)
+foreach name [lsort -unique [lmap net $tree_nets { $net getName }]] {
+  tree_rebuild [$::tree_block findNet $name]
 }
 global_connect
 detailed_placement

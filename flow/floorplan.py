@@ -220,11 +220,13 @@ def main():
         lines.append(f"# {group.replace('_', ' ').capitalize()}, {edge} edge")
         for index, bit in enumerate(bits):
             along = snap_down(low + (index + 0.5) * step, 0.0, pitch)
+            # place_pin centres the pin on its location: half its depth inside the die edge
+            # puts the whole pin inside the die
             if edge in ("west", "east"):
-                location = (die_x0 if edge == "west" else die_x1, along)
+                location = (die_x0 + 0.5 if edge == "west" else die_x1 - 0.5, along)
                 size = (1.0, 0.3)
             else:
-                location = (along, die_y0 if edge == "south" else die_y1)
+                location = (along, die_y0 + 0.5 if edge == "south" else die_y1 - 0.5)
                 size = (0.3, 1.0)
             lines.append(f"place_pin -pin_name {{{bit}}} -layer {PIN_LAYER[edge]} "
                          f"-location {{{location[0]:.3f} {location[1]:.3f}}} -pin_size {{{size[0]} {size[1]}}}")

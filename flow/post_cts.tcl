@@ -288,8 +288,9 @@ puts "Clock tree: $copies leaf copies for spare fanout in the north-east corner"
 set leaf_span 150
 set copies 0
 clock_walk_all $roots
-foreach net [lsort -unique [lmap sink $::clock_sinks { lindex $sink 1 }]] {
-  incr copies [clock_split $block $net $::clock_fanout_limit $leaf_span]
+# In the order of the nets' names, not of their addresses, so that runs repeat
+foreach name [lsort -unique [lmap sink $::clock_sinks { [lindex $sink 1] getName }]] {
+  incr copies [clock_split $block [$block findNet $name] $::clock_fanout_limit $leaf_span]
 }
 puts "Clock tree: $copies leaf copies for the span of the leaves"
 set copies 0

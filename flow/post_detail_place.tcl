@@ -1,6 +1,9 @@
 # Reset and scan-enable trees, placement timing repair and grid check
 
 # Rebuild the reset and scan_en nets as balanced trees of strong buffers
+# The detailed placement stage sources the platform's wire parasitics again: take the corners' ones
+source $::env(LAYER_PARASITICS_FILE)
+
 source $::env(FLOW_DIR)/fanout_trees.tcl
 
 # Repair setup on the placed design with placement parasitics, so that placed
