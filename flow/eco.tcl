@@ -75,18 +75,62 @@ proc eco_net_records {} {
   return $records
 }
 
+# Nets whose wires the detailed router cannot read back: a path that starts or ends on a pin
+# with an extension of 0 (ports, SRAM pins), which it reads as a skewed segment from that point
+# to the start of the next path, and any segment that is neither horizontal nor vertical. In
+# run 08 the router stopped on 16 such nets beside the repaired ones (DRT-1010, "Unsupported
+# non-orthogonal wire"); the routed database of run 07 had 3,145 nets with such pin ends.
+proc eco_unreadable_nets {block} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set prev {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        if {$op == $odb::dbWireDecoder_POINT} {
+          set point [$decoder getPoint]
+        } else {
+          set point [$decoder getPoint_ext]
+          if {[lindex $point 2] == 0} {
+            lappend found $net
+            break
+          }
+        }
+        if {[llength $prev] && [lindex $point 0] != [lindex $prev 0] && [lindex $point 1] != [lindex $prev 1]} {
+          lappend found $net
+          break
+        }
+        set prev [lrange $point 0 1]
+      } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set prev {}
+      }
+    }
+  }
+  return $found
+}
+
 eco_extract
 eco_report "routed, extracted"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 set before_nets [eco_net_records]
+
+# Repairs: fillers out, the global routes kept for the nets that change
+remove_fillers
 set before_masters [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
-
-# Repairs: fillers out, the global routes kept for the nets that change
-remove_fillers
 log_cmd global_route -start_incremental
 if {[grt::have_routes]} {
   puts "ECO: repairs estimate changed nets from their global routes"
@@ -162,7 +206,11 @@ dict for {name items} $after_nets {
   }
   incr rerouted
 }
-puts "ECO: $rerouted nets to route again"
+set unreadable [eco_unreadable_nets $block]
+foreach net $unreadable {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "ECO: $rerouted nets to route again, and [llength $unreadable] more whose wires the router cannot read"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]

@@ -3,8 +3,10 @@
 # Give the router more of Metal2 and Metal3 than the placer's estimate reserves. The descriptor
 # and read buses cross the SRAM block on Metal5 and in its channels, and with the placement
 # settings (0.65 and 0.5) the router still had 56,000 tracks of overflow there after five
-# rounds; with these it had none after eleven (run 07).
+# rounds; with these it had none after eleven (run 07). Run 09, placed with the corners' wire
+# estimates and about 700 more repair buffers, ended its sixty rounds with 2 tracks of overflow on
+# Metal3 at 0.25, so Metal3 keeps 0.2.
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
