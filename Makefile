@@ -9,7 +9,7 @@ SHELL := /bin/bash
 # only on the same thread count (run 07 used these)
 FLOW_CORES = 8
 ROUTE_CORES = 14
-ECO_CORES = 8
+ECO_CORES = $(ROUTE_CORES)
 NUM_CORES = $(FLOW_CORES)
 PYTHON ?= python3
 OPENROAD ?= openroad

@@ -261,6 +261,35 @@ Before routing starts, the worst setup slack of the placed design at the slow
 corner, with scan flops, clock gates, variation and uncertainty, must be no
 worse than -0.43 ns, 5% of the period.
 
+Parasitics and post-route repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed layout with the kit's rules and times the slow
+corner at maximum RC and the fast corner at minimum RC, with every capacitance
+scaled by 1.12 and 0.88 (the sign-off command's timing help, corners and
+parasitics). The flow's estimates follow the same corners: ``flow/layer_rc.tcl``
+takes the platform's per-layer resistance and capacitance and scales the
+capacitance by 1.12 at the slow and 0.88 at the fast corner, for placement, the
+clock tree and global routing.
+
+Run 07, which repaired on nominal estimates, reached -0.030 ns at global
+routing and missed setup by 1.145 ns at sign-off. Extracted at the slow
+corner's scaling, its routed database read exactly the sign-off figures
+(-1.145 ns, 1,596 slew and 592 capacitance misses); at nominal RC it read
+-0.474 ns. The rest of the gap lies between estimated and routed wires.
+
+The post-route repair (``flow/eco.tcl``, ``make eco``) works on the routed
+database before the final stage. It extracts the routed wires with the kit's
+rules, scales them per corner as sign-off does, and repairs slew and
+capacitance (10% margin), setup (0.05 ns margin) and hold (0.1 ns margin)
+with those parasitics; nets that the repairs change are estimated from their
+global routes. Cells that kept their master are locked while the new and
+resized cells are legalized. The wires of every net whose pins changed or
+moved are removed and routed again, with those of every net that the router
+cannot read back (a path that ends on a port or SRAM pin with no extension).
+Antenna repair rounds and fill follow, and the stage extracts and reports the
+result once more.
+
 Revision B
 ~~~~~~~~~~
 

@@ -92,6 +92,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # after detailed routing, since the antenna repair that follows the router has to place diodes.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
+# The post-route repair routes every net again and repairs antennas after that route, so the
+# routing stage leaves antennas to it: in run 07 its five rounds took 1 h 32 min, and in run 08 the
+# repair's detailed route started over as from global routing.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Post-route repair
 # flow/eco.tcl repairs the routed database on its extracted parasitics (margins in percent of the
@@ -100,4 +104,4 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.1
-export ECO_ANTENNA_ROUNDS = 3
+export ECO_ANTENNA_ROUNDS = 5
