@@ -150,10 +150,25 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_report "after repair_design"
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-eco_report "after setup repair"
+# Setup: repair_timing stops early on a long path (RSZ-0062), and a second call goes on from
+# there (run 08: -0.448 ns after the first call, +0.071 ns after the second)
+proc eco_worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  eco_report "after setup repair $round"
+  if {[eco_worst_setup] >= $::env(ECO_SETUP_MARGIN)} {
+    break
+  }
+}
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report "after hold repair"
+# The hold buffers may cost setup on the same paths
+if {[eco_worst_setup] < 0} {
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  eco_report "after the last setup repair"
+}
 
 # Legalize: cells that kept their master stay where they are
 set locked 0

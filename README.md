@@ -98,9 +98,11 @@ The whole build, from a clean checkout to GDS and sign-off:
 
     make signoff
 
-It runs every flow stage that is out of date, `signoff run signoff/coconut_btr.toml`
-on the final database and GDS, and then the project's own checks of the final
-netlist (clock tree, floorplan and scan targets, scan flush, four-state reset).
+It runs every flow stage that is out of date (synthesis, floorplan, placement,
+clock tree, global routing, detailed routing, the post-route repair and the
+final stage), `signoff run signoff/coconut_btr.toml` on the final database and
+GDS, and then the project's own checks of the final netlist (clock tree,
+floorplan and scan targets, scan flush, four-state reset).
 In run 07, on 8 to 14 threads, the flow took about four and a half hours
 (detailed routing with its antenna repair rounds 2 h 34 min) and the sign-off
 run 33 minutes. Other targets:
@@ -109,15 +111,17 @@ run 33 minutes. Other targets:
 |---|---|
 | `make cases` | regenerates the testbench vectors from the reference model |
 | `make bench` | builds and runs the twelve testbench runs (`tb/run.sh`) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, saved in `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, saved in `build/flow` |
 | `make early`, `make check-layout` | constraint and floorplan checks of the placed database |
 | `make four-state`, `make scan-flush` | the project's own reset and scan checks, on the RTL and the placed database |
 | `make final-checks` | the same checks and the clock report on the final database |
 | `make picture` | the layout picture of the placed design |
 
 `build/` may be a link to a folder outside the checkout. Every stage is redone
-when the content of its inputs changes, and each stage's thread count is set
-on the command line (`NUM_CORES`).
+when the content of its inputs changes. Each stage's thread count is pinned in
+the Makefile (8, and 14 for detailed routing and the post-route repair), since
+the placer, the router and the repairs repeat their results only on the same
+thread count.
 
 ## Tools
 
