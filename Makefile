@@ -31,7 +31,8 @@ FLOORPLAN_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Floorplan,Macros,Po
 PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Routing flow/post_global_place.tcl flow/post_detail_place.tcl flow/fanout_trees.tcl
 GRT_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing flow/fastroute.tcl flow/pre_global_route.tcl constraints/coconut_btr_func.sdc
 ROUTE_INPUTS = flow/config.mk@Design,Corners,Routing,Finishing flow/pre_detail_route.tcl
-ECO_INPUTS = flow/config.mk@Design,Corners,Finishing,Post-route\ repair flow/eco.tcl
+ECO_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing,Finishing,Post-route\ repair flow/eco.tcl \
+	flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl flow/pre_detail_route.tcl
 FINAL_INPUTS = flow/config.mk@Design,Corners,Finishing
 CTS_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Routing flow/pre_cts.tcl flow/post_cts.tcl $(FLOW_BUILD)/floorplan/guides.tcl constraints/coconut_btr_func.sdc
 
@@ -171,8 +172,11 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 signoff: signoff-run final-checks
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run whose figures
+# are to be committed
+SIGNOFF_ARGS ?=
 signoff-run: $(FLOW_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 final-checks: clock-report-final check-layout-final scan-flush-final four-state-final
 
