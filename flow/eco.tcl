@@ -1,11 +1,14 @@
 # Post-route repair on the routed database
 #
-# The flow repairs timing and electrical limits last at global routing, with the platform's
-# estimated wire loads. Extracted with the kit's rules, the routed wires load weak drivers far
-# more (run 07: setup -1.145 ns and 1,596 slew misses at the slow corner, against -0.030 ns and
-# none estimated). This stage extracts the routed database, repairs slew, capacitance, setup and
-# hold on those parasitics, legalizes only the new and resized cells, reroutes only the nets
-# whose pins changed or moved, repairs antennas, fills and writes 5_4_eco.odb.
+# The flow repairs timing and electrical limits last at global routing, with estimated wire
+# loads. Extracted with the kit's rules, the routed wires load weak drivers far more (run 07:
+# setup -1.145 ns and 1,596 slew misses at the slow corner, against -0.030 ns and none
+# estimated). This stage extracts the routed database, repairs slew, capacitance, setup and hold
+# on those parasitics, legalizes only the new and resized cells, and routes the design again from
+# a fresh global route: on run 07's database a detailed route that kept the unchanged nets' wires
+# started at 489,080 violations two thirds into its first pass (against 37,416 for a route from
+# nothing), and stopped on wires that it could not read back (DRT-1010). Antenna rounds and fill
+# follow, and the stage writes 5_4_eco.odb.
 #
 # Run through the flow's environment: make eco (ORFS target run, RUN_SCRIPT = this file).
 
@@ -54,92 +57,18 @@ proc eco_report {label} {
     capacitance misses [eco_count max_capacitance_violation_count]"
 }
 
-# What each signal net connects to, and where: a net whose record changes gets new wires
-proc eco_net_records {} {
-  set records [dict create]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set items {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend items [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getOrient] [[$iterm getMTerm] getName]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend items [list [$bterm getName]]
-    }
-    dict set records [$net getName] [lsort $items]
-  }
-  return $records
-}
-
-# Nets whose wires the detailed router cannot read back: a path that starts or ends on a pin
-# with an extension of 0 (ports, SRAM pins), which it reads as a skewed segment from that point
-# to the start of the next path, and any segment that is neither horizontal nor vertical. In
-# run 08 the router stopped on 16 such nets beside the repaired ones (DRT-1010, "Unsupported
-# non-orthogonal wire"); the routed database of run 07 had 3,145 nets with such pin ends.
-proc eco_unreadable_nets {block} {
-  set found {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    $decoder begin $wire
-    set prev {}
-    while {1} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} {
-        break
-      }
-      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        if {$op == $odb::dbWireDecoder_POINT} {
-          set point [$decoder getPoint]
-        } else {
-          set point [$decoder getPoint_ext]
-          if {[lindex $point 2] == 0} {
-            lappend found $net
-            break
-          }
-        }
-        if {[llength $prev] && [lindex $point 0] != [lindex $prev 0] && [lindex $point 1] != [lindex $prev 1]} {
-          lappend found $net
-          break
-        }
-        set prev [lrange $point 0 1]
-      } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-        set prev {}
-      }
-    }
-  }
-  return $found
-}
-
 eco_extract
 eco_report "routed, extracted"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
-set before_nets [eco_net_records]
-
-# Repairs: fillers out, the global routes kept for the nets that change
+# Repairs: fillers out; the nets that the repairs change are estimated from their placement,
+# with the corners' wire parasitics, and every other net keeps its extracted parasitics
 remove_fillers
 set before_masters [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
-log_cmd global_route -start_incremental
-if {[grt::have_routes]} {
-  puts "ECO: repairs estimate changed nets from their global routes"
-  estimate_parasitics -global_routing
-} else {
-  puts "ECO: no global routes in the database; repairs estimate changed nets from placement"
-  estimate_parasitics -placement
-}
-# Every net that the repairs leave alone keeps its extracted parasitics
+estimate_parasitics -placement
 foreach corner [array names ::eco_c_scale] {
   read_spef -corner $corner [file rootname $eco_spef]_$corner.spef
 }
@@ -207,28 +136,40 @@ dict for {name master} $before_masters {
 }
 puts "ECO: $added cells added, $resized resized, $removed removed"
 
-# New wires for every net whose pins changed or moved
-set after_nets [eco_net_records]
-set rerouted 0
-dict for {name items} $after_nets {
-  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $items} {
+# Route again: every signal wire goes, global routing as in the global routing stage, then the
+# detailed router as in the routing stage
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr unrouted
   }
-  incr rerouted
 }
-set unreadable [eco_unreadable_nets $block]
-foreach net $unreadable {
-  odb::dbWire_destroy [$net getWire]
+puts "ECO: wires of $unrouted nets removed"
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+  set grt_args $::env(GLOBAL_ROUTE_ARGS)
+} else {
+  set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
 }
-puts "ECO: $rerouted nets to route again, and [llength $unreadable] more whose wires the router cannot read"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
+source $::env(PRE_DETAIL_ROUTE_TCL)
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1] $route_args]
 log_cmd detailed_route {*}$route_args
 
 # Antennas: the flow's own rounds of diode repair and rerouting
