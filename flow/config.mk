@@ -106,3 +106,5 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_SETUP_ROUNDS = 3
 export ECO_HOLD_MARGIN = 0.1
 export ECO_ANTENNA_ROUNDS = 5
+# Antenna repair at the repair's global route takes the rule's ratio less this many percent
+export ECO_GRT_ANTENNA_MARGIN = 25

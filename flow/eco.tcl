@@ -158,6 +158,12 @@ if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
   set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
 }
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
+# Antennas at global route, against a ratio tightened by a margin: in run 07 the global route
+# showed none and the detailed route then broke the rule on 86 nets, and each round of diodes and
+# rerouting after the detailed route took 8 to 15 minutes
+log_cmd repair_antennas -ratio_margin $::env(ECO_GRT_ANTENNA_MARGIN) -iterations 3
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_grt_antennas.log
 source $::env(PRE_DETAIL_ROUTE_TCL)
 
 set route_args {}

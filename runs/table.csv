@@ -6,3 +6,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 05,17dec14,trial clock tree,,,,,,,"skew 0.441 ns, insertion 2.640 ns (mean 2.422) at the slow corner, 4,289 buffers"
 06,8efe110,placement and clock tree,0.00,0.00,0.05,,,1.362,"reset and scan_en trees, core Metal5 stripes; skew 0.459 ns, insertion 2.599 ns; post-tree repair at placement parasitics"
 07,72fea77,routed and signed off in part,-1.145,-12.74,,0,0,1.569,"first routed database and GDS; skew 0.475 ns, insertion 2.627 ns, utilization 53.7%, IR drop 0.57%/0.37%; misses: slow setup, slew/cap, 2 antennas, one crossing entry, rtl matching"
+08,4c1794b,post-route repair of run 07 (stopped),,,,,,,"extracted at 1.12/0.88 C: -1.145 ns as sign-off; after repairs (placement estimates for changed nets) +0.071 ns, hold +0.100 ns; rerouting kept wires: DRT-1010, then 489,080 violations; whole reroute chosen; machine stopped in its first detailed pass"
+09,c340b9e,clean rebuild to global routing (stopped),-0.03,-0.12,0.05,0,,,"same netlist and floorplan as run 07; corner-scaled estimates; post-tree 0.00/+0.05 ns; global route 0 overflow with Metal3 at 0.2; machine stopped in global routing"
