@@ -86,6 +86,11 @@ export SKIP_REPORT_METRICS = 1
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# No timing or electrical repair at global routing: the post-route repair makes them on the
+# extracted wires and routes the design again from nothing. In run 10 the incremental global route
+# after this stage's design repair (759 buffers) ran over 70 minutes without finishing, and
+# dropped the double-width rule of clock trunk nets to make room (GRT-0273).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing
 # Plain filler cells only: decap cells break Metal1 spacing (M1.b) beside some cells. They go in
