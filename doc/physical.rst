@@ -281,14 +281,23 @@ corner's scaling, its routed database read exactly the sign-off figures
 The post-route repair (``flow/eco.tcl``, ``make eco``) works on the routed
 database before the final stage. It extracts the routed wires with the kit's
 rules, scales them per corner as sign-off does, and repairs slew and
-capacitance (10% margin), setup (0.05 ns margin) and hold (0.1 ns margin)
-with those parasitics; nets that the repairs change are estimated from their
-global routes. Cells that kept their master are locked while the new and
-resized cells are legalized. The wires of every net whose pins changed or
-moved are removed and routed again, with those of every net that the router
-cannot read back (a path that ends on a port or SRAM pin with no extension).
-Antenna repair rounds and fill follow, and the stage extracts and reports the
-result once more.
+capacitance (10% margin), setup (0.05 ns margin, up to three rounds) and hold
+(0.1 ns margin) with those parasitics; nets that the repairs change are
+estimated from their placement. Cells that kept their master are locked while
+the new and resized cells are legalized. Then every signal wire is removed and
+the design is routed again: a global route with the settings of the global
+routing stage, antenna repair at that global route against a ratio tightened
+by 25%, and the detailed router with the settings of the routing stage. Rerouting
+only the changed nets failed on run 07's database (run 08): the router could
+not read back wires that end on a port or SRAM pin with no extension
+(DRT-1010), and kept wires made it start from far more violations than a route
+from nothing. Antenna rounds after the detailed route (up to five) and fill
+follow, and the stage extracts and reports the result once more.
+
+Since the post-route repair makes them on extracted wires, the global routing
+stage makes no timing or electrical repair of its own: it routes and repairs
+antennas. Its incremental route after a design repair did not finish in 70
+minutes in run 10 and dropped the clock trunk's non-default rule to make room.
 
 Revision B
 ~~~~~~~~~~
