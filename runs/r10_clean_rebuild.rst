@@ -52,3 +52,83 @@ GRT-0273. Its ``5_1_grt.odb`` was copied into run 10's build with the stage's
 logs, the clean clone was brought to 31866d4, the global routing stamp was
 written from that commit's inputs, and ``make signoff`` went on from detailed
 routing. The stages before it have the same inputs at 4f5bc70 and 31866d4.
+
+Detailed routing
+----------------
+
+On 14 threads the router reached 0 violations in 1 h 19 min (57,491 after
+the first pass, 19,722 after the second, 18,955 after the third, 0 after the
+ninth stubborn-tiles pass). The routing stage no longer repairs antennas
+(commit c340b9e), and fill took 14 s. So run 10 has a routed database,
+``5_route.odb``, that the router reports clean.
+
+Post-route repair
+-----------------
+
+Extracted with the kit's rules and the corners' capacitance scaling, the
+routed database read (stage log, ``5_4_eco.log``)::
+
+  ECO routed, extracted:
+  worst slack max -0.707
+  worst slack min -0.073
+  tns max -31.631
+  ECO routed, extracted: slew misses 1939, capacitance misses 629
+
+The repairs, on those parasitics with the changed nets estimated from their
+placement:
+
+============================  ==========  =========  ========  ===============
+after                         setup (ns)  hold (ns)  TNS (ns)  slew / cap pins
+============================  ==========  =========  ========  ===============
+routed, extracted             -0.707      -0.073     -31.631   1,939 / 629
+repair_design (42 s)          -0.707      -0.238     -31.071   102 / 28
+setup repair 1 (129 s)        -0.130      -0.238     -3.219    102 / 28
+setup repair 2 (33 s)         -0.110      -0.238     -1.935    102 / 28
+setup repair 3                -0.110      -0.238     -1.935    102 / 28
+hold repair                   -0.110      +0.100     -1.935    102 / 28
+last setup repair (39 s)      -0.110      +0.100     -1.935    102 / 28
+============================  ==========  =========  ========  ===============
+
+``repair_design`` found 674 slew, 276 capacitance and 1 fanout violations,
+resized 409 cells and inserted 214 buffers. The worst endpoint after the
+setup rounds is ``u_ring_node/req_wdata[3]`` on its scan-enable pin (SCE):
+the implementation times ``scan_en`` free in the functional mode
+(``SCAN_ENABLE_FREE``), so that the shift paths get hold repair in the same
+run. Sign-off holds ``scan_en`` at 0 in the functional mode and times the
+shift mode at a 40 ns period, so this endpoint does not bind there. The hold
+repair found 1,607 endpoints under its 0.1 ns margin and inserted 648 hold
+buffers. Which functional endpoints still fail, and
+what the 102 slew and 28 capacitance pins are, was not read before the stage
+stopped. In all the stage added 1,835 cells, resized 534 and removed 5, and
+legalized them with the 75,598 unchanged cells locked.
+
+The reroute's global route did not converge
+-------------------------------------------
+
+With the wires of 75,622 nets removed, the global route ran its 30 rounds of
+congestion repair and did not remove the overflow. Its congestion reports
+(``congestion_eco-N.rpt``) against those of the global routing stage:
+
+================  ================  ==================  =================
+report            gcells over       of them with no     overflow, tracks
+                                    capacity (cap 0)
+================  ================  ==================  =================
+stage, round 10   307               289                 1,098
+stage, round 15   5                 0                   196
+repair, round 5   7,408             6,713               29,641
+repair, round 10  3,488             3,143               12,813
+repair, round 15  3,194             2,824               11,095
+repair, round 20  2,924             2,625               6,128
+================  ================  ==================  =================
+
+Nearly all the overflow lies in gcells with no capacity on the layer in use,
+inside x 600 to 1,200 um and y 400 to 1,400 um: over the SRAM block, on the
+buses that cross it (``edge_post``, ``desc_rot_i``, ``desc_rot_q``,
+``edge_pre``) and on buffers that the repair put on them. The stage's own
+route of the same buses reached 0 overflow after pin access. The repair's
+route ran without ``pin_access``; that is the difference in the set-up that
+is known. The stage now runs pin access before its global route, as the
+global routing stage does, and writes its repaired database
+(``5_4_eco_repaired.odb``) before the reroute, so that a reroute can start
+again without the repairs; run 11 tries it on run 10's routed database.
+Whether pin access was the cause is not known from run 10.
