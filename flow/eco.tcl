@@ -156,14 +156,6 @@ foreach net [$block getNets] {
 puts "ECO: wires of $unrouted nets removed"
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-# Pin access first, as the global routing stage does: without it the global route of run 10's
-# repaired database stalled at 6,128 tracks of overflow after 20 rounds, in gcells over the SRAM
-# block that have no capacity on the layer used, where the stage's own route had reached none
-set pin_access_args {}
-append_env_var pin_access_args dbProcessNode -db_process_node 1
-append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd pin_access {*}$pin_access_args
 if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
   set grt_args $::env(GLOBAL_ROUTE_ARGS)
 } else {

@@ -127,8 +127,57 @@ buses that cross it (``edge_post``, ``desc_rot_i``, ``desc_rot_q``,
 ``edge_pre``) and on buffers that the repair put on them. The stage's own
 route of the same buses reached 0 overflow after pin access. The repair's
 route ran without ``pin_access``; that is the difference in the set-up that
-is known. The stage now runs pin access before its global route, as the
-global routing stage does, and writes its repaired database
-(``5_4_eco_repaired.odb``) before the reroute, so that a reroute can start
-again without the repairs; run 11 tries it on run 10's routed database.
-Whether pin access was the cause is not known from run 10.
+is known. Run 11 below tests it and other causes.
+
+Run 11: why the repair's global route stalls
+============================================
+
+Run 11 takes run 10's routed database (``5_route.odb``) into separate build
+folders and runs the repair stage, or parts of it, with one change each. The
+repair stage of commit ed04bc1 also writes its repaired database before the
+reroute (``5_4_eco_repaired.odb``), which the last probe reads. The stage's
+repairs repeat run 10's figures exactly on the same thread count (setup
+-0.110 ns, 1,835 cells added, 534 resized). Congestion reports of the global
+route, gcells over capacity / of them with no capacity / tracks of overflow::
+
+  what changed                              round 10                  round 15
+  run 10, as committed                      3,488 / 3,143 / 12,813    3,194 / 2,824 / 11,095
+  pin access before the route (ed04bc1)     3,481 / 3,141 / 19,237    3,054 / 2,714 / 11,774
+  no repairs: the routed database's wires   344 / 325 / 933           5 / 0 / 195, and 0 overflow
+    removed and routed again                                            at the end, in 7 min
+  repairs without hold repair               3,556 / 3,232 / 18,588    (stopped)
+    (249 cells added, 534 resized)
+  all repairs, layer adjustments 0.2, 0.1,  2,031 / 1,821 / 10,770    1,660 / 1,429 / 9,872 (stopped)
+    0.05, 0.05 (Metal2 to Metal5)
+
+So the stage's reroute set-up is sound (the unrepaired database routes again
+to 0 overflow), pin access is not the cause (the next commit takes it out of the stage
+again, since it costs 397 s), and the 648 hold buffers are not the cause
+either: the repairs of ``repair_design`` and the setup rounds alone stall the
+route. Less derating only lowers the overflow.
+
+What those repairs do to the placement: the legalization after them moved
+the 783 new and resized cells (hold repair left out) by 67,908 um in all, up
+to 260.6 um each, with every unchanged cell locked. ``repair_design`` puts a
+wire buffer on the Steiner tree of a long net, and for the buses that cross
+the SRAM block that point lies over an SRAM, so legalization drops the
+buffer into the nearest rows, in the channels between the SRAM rows. The
+buffers read back from the repaired database bear this out, for example::
+
+  u_buffers/net8760: u_buffer_3_0/u_macro, u_buffer_2_0/u_macro, u_buffers/wire8762 (buf_8) at (986, 676)
+  u_buffers/net8683: u_buffer_1_0/u_macro, u_buffer_0_0/u_macro, u_buffers/load_slew8685 (buf_8) at (883, 1202)
+
+Both buffers sit in the channels between SRAM rows (rows at y 393 to 612,
+714 to 934, 956 to 1,176 and 1,277 to 1,497 um), and the SRAM block's
+channels hold 234 more cells after the repairs than before (4,234 against
+4,000, 174 of the new ones repair buffers). Every net of such a buffer now
+has to reach a pin inside the channels, beside the SRAM pins, where the
+global route of the stage had no tracks to spare. That is the likely cause,
+read from these figures; it is not yet proved by a route that converges.
+
+What the next run should try, in this order: keep repair buffers out of the
+SRAM block's channels (a placement blockage over the channels for the
+repair's legalization, or the repair's buffering of nets that cross the
+block done at placement, where the placer can make room); a die at the
+specification's 52% utilization, which also gives the repairs room beside the
+cells they change.

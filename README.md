@@ -22,19 +22,48 @@ corner left free for revision B.
 
 ## Status
 
-The design is **not signed off**. Run 07 takes the frozen RTL (commit
-e15068e) through the whole committed flow to a routed database and GDS
-(commit 703ed8d for the route, 72fea77 for the final stage), and the whole
-sign-off run of that database is recorded below. The function, logic and
-placement checks pass. The routed database misses setup at the slow corner by
-1.145 ns on 59 endpoints and breaks the slew and capacitance limits on the
-long descriptor buses, because the flow's last timing repair worked with
-global-route parasitics and no repair round on the routed database has run
-yet. Two nets break the antenna rule, and the [[crossing]] entries of the
-sign-off configuration do not yet match the ring node's reset crossing. Each
-miss stands in `signoff/pending` with its figure. Figures name the run and
-commit that made them; this README was last brought up to date at the commit
-that follows 72fea77.
+The design is **not signed off**. The last whole sign-off run is that of run 07
+(commit 72fea77 for the final stage), which takes the frozen RTL (commit
+e15068e) through the committed flow of its time to a routed database and GDS;
+its figures are in the table below and in `runs/signoff.csv`. It misses setup
+at the slow corner by 1.145 ns on 59 endpoints, breaks the slew and
+capacitance limits on the long descriptor buses, and leaves two nets over the
+antenna ratio. Each of these misses stands in `signoff/pending` with its
+figure.
+
+Since run 07 the flow has a post-route repair stage (`make eco`): it extracts
+the routed database with the corners' capacitance scaling that sign-off uses,
+repairs slew, capacitance, setup and hold on those parasitics, and routes the
+design again. On run 07's database its repairs took the slow-corner setup from
+-1.145 ns to +0.071 ns with hold at +0.100 ns (run 08, placement estimates for
+the changed nets; that run stopped before its reroute finished). Run 10, a
+clean rebuild with `make signoff` at commit 31866d4, is the first run of all of
+that stage. It routed the design to 0 router violations, and the repair took
+the extracted slow-corner setup from -0.707 ns to -0.110 ns (the worst
+endpoint left is a scan-enable pin that the implementation times free and
+sign-off does not time at that period) and hold from -0.073 ns to +0.100 ns,
+with 102 slew and 28 capacitance pins still over their limits. The reroute
+that follows did not converge: its global route ended its 30 rounds with
+overflow in gcells over the SRAM block (6,128 tracks after 20 rounds), where
+the global routing stage's own route of the same buses had reached none. So
+`make signoff` from a clean checkout stops at the post-route repair, and run
+10 has no final database and no sign-off run. Run 11 traced the stall on run
+10's routed database: routed again without the repairs, the same database
+reaches 0 overflow in 7 minutes, and neither pin access nor the hold buffers
+are the cause. The buffers that `repair_design` puts on the buses across the
+SRAM block land in the channels between the SRAM rows, which is the likely
+cause (`runs/r10_clean_rebuild.rst`); the fix is open.
+
+The crossings and rtl misses of run 07 are closed: with the ring node's reset
+crossing listed and the registers that synthesis merged listed as retimed
+(commit e32784e), both checks pass on run 07's database in partial runs of
+`signoff run --only` (334 of the rtl check's 40,881 compare
+points rest on random runs, not proofs, as the check's note says). The
+crossing entry for that reset has the scheme "other", which the command does
+not check; the testbench's clk_reset run covers the crossing.
+
+Figures name the run and commit that made them; this README was last brought
+up to date at the commit that follows f81dcc7.
 
 ![Routed layout, top-level wiring](doc/images/routed.png)
 
@@ -62,15 +91,18 @@ The routed layout of run 07, drawn from the GDS by `flow/routed_picture.py`
 | clock insertion delay, slow corner | 2.7 ns | 2.627 ns largest, 2.419 ns mean | run 07, `make final-checks`, 72fea77 | closed |
 | setup and hold after the tree | 0 | setup 0.00 ns, hold +0.05 ns (placement parasitics) | run 07, 5d58f39 | closed |
 | global route | no overflow | 0 overflow; setup -0.030 ns after repair | run 07, 36fb73e | closed |
+| global route, clean rebuild | no overflow | 0 overflow, no timing repair at this stage; detailed route 0 violations | run 10, `make signoff`, 31866d4 | closed |
+| post-route repair, extracted at the corners' scaling | setup and hold 0, no slew or capacitance miss | setup -0.707 to -0.110 ns (a scan-enable pin timed free), hold -0.073 to +0.100 ns, 102 slew and 28 capacitance pins left; its reroute's global route keeps 6,128 tracks of overflow after 20 rounds | run 10, `make signoff`, 31866d4 | open |
 | setup and hold at every corner, routed | 0 | setup -1.145 ns at the slow corner (59 endpoints, TNS -12.74 ns); hold passes by 0.004 ns, the other corners pass | run 07, `signoff run`, 72fea77 | open (pending) |
 | static IR drop per rail | 3% | VDD 0.57% (6.8 mV), VSS 0.37% (4.5 mV), fed at 425 and 400 points where the chip's straps cross the TopMetal1 stripes | run 07, `signoff run`, 72fea77 | closed |
 | routing | clean | router and sign-off routing check clean (0 violations, no open or short) | run 07, `signoff run`, 72fea77 | closed |
 | antennas | clean | 2 nets over the ratio of 200 (269.6 and 236.8) | run 07, `signoff run`, 72fea77 | open (pending) |
 | slew, capacitance and fanout limits | none over | 1,596 slew and 592 capacitance pins over at the slow corner | run 07, `signoff run`, 72fea77 | open (pending) |
-| clock-domain crossings | every crossing listed | reset crossing into the ring node unlisted | run 07, `signoff run`, 72fea77 | open (pending) |
-| match to the RTL (rtl check) | proved | 235 registers unmatched through 49 merged or recoded ones | run 07, `signoff run`, 72fea77 | open (pending) |
+| clock-domain crossings | every crossing listed | passes; the ring node's reset crossing is listed with the scheme "other", which the command does not check | run 07's database, `signoff run --only crossings`, e32784e | closed |
+| match to the RTL (rtl check) | proved | passes with 49 merged or recoded registers listed as retimed; 334 of 40,881 compare points rest on random runs | run 07's database, `signoff run --only rtl`, e32784e | closed |
 | DRC (kit deck, main rules), LVS | clean | DRC 3 of 3 and LVS 11 of 11 pass; the SRAMs are the kit's black boxes; extra rules and density not run | run 07, `signoff run`, 72fea77 | closed |
 | whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, 5 fail (slack, electrical, antenna, crossings, rtl); power 92.3 mW | run 07, `signoff run`, 72fea77 | open (pending) |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes | passes in 22.5 minutes: lock N/A (no lock to compare beside a fresh clone), design, bench, coverage, mutants, early sign-off and layout check pass | `.ci/run`, 8a00513 | closed |
 
 The sign-off run of run 07 took 33 minutes and wrote its figures to
 `runs/signoff.csv`. `signoff/pending` was written after that run from its
@@ -103,9 +135,11 @@ clock tree, global routing, detailed routing, the post-route repair and the
 final stage), `signoff run signoff/coconut_btr.toml` on the final database and
 GDS, and then the project's own checks of the final netlist (clock tree,
 floorplan and scan targets, scan flush, four-state reset).
-In run 07, on 8 to 14 threads, the flow took about four and a half hours
-(detailed routing with its antenna repair rounds 2 h 34 min) and the sign-off
-run 33 minutes. Other targets:
+In run 10, on 8 threads and 14 for detailed routing, synthesis to the clock
+tree took 27 minutes, global routing 23 minutes, detailed routing 1 h 19 min
+and the post-route repair's extraction and repairs 10 minutes; that run did
+not get past the repair's global route (see Status). Run 07's sign-off run
+took 33 minutes. Other targets:
 
 | target | what it does |
 |---|---|
