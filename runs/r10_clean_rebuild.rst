@@ -181,3 +181,27 @@ repair's legalization, or the repair's buffering of nets that cross the
 block done at placement, where the placer can make room); a die at the
 specification's 52% utilization, which also gives the repairs room beside the
 cells they change.
+
+A probe of the first fix
+------------------------
+
+The last probe of run 11 ran the stage's repairs as committed and then
+legalized the new and resized cells with a placement blockage over the whole
+SRAM block (x 630 to 2,041 um, y 393 to 1,497 um), removed again after the
+legalization, before the reroute's global route. With the default
+displacement limit two buffers found no place (``u_loop/wire12624`` and
+``wire12625``, DPL-0036); with a limit of 3,000 by 600 um the legalization
+moved its cells 153,693 um in all, up to 570.2 um each, and the wirelength
+estimate grew by 5%. The global route then converged::
+
+  round 10    361 / 339 / 1,170
+  round 15    363 / 351 / 589
+  round 20    6 / 0 / 9
+  final       0 overflow after 25 rounds, wirelength 10,335,218 um
+
+This confirms the cause: the repair's cells inside the SRAM block stall the
+reroute. The probe did not time the moved cells, which moved far from the
+nets they repair, and did not go on to the detailed route. The stage's fix
+still has to keep the repairs valid: legalize outside the SRAM block, repair
+setup and hold again on the legalized placement, and legalize again, before
+the reroute.

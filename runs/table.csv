@@ -9,4 +9,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 08,4c1794b,post-route repair of run 07 (stopped),,,,,,,"extracted at 1.12/0.88 C: -1.145 ns as sign-off; after repairs (placement estimates for changed nets) +0.071 ns, hold +0.100 ns; rerouting kept wires: DRT-1010, then 489,080 violations; whole reroute chosen; machine stopped in its first detailed pass"
 09,c340b9e,clean rebuild to global routing (stopped),-0.03,-0.12,0.05,0,,,"same netlist and floorplan as run 07; corner-scaled estimates; post-tree 0.00/+0.05 ns; global route 0 overflow with Metal3 at 0.2; machine stopped in global routing"
 10,31866d4,clean rebuild: routed; post-route repair stopped in its reroute,-0.707,-31.63,-0.073,,0,,"make signoff in a fresh clone; global routing without its incremental repair (0 overflow); route 0 violations in 1 h 19 min; figures are the routed database extracted at 1.12/0.88 C; repair reached setup -0.110 ns (scan-enable pin timed free), hold +0.100 ns, 102 slew/28 cap pins over; its global route kept 6,128 tracks of overflow over the SRAM block after 20 rounds"
-11,ed04bc1,post-route repair probes on run 10's routed database,-0.110,-1.94,0.100,,,,"repairs repeat run 10 exactly; reroute stalls with pin access too (3,054 gcells over at round 15) and without hold repair (3,556 at round 10); routed again without repairs: 0 overflow in 7 min; repair buffers legalized into the SRAM channels are the likely cause"
+11,ed04bc1,post-route repair probes on run 10's routed database,-0.110,-1.94,0.100,,,,"repairs repeat run 10 exactly; reroute stalls with pin access too (3,054 gcells over at round 15) and without hold repair (3,556 at round 10); routed again without repairs: 0 overflow in 7 min; repair cells legalized outside the SRAM block: 0 overflow after 25 rounds (cells moved up to 570 um, untimed)"

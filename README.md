@@ -51,8 +51,11 @@ the global routing stage's own route of the same buses had reached none. So
 10's routed database: routed again without the repairs, the same database
 reaches 0 overflow in 7 minutes, and neither pin access nor the hold buffers
 are the cause. The buffers that `repair_design` puts on the buses across the
-SRAM block land in the channels between the SRAM rows, which is the likely
-cause (`runs/r10_clean_rebuild.rst`); the fix is open.
+SRAM block land in the channels between the SRAM rows: with the repair's
+cells legalized outside the SRAM block, the same reroute reached 0 overflow
+after 25 rounds (`runs/r10_clean_rebuild.rst`). That probe moved cells up to
+570 um and did not time them, so the stage's fix (legalize outside the block,
+repair again, then reroute) is open.
 
 The crossings and rtl misses of run 07 are closed: with the ring node's reset
 crossing listed and the registers that synthesis merged listed as retimed
@@ -63,7 +66,7 @@ crossing entry for that reset has the scheme "other", which the command does
 not check; the testbench's clk_reset run covers the crossing.
 
 Figures name the run and commit that made them; this README was last brought
-up to date at the commit that follows f81dcc7.
+up to date at the commit that follows 3d5cfbd.
 
 ![Routed layout, top-level wiring](doc/images/routed.png)
 
