@@ -109,6 +109,10 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05
 export ECO_SETUP_ROUNDS = 3
+# Rounds of repair and legalization outside the SRAM block, and the legalizer's reach in um (x y):
+# a cell over the middle of the block is about 550 um from the nearest rows outside it
+export ECO_PLACE_ROUNDS = 2
+export ECO_MAX_DISPLACEMENT = 3000 600
 export ECO_HOLD_MARGIN = 0.1
 export ECO_ANTENNA_ROUNDS = 5
 # Antenna repair at the repair's global route takes the rule's ratio less this many percent

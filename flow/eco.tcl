@@ -64,10 +64,25 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3
 # Repairs: fillers out; the nets that the repairs change are estimated from their placement,
 # with the corners' wire parasitics, and every other net keeps its extracted parasitics
 remove_fillers
-set before_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+
+# Master and location of every cell, and the pin count of every net
+proc eco_snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
 }
+proc eco_net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    dict set pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  }
+  return $pins
+}
+set eco_routed_cells [eco_snapshot]
+set eco_routed_pins [eco_net_pins]
+
 estimate_parasitics -placement
 foreach corner [array names ::eco_c_scale] {
   read_spef -corner $corner [file rootname $eco_spef]_$corner.spef
@@ -77,64 +92,156 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-eco_report "after repair_design"
 # Setup: repair_timing stops early on a long path (RSZ-0062), and a second call goes on from
 # there (run 08: -0.448 ns after the first call, +0.071 ns after the second)
 proc eco_worst_setup {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
-for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
-  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  eco_report "after setup repair $round"
-  if {[eco_worst_setup] >= $::env(ECO_SETUP_MARGIN)} {
-    break
+proc eco_repairs {label} {
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  eco_report "$label, after repair_design"
+  for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
+    log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    eco_report "$label, after setup repair $round"
+    if {[eco_worst_setup] >= $::env(ECO_SETUP_MARGIN)} {
+      break
+    }
   }
-}
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_report "after hold repair"
-# The hold buffers may cost setup on the same paths
-if {[eco_worst_setup] < 0} {
-  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  eco_report "after the last setup repair"
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  eco_report "$label, after hold repair"
+  # The hold buffers may cost setup on the same paths
+  if {[eco_worst_setup] < 0} {
+    log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    eco_report "$label, after the last setup repair"
+  }
 }
 
-# Legalize: cells that kept their master stay where they are
-set locked 0
+# The SRAM block: the bounding box of the macros. Its channels between the SRAM rows carry the
+# buses that cross it, and their rows are full: in run 10 the repair put 174 wire and slew
+# buffers there (the points of their nets' Steiner trees lay over an SRAM), and the reroute's
+# global route did not converge (6,128 tracks of overflow after 20 rounds). With the same cells
+# legalized outside the block, it converged in 25 rounds (run 11).
+set eco_block_box {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_masters $name] &&
-      [dict get $before_masters $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend ::eco_locked $inst
-    incr locked
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$eco_block_box eq {}} {
+    set eco_block_box $edges
+  } else {
+    lassign $eco_block_box x0 y0 x1 y1
+    set eco_block_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
   }
 }
-puts "ECO: $locked unchanged cells locked for legalization"
-log_cmd detailed_placement
-foreach inst $::eco_locked {
-  $inst setPlacementStatus PLACED
+if {$eco_block_box eq {}} {
+  error "ECO: no macros in the design"
 }
-check_placement -verbose
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+puts "ECO: SRAM block [lmap v $eco_block_box {expr {$v / double($dbu)}}] um"
+
+# Legalize the cells that changed since a snapshot, none of them inside the SRAM block: a
+# placement blockage covers the block while the legalizer runs, and goes again after it, since
+# the cells that the placer put in the channels stay where they are. Cells that kept their master
+# and place are locked.
+proc eco_legalize {snapshot} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] &&
+        [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "ECO: [llength $locked] unchanged cells locked for legalization"
+  set blockage [odb::dbBlockage_create $::block {*}$::eco_block_box]
+  log_cmd detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+  odb::dbBlockage_destroy $blockage
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Time the legalized placement: nets with a new or moved cell, or with other pins than when
+# routed, are estimated from their placement; every other net keeps its extracted parasitics.
+proc eco_retime {label} {
+  set touched {}
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {![dict exists $::eco_routed_pins $name]} {
+      continue
+    }
+    set changed [expr {[dict get $::eco_routed_pins $name] !=
+      [llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set iname [$inst getName]
+        if {![dict exists $::eco_routed_cells $iname] ||
+            [lrange [dict get $::eco_routed_cells $iname] 1 2] ne [$inst getLocation]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend touched $name
+    }
+  }
+  set listing [file rootname $::eco_spef]_estimated_nets.txt
+  set channel [open $listing w]
+  puts $channel [join $touched \n]
+  close $channel
+  puts "ECO $label: [llength $touched] routed nets changed, estimated from placement"
+  estimate_parasitics -placement
+  foreach corner [array names ::eco_c_scale] {
+    set kept [file rootname $::eco_spef]_${corner}_kept.spef
+    puts [exec python3 $::env(FLOW_DIR)/spef_drop_nets.py \
+      [file rootname $::eco_spef]_$corner.spef $listing $kept]
+    read_spef -corner $corner $kept
+  }
+  eco_report $label
+}
+
+# Rounds of repair, legalization outside the SRAM block and timing of the moved cells: the
+# legalizer moves a buffer that the repair put over the block by up to about half the block's
+# height (570 um in run 11), and the next round repairs what those moves cost.
+for {set place_round 1} {$place_round <= $::env(ECO_PLACE_ROUNDS)} {incr place_round} {
+  set snapshot [eco_snapshot]
+  eco_repairs "round $place_round"
+  eco_legalize $snapshot
+  eco_retime "round $place_round, legalized"
+}
 
 set added 0
 set resized 0
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_masters $name]} {
+  if {![dict exists $eco_routed_cells $name]} {
     incr added
-  } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  lassign [dict get $eco_routed_cells $name] master x y
+  if {$master ne [[$inst getMaster] getName]} {
     incr resized
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    incr moved
   }
 }
 set removed 0
-dict for {name master} $before_masters {
+dict for {name cell} $eco_routed_cells {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
   }
 }
-puts "ECO: $added cells added, $resized resized, $removed removed"
+puts "ECO: $added cells added, $resized resized, $moved moved, $removed removed"
 
 # The repaired, legalized database before the reroute, so that the reroute can be studied or
 # run again without the repairs
