@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Floorplan,Macros,Po
 PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Routing flow/layer_rc.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/fanout_trees.tcl
 GRT_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl constraints/coconut_btr_func.sdc
 ROUTE_INPUTS = flow/config.mk@Design,Corners,Routing,Finishing flow/pre_detail_route.tcl
-ECO_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing,Finishing,Post-route\ repair flow/eco.tcl flow/spef_drop_nets.py \
+ECO_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing,Finishing,Post-route\ repair flow/eco.tcl \
 	flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl flow/pre_detail_route.tcl
 FINAL_INPUTS = flow/config.mk@Design,Corners,Finishing
 CTS_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Routing flow/layer_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl $(FLOW_BUILD)/floorplan/guides.tcl constraints/coconut_btr_func.sdc

@@ -167,16 +167,20 @@ proc eco_legalize {snapshot} {
   check_placement -verbose
 }
 
-# Time the legalized placement: nets with a new or moved cell, or with other pins than when
-# routed, are estimated from their placement; every other net keeps its extracted parasitics.
+# Time the legalized placement: nets that are new, or have a new or moved cell, or other pins
+# than when routed, are estimated from their placement; every other net keeps its extracted
+# parasitics. Reading a parasitics file replaces every net's parasitics at its corner (a net
+# left out of it has no wire at all), so the stage reads the whole extraction again and then
+# estimates the changed nets one by one.
 proc eco_retime {label} {
   set touched {}
   foreach net [$::block getNets] {
-    set name [$net getName]
-    if {![dict exists $::eco_routed_pins $name]} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set changed [expr {[dict get $::eco_routed_pins $name] !=
+    set name [$net getName]
+    set changed [expr {![dict exists $::eco_routed_pins $name] ||
+      [dict get $::eco_routed_pins $name] !=
       [llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if {!$changed} {
       foreach iterm [$net getITerms] {
@@ -193,18 +197,18 @@ proc eco_retime {label} {
       lappend touched $name
     }
   }
-  set listing [file rootname $::eco_spef]_estimated_nets.txt
-  set channel [open $listing w]
-  puts $channel [join $touched \n]
-  close $channel
-  puts "ECO $label: [llength $touched] routed nets changed, estimated from placement"
   estimate_parasitics -placement
   foreach corner [array names ::eco_c_scale] {
-    set kept [file rootname $::eco_spef]_${corner}_kept.spef
-    puts [exec python3 $::env(FLOW_DIR)/spef_drop_nets.py \
-      [file rootname $::eco_spef]_$corner.spef $listing $kept]
-    read_spef -corner $corner $kept
+    read_spef -corner $corner [file rootname $::eco_spef]_$corner.spef
   }
+  foreach name $touched {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      error "ECO: net $name found [llength $net] times by name"
+    }
+    est::estimate_parasitic_net $net
+  }
+  puts "ECO $label: [llength $touched] nets new or changed since routing, estimated from placement"
   eco_report $label
 }
 
