@@ -113,6 +113,8 @@ export ECO_SETUP_ROUNDS = 3
 # a cell over the middle of the block is about 550 um from the nearest rows outside it
 export ECO_PLACE_ROUNDS = 2
 export ECO_MAX_DISPLACEMENT = 3000 600
+# The masters of the SRAM block that the repair's cells are kept out of: the eight buffer SRAMs
+export ECO_BLOCK_MASTERS = RM_IHPSG13_2P_512x32_c2_bm_bist
 export ECO_HOLD_MARGIN = 0.1
 export ECO_ANTENNA_ROUNDS = 5
 # Antenna repair at the repair's global route takes the rule's ratio less this many percent

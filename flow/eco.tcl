@@ -116,16 +116,19 @@ proc eco_repairs {label} {
   }
 }
 
-# The SRAM block: the bounding box of the macros. Its channels between the SRAM rows carry the
-# buses that cross it, and their rows are full: in run 10 the repair put 174 wire and slew
-# buffers there (the points of their nets' Steiner trees lay over an SRAM), and the reroute's
-# global route did not converge (6,128 tracks of overflow after 20 rounds). With the same cells
-# legalized outside the block, it converged in 25 rounds (run 11).
+# The SRAM block: the bounding box of the eight buffer SRAMs (ECO_BLOCK_MASTERS; the slot-table
+# SRAM stands alone in the south band). Its channels between the SRAM rows carry the buses that
+# cross it, and their rows are full: in run 10 the repair put 174 wire and slew buffers there
+# (the points of their nets' Steiner trees lay over an SRAM), and the reroute's global route did
+# not converge (6,128 tracks of overflow after 20 rounds). With the same cells legalized outside
+# the block, it converged in 25 rounds (run 11).
 set eco_block_box {}
+set eco_block_macros 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $::env(ECO_BLOCK_MASTERS)} {
     continue
   }
+  incr eco_block_macros
   set box [$inst getBBox]
   set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {$eco_block_box eq {}} {
@@ -136,11 +139,11 @@ foreach inst [$block getInsts] {
       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
   }
 }
-if {$eco_block_box eq {}} {
-  error "ECO: no macros in the design"
+if {$eco_block_macros == 0} {
+  error "ECO: no instance of $::env(ECO_BLOCK_MASTERS) in the design"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-puts "ECO: SRAM block [lmap v $eco_block_box {expr {$v / double($dbu)}}] um"
+puts "ECO: SRAM block of $eco_block_macros macros, [lmap v $eco_block_box {expr {$v / double($dbu)}}] um"
 
 # Legalize the cells that changed since a snapshot, none of them inside the SRAM block: a
 # placement blockage covers the block while the legalizer runs, and goes again after it, since
@@ -198,9 +201,13 @@ proc eco_retime {label} {
     }
   }
   estimate_parasitics -placement
+  # The extraction names pins that the repairs took off its nets (STA-1651); those nets are
+  # estimated below
+  suppress_message STA 1651
   foreach corner [array names ::eco_c_scale] {
     read_spef -corner $corner [file rootname $::eco_spef]_$corner.spef
   }
+  unsuppress_message STA 1651
   foreach name $touched {
     set net [get_nets -quiet $name]
     if {[llength $net] != 1} {
