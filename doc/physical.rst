@@ -282,17 +282,31 @@ The post-route repair (``flow/eco.tcl``, ``make eco``) works on the routed
 database before the final stage. It extracts the routed wires with the kit's
 rules, scales them per corner as sign-off does, and repairs slew and
 capacitance (10% margin), setup (0.05 ns margin, up to three rounds) and hold
-(0.1 ns margin) with those parasitics; nets that the repairs change are
-estimated from their placement. Cells that kept their master are locked while
-the new and resized cells are legalized. Then every signal wire is removed and
-the design is routed again: a global route with the settings of the global
-routing stage, antenna repair at that global route against a ratio tightened
-by 25%, and the detailed router with the settings of the routing stage. Rerouting
-only the changed nets failed on run 07's database (run 08): the router could
-not read back wires that end on a port or SRAM pin with no extension
-(DRT-1010), and kept wires made it start from far more violations than a route
-from nothing. Antenna rounds after the detailed route (up to five) and fill
-follow, and the stage extracts and reports the result once more.
+(0.1 ns margin) with those parasitics. Cells that kept their master are
+locked while the new and resized cells are legalized, and during that
+legalization a placement blockage covers the block of the eight buffer SRAMs
+(their bounding box), so that no repair cell lands in the channels between the
+SRAM rows; the blockage is removed afterwards. Run 11 showed why: the buffers
+that ``repair_design`` puts on the buses across that block were legalized into
+those channels, and the reroute's global route then kept thousands of tracks of
+overflow over the block, where the same route without them reached none. The
+legalization may move a cell up to 3,000 um across and 600 um up or down, since
+a buffer over the block has to leave it.
+
+Those moves cost timing, so the stage times the legalized placement again: it
+reads the whole extraction once more (a partial read would leave every net that
+it leaves out without wire), and then estimates each new net, each net whose
+pin count changed and each net with a new or moved cell from its placement.
+The repairs and the legalization then run a second time on that timing
+(``ECO_PLACE_ROUNDS``). Then every signal wire is removed and the design is
+routed again: a global route with the settings of the global routing stage,
+antenna repair at that global route against a ratio tightened by 25%, and the
+detailed router with the settings of the routing stage. Rerouting only the
+changed nets failed on run 07's database (run 08): the router could not read
+back wires that end on a port or SRAM pin with no extension (DRT-1010), and
+kept wires made it start from far more violations than a route from nothing.
+Antenna rounds after the detailed route (up to five) and fill follow, and the
+stage extracts and reports the result once more.
 
 Since the post-route repair makes them on extracted wires, the global routing
 stage makes no timing or electrical repair of its own: it routes and repairs

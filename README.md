@@ -22,98 +22,93 @@ corner left free for revision B.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is that of run 07
-(commit 72fea77 for the final stage), which takes the frozen RTL (commit
-e15068e) through the committed flow of its time to a routed database and GDS;
-its figures are in the table below and in `runs/signoff.csv`. It misses setup
-at the slow corner by 1.145 ns on 59 endpoints, breaks the slew and
-capacitance limits on the long descriptor buses, and leaves two nets over the
-antenna ratio. Each of these misses stands in `signoff/pending` with its
-figure.
+The design is **not signed off**. The last whole sign-off run is that of run
+12: `make -k signoff SIGNOFF_ARGS="--record -j 12"` in a fresh clone of commit
+4b6beff (frozen RTL e15068e), which rebuilt the design from nothing to a routed
+database and GDS, ran `signoff run` on them and then the project's own checks.
+Its verdict is SIGNOFF FAIL: 23 checks pass, and slack, electrical, clocks,
+routing and drc miss (antenna failed only because run 07's pending row had
+nothing left to excuse). Each miss now stands in `signoff/pending` with its
+figure; the rows were written after the run, so the recorded verdict reads
+FAIL. `runs/r12_clean_rebuild.rst` holds the tool's lines, the diagnosis and
+the figures before and after each step.
 
-Since run 07 the flow has a post-route repair stage (`make eco`): it extracts
-the routed database with the corners' capacitance scaling that sign-off uses,
-repairs slew, capacitance, setup and hold on those parasitics, and routes the
-design again. On run 07's database its repairs took the slow-corner setup from
--1.145 ns to +0.071 ns with hold at +0.100 ns (run 08, placement estimates for
-the changed nets; that run stopped before its reroute finished). Run 10, a
-clean rebuild with `make signoff` at commit 31866d4, is the first run of all of
-that stage. It routed the design to 0 router violations, and the repair took
-the extracted slow-corner setup from -0.707 ns to -0.110 ns (the worst
-endpoint left is a scan-enable pin that the implementation times free and
-sign-off does not time at that period) and hold from -0.073 ns to +0.100 ns,
-with 102 slew and 28 capacitance pins still over their limits. The reroute
-that follows did not converge: its global route ended its 30 rounds with
-overflow in gcells over the SRAM block (6,128 tracks after 20 rounds), where
-the global routing stage's own route of the same buses had reached none. So
-`make signoff` from a clean checkout stops at the post-route repair, and run
-10 has no final database and no sign-off run. Run 11 traced the stall on run
-10's routed database: routed again without the repairs, the same database
-reaches 0 overflow in 7 minutes, and neither pin access nor the hold buffers
-are the cause. The buffers that `repair_design` puts on the buses across the
-SRAM block land in the channels between the SRAM rows: with the repair's
-cells legalized outside the SRAM block, the same reroute reached 0 overflow
-after 25 rounds (`runs/r10_clean_rebuild.rst`). That probe moved cells up to
-570 um and did not time them, so the stage's fix (legalize outside the block,
-repair again, then reroute) is open.
+Run 12 is the first run through the post-route repair stage (`make eco`) to
+the end. That stage extracts the routed database with the corners'
+capacitance scaling that sign-off uses, repairs slew, capacitance, setup and
+hold on those parasitics, legalizes the new and resized cells outside the
+block of the eight buffer SRAMs (two rounds of repair and legalization), and
+routes the design again. On its estimates it met every functional path
+(+0.015 ns; the -0.272 ns it reported are `scan_en` paths, which sign-off
+holds at 0 in the func mode), but the reroute did not keep that: sign-off reads
+setup -1.458 ns at the slow corner (run 07, without the stage: -1.145 ns),
+hold -0.084 ns, and the reroute's detours beside the writer lengthen clock
+nets too (own clock report: skew 0.838 ns, insertion delay 3.105 ns). Its
+saved routes also lack the router's minimum-area patches (19,093 markers in
+sign-off's routing check, though each of its detailed routes reported 0
+violations). The stage is therefore a net loss as it stands; the next step is
+a repair that keeps the routing stage's wires of every untouched net, after
+finding where the patches are lost, with the buses across the SRAM block
+buffered at placement.
 
-The crossings and rtl misses of run 07 are closed: with the ring node's reset
-crossing listed and the registers that synthesis merged listed as retimed
-(commit e32784e), both checks pass on run 07's database in partial runs of
-`signoff run --only` (334 of the rtl check's 40,881 compare
-points rest on random runs, not proofs, as the check's note says). The
-crossing entry for that reset has the scheme "other", which the command does
-not check; the testbench's clk_reset run covers the crossing.
+The crossings and rtl checks pass on run 12's database (334 of the rtl check's
+40,881 compare points rest on random runs, not proofs, as the check's note
+says). The crossing entry for the ring node's reset has the scheme "other",
+which the command does not check; the testbench's clk_reset run covers that
+crossing.
 
 Figures name the run and commit that made them; this README was last brought
-up to date at the commit that follows 3d5cfbd.
+up to date at the commit that follows 4b6beff.
 
 ![Routed layout, top-level wiring](doc/images/routed.png)
 
-The routed layout of run 07, drawn from the GDS by `flow/routed_picture.py`
-(top-level shapes and cell outlines).
+The routed layout of run 12 (commit 4b6beff), drawn from its GDS by
+`flow/routed_picture.py` (top-level shapes and cell outlines).
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| testbench, twelve runs on the RTL | all pass | 12 of 12 pass | `make function`, 36fb73e | closed |
-| both passes of a 512-symbol burst | 4,096 cycles | 4,093 (bench_pass_cycles) | `make function`, 36fb73e | closed |
-| last input sample to last symbol | 4,200 cycles | 4,142 (bench_drain_cycles) | `make function`, 36fb73e | closed |
-| mutants, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | `make function`, 36fb73e | closed |
-| coverage, lines / branches | 90% / 90% | 99.9% / 98.8% | `make function`, 36fb73e | closed |
-| logic cells at synthesis | 62,001 (1.5 x 41,334) | 58,286 (62,027 with buffers and ties), size check passes | run 07, 5d58f39 | closed |
+| testbench, twelve runs on the RTL | all pass | 12 of 12 pass | `make function`, 36fb73e; again in run 12's sign-off run | closed |
+| both passes of a 512-symbol burst | 4,096 cycles | 4,093 (bench_pass_cycles) | run 12, `signoff run`, 4b6beff | closed |
+| last input sample to last symbol | 4,200 cycles | 4,142 (bench_drain_cycles) | run 12, `signoff run`, 4b6beff | closed |
+| mutants, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | run 12, `signoff run`, 4b6beff | closed |
+| coverage, lines / branches | 90% / 90% | 99.9% / 98.8% | run 12, `signoff run`, 4b6beff | closed |
+| logic cells at synthesis | 62,001 (1.5 x 41,334) | 58,286 (62,027 with buffers and ties), size check passes | run 12, `signoff run`, 4b6beff | closed |
 | RTL freeze | named | e15068e | | closed |
-| placed setup slack, slow corner | -0.43 ns | -0.03 ns (TNS -0.05 ns) | run 07, 5d58f39 | closed |
-| utilization | 52% at the end | 53.7% (cells 1.569 mm2, macros 1.255 mm2, core 5.256 mm2) | run 07, `make final-checks`, 72fea77 | open: 52% needs a die of about 2,882 x 1,921 um |
-| outline | 1.5:1, long side east-west | 2,835 x 1,890 um | run 07 | closed |
-| scan chains on clk | 8, balanced within 5% | 1,568 to 1,569 (0.06%) on the final database | run 07, `make final-checks`, 72fea77 | closed |
-| scan chain on ring_clk | 1 | 79 flops | run 07, `make final-checks`, 72fea77 | closed |
-| scan flush through every chain | passes | passes on the final netlist (9 chains, 12,625 flops) | run 07, `make final-checks`, 72fea77 | closed |
-| no unknown control output after reset | none | none (Icarus, RTL and the final netlist) | run 07, `make final-checks`, 72fea77 | closed |
-| constraints, early sign-off | sdc, constrained, exceptions pass | 23/23, 19/19, 3/3 | run 06, 8efe110 | closed |
-| clock skew, slow corner | 0.6 ns | 0.475 ns over 12,563 sinks, SRAM pins included | run 07, `make final-checks`, 72fea77 | closed |
-| clock insertion delay, slow corner | 2.7 ns | 2.627 ns largest, 2.419 ns mean | run 07, `make final-checks`, 72fea77 | closed |
-| setup and hold after the tree | 0 | setup 0.00 ns, hold +0.05 ns (placement parasitics) | run 07, 5d58f39 | closed |
-| global route | no overflow | 0 overflow; setup -0.030 ns after repair | run 07, 36fb73e | closed |
-| global route, clean rebuild | no overflow | 0 overflow, no timing repair at this stage; detailed route 0 violations | run 10, `make signoff`, 31866d4 | closed |
-| post-route repair, extracted at the corners' scaling | setup and hold 0, no slew or capacitance miss | setup -0.707 to -0.110 ns (a scan-enable pin timed free), hold -0.073 to +0.100 ns, 102 slew and 28 capacitance pins left; its reroute's global route keeps 6,128 tracks of overflow after 20 rounds | run 10, `make signoff`, 31866d4 | open |
-| setup and hold at every corner, routed | 0 | setup -1.145 ns at the slow corner (59 endpoints, TNS -12.74 ns); hold passes by 0.004 ns, the other corners pass | run 07, `signoff run`, 72fea77 | open (pending) |
-| static IR drop per rail | 3% | VDD 0.57% (6.8 mV), VSS 0.37% (4.5 mV), fed at 425 and 400 points where the chip's straps cross the TopMetal1 stripes | run 07, `signoff run`, 72fea77 | closed |
-| routing | clean | router and sign-off routing check clean (0 violations, no open or short) | run 07, `signoff run`, 72fea77 | closed |
-| antennas | clean | 2 nets over the ratio of 200 (269.6 and 236.8) | run 07, `signoff run`, 72fea77 | open (pending) |
-| slew, capacitance and fanout limits | none over | 1,596 slew and 592 capacitance pins over at the slow corner | run 07, `signoff run`, 72fea77 | open (pending) |
-| clock-domain crossings | every crossing listed | passes; the ring node's reset crossing is listed with the scheme "other", which the command does not check | run 07's database, `signoff run --only crossings`, e32784e | closed |
-| match to the RTL (rtl check) | proved | passes with 49 merged or recoded registers listed as retimed; 334 of 40,881 compare points rest on random runs | run 07's database, `signoff run --only rtl`, e32784e | closed |
-| DRC (kit deck, main rules), LVS | clean | DRC 3 of 3 and LVS 11 of 11 pass; the SRAMs are the kit's black boxes; extra rules and density not run | run 07, `signoff run`, 72fea77 | closed |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, 5 fail (slack, electrical, antenna, crossings, rtl); power 92.3 mW | run 07, `signoff run`, 72fea77 | open (pending) |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes | passes in 22.5 minutes: lock N/A (no lock to compare beside a fresh clone), design, bench, coverage, mutants, early sign-off and layout check pass | `.ci/run`, 8a00513 | closed |
+| placed setup slack, slow corner | -0.43 ns | -0.03 ns (TNS -0.12 ns) | run 12, 4b6beff | closed |
+| setup and hold after the tree | 0 | setup 0.00 ns, hold +0.05 ns (placement parasitics) | run 12, 4b6beff | closed |
+| global route | no overflow | 0 overflow in 13 minutes, no timing repair at this stage | run 12, 4b6beff | closed |
+| detailed route of the routing stage | clean | 0 violations in 37 minutes; 124 nets over the antenna ratio, left to the post-route repair | run 12, 4b6beff | closed |
+| post-route repair, extracted at the corners' scaling | setup and hold 0, no slew or capacitance miss | on estimates: functional paths +0.015 ns, `scan_en` paths -0.272 ns, hold +0.100 ns, 103 slew and 29 capacitance pins; after its reroute (extracted): -1.458 ns, hold -0.075 ns, 417 slew and 265 capacitance pins | run 12, 4b6beff | open |
+| utilization | 52% at the end | 54.3% (cells 1.600 mm2, macros 1.255 mm2, core 5.256 mm2) | run 12, `make final-checks`, 4b6beff | open: 52% needs a die of about 2,895 x 1,930 um |
+| outline | 1.5:1, long side east-west | 2,835 x 1,890 um | run 12 | closed |
+| scan chains on clk | 8, balanced within 5% | 1,568 to 1,569 (0.06%) on the final database | run 12, `make final-checks`, 4b6beff | closed |
+| scan chain on ring_clk | 1 | 79 flops | run 12, `make final-checks`, 4b6beff | closed |
+| scan flush through every chain | passes | passes on the final netlist (9 chains, 12,625 flops) | run 12, `make final-checks`, 4b6beff | closed |
+| no unknown control output after reset | none | none (Icarus, RTL and the final netlist) | run 12, `make final-checks`, 4b6beff | closed |
+| constraints | sdc, constrained, exceptions pass | 23/23, 19/19, 3/3 | run 12, `signoff run`, 4b6beff | closed |
+| clock skew, slow corner | 0.6 ns | 0.838 ns over 12,563 sinks, SRAM pins included (sign-off's own figure 0.798 ns); run 07: 0.475 ns | run 12, `make final-checks`, 4b6beff | open |
+| clock insertion delay, slow corner | 2.7 ns | 3.105 ns largest, 2.570 ns mean; run 07: 2.627 ns | run 12, `make final-checks`, 4b6beff | open |
+| clock fanout | 8 | one hub net drives 9 clock buffers (`clock_gate_hub_0_1_18_net`) | run 12, `make final-checks` and `signoff run`, 4b6beff | open (pending) |
+| clock slew (clocks check) | 150 ps | 4 of 12,625 clock pins over at the typical corner, worst 253.97 ps | run 12, `signoff run`, 4b6beff | open (pending) |
+| setup at every corner, routed | 0 | -1.458 ns at the slow corner in the func mode (72 endpoints, TNS -8.636 ns); typical +2.789 ns, fast +3.562 ns, shift +6.863 ns | run 12, `signoff run`, 4b6beff | open (pending) |
+| hold at every corner, routed | 0 | -0.067 / -0.084 / -0.075 ns at the slow / typical / fast corner (1, 2 and 8 endpoints) | run 12, `signoff run`, 4b6beff | open (pending) |
+| static IR drop per rail | 3% | VDD 0.592% (7.10 mV), VSS 0.384% (4.61 mV), fed at 425 and 400 points where the chip's straps cross the TopMetal1 stripes | run 12, `signoff run`, 4b6beff | closed |
+| routing | clean | 15,534 / 2,392 / 1,167 Min Area markers on Metal2 / 3 / 4 and 11 Metal2 spacing markers (minimum-area patches missing from the post-route repair's routes); run 07: clean | run 12, `signoff run`, 4b6beff | open (pending) |
+| antennas | clean | no net over the ratio (five rounds after the reroute) | run 12, `signoff run`, 4b6beff | closed |
+| slew, capacitance and fanout limits | none over | 415 slew and 265 capacitance pins over at the slow corner, 1 fanout | run 12, `signoff run`, 4b6beff | open (pending) |
+| clock-domain crossings | every crossing listed | passes; the ring node's reset crossing is listed with the scheme "other", which the command does not check | run 12, `signoff run`, 4b6beff | closed |
+| match to the RTL (rtl check) | proved | passes with 49 merged or recoded registers listed as retimed; 334 of 40,881 compare points rest on random runs | run 12, `signoff run`, 4b6beff | closed |
+| DRC (kit deck, main rules) | clean | 4 of M2.b (Metal2 space or notch); the SRAMs are the kit's black boxes; extra rules and density not run | run 12, `signoff run`, 4b6beff | open (pending) |
+| LVS | clean | 11 of 11 pass | run 12, `signoff run`, 4b6beff | closed |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack, electrical, clocks, routing, drc miss; antenna failed on a stale pending row; power 92.17 mW | run 12, `signoff run`, 4b6beff | open (pending) |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes | passes in 13.5 minutes: lock N/A (no lock to compare beside a fresh clone), design, bench, coverage, mutants, early sign-off and layout check pass | `.ci/run`, 4b6beff | closed |
 
-The sign-off run of run 07 took 33 minutes and wrote its figures to
-`runs/signoff.csv`. `signoff/pending` was written after that run from its
-failures, so the run's own verdict reads FAIL; the next run reads those rows.
-The kit's extra DRC rules were left out (`decks.extra_rules = false`, as a
-release of a block over 10,000 cells does) and density was not checked. The
-clock figures of the final database come from `scripts/clock_report.py` with
-the flow's extracted parasitics (nominal RC) at both corners.
+The sign-off run of run 12 took 15 minutes with `-j 12` and wrote its
+figures to `runs/signoff.csv`. The kit's extra DRC rules were left out
+(`decks.extra_rules = false`, as a release of a block over 10,000 cells does)
+and density was not checked. The clock figures of the final database come
+from `scripts/clock_report.py` with the post-route repair's extracted
+parasitics, corner-scaled, at both corners.
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
 the first synthesis held far more cells than the planned 31,000 at every
@@ -138,11 +133,14 @@ clock tree, global routing, detailed routing, the post-route repair and the
 final stage), `signoff run signoff/coconut_btr.toml` on the final database and
 GDS, and then the project's own checks of the final netlist (clock tree,
 floorplan and scan targets, scan flush, four-state reset).
-In run 10, on 8 threads and 14 for detailed routing, synthesis to the clock
-tree took 27 minutes, global routing 23 minutes, detailed routing 1 h 19 min
-and the post-route repair's extraction and repairs 10 minutes; that run did
-not get past the repair's global route (see Status). Run 07's sign-off run
-took 33 minutes. Other targets:
+`make signoff` stops at the first failing check; `make -k signoff` runs the
+own checks even after a failing sign-off run, as run 12 did. In run 12, on 8
+threads and 14 for detailed routing and the post-route repair, synthesis to
+the clock tree took 11 minutes, global routing 13 minutes, detailed routing
+37 minutes, the post-route repair 2 h 21 min (extraction and two rounds of repairs,
+global route 11 minutes, detailed route 48 minutes, five antenna rounds), the
+final stage 5 minutes, the sign-off run 15 minutes (`-j 12`) and the own checks
+about 3 minutes: 3 h 46 min from a clean checkout. Other targets:
 
 | target | what it does |
 |---|---|
