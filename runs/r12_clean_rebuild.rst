@@ -201,7 +201,16 @@ skew 0.475 ns):
    ``6_final.odb``, and none in the routing stage's ``5_route.odb``; the
    stage's own detailed routes each reported 0 violations. Where they are lost
    (the stage's repeated detailed routes in one session, its global route in
-   the same session, or the fill after them) is not yet known.
+   the same session, or the fill after them) is not yet known. A detailed
+   route of ``5_4_eco.odb`` in a session of its own, to see whether the router
+   would restore them, stopped while reading the saved wires, as in run 08::
+
+     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2824.8, 908.04) end=(2834.4, 908.88), layer Metal3 on net sym_slot[4]
+     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2736, 1614.48) end=(2834.4, 1614.9), layer Metal3 on net mon_out[2]
+
+   six such wires in all, each on a port net at the east edge: the router
+   cannot read back the saved routes of those nets, so it cannot be run again
+   on the saved database to mend it.
 2. The reroute detours wires and clock nets around the crowded gcells beside
    the writer (x 400 to 500 um, y 950 to 1,030 um), where its global route
    kept four gcells at about 215 against 25 until it dropped the clock rule on
