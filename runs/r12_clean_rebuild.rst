@@ -200,8 +200,15 @@ skew 0.475 ns):
    y 260 to 390 um finds 584 markers in ``5_4_eco.odb`` and in
    ``6_final.odb``, and none in the routing stage's ``5_route.odb``; the
    stage's own detailed routes each reported 0 violations. Where they are lost
-   (the stage's repeated detailed routes in one session, its global route in
-   the same session, or the fill after them) is not yet known. A detailed
+   (the stage's repeated detailed routes in one session, or its global route
+   in the same session) is not yet known. The steps that follow the route do
+   not lose them: on ``5_route.odb`` the same window reads 0 markers after
+   ``remove_fillers``, ``filler_placement``, ``global_connect`` and
+   ``extract_parasitics`` in turn (probe, one session). On the flow's small
+   example design for this kit, a detailed route, antenna repair and a second
+   detailed route, then every signal wire removed and a global and detailed
+   route again in the same session, the router's checker found 0 markers
+   after each step: the loss does not show at that size. A detailed
    route of ``5_4_eco.odb`` in a session of its own, to see whether the router
    would restore them, stopped while reading the saved wires, as in run 08::
 

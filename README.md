@@ -57,8 +57,10 @@ says). The crossing entry for the ring node's reset has the scheme "other",
 which the command does not check; the testbench's clk_reset run covers that
 crossing.
 
-Figures name the run and commit that made them; this README was last brought
-up to date at the commit that follows 4b6beff.
+Figures name the run and commit that made them. This README was last brought
+up to date with run 12's record, in the commits after 4b6beff that add it
+(the last of them follows 63934d5); its run 12 figures come from commit
+4b6beff.
 
 ![Routed layout, top-level wiring](doc/images/routed.png)
 
