@@ -241,3 +241,30 @@ destroys only the changed nets' wires); find where the patches are lost before
 any further reroute; and do the buffering of the buses across the SRAM block
 at placement, where the placer can make room, since that is where the
 electrical misses sit.
+
+A probe of a repair that keeps wires
+------------------------------------
+
+The next step named above was probed once on run 12's databases, in a second
+build folder: ``5_4_eco_repaired.odb`` (the stage's repaired and legalized
+database, which still holds the routing stage's wires) with the wires removed
+from every net that is new, has another pin count than when routed, or has a
+new, resized or moved cell (5,111 nets), from every port net, and then a
+global route and a detailed route of the rest in one session.
+
+* With the SRAM pins' nets kept, the router stopped while reading them, 42
+  nets in all, every one ending on an SRAM pin::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(652.635, 612.78) end=(652.8, 613.2), layer Metal2 on net net29
+    Error: incr.tcl, 35 DRT-1010
+
+* With the wires of the 3,037 SRAM pin nets removed too (8,502 nets in all),
+  the global route took 70 s, but the detailed route read 1,098,088
+  violations after its first pass and still 1,070,980 at 70% of the second,
+  against 59,037 and 22,877 for the stage's route from nothing. The probe was
+  stopped there.
+
+So keeping wires, as tried here, does not route in the time a route from
+nothing takes. Which markers make up the million was not read (the router
+writes its report only at the end). Run 08 saw the same: 489,080
+violations two thirds into the first pass.

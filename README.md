@@ -46,10 +46,14 @@ hold -0.084 ns, and the reroute's detours beside the writer lengthen clock
 nets too (own clock report: skew 0.838 ns, insertion delay 3.105 ns). Its
 saved routes also lack the router's minimum-area patches (19,093 markers in
 sign-off's routing check, though each of its detailed routes reported 0
-violations). The stage is therefore a net loss as it stands; the next step is
-a repair that keeps the routing stage's wires of every untouched net, after
-finding where the patches are lost, with the buses across the SRAM block
-buffered at placement.
+violations). The stage is therefore a net loss as it stands. A probe of a
+repair that keeps the routing stage's wires of every net it does not touch
+found the router unable to use them: it stops on wires that end on SRAM pins
+(DRT-1010), and with those nets rerouted too it read over a million
+violations after its first pass. Both that and the lost patches show up where
+the router reads back or rewrites routes that it made; finding out why comes
+next, and with it buffering the buses across the SRAM block at placement,
+where the remaining slew misses sit.
 
 The crossings and rtl checks pass on run 12's database (334 of the rtl check's
 40,881 compare points rest on random runs, not proofs, as the check's note
@@ -103,7 +107,7 @@ The routed layout of run 12 (commit 4b6beff), drawn from its GDS by
 | DRC (kit deck, main rules) | clean | 4 of M2.b (Metal2 space or notch); the SRAMs are the kit's black boxes; extra rules and density not run | run 12, `signoff run`, 4b6beff | open (pending) |
 | LVS | clean | 11 of 11 pass | run 12, `signoff run`, 4b6beff | closed |
 | whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack, electrical, clocks, routing, drc miss; antenna failed on a stale pending row; power 92.17 mW | run 12, `signoff run`, 4b6beff | open (pending) |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes | passes in 13.5 minutes: lock N/A (no lock to compare beside a fresh clone), design, bench, coverage, mutants, early sign-off and layout check pass | `.ci/run`, 4b6beff | closed |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes | passes in 10 minutes: lock N/A (no lock to compare beside a fresh clone), design, bench, coverage, mutants, early sign-off and layout check pass | `.ci/run`, 63934d5 | closed |
 
 The sign-off run of run 12 took 15 minutes with `-j 12` and wrote its
 figures to `runs/signoff.csv`. The kit's extra DRC rules were left out
