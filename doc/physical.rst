@@ -313,6 +313,14 @@ stage makes no timing or electrical repair of its own: it routes and repairs
 antennas. Its incremental route after a design repair did not finish in 70
 minutes in run 10 and dropped the clock trunk's non-default rule to make room.
 
+Run 12 is the first run of the whole stage. Its estimates met every
+functional path, but the whole reroute detoured wires and clock nets around
+crowded gcells beside the writer, and its saved routes lack the router's
+minimum-area patches: sign-off read setup -1.458 ns against run 07's
+-1.145 ns, and a routing check with 19,093 markers. The stage stays in the
+flow as the record of that run; its replacement is open (see the run 12
+record in ``runs/``).
+
 Revision B
 ~~~~~~~~~~
 

@@ -264,7 +264,16 @@ global route and a detailed route of the rest in one session.
   against 59,037 and 22,877 for the stage's route from nothing. The probe was
   stopped there.
 
+A second start of the same probe ran the router for two passes only
+(1,098,088 and 1,045,850 violations) to write its report. The report holds
+exactly 10,000 markers of each of three kinds (it seems to stop there): shorts, Min Area and
+Metal spacing, mostly on Metal2 (16,356 of the 30,004 kept) and Metal3
+(10,720). The router's checker over the window of the first diagnosis
+(x 10 to 40 um, y 260 to 390 um) then read 390 markers: 191 Min Area, 181
+shorts and 18 spacing, the shorts Metal2 and Metal3 via-sized squares between
+a routed net and its neighbours (``fanout_tree_net_4389`` against six others
+along y 282.14 um).
+
 So keeping wires, as tried here, does not route in the time a route from
-nothing takes. Which markers make up the million was not read (the router
-writes its report only at the end). Run 08 saw the same: 489,080
-violations two thirds into the first pass.
+nothing takes. Run 08 saw the same: 489,080 violations two thirds into the
+first pass. Whether the kept wires read back whole was not checked.
