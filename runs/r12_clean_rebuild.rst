@@ -1,5 +1,5 @@
-Run 12: clean rebuild to a signed-off run of the repaired database
-===================================================================
+Run 12: clean rebuild to a whole sign-off run of the repaired database
+======================================================================
 
 Run 12 is ``make -k signoff SIGNOFF_ARGS="--record -j 12"`` in a fresh clone
 of commit 4b6beff (frozen RTL e15068e), with ``build/`` linked to an empty
@@ -39,8 +39,8 @@ routed database read the same as run 10's (stage log, ``5_4_eco.log``)::
 The stage now makes two rounds of repair, legalization outside the SRAM block
 and timing of the legalized placement (commits 4f2399d, 0c9e801, 4b6beff).
 The SRAM block is the bounding box of the eight buffer SRAMs, x 630.24 to
-2,041.49 um and y 393.12 to 1,497.41 um. Figures at the slow corner for setup
-and at the fast corner for hold, from the stage log:
+2,041.49 um and y 393.12 to 1,497.41 um. Setup and hold are the worst over
+the slow and fast corners that the stage loads, from the stage log:
 
 ==========================================  ========  ========  =======  =============
 step                                        setup ns  TNS ns    hold ns  slew / cap
@@ -57,8 +57,8 @@ round 2, legalized and timed again          -0.272    -15.175   +0.072   103 / 2
 
 The first legalization moved the round's cells 153,572 um in all, up to
 570.2 um each (4,928 nets timed again from placement); the second moved its
-cells 1,263.5 um in all, but one of them 374.8 um, and that move alone cost
-about 0.2 ns. In all the stage added 1,857 cells, resized 542, moved 471 and
+cells 1,263.5 um in all, but one of them 374.8 um, and the worst slack fell by
+0.215 ns, on ``scan_en`` paths (see below; which move cost it was not read). In all the stage added 1,857 cells, resized 542, moved 471 and
 removed 8. The worst endpoint after the setup rounds is a scan-enable pin
 (``u_ring_node/ring_out_data[5]`` SCE), which the implementation times free
 and sign-off holds at 0 in the func mode.
@@ -90,8 +90,9 @@ Three probes ran the stage's repairs again from run 12's routed database in a
 second build folder, on one thread, while run 12 went on; each repeated the
 stage's figures above to the last digit up to the second legalization.
 
-* The path report after the second legalization (slow corner): the five worst
-  endpoints all start at the ``scan_en`` port, through its fanout tree, into
+* The path report after the second legalization (slow corner, three paths of
+  each path group): the five violating paths it shows all start at the
+  ``scan_en`` port, through its fanout tree, into
   scan-enable pins (``u_ring_node/req_wdata[18]`` SCE at -0.272 ns, against a
   ``max_delay`` of 8.68 ns into ``ring_clk`` flops; ``u_arbiter/in_pass[3]`` at
   -0.216 ns). The worst path that does not start at ``scan_en``
@@ -111,7 +112,8 @@ stage's figures above to the last digit up to the second legalization.
   and TNS -13.233 ns after it (max displacement 64.3 um), again on the
   ``scan_en`` endpoints.
 
-Electrical: after ``repair_design`` on the extracted routed database, the pins
+Electrical (a fourth probe, run the same way, that stops after
+``repair_design``): after it, on the extracted routed database, the pins
 still over the slew limit are mostly the buffer SRAMs' input pins (limit
 0.595 ns at the slow corner): ``A_ADDR`` and ``A_DIN`` of
 ``u_buffer_2_1`` (``A_ADDR[7]`` at 1.716 ns), ``u_buffer_2_0``/``u_buffer_3_0``
