@@ -95,13 +95,14 @@ stage's figures above to the last digit up to the second legalization.
   ``scan_en`` port, through its fanout tree, into
   scan-enable pins (``u_ring_node/req_wdata[18]`` SCE at -0.272 ns, against a
   ``max_delay`` of 8.68 ns into ``ring_clk`` flops; ``u_arbiter/in_pass[3]`` at
-  -0.216 ns). The worst path that does not start at ``scan_en``
-  (``u_loop/sel_position[12]`` to ``u_loop/s0_samples_i[25]``) meets setup by
-  0.015 ns. The implementation leaves ``scan_en`` free, so that shift paths get
+  -0.216 ns). The third endpoint of the clk group, the first whose worst path
+  does not start at ``scan_en`` (``u_loop/sel_position[12]`` to
+  ``u_loop/s0_samples_i[25]``), meets setup by 0.015 ns; other paths into the
+  endpoints that ``scan_en`` leads were not listed. The implementation leaves ``scan_en`` free, so that shift paths get
   hold repair; sign-off holds it at 0 in the func mode and times the shift
   mode at its own period. So the stage's -0.272 ns is a ``scan_en`` figure of
-  the implementation's constraints, and the functional paths were met on the
-  stage's estimates.
+  the implementation's constraints, and the functional paths, as far as
+  listed, were met on the stage's estimates.
 * A third round of the same repairs (``ECO_PLACE_ROUNDS=3``): its setup repair
   took the worst slack from -0.272 to -0.478 ns, on the same ``scan_en``
   endpoints (``u_ring_node/req_wdata[11]``); the probe was stopped there. A
@@ -229,8 +230,8 @@ skew 0.475 ns):
    legalization after a resize), with 173 and 179 fF of wire. The latest clock
    sink is in the same area.
 3. The repair's setup figures (the stage's -0.272 ns) were ``scan_en`` paths;
-   the functional paths were met on estimates (+0.015 ns), and the reroute
-   took them to -1.458 ns. Its hold figure (+0.100 ns) rested on the same
+   the worst functional endpoint listed met on estimates (+0.015 ns), and
+   after the reroute sign-off reads -1.458 ns. Its hold figure (+0.100 ns) rested on the same
    estimates.
 
 So the stage's cure (legalization outside the SRAM block, then a whole

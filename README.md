@@ -38,9 +38,9 @@ the end. That stage extracts the routed database with the corners'
 capacitance scaling that sign-off uses, repairs slew, capacitance, setup and
 hold on those parasitics, legalizes the new and resized cells outside the
 block of the eight buffer SRAMs (two rounds of repair and legalization), and
-routes the design again. On its estimates it met every functional path
-(+0.015 ns; the -0.272 ns it reported are `scan_en` paths, which sign-off
-holds at 0 in the func mode), but the reroute did not keep that: sign-off reads
+routes the design again. On its estimates the worst functional endpoint it
+listed met by +0.015 ns (the -0.272 ns it reported are `scan_en` paths, which
+sign-off holds at 0 in the func mode), but the reroute did not keep that: sign-off reads
 setup -1.458 ns at the slow corner (run 07, without the stage: -1.145 ns),
 hold -0.084 ns, and the reroute's detours beside the writer lengthen clock
 nets too (own clock report: skew 0.838 ns, insertion delay 3.105 ns). Its
