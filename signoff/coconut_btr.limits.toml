@@ -3,8 +3,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size as a ceiling: synthesis may hold 1.5 times this, twice the 31,000-cell estimate
-cells = 41334
+# Planned size as a ceiling. The first synthesis held 58,300 logic cells at the shortest accepted
+# filter (13 taps), against an estimate of 31,000. Synthesis may hold 1.5 times this value, twice
+# the corrected size.
+cells = 77734
 
 [limits]
 ir_drop_pct = 3.0
@@ -93,3 +95,18 @@ max = 4096
 [[goal]]
 figure = "bench_drain_cycles"
 max = 4200
+
+# Outline at 52% utilization, from the standard-cell area after routing (1.60 mm2) and the macros
+# (1.255 mm2): a core of 5.49 mm2 and a die of about 2,895 x 1,930 um. The bounds hold the
+# utilization between about 51% and 53%.
+[[goal]]
+figure = "die_area_um2"
+min = 5.48e6
+max = 5.70e6
+
+# A 1.5:1 rectangle, long side east-west
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
