@@ -8,7 +8,7 @@ SHELL := /bin/bash
 # Threads of each stage, pinned: the placer, the router and the repairs give the same result
 # only on the same thread count (run 07 used these)
 FLOW_CORES = 8
-ROUTE_CORES = 14
+ROUTE_CORES = 12
 ECO_CORES = $(ROUTE_CORES)
 NUM_CORES = $(FLOW_CORES)
 PYTHON ?= python3
@@ -28,13 +28,13 @@ SIGNOFF_CONFIG ?= signoff/coconut_btr.toml
 SYNTH_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Synthesis constraints/coconut_btr_func.sdc $(FLOW_RTL)
 FLOORPLAN_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Floorplan,Macros,Power\ grid,Placement,Routing flow/floorplan.py flow/settings.py flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/post_floorplan.tcl flow/post_macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Routing flow/layer_rc.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/fanout_trees.tcl
-GRT_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl constraints/coconut_btr_func.sdc
+PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Repair\ margins,Routing constraints/coconut_btr_func.sdc flow/layer_rc.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/fanout_trees.tcl flow/rebuffer_chains.tcl
+GRT_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Repair\ margins,Routing,Global\ routing flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/rebuffer_chains.tcl constraints/coconut_btr_func.sdc
 ROUTE_INPUTS = flow/config.mk@Design,Corners,Routing,Finishing flow/pre_detail_route.tcl
-ECO_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing,Finishing,Post-route\ repair flow/eco.tcl \
+ECO_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing,Finishing,Post-route\ repair flow/eco.tcl flow/extract.tcl \
 	flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl flow/pre_detail_route.tcl
 FINAL_INPUTS = flow/config.mk@Design,Corners,Finishing
-CTS_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Routing flow/layer_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl $(FLOW_BUILD)/floorplan/guides.tcl constraints/coconut_btr_func.sdc
+CTS_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Repair\ margins,Routing flow/layer_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/rebuffer_chains.tcl $(FLOW_BUILD)/floorplan/guides.tcl constraints/coconut_btr_func.sdc
 
 .PHONY: synth floorplan place cts cts-trial grt route eco final early feed-points check-layout test-check-layout FORCE
 
@@ -98,9 +98,11 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Post-route repair on the extracted routed database, rerouting of the nets it changed
+# Post-route repair: the routed wires are extracted in a session of their own, and the repair
+# reads them as files, routes the nets that it changed and writes 5_4_eco.odb
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
 	rm -f $@
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
@@ -109,6 +111,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
+
+# The final stage writes the database with the GDS
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds
 
 # Constraints on the placed design
 early: $(FLOW_RESULTS)/3_place.odb
@@ -178,11 +183,13 @@ SIGNOFF_ARGS ?=
 signoff-run: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
+# The clock report times the final database on the sign-off run's extraction
+SIGNOFF_PARASITICS = build/signoff/coconut_btr/parasitics
 final-checks: clock-report-final check-layout-final scan-flush-final four-state-final
 
 clock-report-final: $(FLOW_RESULTS)/6_final.gds
-	$(PYTHON) scripts/clock_report.py $(FINAL_DB) --spef slow=$(FLOW_RESULTS)/5_4_eco_extracted_slow.spef \
-		--spef fast=$(FLOW_RESULTS)/5_4_eco_extracted_fast.spef \
+	$(PYTHON) scripts/clock_report.py $(FINAL_DB) --spef slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+		--spef fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
 		| tee $(FLOW_BUILD)/clock_report_final.log
 
 check-layout-final: $(FLOW_RESULTS)/6_final.gds
@@ -193,3 +200,6 @@ scan-flush-final: $(FLOW_RESULTS)/6_final.gds
 
 four-state-final: $(FLOW_RESULTS)/6_final.gds
 	$(PYTHON) scripts/four_state.py $(FINAL_DB) --build build/checks/four_state_final | tee $(FLOW_BUILD)/four_state_final.log
+
+# Hand-off views
+include flow/handoff.mk

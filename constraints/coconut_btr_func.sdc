@@ -83,8 +83,15 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
 if {$scan_enable_free} {
-  set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
+  # Neither sign-off mode times scan_en as data: functional mode holds it at 0 and shift mode at
+  # 1. A tester switches it at the shift rate, 25 MHz, with the 40% port budget of shift mode, so
+  # the implementation flow gives it one shift period (40 ns) from a 16 ns budget. At the core
+  # clock's 40% (3.47 ns) the flow spent its repair on about 12,600 scan-enable pins (run 12).
+  # The minimum input delay stays, so the shift paths keep their hold repair.
+  set scan_enable_period 40.0
+  set_input_delay {*}$core_outside -max [expr {0.4 * $scan_enable_period}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+  set_max_delay $scan_enable_period -from [get_ports scan_en]
 }
 
 # Asynchronous resets

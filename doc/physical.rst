@@ -19,70 +19,104 @@ Die and core
 The die outline is a 1.5:1 rectangle with its long side east-west, and the
 utilization is the area of standard cells and macros over the core area, at
 52%. The plan estimated 31,000 cells in 0.85 mm2. The design as built holds
-about 58,300 logic cells, and its placed cell area, with scan flops and the
-placement repair, is 1.320 mm2 (run 03 of the run table). The tree, hold
-buffers and repair after it add about 15%, so the core is sized for 1.5 mm2.
+about 58,300 logic cells, and the routed design of run 12 holds 1.600 mm2 of
+standard cells after scan, the tree, timing repair and antenna diodes (fill
+left out).
 
 ==========================================  ====================  ===========================================
 item                                        area                  derivation
 ==========================================  ====================  ===========================================
 eight buffer macros                         1.205 mm2             8 x 685.49 x 219.77 um
 slot-table macro                            0.049 mm2             416.64 x 118.78 um
-standard cells, placed (run 03)             1.320 mm2             measured
-standard cells after tree and repair        1.5 mm2 (estimate)    placed area plus about 15%
-core at 52%                                 5.30 mm2              (1.255 + 1.5) / 0.52
+standard cells, routed (run 12)             1.600 mm2             measured
+core at 52%                                 5.49 mm2              (1.255 + 1.600) / 0.52
 ==========================================  ====================  ===========================================
 
 The buffer macro is ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and the slot-table
 macro ``RM_IHPSG13_1P_256x32_c2_bm_bist``.
 
-A 1.5:1 die of 2,835 x 1,890 um with a core inset of about 10 um on every side
-gives a core of 2,814.84 x 1,867.32 um (5.256 mm2). Placement fills it to
-49.8% before the tree (run 06), and the routed database of run 07 to 53.7%,
-with 1.569 mm2 of standard cells after the tree, timing repair and antenna
-diodes. At 52% those cells and the macros need a core of 5.43 mm2, a 1.5:1
-die of about 2,882 x 1,921 um with the same insets. The RTL is frozen, so that
-is the outline for the next full rebuild.
+The die is 2,895 x 1,930 um (5.587 mm2, 1.50:1). The core is inset by about
+10 um on every side and holds 5,989 sites of 0.48 um and 504 rows of 3.78 um,
+2,874.72 x 1,905.12 um (5.477 mm2). With run 12's cells that is 52.1%.
+Earlier runs used a die of 2,835 x 1,890 um, sized for 1.5 mm2 of cells,
+which the routed design filled to 54.3%.
 
 Regions
 ~~~~~~~
 
 ==============  ==================  =====================================================  ===========
-region          size (um)           contents                                               cells (run 03)
+region          size (um)           contents                                               cells (run 13)
 ==============  ==================  =====================================================  ===========
-west column     620 x 1,100         input registers, matched filter, buffer writer          16,700
-north band      2,815 x 380         preamble search in the western two-thirds,              9,300
-                                    pass-through
-centre block    1,411 x 1,100       eight buffer macros, channels A and B                   3,200
-east column     784 x 1,100         Farrow bank, timing loop, symbol output                 28,900
-south band      2,815 x 380         slot-table macro, sequencer, arbiter, ring node,        6,000
+west column     620 x 1,165         input registers, matched filter, buffer writer          16,140
+north band      1,916 x 370         preamble search in the western two-thirds               8,602
+centre block    1,411 x 1,165       eight buffer macros, channels A and B
+east column     843 x 1,805         Farrow bank, timing loop, symbol output, from the       27,066
+                                    south edge to revision B's strip
+south band      2,031 x 370         slot-table macro, sequencer, arbiter, ring node,        5,571
                                     configuration, test pins
+revision B      1,377 x 100         strip along the eastern half of the north edge,
+                                    held to 30% density
 ==============  ==================  =====================================================  ===========
 
-Cell counts are the placed instances of each unit, its buffers included.
-Another 6,000 repair and tie cells sit at the top level. The
-bands span the full width, so the columns are 1,100 um tall. The west column
-would be over-full with the preamble search as well, so the search
-sits in the western two-thirds of the north band, next to the matched filter
-that feeds it. The eastern third of the north band stays lightly filled for
-revision B. The first pass-through register sits at the ``mon_in`` pins and the
-second near the north-east corner.
+Cell counts are the synthesized instances of each unit that its guide holds
+during global placement. Repair, tree and tie cells come on top. The west
+column would be over-full with the preamble search as well, so the search sits
+in the western two-thirds of the north band, next to the matched filter that
+feeds it. The first pass-through register sits at the ``mon_in`` pins and the
+second at the ``mon_out`` pins in the north-east.
+
+The east column takes the eastern ends of both bands. Within the centre
+block's height alone it held 28,900 cells at about 70% local density in run
+12, while the south-east band and most of the north-east stayed nearly empty.
+Revision B needs room for only about 260 instances near the north edge, so it
+keeps a strip of 100 um held to 30% density, not the whole corner.
+
+The writer's buses leave for both channels from the part of the west column
+that lies between them. There the global route of run 12 met a usage of about
+215 against a capacity of 25 and dropped a clock net's routing rule. The flow
+holds the 240 um of the west column next to the centre block, from the middle
+of channel A to the middle of channel B, to 45% density, so that the writer's
+registers and their fan-out spread along the column.
+
+Channels
+~~~~~~~~
 
 The centre block is 1,411 um wide, which is two macro widths and 40 um
-between the columns. Its height of 1,100 um holds four macro heights, the two
-channels of 100 um and 21 um between the backs of rows 1 and 2. The macros
-cover 78% of the block, and the halos of its outer macros reach 20 um into the
-neighbouring regions.
+between the columns. Its height of 1,165 um holds four macro heights, the two
+channels of 130 um and 21 um between the backs of rows 1 and 2. The halos of
+its outer macros reach 20 um into the neighbouring regions.
 
-Each channel holds the capture registers, tie cells and hold buffers of its
-four macros and a 4:1 read multiplexer, about 850 cells in the 60 um that the
-two halos leave, or about 27% there. The channels are kept sparse because they
-also carry the buses. The write bus (32 data bits, 9 address bits and an enable
-for each macro) runs east along both channels from the writer. The read
-addresses and enables run west from the east column, and each channel returns
-one captured, multiplexed word to the east, where the last 2:1 step is made.
-That is about 120 long nets along a channel, against 238 Metal3 tracks across
-its 100 um at the 0.42 um pitch, with Metal5 in addition.
+Each channel carries the buses of its four macros and holds the cells that
+stand at their pins. The channels were 100 um wide up to run 12. The figures
+below size them.
+
+============================================  ============  ======================================
+content of one channel                        figure        source
+============================================  ============  ======================================
+capture registers, tie cells, read mux        about 850     run 03 placement
+hold delay cells on the SRAM inputs           about 210     53 for each buffer macro
+bus nets along the channel, up to 1,400 um    about 120     write bus, read addresses, read data
+repeaters on those nets                       about 500     one every 300 to 400 um
+cell area                                     0.03 mm2      estimate
+rows between the halos, 100 um channel        0.085 mm2     60 x 1,411 um
+rows between the halos, 130 um channel        0.127 mm2     90 x 1,411 um
+horizontal tracks on Metal3, 100 um channel   238           at 0.42 um
+horizontal tracks on Metal3, 130 um channel   309           at 0.42 um
+============================================  ============  ======================================
+
+The cells alone fit a 100 um channel at about 35%. The wires do not: in run 11
+the repair buffers that were legalized into the channels left the global route
+with thousands of tracks of overflow over the block, and in run 12, whose
+repair kept its buffers out of the block, the slew misses sat at the SRAM input
+pins in the channels, up to 1.716 ns against 0.595 ns (``A_ADDR[7]`` of
+``u_buffer_2_1``). At 130 um a channel has 30% more horizontal tracks on each
+layer and 50% more rows for repeaters and delay cells, and the bands lose only
+15 um each. The halos stay at 20 um, the plan's minimum.
+
+The write bus (32 data bits, 9 address bits and an enable for each macro) runs
+east along both channels from the writer. The read addresses and enables run
+west from the east column, and each channel returns one captured, multiplexed
+word to the east, where the last 2:1 step is made.
 
 Macros
 ~~~~~~
@@ -164,9 +198,11 @@ by name.
 
 The block is fed where the chip's TopMetal2 straps cross its TopMetal1
 stripes, not along the whole stripes. The chip's straps run east-west, one VDD
-and one VSS strap every 200 um, offset from each other by 100 um. The feed
-points of each rail therefore form a grid of 100 um by 200 um, about 200 points
-a rail, and the sign-off analysis feeds the grid at these points alone.
+and one VSS strap every 100 um, with the VSS straps 50 um from the VDD straps.
+The feed points of each rail therefore form a grid of 100 um by 100 um, 551
+points a rail on the 2,895 x 1,930 um die, and the sign-off analysis feeds
+the grid at these points alone (``make feed-points`` writes them from the
+floorplan).
 
 Static IR drop is at most 3% of the supply on each of VDD and VSS, counted from
 the feed points to every cell and macro. The drop in the chip's straps, from
@@ -249,6 +285,13 @@ In scan shift both clocks run at 25 MHz (40 ns) and every port budget is 16 ns,
 40% of the period. In functional mode a scan port that the constraints cover is
 held to 40% of its clock period, 3.47 ns on ``clk`` and 20 ns on ``ring_clk``.
 
+Neither sign-off mode times ``scan_en`` as data. The functional mode holds it
+at 0 and shift mode at 1. The implementation flow leaves it free so that the
+shift paths get hold repair, and gives it what a tester needs, one shift period
+of 40 ns from a 16 ns budget (a maximum delay of 40 ns from the port). Up to
+run 12 the flow timed it at the core clock's 40%, 3.47 ns into about 12,600
+scan-enable pins, and spent its repairs on those paths.
+
 Paths between ``clk`` and ``ring_clk`` are bounded by a maximum delay of one
 ``clk`` period (8.68 ns) without clock latency, and their hold checks are
 dropped. They run only into the request and acknowledge synchronizers and from
@@ -278,48 +321,36 @@ corner's scaling, its routed database read exactly the sign-off figures
 (-1.145 ns, 1,596 slew and 592 capacitance misses); at nominal RC it read
 -0.474 ns. The rest of the gap lies between estimated and routed wires.
 
-The post-route repair (``flow/eco.tcl``, ``make eco``) works on the routed
-database before the final stage. It extracts the routed wires with the kit's
-rules, scales them per corner as sign-off does, and repairs slew and
-capacitance (10% margin), setup (0.05 ns margin, up to three rounds) and hold
-(0.1 ns margin) with those parasitics. Cells that kept their master are
-locked while the new and resized cells are legalized, and during that
-legalization a placement blockage covers the block of the eight buffer SRAMs
-(their bounding box), so that no repair cell lands in the channels between the
-SRAM rows; the blockage is removed afterwards. Run 11 showed why: the buffers
-that ``repair_design`` puts on the buses across that block were legalized into
-those channels, and the reroute's global route then kept thousands of tracks of
-overflow over the block, where the same route without them reached none. The
-legalization may move a cell up to 3,000 um across and 600 um up or down, since
-a buffer over the block has to leave it.
+Repairs at global routing and after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Those moves cost timing, so the stage times the legalized placement again: it
-reads the whole extraction once more (a partial read would leave every net that
-it leaves out without wire), and then estimates each new net, each net whose
-pin count changed and each net with a new or moved cell from its placement.
-The repairs and the legalization then run a second time on that timing
-(``ECO_PLACE_ROUNDS``). Then every signal wire is removed and the design is
-routed again: a global route with the settings of the global routing stage,
-antenna repair at that global route against a ratio tightened by 25%, and the
-detailed router with the settings of the routing stage. Rerouting only the
-changed nets failed on run 07's database (run 08): the router could not read
-back wires that end on a port or SRAM pin with no extension (DRT-1010), and
-kept wires made it start from far more violations than a route from nothing.
-Antenna rounds after the detailed route (up to five) and fill follow, and the
-stage extracts and reports the result once more.
+Timing and electrical repair happen before detailed routing. The clock tree
+stage repairs setup and hold on placement estimates, and the global routing
+stage repairs slew, capacitance, setup and hold again on the global route's
+parasitics, with margins of 10% on slew and capacitance, 0.1 ns on setup and
+0.1 ns on hold. The hold margin was 0.05 ns up to run 12, which left misses of
+up to 0.084 ns at the SRAM data inputs after routing.
 
-Since the post-route repair makes them on extracted wires, the global routing
-stage makes no timing or electrical repair of its own: it routes and repairs
-antennas. Its incremental route after a design repair did not finish in 70
-minutes in run 10 and dropped the clock trunk's non-default rule to make room.
+Antennas are repaired at global routing against the rule's ratio and then
+against a ratio tightened by 25%, so that the detailed route leaves few for
+the antenna rounds after it (up to three, each with a detailed route).
 
-Run 12 is the first run of the whole stage. Its estimates met every
-functional path, but the whole reroute detoured wires and clock nets around
-crowded gcells beside the writer, and its saved routes lack the router's
-minimum-area patches: sign-off read setup -1.458 ns against run 07's
--1.145 ns, and a routing check with 19,093 markers. The stage stays in the
-flow as the record of that run; its replacement is open (see the run 12
-record in ``runs/``).
+What the extracted routed database still misses is repaired by a short
+post-route stage (``flow/extract.tcl`` and ``flow/eco.tcl``, ``make eco``).
+The routed database is extracted in a session of its own, because
+``extract_parasitics`` drops the detailed router's minimum-area patches from
+the database in memory. The repair session reads the routed database again
+with those parasitics, repairs slew and capacitance (10% margin), setup
+(0.05 ns) and hold (0.1 ns), legalizes only the new and resized cells with
+every other cell locked, removes the wires of the nets whose pins or cells
+changed, and routes those nets with an incremental global route and the
+detailed router. Antenna rounds and fill follow. Where the extracted database
+misses nothing, the stage keeps it as it is.
+
+Up to run 12 the post-route stage routed the whole design again after its
+repair. Run 12 showed the cost: sign-off read setup -1.458 ns against run
+07's -1.145 ns, clock skew 0.838 ns against 0.475 ns, and 19,093 minimum-area
+markers, since that stage wrote its database after an extraction.
 
 Revision B
 ~~~~~~~~~~

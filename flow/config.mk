@@ -42,9 +42,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 export SYNTH_ARGS = -booth
 
 # Floorplan
-# Sized for 1.5 mm2 of cells after the tree and repair, 52% with the 1.255 mm2 of macros, 1.5:1
-export DIE_AREA = 0 0 2835 1890
-export CORE_AREA = 10.08 11.34 2824.92 1878.66
+# Sized for the 1.600 mm2 of cells of the routed run 12 and the 1.255 mm2 of macros at 52%:
+# a core of 5.49 mm2, 1.5:1. The core holds 5,989 sites of 0.48 um and 504 rows of 3.78 um
+# (5.477 mm2); the die is 5.587 mm2.
+export DIE_AREA = 0 0 2895 1930
+export CORE_AREA = 10.08 11.34 2884.80 1916.46
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -62,7 +64,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement: the block missed setup after routing in every run so far
+export GPL_TIMING_DRIVEN = 1
+# Keep none of the placer's trial buffers: they belong to no guide, and kept at its first timing
+# round they filled the little free room outside the guides, where the placer then stopped
+# converging (an overflow of 0.92 after 2,800 iterations)
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
@@ -75,7 +82,16 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# A hold margin of 0.05 ns left misses of up to 0.084 ns at sign-off at the SRAM data inputs
+# (run 12), so the repairs keep 0.1 ns
+export HOLD_SLACK_MARGIN = 0.1
+
+# Repair margins
+# Setup, slew and capacitance margins of every repair, for the gap between estimated and
+# extracted wires
+export SETUP_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
@@ -86,36 +102,31 @@ export SKIP_REPORT_METRICS = 1
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-# No timing or electrical repair at global routing: the post-route repair makes them on the
-# extracted wires and routes the design again from nothing. In run 10 the incremental global route
-# after this stage's design repair (759 buffers) ran over 70 minutes without finishing, and
-# dropped the double-width rule of clock trunk nets to make room (GRT-0273).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing and electrical repair at global routing, on the global route's parasitics. Run 12
+# left these to a post-route repair that routed every net again, and lost setup, skew and the
+# router's minimum-area patches by it. The channels are now 130 um wide, so that the repair's
+# buffers on the buses fit outside the halos.
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+# Antenna repair at global routing against a ratio tightened by this many percent, in the hook:
+# with the stock rounds alone, 124 nets broke the rule after the detailed route (run 12)
+export GRT_ANTENNA_MARGIN = 25
 
 # Finishing
 # Plain filler cells only: decap cells break Metal1 spacing (M1.b) beside some cells. They go in
 # after detailed routing, since the antenna repair that follows the router has to place diodes.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
-# The post-route repair routes every net again and repairs antennas after that route, so the
-# routing stage leaves antennas to it: in run 07 its five rounds took 1 h 32 min, and in run 08 the
-# repair's detailed route started over as from global routing.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antenna rounds after the detailed route, each with a detailed route of its own
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Post-route repair
-# flow/eco.tcl repairs the routed database on its extracted parasitics (margins in percent of the
-# limits for slew and capacitance, in ns for slack) and then reroutes the nets that it changed.
+# flow/eco.tcl repairs what the extracted routed database still misses, with margins in percent
+# of the limits for slew and capacitance and in ns for slack, and routes only the nets that it
+# changed. Antenna rounds follow its detailed route.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05
-export ECO_SETUP_ROUNDS = 3
-# Rounds of repair and legalization outside the SRAM block, and the legalizer's reach in um (x y):
-# a cell over the middle of the block is about 550 um from the nearest rows outside it
-export ECO_PLACE_ROUNDS = 2
-export ECO_MAX_DISPLACEMENT = 3000 600
-# The masters of the SRAM block that the repair's cells are kept out of: the eight buffer SRAMs
-export ECO_BLOCK_MASTERS = RM_IHPSG13_2P_512x32_c2_bm_bist
 export ECO_HOLD_MARGIN = 0.1
-export ECO_ANTENNA_ROUNDS = 5
-# Antenna repair at the repair's global route takes the rule's ratio less this many percent
-export ECO_GRT_ANTENNA_MARGIN = 25
+export ECO_ANTENNA_ROUNDS = 3

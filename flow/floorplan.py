@@ -13,10 +13,16 @@ import settings
 
 # Plan figures in um
 WEST_COLUMN = 620.0
-CHANNEL = 100.0
+# Each channel holds, between the two 20 um halos, the capture registers, tie cells, hold delay
+# cells and read multiplexer of its four macros (about 850 cells and 500 delay cells) and the
+# repeaters of about 120 bus nets up to 1,400 um long (physical plan, Channels)
+CHANNEL = 130.0
 BACK_TO_BACK = 20.0
 SEARCH_SHARE = 2.0 / 3.0
 REVISION_B_DENSITY = 30
+# Revision B's moved register and pin buffers (about 260 instances) need a strip along the
+# eastern half of the north edge, not the whole north-east corner
+REVISION_B_STRIP = 100.0
 PASS_THROUGH_STRIP = 60.0
 MONITOR_SPAN = 300.0
 CORNER_CLEARANCE = 20.0
@@ -234,12 +240,18 @@ def main():
     (out / "pins.tcl").write_text("\n".join(lines))
 
     # Write the placement guides
+    die_x0, die_y0, die_x1, die_y1 = die
     instances = unit_instances(args.rtl, [module for modules in UNIT_AREAS.values() for module in modules])
+    # The east column takes the eastern end of the south band and the north band below the
+    # monitor pins: within the centre block's height alone it held 28,900 cells at about 70%
+    # (run 12). The guides stop short of the monitor pins, since the pass-through registers
+    # there belong to no guide and the global placer keeps such cells out of every guide.
+    monitor_low = die_y1 - MONITOR_SPAN
     areas = {
-        "north_west": (core_x0, block_y1, core_x0 + SEARCH_SHARE * (core_x1 - core_x0), core_y1),
+        "north_west": (core_x0 + PASS_THROUGH_STRIP, block_y1, core_x0 + SEARCH_SHARE * (core_x1 - core_x0), core_y1),
         "west": (core_x0, block_y0, block_x0, block_y1),
-        "east": (block_x1, block_y0, core_x1, block_y1),
-        "south": (core_x0, core_y0, core_x1, block_y0),
+        "east": (block_x1, core_y0, core_x1, monitor_low),
+        "south": (core_x0, core_y0, block_x1, block_y0),
     }
     lines = ["# Placement guides", ""]
     lines.append("# Areas: name, box and the unit instances that it holds")
@@ -252,9 +264,9 @@ def main():
         box = " ".join(f"{value:.3f}" for value in areas[area])
         lines.append(f"  {{{area} {{{box}}} {{{' '.join(names)}}}}}")
     lines.append("}")
-    revision_b = (core_x0 + SEARCH_SHARE * (core_x1 - core_x0), block_y1 + halo, core_x1 - PASS_THROUGH_STRIP, core_y1)
+    revision_b = ((core_x0 + core_x1) / 2, core_y1 - REVISION_B_STRIP, core_x1 - PASS_THROUGH_STRIP, core_y1)
     lines.append("")
-    lines.append("# Keep the north-east corner lightly filled for revision B, outside the pass-through strip at the mon_out pins")
+    lines.append("# Keep a strip along the eastern half of the north edge lightly filled for revision B, outside the pass-through strip at the mon_out pins")
     lines.append(f"set revision_b_area {{{' '.join(f'{value:.3f}' for value in revision_b)}}}")
     lines.append(f"set revision_b_density {REVISION_B_DENSITY}")
     lines.append("")

@@ -523,6 +523,14 @@ puts "Mean clk arrival at the registers: [mean_clock_arrival clk slow] ns (slow)
 # Repair and legalize
 repair_timing_helper
 detailed_placement
+
+# Remove rebuffer chains and repair again without new buffers
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing_helper -sequence "unbuffer,sizeup,swap,clone"
+  detailed_placement
+}
 check_placement -verbose
 
 # Report the result

@@ -13,8 +13,16 @@ source $::env(FLOW_DIR)/fanout_trees.tcl
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
-unset_case_analysis [get_ports scan_en]
 detailed_placement
+
+# Remove rebuffer chains and repair again without new buffers
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
+  detailed_placement
+}
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -21,6 +21,8 @@ sources.VDD = [
   ["TopMetal1", 30.080, 1436.340],
   ["TopMetal1", 30.080, 1536.340],
   ["TopMetal1", 30.080, 1636.340],
+  ["TopMetal1", 30.080, 1736.340],
+  ["TopMetal1", 30.080, 1836.340],
   ["TopMetal1", 130.080, 36.340],
   ["TopMetal1", 130.080, 136.340],
   ["TopMetal1", 130.080, 236.340],
@@ -38,6 +40,8 @@ sources.VDD = [
   ["TopMetal1", 130.080, 1436.340],
   ["TopMetal1", 130.080, 1536.340],
   ["TopMetal1", 130.080, 1636.340],
+  ["TopMetal1", 130.080, 1736.340],
+  ["TopMetal1", 130.080, 1836.340],
   ["TopMetal1", 230.080, 36.340],
   ["TopMetal1", 230.080, 136.340],
   ["TopMetal1", 230.080, 236.340],
@@ -55,6 +59,8 @@ sources.VDD = [
   ["TopMetal1", 230.080, 1436.340],
   ["TopMetal1", 230.080, 1536.340],
   ["TopMetal1", 230.080, 1636.340],
+  ["TopMetal1", 230.080, 1736.340],
+  ["TopMetal1", 230.080, 1836.340],
   ["TopMetal1", 330.080, 36.340],
   ["TopMetal1", 330.080, 136.340],
   ["TopMetal1", 330.080, 236.340],
@@ -72,6 +78,8 @@ sources.VDD = [
   ["TopMetal1", 330.080, 1436.340],
   ["TopMetal1", 330.080, 1536.340],
   ["TopMetal1", 330.080, 1636.340],
+  ["TopMetal1", 330.080, 1736.340],
+  ["TopMetal1", 330.080, 1836.340],
   ["TopMetal1", 430.080, 36.340],
   ["TopMetal1", 430.080, 136.340],
   ["TopMetal1", 430.080, 236.340],
@@ -89,6 +97,8 @@ sources.VDD = [
   ["TopMetal1", 430.080, 1436.340],
   ["TopMetal1", 430.080, 1536.340],
   ["TopMetal1", 430.080, 1636.340],
+  ["TopMetal1", 430.080, 1736.340],
+  ["TopMetal1", 430.080, 1836.340],
   ["TopMetal1", 530.080, 36.340],
   ["TopMetal1", 530.080, 136.340],
   ["TopMetal1", 530.080, 236.340],
@@ -106,6 +116,8 @@ sources.VDD = [
   ["TopMetal1", 530.080, 1436.340],
   ["TopMetal1", 530.080, 1536.340],
   ["TopMetal1", 530.080, 1636.340],
+  ["TopMetal1", 530.080, 1736.340],
+  ["TopMetal1", 530.080, 1836.340],
   ["TopMetal1", 630.080, 36.340],
   ["TopMetal1", 630.080, 136.340],
   ["TopMetal1", 630.080, 236.340],
@@ -123,6 +135,8 @@ sources.VDD = [
   ["TopMetal1", 630.080, 1436.340],
   ["TopMetal1", 630.080, 1536.340],
   ["TopMetal1", 630.080, 1636.340],
+  ["TopMetal1", 630.080, 1736.340],
+  ["TopMetal1", 630.080, 1836.340],
   ["TopMetal1", 730.080, 36.340],
   ["TopMetal1", 730.080, 136.340],
   ["TopMetal1", 730.080, 236.340],
@@ -140,6 +154,8 @@ sources.VDD = [
   ["TopMetal1", 730.080, 1436.340],
   ["TopMetal1", 730.080, 1536.340],
   ["TopMetal1", 730.080, 1636.340],
+  ["TopMetal1", 730.080, 1736.340],
+  ["TopMetal1", 730.080, 1836.340],
   ["TopMetal1", 830.080, 36.340],
   ["TopMetal1", 830.080, 136.340],
   ["TopMetal1", 830.080, 236.340],
@@ -157,6 +173,8 @@ sources.VDD = [
   ["TopMetal1", 830.080, 1436.340],
   ["TopMetal1", 830.080, 1536.340],
   ["TopMetal1", 830.080, 1636.340],
+  ["TopMetal1", 830.080, 1736.340],
+  ["TopMetal1", 830.080, 1836.340],
   ["TopMetal1", 930.080, 36.340],
   ["TopMetal1", 930.080, 136.340],
   ["TopMetal1", 930.080, 236.340],
@@ -174,6 +192,8 @@ sources.VDD = [
   ["TopMetal1", 930.080, 1436.340],
   ["TopMetal1", 930.080, 1536.340],
   ["TopMetal1", 930.080, 1636.340],
+  ["TopMetal1", 930.080, 1736.340],
+  ["TopMetal1", 930.080, 1836.340],
   ["TopMetal1", 1030.080, 36.340],
   ["TopMetal1", 1030.080, 136.340],
   ["TopMetal1", 1030.080, 236.340],
@@ -191,6 +211,8 @@ sources.VDD = [
   ["TopMetal1", 1030.080, 1436.340],
   ["TopMetal1", 1030.080, 1536.340],
   ["TopMetal1", 1030.080, 1636.340],
+  ["TopMetal1", 1030.080, 1736.340],
+  ["TopMetal1", 1030.080, 1836.340],
   ["TopMetal1", 1130.080, 36.340],
   ["TopMetal1", 1130.080, 136.340],
   ["TopMetal1", 1130.080, 236.340],
@@ -208,6 +230,8 @@ sources.VDD = [
   ["TopMetal1", 1130.080, 1436.340],
   ["TopMetal1", 1130.080, 1536.340],
   ["TopMetal1", 1130.080, 1636.340],
+  ["TopMetal1", 1130.080, 1736.340],
+  ["TopMetal1", 1130.080, 1836.340],
   ["TopMetal1", 1230.080, 36.340],
   ["TopMetal1", 1230.080, 136.340],
   ["TopMetal1", 1230.080, 236.340],
@@ -225,6 +249,8 @@ sources.VDD = [
   ["TopMetal1", 1230.080, 1436.340],
   ["TopMetal1", 1230.080, 1536.340],
   ["TopMetal1", 1230.080, 1636.340],
+  ["TopMetal1", 1230.080, 1736.340],
+  ["TopMetal1", 1230.080, 1836.340],
   ["TopMetal1", 1330.080, 36.340],
   ["TopMetal1", 1330.080, 136.340],
   ["TopMetal1", 1330.080, 236.340],
@@ -242,6 +268,8 @@ sources.VDD = [
   ["TopMetal1", 1330.080, 1436.340],
   ["TopMetal1", 1330.080, 1536.340],
   ["TopMetal1", 1330.080, 1636.340],
+  ["TopMetal1", 1330.080, 1736.340],
+  ["TopMetal1", 1330.080, 1836.340],
   ["TopMetal1", 1430.080, 36.340],
   ["TopMetal1", 1430.080, 136.340],
   ["TopMetal1", 1430.080, 236.340],
@@ -259,6 +287,8 @@ sources.VDD = [
   ["TopMetal1", 1430.080, 1436.340],
   ["TopMetal1", 1430.080, 1536.340],
   ["TopMetal1", 1430.080, 1636.340],
+  ["TopMetal1", 1430.080, 1736.340],
+  ["TopMetal1", 1430.080, 1836.340],
   ["TopMetal1", 1530.080, 36.340],
   ["TopMetal1", 1530.080, 136.340],
   ["TopMetal1", 1530.080, 236.340],
@@ -276,6 +306,8 @@ sources.VDD = [
   ["TopMetal1", 1530.080, 1436.340],
   ["TopMetal1", 1530.080, 1536.340],
   ["TopMetal1", 1530.080, 1636.340],
+  ["TopMetal1", 1530.080, 1736.340],
+  ["TopMetal1", 1530.080, 1836.340],
   ["TopMetal1", 1630.080, 36.340],
   ["TopMetal1", 1630.080, 136.340],
   ["TopMetal1", 1630.080, 236.340],
@@ -293,6 +325,8 @@ sources.VDD = [
   ["TopMetal1", 1630.080, 1436.340],
   ["TopMetal1", 1630.080, 1536.340],
   ["TopMetal1", 1630.080, 1636.340],
+  ["TopMetal1", 1630.080, 1736.340],
+  ["TopMetal1", 1630.080, 1836.340],
   ["TopMetal1", 1730.080, 36.340],
   ["TopMetal1", 1730.080, 136.340],
   ["TopMetal1", 1730.080, 236.340],
@@ -310,6 +344,8 @@ sources.VDD = [
   ["TopMetal1", 1730.080, 1436.340],
   ["TopMetal1", 1730.080, 1536.340],
   ["TopMetal1", 1730.080, 1636.340],
+  ["TopMetal1", 1730.080, 1736.340],
+  ["TopMetal1", 1730.080, 1836.340],
   ["TopMetal1", 1830.080, 36.340],
   ["TopMetal1", 1830.080, 136.340],
   ["TopMetal1", 1830.080, 236.340],
@@ -327,6 +363,8 @@ sources.VDD = [
   ["TopMetal1", 1830.080, 1436.340],
   ["TopMetal1", 1830.080, 1536.340],
   ["TopMetal1", 1830.080, 1636.340],
+  ["TopMetal1", 1830.080, 1736.340],
+  ["TopMetal1", 1830.080, 1836.340],
   ["TopMetal1", 1930.080, 36.340],
   ["TopMetal1", 1930.080, 136.340],
   ["TopMetal1", 1930.080, 236.340],
@@ -344,6 +382,8 @@ sources.VDD = [
   ["TopMetal1", 1930.080, 1436.340],
   ["TopMetal1", 1930.080, 1536.340],
   ["TopMetal1", 1930.080, 1636.340],
+  ["TopMetal1", 1930.080, 1736.340],
+  ["TopMetal1", 1930.080, 1836.340],
   ["TopMetal1", 2030.080, 36.340],
   ["TopMetal1", 2030.080, 136.340],
   ["TopMetal1", 2030.080, 236.340],
@@ -361,6 +401,8 @@ sources.VDD = [
   ["TopMetal1", 2030.080, 1436.340],
   ["TopMetal1", 2030.080, 1536.340],
   ["TopMetal1", 2030.080, 1636.340],
+  ["TopMetal1", 2030.080, 1736.340],
+  ["TopMetal1", 2030.080, 1836.340],
   ["TopMetal1", 2130.080, 36.340],
   ["TopMetal1", 2130.080, 136.340],
   ["TopMetal1", 2130.080, 236.340],
@@ -378,6 +420,8 @@ sources.VDD = [
   ["TopMetal1", 2130.080, 1436.340],
   ["TopMetal1", 2130.080, 1536.340],
   ["TopMetal1", 2130.080, 1636.340],
+  ["TopMetal1", 2130.080, 1736.340],
+  ["TopMetal1", 2130.080, 1836.340],
   ["TopMetal1", 2230.080, 36.340],
   ["TopMetal1", 2230.080, 136.340],
   ["TopMetal1", 2230.080, 236.340],
@@ -395,6 +439,8 @@ sources.VDD = [
   ["TopMetal1", 2230.080, 1436.340],
   ["TopMetal1", 2230.080, 1536.340],
   ["TopMetal1", 2230.080, 1636.340],
+  ["TopMetal1", 2230.080, 1736.340],
+  ["TopMetal1", 2230.080, 1836.340],
   ["TopMetal1", 2330.080, 36.340],
   ["TopMetal1", 2330.080, 136.340],
   ["TopMetal1", 2330.080, 236.340],
@@ -412,6 +458,8 @@ sources.VDD = [
   ["TopMetal1", 2330.080, 1436.340],
   ["TopMetal1", 2330.080, 1536.340],
   ["TopMetal1", 2330.080, 1636.340],
+  ["TopMetal1", 2330.080, 1736.340],
+  ["TopMetal1", 2330.080, 1836.340],
   ["TopMetal1", 2430.080, 36.340],
   ["TopMetal1", 2430.080, 136.340],
   ["TopMetal1", 2430.080, 236.340],
@@ -429,6 +477,84 @@ sources.VDD = [
   ["TopMetal1", 2430.080, 1436.340],
   ["TopMetal1", 2430.080, 1536.340],
   ["TopMetal1", 2430.080, 1636.340],
+  ["TopMetal1", 2430.080, 1736.340],
+  ["TopMetal1", 2430.080, 1836.340],
+  ["TopMetal1", 2530.080, 36.340],
+  ["TopMetal1", 2530.080, 136.340],
+  ["TopMetal1", 2530.080, 236.340],
+  ["TopMetal1", 2530.080, 336.340],
+  ["TopMetal1", 2530.080, 436.340],
+  ["TopMetal1", 2530.080, 536.340],
+  ["TopMetal1", 2530.080, 636.340],
+  ["TopMetal1", 2530.080, 736.340],
+  ["TopMetal1", 2530.080, 836.340],
+  ["TopMetal1", 2530.080, 936.340],
+  ["TopMetal1", 2530.080, 1036.340],
+  ["TopMetal1", 2530.080, 1136.340],
+  ["TopMetal1", 2530.080, 1236.340],
+  ["TopMetal1", 2530.080, 1336.340],
+  ["TopMetal1", 2530.080, 1436.340],
+  ["TopMetal1", 2530.080, 1536.340],
+  ["TopMetal1", 2530.080, 1636.340],
+  ["TopMetal1", 2530.080, 1736.340],
+  ["TopMetal1", 2530.080, 1836.340],
+  ["TopMetal1", 2630.080, 36.340],
+  ["TopMetal1", 2630.080, 136.340],
+  ["TopMetal1", 2630.080, 236.340],
+  ["TopMetal1", 2630.080, 336.340],
+  ["TopMetal1", 2630.080, 436.340],
+  ["TopMetal1", 2630.080, 536.340],
+  ["TopMetal1", 2630.080, 636.340],
+  ["TopMetal1", 2630.080, 736.340],
+  ["TopMetal1", 2630.080, 836.340],
+  ["TopMetal1", 2630.080, 936.340],
+  ["TopMetal1", 2630.080, 1036.340],
+  ["TopMetal1", 2630.080, 1136.340],
+  ["TopMetal1", 2630.080, 1236.340],
+  ["TopMetal1", 2630.080, 1336.340],
+  ["TopMetal1", 2630.080, 1436.340],
+  ["TopMetal1", 2630.080, 1536.340],
+  ["TopMetal1", 2630.080, 1636.340],
+  ["TopMetal1", 2630.080, 1736.340],
+  ["TopMetal1", 2630.080, 1836.340],
+  ["TopMetal1", 2730.080, 36.340],
+  ["TopMetal1", 2730.080, 136.340],
+  ["TopMetal1", 2730.080, 236.340],
+  ["TopMetal1", 2730.080, 336.340],
+  ["TopMetal1", 2730.080, 436.340],
+  ["TopMetal1", 2730.080, 536.340],
+  ["TopMetal1", 2730.080, 636.340],
+  ["TopMetal1", 2730.080, 736.340],
+  ["TopMetal1", 2730.080, 836.340],
+  ["TopMetal1", 2730.080, 936.340],
+  ["TopMetal1", 2730.080, 1036.340],
+  ["TopMetal1", 2730.080, 1136.340],
+  ["TopMetal1", 2730.080, 1236.340],
+  ["TopMetal1", 2730.080, 1336.340],
+  ["TopMetal1", 2730.080, 1436.340],
+  ["TopMetal1", 2730.080, 1536.340],
+  ["TopMetal1", 2730.080, 1636.340],
+  ["TopMetal1", 2730.080, 1736.340],
+  ["TopMetal1", 2730.080, 1836.340],
+  ["TopMetal1", 2830.080, 36.340],
+  ["TopMetal1", 2830.080, 136.340],
+  ["TopMetal1", 2830.080, 236.340],
+  ["TopMetal1", 2830.080, 336.340],
+  ["TopMetal1", 2830.080, 436.340],
+  ["TopMetal1", 2830.080, 536.340],
+  ["TopMetal1", 2830.080, 636.340],
+  ["TopMetal1", 2830.080, 736.340],
+  ["TopMetal1", 2830.080, 836.340],
+  ["TopMetal1", 2830.080, 936.340],
+  ["TopMetal1", 2830.080, 1036.340],
+  ["TopMetal1", 2830.080, 1136.340],
+  ["TopMetal1", 2830.080, 1236.340],
+  ["TopMetal1", 2830.080, 1336.340],
+  ["TopMetal1", 2830.080, 1436.340],
+  ["TopMetal1", 2830.080, 1536.340],
+  ["TopMetal1", 2830.080, 1636.340],
+  ["TopMetal1", 2830.080, 1736.340],
+  ["TopMetal1", 2830.080, 1836.340],
 ]
 sources.VSS = [
   ["TopMetal1", 80.080, 86.340],
@@ -447,6 +573,9 @@ sources.VSS = [
   ["TopMetal1", 80.080, 1386.340],
   ["TopMetal1", 80.080, 1486.340],
   ["TopMetal1", 80.080, 1586.340],
+  ["TopMetal1", 80.080, 1686.340],
+  ["TopMetal1", 80.080, 1786.340],
+  ["TopMetal1", 80.080, 1886.340],
   ["TopMetal1", 180.080, 86.340],
   ["TopMetal1", 180.080, 186.340],
   ["TopMetal1", 180.080, 286.340],
@@ -463,6 +592,9 @@ sources.VSS = [
   ["TopMetal1", 180.080, 1386.340],
   ["TopMetal1", 180.080, 1486.340],
   ["TopMetal1", 180.080, 1586.340],
+  ["TopMetal1", 180.080, 1686.340],
+  ["TopMetal1", 180.080, 1786.340],
+  ["TopMetal1", 180.080, 1886.340],
   ["TopMetal1", 280.080, 86.340],
   ["TopMetal1", 280.080, 186.340],
   ["TopMetal1", 280.080, 286.340],
@@ -479,6 +611,9 @@ sources.VSS = [
   ["TopMetal1", 280.080, 1386.340],
   ["TopMetal1", 280.080, 1486.340],
   ["TopMetal1", 280.080, 1586.340],
+  ["TopMetal1", 280.080, 1686.340],
+  ["TopMetal1", 280.080, 1786.340],
+  ["TopMetal1", 280.080, 1886.340],
   ["TopMetal1", 380.080, 86.340],
   ["TopMetal1", 380.080, 186.340],
   ["TopMetal1", 380.080, 286.340],
@@ -495,6 +630,9 @@ sources.VSS = [
   ["TopMetal1", 380.080, 1386.340],
   ["TopMetal1", 380.080, 1486.340],
   ["TopMetal1", 380.080, 1586.340],
+  ["TopMetal1", 380.080, 1686.340],
+  ["TopMetal1", 380.080, 1786.340],
+  ["TopMetal1", 380.080, 1886.340],
   ["TopMetal1", 480.080, 86.340],
   ["TopMetal1", 480.080, 186.340],
   ["TopMetal1", 480.080, 286.340],
@@ -511,6 +649,9 @@ sources.VSS = [
   ["TopMetal1", 480.080, 1386.340],
   ["TopMetal1", 480.080, 1486.340],
   ["TopMetal1", 480.080, 1586.340],
+  ["TopMetal1", 480.080, 1686.340],
+  ["TopMetal1", 480.080, 1786.340],
+  ["TopMetal1", 480.080, 1886.340],
   ["TopMetal1", 580.080, 86.340],
   ["TopMetal1", 580.080, 186.340],
   ["TopMetal1", 580.080, 286.340],
@@ -527,6 +668,9 @@ sources.VSS = [
   ["TopMetal1", 580.080, 1386.340],
   ["TopMetal1", 580.080, 1486.340],
   ["TopMetal1", 580.080, 1586.340],
+  ["TopMetal1", 580.080, 1686.340],
+  ["TopMetal1", 580.080, 1786.340],
+  ["TopMetal1", 580.080, 1886.340],
   ["TopMetal1", 680.080, 86.340],
   ["TopMetal1", 680.080, 186.340],
   ["TopMetal1", 680.080, 286.340],
@@ -543,6 +687,9 @@ sources.VSS = [
   ["TopMetal1", 680.080, 1386.340],
   ["TopMetal1", 680.080, 1486.340],
   ["TopMetal1", 680.080, 1586.340],
+  ["TopMetal1", 680.080, 1686.340],
+  ["TopMetal1", 680.080, 1786.340],
+  ["TopMetal1", 680.080, 1886.340],
   ["TopMetal1", 780.080, 86.340],
   ["TopMetal1", 780.080, 186.340],
   ["TopMetal1", 780.080, 286.340],
@@ -559,6 +706,9 @@ sources.VSS = [
   ["TopMetal1", 780.080, 1386.340],
   ["TopMetal1", 780.080, 1486.340],
   ["TopMetal1", 780.080, 1586.340],
+  ["TopMetal1", 780.080, 1686.340],
+  ["TopMetal1", 780.080, 1786.340],
+  ["TopMetal1", 780.080, 1886.340],
   ["TopMetal1", 880.080, 86.340],
   ["TopMetal1", 880.080, 186.340],
   ["TopMetal1", 880.080, 286.340],
@@ -575,6 +725,9 @@ sources.VSS = [
   ["TopMetal1", 880.080, 1386.340],
   ["TopMetal1", 880.080, 1486.340],
   ["TopMetal1", 880.080, 1586.340],
+  ["TopMetal1", 880.080, 1686.340],
+  ["TopMetal1", 880.080, 1786.340],
+  ["TopMetal1", 880.080, 1886.340],
   ["TopMetal1", 980.080, 86.340],
   ["TopMetal1", 980.080, 186.340],
   ["TopMetal1", 980.080, 286.340],
@@ -591,6 +744,9 @@ sources.VSS = [
   ["TopMetal1", 980.080, 1386.340],
   ["TopMetal1", 980.080, 1486.340],
   ["TopMetal1", 980.080, 1586.340],
+  ["TopMetal1", 980.080, 1686.340],
+  ["TopMetal1", 980.080, 1786.340],
+  ["TopMetal1", 980.080, 1886.340],
   ["TopMetal1", 1080.080, 86.340],
   ["TopMetal1", 1080.080, 186.340],
   ["TopMetal1", 1080.080, 286.340],
@@ -607,6 +763,9 @@ sources.VSS = [
   ["TopMetal1", 1080.080, 1386.340],
   ["TopMetal1", 1080.080, 1486.340],
   ["TopMetal1", 1080.080, 1586.340],
+  ["TopMetal1", 1080.080, 1686.340],
+  ["TopMetal1", 1080.080, 1786.340],
+  ["TopMetal1", 1080.080, 1886.340],
   ["TopMetal1", 1180.080, 86.340],
   ["TopMetal1", 1180.080, 186.340],
   ["TopMetal1", 1180.080, 286.340],
@@ -623,6 +782,9 @@ sources.VSS = [
   ["TopMetal1", 1180.080, 1386.340],
   ["TopMetal1", 1180.080, 1486.340],
   ["TopMetal1", 1180.080, 1586.340],
+  ["TopMetal1", 1180.080, 1686.340],
+  ["TopMetal1", 1180.080, 1786.340],
+  ["TopMetal1", 1180.080, 1886.340],
   ["TopMetal1", 1280.080, 86.340],
   ["TopMetal1", 1280.080, 186.340],
   ["TopMetal1", 1280.080, 286.340],
@@ -639,6 +801,9 @@ sources.VSS = [
   ["TopMetal1", 1280.080, 1386.340],
   ["TopMetal1", 1280.080, 1486.340],
   ["TopMetal1", 1280.080, 1586.340],
+  ["TopMetal1", 1280.080, 1686.340],
+  ["TopMetal1", 1280.080, 1786.340],
+  ["TopMetal1", 1280.080, 1886.340],
   ["TopMetal1", 1380.080, 86.340],
   ["TopMetal1", 1380.080, 186.340],
   ["TopMetal1", 1380.080, 286.340],
@@ -655,6 +820,9 @@ sources.VSS = [
   ["TopMetal1", 1380.080, 1386.340],
   ["TopMetal1", 1380.080, 1486.340],
   ["TopMetal1", 1380.080, 1586.340],
+  ["TopMetal1", 1380.080, 1686.340],
+  ["TopMetal1", 1380.080, 1786.340],
+  ["TopMetal1", 1380.080, 1886.340],
   ["TopMetal1", 1480.080, 86.340],
   ["TopMetal1", 1480.080, 186.340],
   ["TopMetal1", 1480.080, 286.340],
@@ -671,6 +839,9 @@ sources.VSS = [
   ["TopMetal1", 1480.080, 1386.340],
   ["TopMetal1", 1480.080, 1486.340],
   ["TopMetal1", 1480.080, 1586.340],
+  ["TopMetal1", 1480.080, 1686.340],
+  ["TopMetal1", 1480.080, 1786.340],
+  ["TopMetal1", 1480.080, 1886.340],
   ["TopMetal1", 1580.080, 86.340],
   ["TopMetal1", 1580.080, 186.340],
   ["TopMetal1", 1580.080, 286.340],
@@ -687,6 +858,9 @@ sources.VSS = [
   ["TopMetal1", 1580.080, 1386.340],
   ["TopMetal1", 1580.080, 1486.340],
   ["TopMetal1", 1580.080, 1586.340],
+  ["TopMetal1", 1580.080, 1686.340],
+  ["TopMetal1", 1580.080, 1786.340],
+  ["TopMetal1", 1580.080, 1886.340],
   ["TopMetal1", 1680.080, 86.340],
   ["TopMetal1", 1680.080, 186.340],
   ["TopMetal1", 1680.080, 286.340],
@@ -703,6 +877,9 @@ sources.VSS = [
   ["TopMetal1", 1680.080, 1386.340],
   ["TopMetal1", 1680.080, 1486.340],
   ["TopMetal1", 1680.080, 1586.340],
+  ["TopMetal1", 1680.080, 1686.340],
+  ["TopMetal1", 1680.080, 1786.340],
+  ["TopMetal1", 1680.080, 1886.340],
   ["TopMetal1", 1780.080, 86.340],
   ["TopMetal1", 1780.080, 186.340],
   ["TopMetal1", 1780.080, 286.340],
@@ -719,6 +896,9 @@ sources.VSS = [
   ["TopMetal1", 1780.080, 1386.340],
   ["TopMetal1", 1780.080, 1486.340],
   ["TopMetal1", 1780.080, 1586.340],
+  ["TopMetal1", 1780.080, 1686.340],
+  ["TopMetal1", 1780.080, 1786.340],
+  ["TopMetal1", 1780.080, 1886.340],
   ["TopMetal1", 1880.080, 86.340],
   ["TopMetal1", 1880.080, 186.340],
   ["TopMetal1", 1880.080, 286.340],
@@ -735,6 +915,9 @@ sources.VSS = [
   ["TopMetal1", 1880.080, 1386.340],
   ["TopMetal1", 1880.080, 1486.340],
   ["TopMetal1", 1880.080, 1586.340],
+  ["TopMetal1", 1880.080, 1686.340],
+  ["TopMetal1", 1880.080, 1786.340],
+  ["TopMetal1", 1880.080, 1886.340],
   ["TopMetal1", 1980.080, 86.340],
   ["TopMetal1", 1980.080, 186.340],
   ["TopMetal1", 1980.080, 286.340],
@@ -751,6 +934,9 @@ sources.VSS = [
   ["TopMetal1", 1980.080, 1386.340],
   ["TopMetal1", 1980.080, 1486.340],
   ["TopMetal1", 1980.080, 1586.340],
+  ["TopMetal1", 1980.080, 1686.340],
+  ["TopMetal1", 1980.080, 1786.340],
+  ["TopMetal1", 1980.080, 1886.340],
   ["TopMetal1", 2080.080, 86.340],
   ["TopMetal1", 2080.080, 186.340],
   ["TopMetal1", 2080.080, 286.340],
@@ -767,6 +953,9 @@ sources.VSS = [
   ["TopMetal1", 2080.080, 1386.340],
   ["TopMetal1", 2080.080, 1486.340],
   ["TopMetal1", 2080.080, 1586.340],
+  ["TopMetal1", 2080.080, 1686.340],
+  ["TopMetal1", 2080.080, 1786.340],
+  ["TopMetal1", 2080.080, 1886.340],
   ["TopMetal1", 2180.080, 86.340],
   ["TopMetal1", 2180.080, 186.340],
   ["TopMetal1", 2180.080, 286.340],
@@ -783,6 +972,9 @@ sources.VSS = [
   ["TopMetal1", 2180.080, 1386.340],
   ["TopMetal1", 2180.080, 1486.340],
   ["TopMetal1", 2180.080, 1586.340],
+  ["TopMetal1", 2180.080, 1686.340],
+  ["TopMetal1", 2180.080, 1786.340],
+  ["TopMetal1", 2180.080, 1886.340],
   ["TopMetal1", 2280.080, 86.340],
   ["TopMetal1", 2280.080, 186.340],
   ["TopMetal1", 2280.080, 286.340],
@@ -799,6 +991,9 @@ sources.VSS = [
   ["TopMetal1", 2280.080, 1386.340],
   ["TopMetal1", 2280.080, 1486.340],
   ["TopMetal1", 2280.080, 1586.340],
+  ["TopMetal1", 2280.080, 1686.340],
+  ["TopMetal1", 2280.080, 1786.340],
+  ["TopMetal1", 2280.080, 1886.340],
   ["TopMetal1", 2380.080, 86.340],
   ["TopMetal1", 2380.080, 186.340],
   ["TopMetal1", 2380.080, 286.340],
@@ -815,6 +1010,9 @@ sources.VSS = [
   ["TopMetal1", 2380.080, 1386.340],
   ["TopMetal1", 2380.080, 1486.340],
   ["TopMetal1", 2380.080, 1586.340],
+  ["TopMetal1", 2380.080, 1686.340],
+  ["TopMetal1", 2380.080, 1786.340],
+  ["TopMetal1", 2380.080, 1886.340],
   ["TopMetal1", 2480.080, 86.340],
   ["TopMetal1", 2480.080, 186.340],
   ["TopMetal1", 2480.080, 286.340],
@@ -831,4 +1029,83 @@ sources.VSS = [
   ["TopMetal1", 2480.080, 1386.340],
   ["TopMetal1", 2480.080, 1486.340],
   ["TopMetal1", 2480.080, 1586.340],
+  ["TopMetal1", 2480.080, 1686.340],
+  ["TopMetal1", 2480.080, 1786.340],
+  ["TopMetal1", 2480.080, 1886.340],
+  ["TopMetal1", 2580.080, 86.340],
+  ["TopMetal1", 2580.080, 186.340],
+  ["TopMetal1", 2580.080, 286.340],
+  ["TopMetal1", 2580.080, 386.340],
+  ["TopMetal1", 2580.080, 486.340],
+  ["TopMetal1", 2580.080, 586.340],
+  ["TopMetal1", 2580.080, 686.340],
+  ["TopMetal1", 2580.080, 786.340],
+  ["TopMetal1", 2580.080, 886.340],
+  ["TopMetal1", 2580.080, 986.340],
+  ["TopMetal1", 2580.080, 1086.340],
+  ["TopMetal1", 2580.080, 1186.340],
+  ["TopMetal1", 2580.080, 1286.340],
+  ["TopMetal1", 2580.080, 1386.340],
+  ["TopMetal1", 2580.080, 1486.340],
+  ["TopMetal1", 2580.080, 1586.340],
+  ["TopMetal1", 2580.080, 1686.340],
+  ["TopMetal1", 2580.080, 1786.340],
+  ["TopMetal1", 2580.080, 1886.340],
+  ["TopMetal1", 2680.080, 86.340],
+  ["TopMetal1", 2680.080, 186.340],
+  ["TopMetal1", 2680.080, 286.340],
+  ["TopMetal1", 2680.080, 386.340],
+  ["TopMetal1", 2680.080, 486.340],
+  ["TopMetal1", 2680.080, 586.340],
+  ["TopMetal1", 2680.080, 686.340],
+  ["TopMetal1", 2680.080, 786.340],
+  ["TopMetal1", 2680.080, 886.340],
+  ["TopMetal1", 2680.080, 986.340],
+  ["TopMetal1", 2680.080, 1086.340],
+  ["TopMetal1", 2680.080, 1186.340],
+  ["TopMetal1", 2680.080, 1286.340],
+  ["TopMetal1", 2680.080, 1386.340],
+  ["TopMetal1", 2680.080, 1486.340],
+  ["TopMetal1", 2680.080, 1586.340],
+  ["TopMetal1", 2680.080, 1686.340],
+  ["TopMetal1", 2680.080, 1786.340],
+  ["TopMetal1", 2680.080, 1886.340],
+  ["TopMetal1", 2780.080, 86.340],
+  ["TopMetal1", 2780.080, 186.340],
+  ["TopMetal1", 2780.080, 286.340],
+  ["TopMetal1", 2780.080, 386.340],
+  ["TopMetal1", 2780.080, 486.340],
+  ["TopMetal1", 2780.080, 586.340],
+  ["TopMetal1", 2780.080, 686.340],
+  ["TopMetal1", 2780.080, 786.340],
+  ["TopMetal1", 2780.080, 886.340],
+  ["TopMetal1", 2780.080, 986.340],
+  ["TopMetal1", 2780.080, 1086.340],
+  ["TopMetal1", 2780.080, 1186.340],
+  ["TopMetal1", 2780.080, 1286.340],
+  ["TopMetal1", 2780.080, 1386.340],
+  ["TopMetal1", 2780.080, 1486.340],
+  ["TopMetal1", 2780.080, 1586.340],
+  ["TopMetal1", 2780.080, 1686.340],
+  ["TopMetal1", 2780.080, 1786.340],
+  ["TopMetal1", 2780.080, 1886.340],
+  ["TopMetal1", 2880.080, 86.340],
+  ["TopMetal1", 2880.080, 186.340],
+  ["TopMetal1", 2880.080, 286.340],
+  ["TopMetal1", 2880.080, 386.340],
+  ["TopMetal1", 2880.080, 486.340],
+  ["TopMetal1", 2880.080, 586.340],
+  ["TopMetal1", 2880.080, 686.340],
+  ["TopMetal1", 2880.080, 786.340],
+  ["TopMetal1", 2880.080, 886.340],
+  ["TopMetal1", 2880.080, 986.340],
+  ["TopMetal1", 2880.080, 1086.340],
+  ["TopMetal1", 2880.080, 1186.340],
+  ["TopMetal1", 2880.080, 1286.340],
+  ["TopMetal1", 2880.080, 1386.340],
+  ["TopMetal1", 2880.080, 1486.340],
+  ["TopMetal1", 2880.080, 1586.340],
+  ["TopMetal1", 2880.080, 1686.340],
+  ["TopMetal1", 2880.080, 1786.340],
+  ["TopMetal1", 2880.080, 1886.340],
 ]

@@ -1,0 +1,375 @@
+Coconut-BTR integration notes
+=============================
+
+Coconut-BTR recovers symbol timing for four burst carriers of the DVB-RCS2
+return link. It takes the channelizer's carrier-interleaved 8-bit I/Q samples
+on the west edge, one per cycle of the 115.2 MHz core clock ``clk``, and
+delivers indexed symbols to the demapper over valid/ready on the east edge. A
+129-bit spectrum-monitor bus passes through the block on the same clock, and
+configuration arrives over a byte-wide register ring on its own asynchronous
+clock ``ring_clk``. The block is one flat level, ``coconut_btr``, on IHP
+SG13G2, with about 78,600 cell instances besides fill (run 12) and nine SRAM
+macros.
+
+The behaviour at the ports is defined in the Coconut-BTR interface and the
+Coconut-BTR specification, and these notes add what the chip has to provide.
+Figures are marked with the run that
+measured them. Run 12 is the latest whole run (rebuild from a clean checkout,
+routed database, GDS and a whole sign-off run), and it is not signed off:
+setup misses by 1.458 ns at the slow corner and hold by up to 0.084 ns, and
+the README lists every open item.
+
+Revisions
+---------
+
+Two revisions are handed over, because the chip's top-level floorplan
+revision B still awaits approval. Revision B is an ECO on the routed base
+database with the same RTL. Its clock tree is frozen, the SRAMs and every
+other pin stay in place, and at most 4% of the instances are added or moved.
+
+=======================  ===============================  ===================================
+item                     base                             revision B
+=======================  ===============================  ===================================
+``mon_out`` pins         east edge, northern 300 um,      eastern half of the north edge,
+                         Metal3                           same bit order
+``smp_*`` input budget   3.3 ns                           4.2 ns
+``sym_*`` output budget  3.3 ns                           4.4 ns
+everything else          as listed below                  as the base
+=======================  ===============================  ===================================
+
+Use each revision's own views. The pin list of revision B gives the new
+``mon_out`` positions, and its list of changed instances names every
+instance that the ECO added, moved, resized or removed, matched by name
+against the base.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the base into ``build/handoff/base/``,
+and ``make handoff-b`` writes those of revision B into ``build/handoff/B/``.
+Each is built from that revision's final database and the parasitics of its
+sign-off run, and ``manifest.txt`` records the sources and a checksum of every
+file. ``make handoff-check`` loads them as an integrator would, as the run
+record Hand-off views on run 12's database describes.
+
+==================================  ==============================================================
+file                                contents
+==================================  ==============================================================
+``coconut_btr.odb``, ``.gds``       routed database and GDS, SRAM layouts merged
+``coconut_btr.lef``                 abstract: pins on their layers, every layer from Metal1 to
+                                    TopMetal1 blocked over the block outside the pins
+``coconut_btr.v``                   netlist without supply pins, filler cells left out
+``coconut_btr.pg.v``                the same netlist with supply pins
+``coconut_btr_CORNER.lib``          timing view of the func mode, one per corner
+``coconut_btr_CORNER.spef``         parasitics of the sign-off extraction, one per corner
+``coconut_btr_MODE_CORNER.sdc``     standalone constraints, one per mode and corner
+``coconut_btr_pins.csv``            every pin with its edge, order along the edge, layer and
+                                    position
+``changed_instances.csv``           revision B only: changed instances against the base
+==================================  ==============================================================
+
+The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast``
+(1.32 V, -40 C, SRAMs at -55 C). The SPEF files are the sign-off command's own
+extraction with the kit's OpenRCX rules. They carry the corner scaling of the
+capacitance in their ``*C_UNIT`` line (1.12 pF at the slow, 1 pF at the
+typical and 0.88 pF at the fast corner), so your reader must honour that unit.
+
+Each timing view was written by OpenSTA's ``write_timing_model`` in a session
+with that corner's Liberty files and parasitics alone, from the standalone
+func constraints without their driving cells, so that no port driver is
+counted into the arcs. The views hold no on-chip variation, because the timer
+ignores derates when it writes them. On the port paths of run 12 they
+therefore read more slack than the netlist with its parasitics does.
+
+==========  ====================  ====================  ====================  ====================
+corner      setup, inputs         setup, outputs        hold, inputs          hold, outputs
+==========  ====================  ====================  ====================  ====================
+slow        1.886 / 1.632 ns      2.375 / 2.388 ns      0.405 / 0.280 ns      0.495 / 0.448 ns
+typ         3.015 / 2.862 ns      3.405 / 3.416 ns      0.254 / 0.157 ns      0.293 / 0.262 ns
+fast        3.657 / 3.562 ns      3.972 / 3.982 ns      0.135 / 0.070 ns      0.191 / 0.167 ns
+==========  ====================  ====================  ====================  ====================
+
+Each cell gives the worst slack with the timing view under a top, then with
+the netlist, its parasitics and the same constraints (run 12). At the inputs
+the views are up to 0.254 ns optimistic for setup and 0.125 ns for hold, so
+keep that margin at the block's inputs, or time the chip flat with the
+netlist and its parasitics. The views also lack antenna values, so protect
+the nets that cross the block's edge with an antenna diode at each input and
+at each gate that the block drives.
+
+The standalone constraints source no file. Each is the sign-off constraints of
+its mode as the timer resolved them on the final database, with every port
+delay written as a plain number that counts from the clock edge at the
+block's ``clk`` or ``ring_clk`` pin. Read with the netlist and the same
+corner's SPEF, they give exactly the sign-off slack of run 12 in both modes
+at all three corners.
+
+Pins
+----
+
+=======================  ==================================  ======  =========  ================
+edge                     ports                               pins    layer      span (run 12)
+=======================  ==================================  ======  =========  ================
+west                     ``smp_*``                           20      Metal3     y 887.9 to 1,001.7
+west                     ``mon_in``                          129     Metal3     y 1,610.7 to 1,868.6
+east                     ``sym_*``                           42      Metal3     y 886.2 to 1,003.4
+east (base)              ``mon_out``                         129     Metal3     y 1,610.7 to 1,868.6
+north (revision B)       ``mon_out``                         129     Metal2     eastern half (planned)
+south                    ``clk``, ``rst_n``                  2       Metal2     x 1,330.6, 1,340.6
+south                    ``ring_*``                          20      Metal2     x 1,399.7 to 1,551.8
+south                    ``scan_*``, ``test_mode``           20      Metal2     x 1,599.8 to 1,751.5
+=======================  ==================================  ======  =========  ================
+
+Positions are in um from the die's lower left corner. The die of run 12 is
+2,835 x 1,890 um. Bit 0 of each bus lies at the south or west end of its
+span, in the base revision. The pin list gives each pin's exact place.
+
+Clocks
+------
+
+``clk`` and ``ring_clk`` are asynchronous to each other. Each is a port of
+its own at the south edge, and the block's tree starts there. Paths between
+the two clocks are bounded by one ``clk`` period without clock latency, and
+their hold checks are dropped, because they run only through the ring's
+four-phase handshake and its two-flop synchronizers.
+
+==========  ========================  ==============  ==================
+clock       period                    in shift mode   tree
+==========  ========================  ==============  ==================
+clk         8.68 ns (115.2 MHz)       40 ns           12,563 sinks
+ring_clk    50 ns (20 MHz)            40 ns           79 sinks
+==========  ========================  ==============  ==================
+
+The insertion delay counts from the clock pin to each sink, the SRAM clock
+pins included, with late arrivals and the 5% derate, on the final database
+of run 12 with the post-route repair's extraction. The limits apply at the
+slow corner: skew 0.6 ns and insertion delay 2.7 ns. Run 12 misses both.
+
+==========  ======  =========  =========  =========  =========  ===================
+clock       corner  earliest   mean       latest     skew       SRAM clock pins
+            run 12
+==========  ======  =========  =========  =========  =========  ===================
+clk         slow    2.267 ns   2.570 ns   3.105 ns   0.838 ns   2.282 to 2.484 ns
+clk         fast    1.000 ns   1.150 ns   1.445 ns   0.445 ns   1.020 to 1.126 ns
+ring_clk    slow    0.517 ns   0.529 ns   0.545 ns   0.028 ns
+ring_clk    fast    0.215 ns   0.226 ns   0.237 ns   0.021 ns
+==========  ======  =========  =========  =========  =========  ===================
+
+The port budgets count from the mean arrival that sign-off measures, midway
+between early and late at each register. In run 12 that is 2.447, 1.584 and
+1.095 ns for ``clk`` and 0.504, 0.322 and 0.215 ns for ``ring_clk`` at the
+slow, typical and fast corners. The timing views give the latency between
+the clock pin and the registers as their clock tree arcs, so that the chip's
+tree can allow for it.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that lies outside the block,
+counted from the mean clock arrival at the block's registers. An input
+budget is the latest arrival of the input after the clock edge, and an
+output budget is the time that the receiver needs before the next edge.
+Every minimum delay is 0. Every input is assumed to be driven by an
+``sg13g2_buf_4`` and every output to drive 20 fF. The table gives the func
+mode.
+
+=================================================================  ====  ============  ============  ============
+ports                                                              dir   clock         base          revision B
+=================================================================  ====  ============  ============  ============
+``smp_valid``, ``smp_sof``, ``smp_carrier``, ``smp_i``, ``smp_q``  in    ``clk``       3.3 ns        4.2 ns
+``sym_ready``                                                      in    ``clk``       3.3 ns        3.3 ns
+``sym_*`` outputs                                                  out   ``clk``       3.3 ns        4.4 ns
+``mon_in``                                                         in    ``clk``       3.8 ns        3.8 ns
+``mon_out``                                                        out   ``clk``       3.8 ns        3.8 ns
+``ring_in_valid``, ``ring_in_data``                                in    ``ring_clk``  20 ns         20 ns
+``ring_out_valid``, ``ring_out_data``                              out   ``ring_clk``  20 ns         20 ns
+``scan_in[7:0]``, ``scan_out[7:0]``                                both  ``clk``       3.47 ns       3.47 ns
+``scan_in[8]``, ``scan_out[8]``                                    both  ``ring_clk``  20 ns         20 ns
+``rst_n``, ``ring_rst_n``                                          in    none          asynchronous  asynchronous
+``scan_en``, ``test_mode``                                         in    none          held at 0     held at 0
+=================================================================  ====  ============  ============  ============
+
+The standalone constraints write each budget as a delay from the clock edge
+at the block's clock pin. In run 12 a 3.3 ns input budget reads 5.870 ns at
+the slow corner, since the register nearest the mean arrival is clocked
+2.570 ns late there.
+
+In the shift mode every data port has 16 ns, 40% of the 40 ns shift period.
+The scan ports' figures in the func mode are 40% of their clock's period.
+Every data port is registered at the pin with no logic before the flop,
+except ``sym_ready``, which also selects hold or load in the ``sym_*`` output
+registers (Coconut-BTR specification, Physical design, section Timing
+budgets).
+
+Resets and the first transfers
+------------------------------
+
+Each reset is active low, asserted asynchronously and released through a
+two-flop synchronizer in its own domain. Either can be asserted alone at any
+time. A domain leaves reset at the second rising edge of its clock after its
+reset pin rises, and its registers first load at the third (Coconut-BTR
+specification, section Clocks, resets and test).
+
+==================  ==========================================================================
+reset               effect alone
+==================  ==========================================================================
+``rst_n``           Every ``clk`` register returns to its reset value: coefficients and gains
+                    to their defaults, carriers disabled, drop counters 0, bursts in flight
+                    discarded, ``sym_valid`` and ``mon_out`` 0. The slot table keeps its
+                    contents except an entry being written. While the domain is in reset,
+                    samples are dropped and the ring node answers every request with an error
+                    response.
+``ring_rst_n``      The ring node is cleared. A frame in progress is lost without a response,
+                    and ``ring_out_valid`` is 0. A request already handed to the ``clk``
+                    domain is performed at most once, and the ``clk`` domain runs on.
+==================  ==========================================================================
+
+==================  ==========================================================================
+port                first transfer after its domain's reset
+==================  ==========================================================================
+``smp_*``           The sample at the third rising ``clk`` edge after ``rst_n`` rises is
+                    taken. A carrier starts no burst until its first ``smp_sof``, and every
+                    carrier is disabled until the ring enables it.
+``sym_*``           ``sym_valid`` stays 0 until the backward pass of a burst delivers its first
+                    symbol. ``sym_ready`` has no effect while ``sym_valid`` is 0.
+``mon_in``          Sampled from the third edge on. ``mon_out`` shows that sample from the
+                    fourth edge and is 0 before.
+``ring_in_*``       The node decodes the first frame that starts after it has left reset and
+                    has seen ``ring_in_valid`` low. A frame already running is ignored and gets
+                    no response.
+ring to ``clk``     An access sent right after ``rst_n`` is released gets an error response or
+                    a normal one. It is performed at most once, and a normal response means
+                    that it was performed.
+==================  ==========================================================================
+
+Because the slot table keeps its contents through reset, your software must
+write every entry of a carrier before it enables that carrier (Coconut-BTR
+interface, section Registers).
+
+Configuration ring
+------------------
+
+The ring is a daisy chain of nodes on ``ring_clk``, one byte a cycle. A frame
+is one unbroken run of ``ring_in_valid``, and frames are separated by at
+least one idle cycle. Requests and responses have seven bytes.
+
+=====  ==========================================================================
+byte   contents
+=====  ==========================================================================
+0      header: bits 7:6 type, bits 5:4 zero, bits 3:0 hop count
+1, 2   register address, high byte first
+3..6   data, most significant byte first
+=====  ==========================================================================
+
+======  ==========================================================================
+type    frame
+======  ==========================================================================
+0       read request (data bytes ignored)
+1       write request
+2       response: the address and the data read, or the data written
+3       error response: the address and zero data
+======  ==========================================================================
+
+A node takes a request whose hop count is 0 and does not forward it. It
+forwards every other frame one ``ring_clk`` cycle later, with a request's hop
+count reduced by one and a response unchanged. Its response starts within 20
+ring cycles of the request's last byte. An access fails, with an error
+response, when the address is not mapped, when a read-only register is
+written or when the ``clk`` domain is in reset. A request of another length
+than seven bytes is discarded without a response. The controller must wait
+for the response before it sends the next frame. The register map is in the
+Coconut-BTR interface, section Registers.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply, VDD and VSS, with no second domain. Its supply pins
+are the vertical TopMetal1 stripes of its grid. TopMetal2 belongs to the chip,
+and the block has no shape on it.
+
+=====  =========  ==========  ======  ========  ===========================  ==================
+pin    layer      direction   width   stripes   x of the first and last      y (run 12)
+=====  =========  ==========  ======  ========  ===========================  ==================
+VDD    TopMetal1  vertical    4 um    28        30.08 and 2,730.08 um        11.12 to 1,878.88
+VSS    TopMetal1  vertical    4 um    28        80.08 and 2,780.08 um        11.12 to 1,878.88
+=====  =========  ==========  ======  ========  ===========================  ==================
+
+Each rail's stripes are 100 um apart, and the VSS stripes lie 50 um east of
+the VDD stripes. Join them from your TopMetal2 straps with TopVia2 where the
+straps cross them. The sign-off analysis feeds the block only at those
+crossings: one VDD and one VSS strap every 100 um, running east-west, the VDD
+straps 25 um and the VSS straps 75 um above the core's lower edge, which is at
+y 11.34 um in run 12. Your straps must cross the stripes at least that densely.
+
+Static IR drop is at most 3% of the supply on each rail inside the block,
+counted from those feed points to every cell and macro. That is the block's
+share. The drop in your straps and pads, up to the feed points, adds to it
+and must fit in the rest of the chip's supply budget. Run 12 read 0.592%
+(7.10 mV) on VDD and 0.384% (4.61 mV) on VSS at 92.17 mW, the typical corner
+and the sign-off workload.
+
+SRAM ties
+---------
+
+The nine SRAMs are the kit's ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (eight burst
+buffers) and ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (slot table). Their wrappers
+tie the test and delay pins inside the block, so none of them reaches a port.
+
+=================================  ==============================  ==============================
+pins                               two-port buffers                single-port slot table
+=================================  ==============================  ==============================
+``A_DLY``, ``B_DLY``               1, as the datasheet asks        ``A_DLY`` 1
+``A_BIST_*``, ``B_BIST_*``         0 (clock, enables, address,     ``A_BIST_*`` 0
+                                   data and mask)
+bit mask ``A_BM``, ``B_BM``        all 1                           driven: a result write-back
+                                                                   writes bits 31:20 only
+port A                             write only, ``A_REN`` 0,        read and write
+                                   ``A_DOUT`` unused
+port B                             read only, ``B_WEN`` 0,         none
+                                   ``B_DIN`` 0
+=================================  ==============================  ==============================
+
+Because the BIST ports are tied off, the memories cannot be tested from the
+chip. Memory test is out of scope for this block.
+
+Scan and test mode
+------------------
+
+The block has full scan with nine chains, stitched by location after global
+placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and a
+buffer drives each ``scan_out``. No chain crosses a clock domain, so there are
+no lockup latches, and no chain inverts its data.
+
+=======  ============  ================  ====================
+chain    clock         flops (run 12)    port budget, func
+=======  ============  ================  ====================
+0 to 7   ``clk``       1,568 or 1,569    3.47 ns
+8        ``ring_clk``  79                20 ns
+=======  ============  ================  ====================
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and
+run ``clk`` and ``ring_clk`` at 25 MHz at most. ``scan_en`` is also the test
+enable of every clock gate, so every register is clocked while it is high.
+``test_mode`` takes ``rst_n`` and ``ring_rst_n`` to the flops directly,
+around the reset synchronizers, so keep it at 1 through capture as well to
+control the resets from the tester. In the func mode hold both at 0. ``scan_out`` has no meaning outside the shift
+mode and can be unknown after a reset. The chain order is the netlist's. No
+scan-chain file and no test patterns are handed over.
+
+What was not checked
+--------------------
+
+* The block is not signed off. Run 12 misses setup, hold, slew and
+  capacitance, clock skew and insertion delay, the router's own check and the
+  kit's DRC deck (four M2.b markers). The kit's extra DRC rules and density
+  were not run.
+* Revision B's views are not built yet, and none of its figures are measured.
+* The timing views cover the func mode only. Their measured optimism is given
+  above. Flat timing of a chip with this block was not run.
+* The netlist with supply pins links in OpenROAD, with a warning for every
+  supply connection, because the kit's Liberty has no supply pins. It was not
+  simulated or compared by LVS outside the sign-off run.
+* Run 12's feed points cover the TopMetal1 stripes up to x 2,430 um and y
+  1,636 um only, as written for an earlier outline, so its IR-drop figures
+  rest on fewer feed points than your straps will give.
+* No ATPG was run, and the chains were only flushed (run 12, all nine pass).
