@@ -193,7 +193,7 @@ clock-report-final: $(FLOW_RESULTS)/6_final.gds
 		| tee $(FLOW_BUILD)/clock_report_final.log
 
 check-layout-final: $(FLOW_RESULTS)/6_final.gds
-	$(OPENROAD) -python -no_splash -exit flow/check_layout.py --config flow/config.mk $(FINAL_DB) | tee $(FLOW_BUILD)/check_layout_final.log
+	$(OPENROAD) -python -no_splash -exit flow/check_layout.py --config flow/config.mk --tolerance 1 $(FINAL_DB) | tee $(FLOW_BUILD)/check_layout_final.log
 
 scan-flush-final: $(FLOW_RESULTS)/6_final.gds
 	$(PYTHON) scripts/scan_flush.py $(FINAL_DB) --build build/checks/scan_flush_final | tee $(FLOW_BUILD)/scan_flush_final.log

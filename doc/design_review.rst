@@ -280,3 +280,98 @@ Later findings
      - A frame is one unbroken run of ``ring_in_valid``, and after its reset
        the node ignores its input until it has seen ``ring_in_valid`` low.
      - ``ring_reset``
+
+Floorplan review of the new outline
+-----------------------------------
+
+The outline of run 13 (a 2,895 x 1,930 um die, channels of 130 um, the east
+column down to the south edge and a strip of 100 um for revision B) was
+reviewed by a reader who had only the requirements and the physical plan.
+Findings DR-28 to DR-38 come from that review. "Open" means that the plan now
+states the case and that no check covers it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - The plan left the chip's strap drop outside the block's 3%, although
+       the drops of the levels add.
+     - serious
+     - The block takes 1% of the supply budget and leaves 2% to the chip.
+     - ``ir`` (3% limit); the 1% share is open
+   * - DR-29
+     - The clock estimate used 2.9 mm to the farthest sink and 8,600 sinks.
+       On the new die they are 3.5 mm and about 12,600, and the trial tree of
+       run 13 reached 2.774 ns against the limit of 2.7 ns.
+     - serious
+     - Distances and sink count corrected. The tree is planned for 0.15 ns of
+       margin on insertion delay and 0.1 ns on skew.
+     - own clock report
+   * - DR-30
+     - The setup margin at global routing (0.1 ns) is far below the gap
+       between global routing and the routed wires (0.44 ns in run 07).
+     - serious
+     - The estimates now carry the extraction's fitted layer values, and the
+       gap is measured again on the first routed database of the new flow.
+     - ``slack``; the gap is recorded in the run table
+   * - DR-31
+     - The congestion that run 12 met beside the writer was not explained by
+       the channel sizing, and a density limit adds no tracks.
+     - serious
+     - The writer's buses to the timing loop, which detour around the SRAM
+       block, are the cause (study of run 12). The density limit was dropped,
+       and the repair at global routing sees the detours.
+     - global route overflow of each run
+   * - DR-32
+     - Revision B's pins may stand anywhere in the eastern half of the north
+       edge, and the spare clock fanout was not quantified. The 4% share was
+       counted against the planned 31,000 cells.
+     - moderate
+     - Leaves in the north-east keep at most 4 sinks. The share is counted
+       against the 78,600 instances of run 12.
+     - revision B's sign-off run and own clock report
+   * - DR-33
+     - The utilization was sized on run 12's routed area and measured by CI
+       on the placed design, without a stated basis or tolerance.
+     - moderate
+     - The basis is the final routed database, fill left out, 52% within one
+       point; CI holds the placed design within four points.
+     - own layout check
+   * - DR-34
+     - The north band's width and height, and the centre block's height,
+       disagreed between sections.
+     - minor
+     - Corrected to the generator's figures.
+     - floorplan generator log
+   * - DR-35
+     - The buses and the pass-through cross up to 2.9 mm with no repeater
+       count in any region.
+     - moderate
+     - Open. The repeaters are the repair's, and their count is in each run's
+       log.
+     - open
+   * - DR-36
+     - ``scan_en`` is held constant in both sign-off modes, so a change to its
+       tree after the flow is not timed.
+     - moderate
+     - The flow's constraint is stated exactly. No check after the flow times
+       it.
+     - open
+   * - DR-37
+     - The plan did not say from which clock reference the port budgets count
+       or give their minimum delays.
+     - minor
+     - The budgets count from the mean clock arrival at the registers, with a
+       minimum of 0 ns, as the constraints set them.
+     - ``slack`` (port budgets)
+   * - DR-38
+     - A stale heading and two missing units.
+     - minor
+     - Corrected.
+     - none

@@ -18,7 +18,10 @@ Die and core
 
 The die outline is a 1.5:1 rectangle with its long side east-west, and the
 utilization is the area of standard cells and macros over the core area, at
-52%. The plan estimated 31,000 cells in 0.85 mm2. The design as built holds
+52% within one point on the final routed database, with fill cells left out
+and antenna diodes counted. The placed design reads lower, since the tree, the
+repairs and the diodes come later, so CI holds the placed design to 52% within
+four points. The plan estimated 31,000 cells in 0.85 mm2. The design as built holds
 about 58,300 logic cells, and the routed design of run 12 holds 1.600 mm2 of
 standard cells after scan, the tree, timing repair and antenna diodes (fill
 left out).
@@ -35,8 +38,8 @@ core at 52%                                 5.49 mm2              (1.255 + 1.600
 The buffer macro is ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and the slot-table
 macro ``RM_IHPSG13_1P_256x32_c2_bm_bist``.
 
-The die is 2,895 x 1,930 um (5.587 mm2, 1.50:1). The core is inset by about
-10 um on every side and holds 5,989 sites of 0.48 um and 504 rows of 3.78 um,
+The die is 2,895 x 1,930 um (5.587 mm2, 1.50:1). The core is inset by 10.1 um
+on the west and east, 11.3 um on the south and 13.5 um on the north and holds 5,989 sites of 0.48 um and 504 rows of 3.78 um,
 2,874.72 x 1,905.12 um (5.477 mm2). With run 12's cells that is 52.1%.
 Earlier runs used a die of 2,835 x 1,890 um, sized for 1.5 mm2 of cells,
 which the routed design filled to 54.3%.
@@ -48,7 +51,7 @@ Regions
 region          size (um)           contents                                               cells (run 13)
 ==============  ==================  =====================================================  ===========
 west column     620 x 1,165         input registers, matched filter, buffer writer          16,140
-north band      1,916 x 370         preamble search in the western two-thirds               8,602
+north band      1,857 x 370         preamble search in the western two-thirds               8,602
 centre block    1,411 x 1,165       eight buffer macros, channels A and B
 east column     843 x 1,805         Farrow bank, timing loop, symbol output, from the       27,066
                                     south edge to revision B's strip
@@ -158,7 +161,7 @@ south                           ``ring_*``, ``scan_*``, ``test_mode``        40 
 ==============================  ===========================================  =====  ==========
 
 The monitor pins take the northern 300 um of their edges, so the pass-through
-stays at the level of the north band, which is 275 um tall. Their 129 bits over
+stays at the level of the north band, which is 370 um tall. Their 129 bits over
 300 um give a pitch of 2.3 um, every fifth or sixth Metal3 track. Every data port is registered next to its pin with no
 logic between pin and flop. The one exception is ``sym_ready`` (see Timing
 budgets).
@@ -170,13 +173,13 @@ The grid has Metal1 followpins on every row, horizontal Metal5 stripes and
 vertical TopMetal1 stripes. Signals route on Metal1 to Metal5. TopMetal2
 belongs to the chip. The TopMetal1 stripes are the block's supply pins.
 
-==========  ===========  ======  =========================================
-layer       direction    width   pitch of each rail
-==========  ===========  ======  =========================================
-TopMetal1   vertical     4 um    100 um, VSS 50 um from VDD
-Metal5      horizontal   2 um    98.28 um (26 rows), VSS 49.14 um from VDD
-Metal1      horizontal   0.44    every row boundary (followpins)
-==========  ===========  ======  =========================================
+==========  ===========  =======  =========================================
+layer       direction    width    pitch of each rail
+==========  ===========  =======  =========================================
+TopMetal1   vertical     4 um     100 um, VSS 50 um from VDD
+Metal5      horizontal   2 um     98.28 um (26 rows), VSS 49.14 um from VDD
+Metal1      horizontal   0.44 um  every row boundary (followpins)
+==========  ===========  =======  =========================================
 
 Metal5 runs parallel to the followpins, so each Metal5 stripe lies in the
 middle of a row, between a VDD and a VSS rail, and joins the grid where the
@@ -205,18 +208,20 @@ the grid at these points alone (``make feed-points`` writes them from the
 floorplan).
 
 Static IR drop is at most 3% of the supply on each of VDD and VSS, counted from
-the feed points to every cell and macro. The drop in the chip's straps, from
-the pads to the feed points, adds to the block's. That part is the chip's share
-of the supply budget, and it is not included in the block's 3%.
+the feed points to every cell and macro, which is the sign-off limit of the
+block. The drop in the chip's straps, from the pads to the feed points, adds to
+the block's, so the supply budget is shared out: the block takes 1% of it and
+leaves 2% to the chip. Run 12 measured 0.592% on VDD and 0.384% on VSS at
+92.17 mW with the feed points of an older floorplan.
 
 Clock tree
 ~~~~~~~~~~
 
 The root of the ``clk`` tree is the ``clk`` pin at the centre of the south
 edge. The farthest sinks are the north-west and north-east corners of the core,
-about 2.9 mm away along the routes (1,240 um across and 1,650 um up). About
-8,600 sinks (estimate) need five levels at the fanout limit of 8, because four
-levels reach only 8^4 = 4,096 sinks. Five buffer levels at about 0.3 ns each
+3.2 and 3.5 mm away along the routes (1,330 or 1,550 um across and 1,905 um
+up). About 12,600 sinks (run 13) need five levels at the fanout limit of 8,
+because four levels reach only 8^4 = 4,096 sinks. Five buffer levels at about 0.3 ns each
 in the slow Liberty model give 1.5 ns, and the repeated trunk adds 0.7 to
 1.0 ns, so the insertion delay is estimated at 2.2 to 2.5 ns against a limit of
 2.7 ns. To keep that margin, the
@@ -243,7 +248,10 @@ Timing budgets
 ~~~~~~~~~~~~~~
 
 Setup uncertainty is 0.25 ns and hold uncertainty 50 ps, with 5% on-chip
-variation at the slow corner (1.08 V, 125 C) and the fast corner. The port
+variation at the slow corner (1.08 V, 125 C) and the fast corner. Each port
+budget counts from the mean clock arrival at the block's registers, so the
+clock's insertion delay is not part of it, and every minimum input and output
+delay is 0 ns. The port
 budgets are set in the Coconut-BTR interface, section Ports. The time left
 inside the block is the period less the budget and the setup uncertainty:
 
@@ -288,9 +296,12 @@ held to 40% of its clock period, 3.47 ns on ``clk`` and 20 ns on ``ring_clk``.
 Neither sign-off mode times ``scan_en`` as data. The functional mode holds it
 at 0 and shift mode at 1. The implementation flow leaves it free so that the
 shift paths get hold repair, and gives it what a tester needs, one shift period
-of 40 ns from a 16 ns budget (a maximum delay of 40 ns from the port). Up to
-run 12 the flow timed it at the core clock's 40%, 3.47 ns into about 12,600
-scan-enable pins, and spent its repairs on those paths.
+of 40 ns from a 16 ns budget: an input delay of 16 ns and a maximum delay of
+40 ns from the port, so the tree from the port to each scan-enable pin has
+24 ns less the uncertainty and the setup time. Up to run 12 the flow timed it
+at the core clock's 40%, 3.47 ns into about 12,600 scan-enable pins, and spent
+its repairs on those paths. No sign-off check times ``scan_en`` after the
+flow, so a post-route change to its tree goes unchecked.
 
 Paths between ``clk`` and ``ring_clk`` are bounded by a maximum delay of one
 ``clk`` period (8.68 ns) without clock latency, and their hold checks are
@@ -304,8 +315,8 @@ Before routing starts, the worst setup slack of the placed design at the slow
 corner, with scan flops, clock gates, variation and uncertainty, must be no
 worse than -0.43 ns, 5% of the period.
 
-Parasitics and post-route repair
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Parasitics
+~~~~~~~~~~
 
 Sign-off extracts the routed layout with the kit's rules and times the slow
 corner at maximum RC and the fast corner at minimum RC, with every capacitance
@@ -360,21 +371,21 @@ the ``smp_*`` inputs to 4.2 ns and the ``sym_*`` outputs to 4.4 ns. It is an
 ECO on the routed base database with unchanged RTL, proved equivalent to it.
 The clock tree stays frozen, so no clock buffer is added, moved or resized, and
 re-placed flops join existing leaves. The SRAMs and all other pins stay in
-place, and at most 4% of the instances may be added or moved, about 1,240 at
-the planned cell count.
+place, and at most 4% of the instances may be added or moved, about 3,100 of
+the 78,600 instances of run 12 (fill left out).
 
 The base design is laid out for it:
 
 * The ``smp_*`` and ``sym_*`` port registers sit at their pins, so the tighter
   budgets still leave 4.23 ns and 4.03 ns inside (see Timing budgets).
-* The second pass-through register sits near the north-east corner. Revision B
-  places the 129 ``mon_out`` pins at the eastern end of the north edge at the
-  2.3 um pitch of the base, so every pin of either revision lies within about
-  300 um of that register.
-* The north-east corner keeps free rows, so that moved flops and added buffers
-  find room without displacing other cells.
-* The clock leaves in that corner keep spare fanout below the limit of 8, so
-  that re-placed flops can join them.
+* The second pass-through register sits in the north-east corner, outside
+  every placement guide. Revision B places the 129 ``mon_out`` pins at the
+  eastern end of the north edge at the 2.3 um pitch of the base and moves that
+  register next to them.
+* A strip of 100 um along the eastern half of the north edge is kept free, so
+  that moved flops and added buffers find room without displacing other cells.
+* The clock leaves in the north-east keep at most 4 sinks each, half the
+  fanout limit, so that re-placed flops can join them.
 
-The change touches at most the 129 flops of the second register and their pin
-buffers, about 260 instances or 0.8% of the design.
+The change touches the 129 flops of the second register and their pin
+buffers, about 260 instances or 0.33% of the design.
