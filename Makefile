@@ -175,7 +175,7 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb
 # through every chain and the four-state reset simulation.
 .PHONY: signoff signoff-run final-checks clock-report-final check-layout-final scan-flush-final four-state-final
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
-signoff: signoff-run final-checks
+signoff: signoff-run final-checks signoff-b
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run whose figures
 # are to be committed
@@ -201,5 +201,6 @@ scan-flush-final: $(FLOW_RESULTS)/6_final.gds
 four-state-final: $(FLOW_RESULTS)/6_final.gds
 	$(PYTHON) scripts/four_state.py $(FINAL_DB) --build build/checks/four_state_final | tee $(FLOW_BUILD)/four_state_final.log
 
-# Hand-off views
+# Revision B and the hand-off views
+include eco/revision_b.mk
 include flow/handoff.mk

@@ -198,7 +198,7 @@ def edge_of(box, die):
     return "inside"
 
 
-def check_pins(block, dbu):
+def check_pins(block, dbu, rules=PIN_RULES):
     step("pins")
     die = block.getDieArea()
     tech = block.getTech()
@@ -217,7 +217,7 @@ def check_pins(block, dbu):
             if shape.getTechLayer().getRoutingLevel() > top_level:
                 fail(f"pin {name} is on {shape.getTechLayer().getName()}, above {TOP_SIGNAL_LAYER}")
         edge = edge_of(box, die)
-        rule = next(((pattern, side, part) for pattern, side, part in PIN_RULES if re.match(pattern, name)), None)
+        rule = next(((pattern, side, part) for pattern, side, part in rules if re.match(pattern, name)), None)
         if rule is None:
             fail(f"pin {name} belongs to no port group")
             continue
@@ -234,6 +234,8 @@ def check_pins(block, dbu):
             fail(f"pin {name} is outside the northern {MONITOR_SPAN_UM:.0f} um of the {side} edge")
         if part == "centre" and abs(along_x - die.dx() / 2) > die.dx() / 10:
             fail(f"pin {name} is outside the centre of the {side} edge")
+        if part == "east_half" and along_x < die.dx() / 2:
+            fail(f"pin {name} is outside the eastern half of the {side} edge")
     for (pattern, side), count in counts.items():
         print(f"  {count} pins of {pattern.strip('()$').replace(chr(92) + 'b', '')} on the {side} edge")
 
@@ -402,6 +404,8 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT)
     parser.add_argument("--tolerance", type=float, default=4.0, help="allowed utilization offset in points")
+    parser.add_argument("--pin-rule", action="append", default=[], metavar="PATTERN:EDGE:PART",
+                        help="port group that takes precedence over the plan's, such as 'mon_out\\b:north:east_half'")
     parser.add_argument("odb", help="placed database")
     args = parser.parse_args()
 
@@ -424,7 +428,11 @@ def main():
     buffers, slots = find_macros(block, config)
     check_macros(block, dbu, config, buffers, slots)
     check_keepouts(block, dbu, config, list(buffers.values()) + slots)
-    check_pins(block, dbu)
+    rules = [tuple(rule.rsplit(":", 2)) for rule in args.pin_rule]
+    if any(len(rule) != 3 for rule in rules):
+        print("check_layout: FAIL a --pin-rule needs a pattern, an edge and a part")
+        sys.exit(2)
+    check_pins(block, dbu, rules + PIN_RULES)
     check_layers(block, config)
     check_scan(block)
 

@@ -11,6 +11,7 @@ set ::clock_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set ::clock_fanout_limit 8
 set ::clock_edit_count 0
 set ::clock_dbu $dbu
+set ::clock_driver_reach [expr {50 * $dbu}]
 
 # Cells that pass the clock on: buffers, inverters and clock gates
 set ::clock_passing [dict create]
@@ -230,6 +231,14 @@ proc clock_split {block net limit {span 1e9}} {
     list [expr {abs([clock_mean [lmap point $group { lindex $point 0 }]] - $driver_x) +
       abs([clock_mean [lmap point $group { lindex $point 1 }]] - $driver_y)}] $group
   }]] 0 1]
+  # Move the driver to the group that it keeps, if that group lies away from it. The tree
+  # builder can leave a leaf driver hundreds of um from most of its sinks.
+  set x [clock_mean [lmap point $nearest { lindex $point 0 }]]
+  set y [clock_mean [lmap point $nearest { lindex $point 1 }]]
+  if {![string match clock_trunk_* [$inst getName]] && abs($x - $driver_x) + abs($y - $driver_y) > $::clock_driver_reach} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+
   foreach group $done {
     if {$group eq $nearest} {
       continue
@@ -305,6 +314,43 @@ while {$more} {
 }
 puts "Clock tree: $copies buffer copies for the fanout limit"
 
+# Drive the output of each clock gate whose net is long, or has several loads, through a strong
+# buffer beside the gate. The gate is a size 1 cell, and on a wire of a few hundred um it took
+# 0.3 to 1.0 ns, with a slew of up to 1.2 ns.
+set gate_reach 40
+set ::clock_gate_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set gate_buffers 0
+foreach iterm $::clock_gate_pins {
+  set inst [$iterm getInst]
+  lassign [clock_cell_xy $inst] x y
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set loads [clock_loads $net]
+    set points [concat [list [list $x $y]] [lmap load $loads { clock_cell_xy [$load getInst] }]]
+    if {[llength $loads] == 0 || ([llength $loads] == 1 && [clock_span $points] <= $gate_reach)} {
+      continue
+    }
+    set groups [list [lmap load $loads { concat [clock_cell_xy [$load getInst]] [list $load] }]]
+    while {[llength [lindex $groups 0]] > $::clock_fanout_limit} {
+      set groups [concat [lrange $groups 1 end] [clock_trunk_halves [lindex $groups 0]]]
+      set groups [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]}}}} $groups]
+    }
+    foreach group $groups {
+      set buffered [clock_new_buffer $block $::clock_gate_buffer $x $y $net]
+      foreach point $group {
+        set load [lindex $point 2]
+        $load disconnect
+        $load connect $buffered
+      }
+      incr gate_buffers
+    }
+  }
+}
+puts "Clock tree: $gate_buffers buffers drive the trees of the clock gates"
+
 # The target arrival is that of the latest entry, where each entry may move to the earliest
 # net within reach. The late ones move in the first round below.
 clock_measure $root_net
@@ -366,6 +412,11 @@ foreach round {1 2 3} {
       if {$net ne ""} {
         clock_hang $block $iterm $net $slack
         incr moved
+
+        # Count the new load at once, or two entries can move to the same net and take it past
+        # the fanout limit
+        set index [lsearch -exact -index 0 $::clock_taps $net]
+        lset ::clock_taps $index 4 [expr {[lindex $::clock_taps $index 4] + 1}]
       }
     }
   }
@@ -532,6 +583,20 @@ if {[remove_rebuffer_chains]} {
   detailed_placement
 }
 check_placement -verbose
+
+# Check the fanout of every clock net against the Liberty limit
+clock_walk_all $roots
+set over {}
+dict for {name record} $::clock_nets {
+  set fanout [llength [clock_loads [lindex $record 0]]]
+  if {$fanout > $::clock_fanout_limit} {
+    lappend over "$name ($fanout)"
+  }
+}
+if {[llength $over]} {
+  error "Clock tree: [llength $over] clock nets drive more than $::clock_fanout_limit loads: [join [lrange $over 0 9] {, }]"
+}
+puts "Clock tree: [dict size $::clock_nets] clock nets, none over the fanout limit of $::clock_fanout_limit"
 
 # Report the result
 report_worst_slack -max

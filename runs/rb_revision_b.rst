@@ -1,0 +1,128 @@
+Run rb: revision B on run 12's routed database
+==============================================
+
+Revision B was taken as an ECO (``eco/revision_b.tcl``) from run 12's routed
+database (commit 4b6beff, die 2,835 x 1,890 um), with three threads. The ECO
+placed and repaired the design as planned, but its detailed route did not
+converge, so this run has no routed revision B database, GDS or whole sign-off
+run. The checks below ran on the ECO's database before routing
+(``6_0_revision_b_placed.odb``).
+
+What the ECO did
+----------------
+
+The 129 ``mon_out`` pins went to the north edge on Metal2, from x 2,506.08 to
+2,813.28 um, bit 0 westmost. Their pitch is 2.40 um (five Metal2 tracks), the
+base group's 2.015 um rounded up to whole tracks, and the last pin keeps the
+base group's 21.42 um from the north-east corner. The 129 registers of the
+second pass-through stage and their 129 pin buffers were moved under the pins
+and legalized with every other cell locked (258 cells, largest move 53 um from
+the target). 120 registers joined a clock leaf near their new place. Four stayed
+on their old leaf, 340 to 440 um away, because each was the last register of
+that leaf. No endpoint on a changed net missed its margin, so no cell was added
+or resized::
+
+  Revision B: base mon_out spacing 2.015 um, north pitch 2.400 um (5 Metal2 tracks), corner clearance 21.420 um
+  Revision B: 120 registers joined another clock leaf, 4 stayed as the last register of their leaf
+  Revision B, repaired: 1030 endpoints on changed nets, worst setup 3.117 ns, hold 0.120 ns
+  Revision B: 471 nets checked for slew and capacitance, 0 setup and 0 hold endpoints repaired
+
+The share of changed instances is the frozen check's added and moved cells
+over the placed cells (fill left out, antenna diodes in). It read 258 moved and
+0 added, 0.328%. Without the 880 antenna diodes in the count it is 258 of
+77,711, 0.332%.
+
+Causes and fixes on the way
+---------------------------
+
+The base keeps a 30% density blockage over the strip that was kept for
+revision B. The legalizer took it as a full blockage and moved the cells up to
+407 um away from their targets. The ECO now releases such blockages over the
+rows under the pins.
+
+``repair_timing`` takes the extracted parasitics as its source while every net
+is routed, and then builds buffer trees from global routes. On this database
+it stopped first with ``RSZ-0074`` on a net of the base (the saved guides miss
+pins of nets that the post-route repair changed) and then with a segmentation
+fault in ``GlobalRouter::getPinGridPositions``. With the wires of the changed
+nets removed before the repairs, and the repairs confined to the changed nets
+and their endpoints, both are gone. The incremental global route starts after
+the repairs, and every net to be rerouted has one pin taken off and put back
+so that the global router routes it again.
+
+1,990 nets of the base hold a pin extension after a jog, which the router reads
+as a diagonal segment (``DRT-1010`` in the run 12 record). Their wires are
+removed as well. Three clock leaves lost every register, and the router then
+stopped on their drivers (``DRT-0222 Pin clkbuf_leaf_2_clock_hub_4_7_net/X is
+not visited by any guide``); the frozen check counted those three leaf buffers
+as removed from the clock tree. The last register of a leaf now stays on it.
+
+Detailed route
+--------------
+
+The router kept the wires of the other 74,955 nets and routed the 2,523
+changed and unreadable ones. Its first pass ended with 1.49 million markers,
+most of them shorts::
+
+  [INFO DRT-0199]   Number of violations = 1490584.
+  Min Area             0      0 237629      0  47678      0  22371      0    787
+  Short                0      1  80072     98 760453     75 108620     28 166761
+
+That is the same picture as the probe in the run 12 record (1,098,088 markers
+after the first pass with the base's wires kept), and the router's checker had
+already found about 580 markers per 30 x 130 um window of this database before
+any change. The route was stopped in its second pass. The kept wires of run 12's
+database do not read back whole, so the ECO needs a base that was written
+before any extraction.
+
+Results
+-------
+
+==========================================  ==============================  ==============================
+item                                        base (run 12)                   revision B before routing
+==========================================  ==============================  ==============================
+``mon_out`` pins                            east edge, Metal3               north edge, eastern half, Metal2
+instances added, moved                      (start)                         0, 258 (0.33%)
+clock buffers added, moved, resized         (start)                         0
+equiv, rtl (sign-off)                       pass                            pass
+frozen (sign-off)                           (start)                         pass
+sdc, with revision B's budgets              pass                            pass
+smp_* port path, slow corner                2.376 ns slack                  2.376 ns
+sym_* output port path, slow corner         3.228 ns slack                  3.228 ns
+``mon_out`` port path, slow corner          3.187 ns slack                  3.117 ns
+clk skew, insertion (clock report)          0.680, 2.816 ns                 0.680, 2.816 ns
+scan flush, four-state                      pass                            pass
+layout check (tolerance 1 point)            fails, utilization 54.3%        fails, utilization 54.3%
+==========================================  ==============================  ==============================
+
+Port slacks are under revision B's constraints, with the base's extraction and
+placement estimates for the changed nets. The clock report figures of both
+columns are on placement estimates, so that they compare; with run 12's
+extraction the base reads 0.838 and 3.105 ns. The moved registers' clock
+arrival went from 2.416 to 2.452 ns on average, and no other sink moved by more
+than 26 ps.
+
+Failed or not checked
+---------------------
+
+* The routed database, its GDS and a whole sign-off run of revision B do not
+  exist. Routing, antennas, DRC, LVS, parasitics, slack, clocks, electrical,
+  power and IR drop of revision B are unchecked.
+* Sign-off ran with ``--only``: lock, placement, equiv and frozen (keep
+  ports, logic, clock_tree, placement, pins, pin_order and outline) pass on the
+  last database before routing; structure, rtl and sdc passed on the one
+  before it, which differs in the clock pins of four registers. Goals fail on
+  ``die_area_um2`` (5.358e6, run 12's die) and on the bench figures, which
+  ``--only`` does not measure; ``changed_cells_pct`` reads 0.328 (at most 4).
+* The ECO's list of changed instances (``revision_b_changes.txt``) is written
+  at its end, which this run did not reach. The frozen check's figures stand
+  in for it: 258 moved, 0 added, removed or resized.
+* The clock report fails on the base's own figures (skew, insertion delay and
+  ``clock_gate_hub_0_1_18_net`` with 9 loads); revision B changes none of them.
+* The scan flush, four-state and clock checks ran on the database before the
+  last change (the four registers that stay on their leaf); the layout check
+  ran on both. It fails only on utilization, 54.3% on run 12's die against
+  52 +- 1%, as the base does; with the pin rule of revision B every
+  ``mon_out`` pin is on the eastern half of the north edge. The same rule on
+  the base database fails on all 129 ``mon_out`` pins (east edge), so the
+  option was seen to fail.
