@@ -516,7 +516,10 @@ foreach iterm $::clock_sram_pins {
   puts [format "Clock tree: %s/%s aims at %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $aim]
 }
 
-# Give the nets that drive only clock cells a double width and spacing on Metal4 and Metal5
+# Give the trunk's nets a double width and spacing on Metal4 and Metal5. In run 14 the same rule
+# on every net that drives only clock cells (1,386 nets) took so much of Metal5 over the SRAM
+# block that the global route kept its overflow there after 60 rounds and dropped the rule on
+# seven nets.
 set tech [ord::get_db_tech]
 set rule_widths {}
 set rule_spacings {}
@@ -533,12 +536,12 @@ dict for {name record} $::clock_nets {
   set net [lindex $record 0]
   set loads [clock_loads $net]
   set passing [lmap iterm $loads { expr {[dict exists $::clock_passing [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]} }]
-  if {[llength $loads] && [llength $passing] == [llength $loads]} {
+  if {[string match clock_trunk_net_* $name] && [llength $loads] && [llength $passing] == [llength $loads]} {
     $net setNonDefaultRule $ndr
     incr trunk_nets
   }
 }
-puts "Clock tree: double width and spacing on $trunk_nets nets that drive clock cells"
+puts "Clock tree: double width and spacing on $trunk_nets trunk nets"
 
 # Report the spread of the sinks and the entries still off the target
 clock_measure $root_net

@@ -5,8 +5,9 @@
 # settings (0.65 and 0.5) the router still had 56,000 tracks of overflow there after five
 # rounds; with these it had none after eleven (run 07). Run 09, placed with the corners' wire
 # estimates and about 700 more repair buffers, ended its sixty rounds with 2 tracks of overflow on
-# Metal3 at 0.25, so Metal3 keeps 0.2.
+# Metal3 at 0.25, so Metal3 keeps 0.2. Metal5 is the only horizontal layer over the SRAMs, where
+# the buses between the writer and the timing loop cross the block, so it keeps 0.05 (run 14).
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0.05

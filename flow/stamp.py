@@ -28,7 +28,8 @@ for argument in sys.argv[2:]:
     path = pathlib.Path(name)
     if not path.is_file():
         sys.exit(f"stamp: missing input {name}")
-    digest.update(argument.encode() + b"\0")
+    # Name a file by its base name, so that a build folder elsewhere stamps the same
+    digest.update(path.name.encode() + b"@" + labels.encode() + b"\0")
     if labels:
         digest.update(groups(path.read_text(), labels.split(",")))
         continue
