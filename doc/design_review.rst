@@ -375,3 +375,52 @@ states the case and that no check covers it yet.
      - minor
      - Corrected.
      - none
+
+The spine of 160 um between the macro columns (run 15) was reviewed the same
+way. Findings DR-39 to DR-44 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - Nothing governed the spine's rows, so the units could fill them as
+       the placer once filled the channels.
+     - serious
+     - The spine belongs to no guide, so only the block's own logic, clock and
+       repair cells land there.
+     - global route overflow of each run
+   * - DR-40
+     - The east column's density with the narrower column was not stated.
+     - moderate
+     - Its units fill 45% of its free area at the start of global placement.
+     - placer's log of each run
+   * - DR-41
+     - The round trip of a buffer read across the wider block has no place in
+       the 12-cycle budget of the timing loop in the plan.
+     - moderate
+     - Open in the plan. The read path is timed as every other path.
+     - ``slack``
+   * - DR-42
+     - The clock distances still described a trunk up the old 40 um gap.
+     - moderate
+     - The trunk runs up the spine, from the ``clk`` pin at its south end.
+       Distances corrected.
+     - own clock report
+   * - DR-43
+     - The bands lose 30 um each to the wider channels, not 15 um.
+     - minor
+     - Corrected.
+     - floorplan generator log
+   * - DR-44
+     - The part of the north band east of the preamble search is in no
+       region, and the channel table still used the old block width.
+     - minor
+     - The area is stated as the home of the second pass-through register,
+       and the table recomputed at 1,531 um.
+     - none

@@ -52,10 +52,10 @@ region          size (um)           contents                                    
 ==============  ==================  =====================================================  ===========
 west column     620 x 1,165         input registers, matched filter, buffer writer          16,140
 north band      1,857 x 370         preamble search in the western two-thirds               8,602
-centre block    1,411 x 1,165       eight buffer macros, channels A and B
-east column     843 x 1,805         Farrow bank, timing loop, symbol output, from the       27,066
-                                    south edge to revision B's strip
-south band      2,031 x 370         slot-table macro, sequencer, arbiter, ring node,        5,571
+centre block    1,531 x 1,165       eight buffer macros, channels A and B, spine
+east column     723 x 1,619         Farrow bank, timing loop, symbol output, from the       27,066
+                                    south edge to the monitor pins
+south band      2,151 x 370         slot-table macro, sequencer, arbiter, ring node,        5,571
                                     configuration, test pins
 revision B      1,377 x 100         strip along the eastern half of the north edge,
                                     held to 30% density
@@ -68,7 +68,11 @@ in the western two-thirds of the north band, next to the matched filter that
 feeds it. The first pass-through register sits at the ``mon_in`` pins and the
 second at the ``mon_out`` pins in the north-east.
 
-The east column takes the eastern ends of both bands. Within the centre
+The east column takes the eastern ends of both bands. Its units fill 45% of its
+free area at the start of global placement (run 15), before repair cells.
+Above the centre block, the part of the north band east of the preamble search
+(x 1,927 to 2,161 um) and the corner east of it belong to no guide and hold
+the second pass-through register and the pin buffers of the monitor outputs. Within the centre
 block's height alone it held 28,900 cells at about 70% local density in run
 12, while the south-east band and most of the north-east stayed nearly empty.
 Revision B needs room for only about 260 instances near the north edge, so it
@@ -81,13 +85,28 @@ holds the 240 um of the west column next to the centre block, from the middle
 of channel A to the middle of channel B, to 45% density, so that the writer's
 registers and their fan-out spread along the column.
 
-Channels
-~~~~~~~~
+Channels and spine
+~~~~~~~~~~~~~~~~~~
 
-The centre block is 1,411 um wide, which is two macro widths and 40 um
-between the columns. Its height of 1,165 um holds four macro heights, the two
-channels of 130 um and 21 um between the backs of rows 1 and 2. The halos of
-its outer macros reach 20 um into the neighbouring regions.
+The centre block is 1,531 um wide, which is two macro widths and a spine of
+160 um between the columns. Its height of 1,165 um holds four macro heights,
+the two channels of 130 um and 21 um between the backs of rows 1 and 2, with
+the rows snapped to the row grid. The halos of its outer macros reach 20 um
+into the neighbouring regions.
+
+The spine is the only way north and south through the block. The SRAMs block
+Metal2 and Metal4, and no vertical layer above them is free for signals. In run
+14, with 40 um between the columns (all of it halo), the buses between the
+writer and the timing loop crossed the block on Metal5 and took their
+north-south jogs over the SRAMs, and the read addresses, which reach both
+channels, did the same, so the global route never lost its overflow there.
+The spine's rows are 120 um wide between the halos and hold a VDD and a VSS
+stripe of TopMetal1 (100 um pitch), so that the grid reaches them. The spine
+belongs to no placement guide, so that the units stay out of it during global
+placement and only the block's own logic, clock and repair cells land there.
+It gives about 330 tracks on each vertical layer. The ``clk`` pin sits at the
+spine's south end, so the trunk runs up the spine, and the slot-table SRAM
+(x 765 to 1,181 um) stands clear of it.
 
 Each channel carries the buses of its four macros and holds the cells that
 stand at their pins. The channels were 100 um wide up to run 12. The figures
@@ -98,11 +117,11 @@ content of one channel                        figure        source
 ============================================  ============  ======================================
 capture registers, tie cells, read mux        about 850     run 03 placement
 hold delay cells on the SRAM inputs           about 210     53 for each buffer macro
-bus nets along the channel, up to 1,400 um    about 120     write bus, read addresses, read data
-repeaters on those nets                       about 500     one every 300 to 400 um
+bus nets along the channel, up to 1,500 um    about 120     write bus, read addresses, read data
+repeaters on those nets                       460 to 610    one every 300 to 400 um
 cell area                                     0.03 mm2      estimate
 rows between the halos, 100 um channel        0.085 mm2     60 x 1,411 um
-rows between the halos, 130 um channel        0.127 mm2     90 x 1,411 um
+rows between the halos, 130 um channel        0.138 mm2     90 x 1,531 um
 horizontal tracks on Metal3, 100 um channel   238           at 0.42 um
 horizontal tracks on Metal3, 130 um channel   309           at 0.42 um
 ============================================  ============  ======================================
@@ -113,8 +132,8 @@ with thousands of tracks of overflow over the block, and in run 12, whose
 repair kept its buffers out of the block, the slew misses sat at the SRAM input
 pins in the channels, up to 1.716 ns against 0.595 ns (``A_ADDR[7]`` of
 ``u_buffer_2_1``). At 130 um a channel has 30% more horizontal tracks on each
-layer and 50% more rows for repeaters and delay cells, and the bands lose only
-15 um each. The halos stay at 20 um, the plan's minimum.
+layer and 50% more rows for repeaters and delay cells, and the bands lose
+30 um each, to 370 um. The halos stay at 20 um, the plan's minimum.
 
 The write bus (32 data bits, 9 address bits and an enable for each macro) runs
 east along both channels from the writer. The read addresses and enables run
@@ -219,8 +238,8 @@ Clock tree
 
 The root of the ``clk`` tree is the ``clk`` pin at the centre of the south
 edge. The farthest sinks are the north-west and north-east corners of the core,
-3.2 and 3.5 mm away along the routes (1,330 or 1,550 um across and 1,905 um
-up). About 12,600 sinks (run 13) need five levels at the fanout limit of 8,
+3.3 and 3.4 mm away along the routes (1,386 or 1,489 um across and 1,905 um
+up), with the trunk up the spine. About 12,600 sinks (run 13) need five levels at the fanout limit of 8,
 because four levels reach only 8^4 = 4,096 sinks. Five buffer levels at about 0.3 ns each
 in the slow Liberty model give 1.5 ns, and the repeated trunk adds 0.7 to
 1.0 ns, so the insertion delay is estimated at 2.2 to 2.5 ns against a limit of

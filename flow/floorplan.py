@@ -17,6 +17,11 @@ WEST_COLUMN = 620.0
 # cells and read multiplexer of its four macros (about 850 cells and 500 delay cells) and the
 # repeaters of about 120 bus nets up to 1,400 um long (physical plan, Channels)
 CHANNEL = 130.0
+# Spine between the two macro columns, the only way north and south through the SRAM block: the
+# buses between the writer and the timing loop and the read addresses, which reach both channels,
+# took their north-south jogs over the SRAMs in run 14, where no vertical layer is free. Its rows
+# hold a VDD and a VSS stripe of TopMetal1 (100 um pitch), so that the grid reaches them.
+SPINE = 160.0
 BACK_TO_BACK = 20.0
 SEARCH_SHARE = 2.0 / 3.0
 REVISION_B_DENSITY = 30
@@ -162,7 +167,7 @@ def main():
 
     # Stack the centre block: two columns, four rows in face-to-face pairs
     core_x0, core_y0, core_x1, core_y1 = core
-    gap = 2 * halo
+    gap = SPINE
     block_height = 4 * buffer["height"] + 2 * CHANNEL + BACK_TO_BACK
     block_x0 = snap_up(core_x0 + WEST_COLUMN, core_x0, site_width)
     block_y0 = snap_down(core_y0 + (core_y1 - core_y0 - block_height) / 2, core_y0, row_height)
