@@ -244,8 +244,10 @@ because four levels reach only 8^4 = 4,096 sinks. Five buffer levels at about 0.
 in the slow Liberty model give 1.5 ns, and the repeated trunk adds 0.7 to
 1.0 ns, so the insertion delay is estimated at 2.2 to 2.5 ns against a limit of
 2.7 ns. To keep that margin, the
-trunk is routed on Metal4 and Metal5 with double width and spacing and driven
-by strong buffers. A trial tree on the first placed design measures the real
+trunk is routed on Metal4 and Metal5 and driven by strong buffers. A double
+width and spacing on the trunk's nets cost the global route more than it gave:
+the router dropped the rule net by net under the overflow over the SRAM block
+(runs 14 and 15), so the clock nets keep the default rule. A trial tree on the first placed design measures the real
 margin.
 
 ==============================  =============  ==================

@@ -101,9 +101,10 @@ export MAX_ROUTING_LAYER = Metal5
 export SKIP_REPORT_METRICS = 1
 
 # Global routing
-# The first route leaves about 130 tracks of overflow in the west part of channel B after 25
-# rounds (run 15), which the detailed router resolves on the real tracks, so it goes on with them
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The first route leaves about 130 tracks of overflow in the west part of channel B after 15
+# rounds and no fewer after 30 (run 15), which the detailed router resolves on the real tracks,
+# so it goes on with them after 20 rounds
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # Timing and electrical repair at global routing, on the global route's parasitics. Run 12
 # left these to a post-route repair that routed every net again, and lost setup, skew and the

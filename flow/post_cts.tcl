@@ -516,32 +516,10 @@ foreach iterm $::clock_sram_pins {
   puts [format "Clock tree: %s/%s aims at %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $aim]
 }
 
-# Give the trunk's nets a double width and spacing on Metal4 and Metal5. In run 14 the same rule
-# on every net that drives only clock cells (1,386 nets) took so much of Metal5 over the SRAM
-# block that the global route kept its overflow there after 60 rounds and dropped the rule on
-# seven nets.
-set tech [ord::get_db_tech]
-set rule_widths {}
-set rule_spacings {}
-foreach name {Metal4 Metal5} {
-  set layer [$tech findLayer $name]
-  lappend rule_widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend rule_spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_trunk -width $rule_widths -spacing $rule_spacings
-set ndr [$block findNonDefaultRule clock_trunk]
-set trunk_nets 0
-clock_walk_all $roots
-dict for {name record} $::clock_nets {
-  set net [lindex $record 0]
-  set loads [clock_loads $net]
-  set passing [lmap iterm $loads { expr {[dict exists $::clock_passing [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]} }]
-  if {[string match clock_trunk_net_* $name] && [llength $loads] && [llength $passing] == [llength $loads]} {
-    $net setNonDefaultRule $ndr
-    incr trunk_nets
-  }
-}
-puts "Clock tree: double width and spacing on $trunk_nets trunk nets"
+# The clock nets keep the default width and spacing. A double-width rule on every net that drives
+# only clock cells (1,386 nets) kept run 14's global route in overflow over the SRAM block, and
+# on the 40 trunk nets alone it made run 15's global route drop the rule net by net, thirty rounds
+# for each, while a small overflow in channel B stayed.
 
 # Report the spread of the sinks and the entries still off the target
 clock_measure $root_net
