@@ -356,12 +356,14 @@ corner's scaling, its routed database read exactly the sign-off figures
 Repairs at global routing and after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Timing and electrical repair happen before detailed routing. The clock tree
-stage repairs setup and hold on placement estimates, and the global routing
-stage repairs slew, capacitance, setup and hold again on the global route's
-parasitics, with margins of 10% on slew and capacitance, 0.1 ns on setup and
-0.1 ns on hold. The hold margin was 0.05 ns up to run 12, which left misses of
-up to 0.084 ns at the SRAM data inputs after routing.
+Timing and electrical repair happen mostly before detailed routing. The clock
+tree stage repairs setup and hold on placement estimates with the wire values
+fitted to the extraction, with margins of 10% on slew and capacitance, 0.1 ns
+on setup and 0.1 ns on hold. The hold margin was 0.05 ns up to run 12, which
+left misses of up to 0.084 ns at the SRAM data inputs after routing. The global
+routing stage makes no repair of its own: with the overflow that its first
+route leaves in channel B, its incremental route after a repair ran on one
+thread without an end (runs 10 and 15).
 
 Antennas are repaired at global routing against the rule's ratio and then
 against a ratio tightened by 25%, so that the detailed route leaves few for

@@ -106,11 +106,12 @@ export SKIP_REPORT_METRICS = 1
 # so it goes on with them after 20 rounds
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-# Timing and electrical repair at global routing, on the global route's parasitics. Run 12
-# left these to a post-route repair that routed every net again, and lost setup, skew and the
-# router's minimum-area patches by it. The channels are now 130 um wide, so that the repair's
-# buffers on the buses fit outside the halos.
-export SKIP_INCREMENTAL_REPAIR = 0
+# No timing or electrical repair at global routing. With the overflow that the first route leaves
+# in channel B, the incremental global route after the repair's 131 buffers ran on one thread
+# for over ten minutes without an end (run 15), as in run 10. The clock tree stage repairs on
+# the fitted estimates (+0.10 ns setup and hold in run 15), and the post-route repair takes the
+# rest on the extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # Antenna repair at global routing against a ratio tightened by this many percent, in the hook:
 # with the stock rounds alone, 124 nets broke the rule after the detailed route (run 12)
