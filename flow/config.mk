@@ -101,10 +101,9 @@ export MAX_ROUTING_LAYER = Metal5
 export SKIP_REPORT_METRICS = 1
 
 # Global routing
-# The first route leaves about 130 tracks of overflow in the west part of channel B after 15
-# rounds and no fewer after 30 (run 15), which the detailed router resolves on the real tracks,
-# so it goes on with them after 20 rounds
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The stock stage's later incremental routes stop on any overflow, so the first route gets its
+# thirty rounds
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # No timing or electrical repair at global routing. With the overflow that the first route leaves
 # in channel B, the incremental global route after the repair's 131 buffers ran on one thread

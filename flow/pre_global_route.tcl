@@ -9,8 +9,10 @@
 # loop crossed the SRAM block on Metal5 and took their north-south jogs over the SRAMs, where no
 # vertical layer is free, since the columns beside the block had no vertical room left: the
 # route kept over 4,700 tracks of overflow after 15 rounds. Metal2 and Metal4 therefore keep less
-# in reserve, and Metal5 none.
+# in reserve, and Metal5 none. With the spine (run 15) about 105 tracks of overflow stayed
+# horizontal in the west part of channel B at 0.2 on Metal3, and 6 at its west mouth at 0.1, so
+# Metal3 keeps 0.05.
 set_global_routing_layer_adjustment Metal2 0.15
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
