@@ -69,5 +69,5 @@ The study of run 12 found that estimate 2.56 ns worse than the extraction of
 the same routes (-3.268 against -0.707 ns), so this figure does not predict the
 routed slack.
 
-Not run yet: detailed routing (started at commit d58bd07 with the Metal3 change
-of the last row), the post-route repair, the final stage and sign-off.
+Detailed routing started from the files of commit 51ef70b. Not run yet: the
+post-route repair, the final stage and sign-off.

@@ -87,22 +87,27 @@ The whole build, from a clean checkout to GDS and sign-off:
 It runs every flow stage that is out of date (synthesis, floorplan, placement,
 clock tree, global routing, detailed routing, the post-route repair and the
 final stage), `signoff run signoff/coconut_btr.toml` on the final database and
-GDS, and then the project's own checks of the final netlist (clock tree,
-floorplan and scan targets, scan flush, four-state reset).
-`make signoff` stops at the first failing check; `make -k signoff` runs the
-own checks even after a failing sign-off run, as run 12 did. In run 12, on 8
-threads and 14 for detailed routing and the post-route repair, synthesis to
-the clock tree took 11 minutes, global routing 13 minutes, detailed routing
-37 minutes, the post-route repair 2 h 21 min (extraction and two rounds of repairs,
-global route 11 minutes, detailed route 48 minutes, five antenna rounds), the
-final stage 5 minutes, the sign-off run 15 minutes (`-j 12`) and the own checks
-about 3 minutes: 3 h 46 min from a clean checkout. Other targets:
+GDS, the project's own checks of the final netlist (clock tree, floorplan and
+scan targets, scan flush, four-state reset), and then the same for revision B:
+its ECO on the routed base database, its own sign-off run
+(`signoff/coconut_btr_b.toml`) and its own checks. `make handoff` and
+`make handoff-b` write the hand-off views of each revision into
+`build/handoff/`. `make signoff` stops at the first failing check;
+`make -k signoff` runs the own checks even after a failing sign-off run.
+
+On 8 threads (12 for detailed routing), run 15 took about 1 minute for the
+floorplan, 15 minutes for placement, 5 minutes for the clock tree and 8 minutes
+for global routing. Run 12, on the old outline, took 37 minutes for detailed
+routing, 5 for the final stage, 15 for the sign-off run (`-j 12`) and 3 for the
+own checks. Other targets:
 
 | target | what it does |
 |---|---|
 | `make cases` | regenerates the testbench vectors from the reference model |
 | `make bench` | builds and runs the twelve testbench runs (`tb/run.sh`) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, saved in `build/flow` |
+| `make revision-b`, `make signoff-b` | revision B's ECO, and its sign-off run and own checks |
+| `make handoff`, `make handoff-b`, `make handoff-check` | hand-off views of each revision, and loading them as an integrator would |
 | `make early`, `make check-layout` | constraint and floorplan checks of the placed database |
 | `make four-state`, `make scan-flush` | the project's own reset and scan checks, on the RTL and the placed database |
 | `make final-checks` | the same checks and the clock report on the final database |
@@ -110,7 +115,7 @@ about 3 minutes: 3 h 46 min from a clean checkout. Other targets:
 
 `build/` may be a link to a folder outside the checkout. Every stage is redone
 when the content of its inputs changes. Each stage's thread count is pinned in
-the Makefile (8, and 14 for detailed routing and the post-route repair), since
+the Makefile (8, and 12 for detailed routing and the post-route repair), since
 the placer, the router and the repairs repeat their results only on the same
 thread count.
 
@@ -130,9 +135,10 @@ IHP SG13G2 process kit in `$PDK_ROOT`.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact Python reference model and the vector generator |
 | `tests/` | generated vectors (`tests/cases/`) and the tests of the project's own checks |
-| `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | ORFS configuration, stage hooks, floorplan generator, power grid, layout check |
+| `constraints/` | SDC for the functional and scan-shift modes, and revision B's functional SDC |
+| `flow/` | ORFS configuration, stage hooks, floorplan generator, power grid, layout check, hand-off views |
+| `eco/` | revision B: the ECO script, its make targets and its port budgets |
 | `scripts/` | the four-state reset check, the scan flush and the clock report |
-| `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, review table |
+| `signoff/` | sign-off configurations of both revisions, locked limits, feed points, pending items |
+| `doc/` | specification, interface, physical plan, integration notes, review table |
 | `runs/` | the run table and a record of each run that decided something |
