@@ -12,14 +12,15 @@ on its own clock. The block is built flat, as one level.
 
 ![Placed layout, cells coloured by unit](doc/images/placed.png)
 
-The placed design of run 14 (commit 1b73b90), drawn by `flow/layout_picture.py`
+The placed design of run 15 (commit b56c7c7), drawn by `flow/layout_picture.py`
 on the 2,895 x 1,930 um die: the eight buffer SRAMs in two face-to-face row
-pairs around channels A and B, the slot-table SRAM in the south band, the
+pairs around channels A and B with a spine of 160 um between the macro
+columns, the slot-table SRAM in the south band, the
 matched filter (blue) and writer (green) in the west column, the preamble
 search (purple) in the north band, the timing loop and Farrow bank (orange) in
 the east column down to the south edge, sequencer, ring node and configuration
 (reds, yellow) in the south band, and the pass-through (light blue) in the
-north-east. Run 15 adds a spine of 160 um between the macro columns.
+north-east.
 
 ## Status
 
