@@ -69,5 +69,26 @@ The study of run 12 found that estimate 2.56 ns worse than the extraction of
 the same routes (-3.268 against -0.707 ns), so this figure does not predict the
 routed slack.
 
-Detailed routing started from the files of commit 51ef70b. Not run yet: the
-post-route repair, the final stage and sign-off.
+Detailed route
+~~~~~~~~~~~~~~
+
+Detailed routing started from the files of commit 51ef70b on 12 threads and
+reached 0 violations in 41 min 52 s, against 33 min 46 s for run 12::
+
+  [INFO DRT-0199]   Number of violations = 51682.    (iteration 0; run 12: 57,491)
+  [INFO DRT-0199]   Number of violations = 22992.
+  [INFO DRT-0199]   Number of violations = 21639.
+  [INFO DRT-0199]   Number of violations = 1415.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO GRT-0012] Found 225 antenna violations.
+
+The antenna repair at global routing against a ratio tightened by 25% had
+left none on the global route, yet the detailed route broke the rule on 225
+nets, against 124 in run 12 without that margin. The stage's antenna rounds
+(up to three, each with a detailed route) were running when this record was
+written.
+
+Not run yet: the end of the antenna rounds, the post-route repair, the final
+stage and sign-off. So the routed, extracted slack of the new flow, and its
+distance from the global-route figure, are not measured.

@@ -28,7 +28,10 @@ The design is **not signed off**, and revision B is not routed. The last whole
 sign-off run is still that of run 12 (commit 4b6beff, on the old 2,835 x 1,890
 um die), whose misses stand in `signoff/pending`. Since then the outline, the
 floorplan, the wire estimates, the clock tree and the repair stages have
-changed, and no run on the new outline has reached detailed routing yet.
+changed. Run 15, the first on the new outline to route, reached a detailed
+route with 0 violations; its antenna rounds, the post-route repair, the final
+stage and sign-off had not run when these figures were written (commit
+51ef70b's files, figures from `runs/r15_spine.rst`).
 
 What changed, and what each change gained (records in `runs/`):
 
@@ -41,7 +44,8 @@ What changed, and what each change gained (records in `runs/`):
 | rebuffer series removed after each repair | a 58-cell series had cost 1.36 ns placed | 13 |
 | `scan_en` timed at the shift rate in the flow | no repair spent on 12,600 scan-enable pins | 13 to 15 |
 | clock gates drive their trees through `sg13g2_buf_16`, leaf drivers follow their sinks, fanout check | sinks 1.780 to 2.265 ns (insertion 2.265 ns, skew 0.485 ns) on estimates, no clock net over 8 loads, +0.10 ns setup and hold after the tree | 15 |
-| spine of 160 um between the macro columns | global route overflow from 3,000 to 10,000 tracks (run 14) to 6 after 30 rounds | 14, 15 |
+| spine of 160 um between the macro columns, lower global-route reserve, clock nets on the default rule | global route overflow from 3,000 to 10,000 tracks (run 14) to 0 in 7 min 40 s | 14, 15 |
+| no repair at global routing | its incremental route ran without an end beside a small overflow (runs 10 and 15) | 15 |
 | post-route repair that routes only the nets it changes, from parasitics extracted in a session of its own | not run yet | |
 
 Open, with the figure that stands for each:
@@ -49,8 +53,9 @@ Open, with the figure that stands for each:
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL (run 12, old die): setup -1.458 ns, hold -0.084 ns, 415 slew and 265 capacitance pins, 4 clock pins over 150 ps, 19,093 routing markers, 4 M2.b; the die of run 12 also misses the outline goal | 12, 4b6beff | open (pending) |
-| global route | no overflow | 6 tracks at the west mouth of channel B with Metal3 at 0.1; the next try keeps 0.05 | 15 | open |
-| detailed route, antennas, DRC, LVS, IR drop, power on the new outline | clean, 3% | not reached | | open |
+| global route | no overflow | 0 overflow in 7 min 40 s | 15, 51ef70b | closed |
+| detailed route | clean | 0 violations in 41 min 52 s on 12 threads; then 225 nets over the antenna ratio, in the stage's antenna rounds | 15, 51ef70b | open |
+| routed, extracted slack; antennas, DRC, LVS, IR drop, power on the new outline | 0; clean; 3% | not reached | | open |
 | utilization at the end | 52% within one point | placed 48.3%; run 12's routed 54.3% on the old die | CI at fa54817; 12 | open |
 | clock skew / insertion delay, slow corner | 0.6 / 2.7 ns | 0.485 / 2.265 ns on placement estimates (run 15); routed: 0.838 / 3.105 ns (run 12) | 15, 12 | open |
 | revision B | SIGNOFF PASS, at most 4% changed | ECO placed and repaired on run 12's database: 258 instances moved (0.33%), frozen, equiv and the outline items pass; its detailed route did not converge on run 12's database, whose wires were written after an extraction | rb on 12 | open |
