@@ -37,7 +37,7 @@ What changed, and what each change gained (records in `runs/`):
 
 | change | measured effect | run |
 |---|---|---|
-| die 2,895 x 1,930 um (5.587 mm2, 1.50:1), core 5.477 mm2 | placed utilization 48.3% (CI); the final figure needs a routed run | 14, CI at fa54817 |
+| die 2,895 x 1,930 um (5.587 mm2, 1.50:1), core 5.477 mm2 | placed utilization 48.3% (CI); the final figure needs a routed run | 15, CI at e1c9344 |
 | channels of 130 um, east column down to the south edge, revision B strip of 100 um | east units at 45% of their free area; reviewed (DR-28 to DR-38) | 14, 15 |
 | wire estimates fitted to run 12's extraction (Metal5 C x 2.6, R 0.44 ohm/um, vias 20 ohm) | the estimate no longer hides the buses' length; see the estimate-gap study | 14 |
 | timing-driven global placement, trial buffers not kept | placed -0.03 ns, TNS -0.07 ns (run 12: -0.03 ns) | 15 |
@@ -56,7 +56,7 @@ Open, with the figure that stands for each:
 | global route | no overflow | 0 overflow in 7 min 40 s | 15, 51ef70b | closed |
 | detailed route | clean | 0 violations in 41 min 52 s on 12 threads; then 225 nets over the antenna ratio, in the stage's antenna rounds | 15, 51ef70b | open |
 | routed, extracted slack; antennas, DRC, LVS, IR drop, power on the new outline | 0; clean; 3% | not reached | | open |
-| utilization at the end | 52% within one point | placed 48.3%; run 12's routed 54.3% on the old die | CI at fa54817; 12 | open |
+| utilization at the end | 52% within one point | placed 48.3%; run 12's routed 54.3% on the old die | CI at e1c9344; 12 | open |
 | clock skew / insertion delay, slow corner | 0.6 / 2.7 ns | 0.485 / 2.265 ns on placement estimates (run 15); routed: 0.838 / 3.105 ns (run 12) | 15, 12 | open |
 | revision B | SIGNOFF PASS, at most 4% changed | ECO placed and repaired on run 12's database: 258 instances moved (0.33%), frozen, equiv and the outline items pass; its detailed route did not converge on run 12's database, whose wires were written after an extraction | rb on 12 | open |
 | hand-off views | built and loaded | built and loaded on run 12's database (netlist, SPEF and standalone SDC reproduce sign-off's slack) | rh on 12 | open for the new outline |
@@ -68,9 +68,11 @@ against the ceiling of 77,734), constraints (sdc, constrained, exceptions),
 crossings, the rtl and equiv checks on run 12's netlist, scan flush through
 nine chains and the four-state reset check.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed in 14 min 53 s at
-commit fa54817: lock N/A beside a fresh clone, design, bench, coverage,
-mutants, the early sign-off of the placed database and the layout check.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit e1c9344:
+lock N/A beside a fresh clone, design, bench, coverage, mutants, the early
+sign-off of the placed database and the layout check. It took 21 min 28 s
+beside a detailed route on 12 threads, over the 20-minute aim; at fa54817, on a
+less loaded machine, it took 14 min 53 s.
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
 the first synthesis held far more cells than the planned 31,000 at every
