@@ -366,8 +366,15 @@ route leaves in channel B, its incremental route after a repair ran on one
 thread without an end (runs 10 and 15).
 
 Antennas are repaired at global routing against the rule's ratio and then
-against a ratio tightened by 25%, so that the detailed route leaves few for
-the antenna rounds after it (up to three, each with a detailed route).
+against a ratio tightened by 25%. The detailed route still broke the rule on
+225 nets (run 16), and the routing stage's own antenna rounds, each with a
+detailed route, then took over three hours for 225, 56 and 24 nets, their
+tails at the east mouths of channels A and B, and the stage writes its
+database only after its last round. So the routing stage now writes its first
+route, and the antenna rounds run in the post-route stage below, after its
+reroute: the routed database and its extracted slack are then there to read
+within the hour, and no round is spent on nets that the repair reroutes
+anyway. The cause of the rounds' tails is still open (run 16's record).
 
 What the extracted routed database still misses is repaired by a short
 post-route stage (``flow/extract.tcl`` and ``flow/eco.tcl``, ``make eco``).
@@ -378,8 +385,9 @@ with those parasitics, repairs slew and capacitance (10% margin), setup
 (0.05 ns) and hold (0.1 ns), legalizes only the new and resized cells with
 every other cell locked, removes the wires of the nets whose pins or cells
 changed, and routes those nets with an incremental global route and the
-detailed router. Antenna rounds and fill follow. Where the extracted database
-misses nothing, the stage keeps it as it is.
+detailed router. Antenna rounds (up to three) and fill follow. Where the
+extracted database misses nothing, antennas included, the stage keeps it as it
+is.
 
 Up to run 12 the post-route stage routed the whole design again after its
 repair. Run 12 showed the cost: sign-off read setup -1.458 ns against run

@@ -121,8 +121,12 @@ export GRT_ANTENNA_MARGIN = 25
 # after detailed routing, since the antenna repair that follows the router has to place diodes.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
-# Antenna rounds after the detailed route, each with a detailed route of its own
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+# No antenna rounds in the routing stage: the stage writes its database only after its last
+# round, and in run 16 the three rounds (225, 56 and 24 nets) took over three hours after a
+# first route of 37 minutes, their tails at the east mouths of channels A and B. The stage now
+# writes the first route, and the antenna rounds run in the post-route repair after its reroute
+# (ECO_ANTENNA_ROUNDS), so that the routed database can be read before any round.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Post-route repair

@@ -36,8 +36,11 @@ eco_report "routed, extracted"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -fields {slew cap fanout} -digits 3
 
-# Keep the routed database where nothing misses
-if {$eco_setup >= 0 && $eco_hold >= 0 && $eco_slew == 0 && $eco_cap == 0} {
+# Keep the routed database where nothing misses. The routing stage runs no antenna rounds
+# (SKIP_ANTENNA_REPAIR_POST_DRT in the configuration), so its nets over the ratio count here.
+set eco_antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_routed.log]
+puts "ECO routed, extracted: nets over the antenna ratio $eco_antennas"
+if {$eco_setup >= 0 && $eco_hold >= 0 && $eco_slew == 0 && $eco_cap == 0 && $eco_antennas == 0} {
   puts "ECO: nothing to repair, the routed database stands"
   write_db $::env(RESULTS_DIR)/5_4_eco.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -29,9 +29,15 @@ sign-off run is still that of run 12 (commit 4b6beff, on the old 2,835 x 1,890
 um die), whose misses stand in `signoff/pending`. Since then the outline, the
 floorplan, the wire estimates, the clock tree and the repair stages have
 changed. Run 15, the first on the new outline to route, reached a detailed
-route with 0 violations; its antenna rounds, the post-route repair, the final
-stage and sign-off had not run when these figures were written (commit
-51ef70b's files, figures from `runs/r15_spine.rst`).
+route with 0 violations (commit 51ef70b's files, `runs/r15_spine.rst`). Run
+16 repeated that route exactly and ran the routing stage's antenna rounds:
+225, 56 and 24 nets over the antenna ratio, each round's detailed route
+taking 1 h 23 min and 1 h 40 min for the first two, with the third still
+running when these figures were written (`runs/r16_antenna_rounds.rst`). So
+no routed database of the new outline has reached the post-route repair,
+the final stage or sign-off. Since then (commit after 7e8091c) the routing
+stage writes its first route and the antenna rounds run in the post-route
+repair after its reroute; no run has used that order yet.
 
 What changed, and what each change gained (records in `runs/`):
 
@@ -47,6 +53,7 @@ What changed, and what each change gained (records in `runs/`):
 | spine of 160 um between the macro columns, lower global-route reserve, clock nets on the default rule | global route overflow from 3,000 to 10,000 tracks (run 14) to 0 in 7 min 40 s | 14, 15 |
 | no repair at global routing | its incremental route ran without an end beside a small overflow (runs 10 and 15) | 15 |
 | post-route repair that routes only the nets it changes, from parasitics extracted in a session of its own | not run yet | |
+| antenna rounds moved from the routing stage into the post-route repair | the routing stage writes its database after its first route (37 min in run 16) instead of after three rounds (over 3 h); not run yet | 16 |
 
 Open, with the figure that stands for each:
 
@@ -54,7 +61,7 @@ Open, with the figure that stands for each:
 |---|---|---|---|---|
 | whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL (run 12, old die): setup -1.458 ns, hold -0.084 ns, 415 slew and 265 capacitance pins, 4 clock pins over 150 ps, 19,093 routing markers, 4 M2.b; the die of run 12 also misses the outline goal | 12, 4b6beff | open (pending) |
 | global route | no overflow | 0 overflow in 7 min 40 s | 15, 51ef70b | closed |
-| detailed route | clean | 0 violations in 41 min 52 s on 12 threads; then 225 nets over the antenna ratio, in the stage's antenna rounds | 15, 51ef70b | open |
+| detailed route | clean | 0 violations in 41 min 52 s on 12 threads (repeated exactly in run 16); then 225 nets over the antenna ratio; the stage's antenna rounds left 56, then 24, taking 1 h 23 min and 1 h 40 min each, their tails at the east mouths of channels A and B | 15, 16 at 51ef70b's files | open |
 | routed, extracted slack; antennas, DRC, LVS, IR drop, power on the new outline | 0; clean; 3% | not reached | | open |
 | utilization at the end | 52% within one point | placed 48.3%; run 12's routed 54.3% on the old die | CI at e1c9344; 12 | open |
 | clock skew / insertion delay, slow corner | 0.6 / 2.7 ns | 0.485 / 2.265 ns on placement estimates (run 15); routed: 0.838 / 3.105 ns (run 12) | 15, 12 | open |
