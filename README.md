@@ -35,7 +35,7 @@ route with 0 violations (commit 51ef70b's files, `runs/r15_spine.rst`). Run
 taking 1 h 23 min and 1 h 40 min for the first two, with the third still
 running when these figures were written (`runs/r16_antenna_rounds.rst`). So
 no routed database of the new outline has reached the post-route repair,
-the final stage or sign-off. Since then (commit after 7e8091c) the routing
+the final stage or sign-off. Since commit b73f7e8 the routing
 stage writes its first route and the antenna rounds run in the post-route
 repair after its reroute; no run has used that order yet.
 
