@@ -75,7 +75,8 @@ against the ceiling of 77,734), constraints (sdc, constrained, exceptions),
 crossings, the rtl and equiv checks on run 12's netlist, scan flush through
 nine chains and the four-state reset check.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit e1c9344:
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 44245a7 in
+16 min 34 s, beside a detailed route on 12 threads. At commit e1c9344 it passed:
 lock N/A beside a fresh clone, design, bench, coverage, mutants, the early
 sign-off of the placed database and the layout check. It took 21 min 28 s
 beside a detailed route on 12 threads, over the 20-minute aim; at fa54817, on a
