@@ -365,16 +365,17 @@ routing stage makes no repair of its own: with the overflow that its first
 route leaves in channel B, its incremental route after a repair ran on one
 thread without an end (runs 10 and 15).
 
-Antennas are repaired at global routing against the rule's ratio and then
-against a ratio tightened by 25%. The detailed route still broke the rule on
-225 nets (run 16), and the routing stage's own antenna rounds, each with a
-detailed route, then took over three hours for 225, 56 and 24 nets, their
-tails at the east mouths of channels A and B, and the stage writes its
-database only after its last round. So the routing stage now writes its first
-route, and the antenna rounds run in the post-route stage below, after its
-reroute: the routed database and its extracted slack are then there to read
-within the hour, and no round is spent on nets that the repair reroutes
-anyway. The cause of the rounds' tails is still open (run 16's record).
+Antennas are repaired at global routing with diodes only, against a ratio
+tightened by 25%. The stock step repairs most nets with jumpers, which live
+only in the global route; with it, the detailed route broke the rule on 225
+nets (run 16), and the routing stage's own antenna rounds, each with a
+detailed route, then took over five hours for 225, 56 and 24 nets, their tails
+at the east mouths of channels A and B, ending with 15 nets over the ratio.
+With diodes only (759 at global routing), the detailed route still breaks the
+rule on 198 nets (run 17), nearly all on the cumulative area ratio at Metal3
+and Metal4: why the detailed router's wires break a ratio that the global
+route met with margin is open. The routing stage writes its first route, and
+the antenna rounds run in the post-route stage below, after its reroute.
 
 What the extracted routed database still misses is repaired by a short
 post-route stage (``flow/extract.tcl`` and ``flow/eco.tcl``, ``make eco``).
@@ -384,8 +385,13 @@ the database in memory. The repair session reads the routed database again
 with those parasitics, repairs slew and capacitance (10% margin), setup
 (0.05 ns) and hold (0.1 ns), legalizes only the new and resized cells with
 every other cell locked, removes the wires of the nets whose pins or cells
-changed, and routes those nets with an incremental global route and the
-detailed router. Antenna rounds (up to three) and fill follow. Where the
+changed, and routes those nets with a global route of their own (it takes
+only nets without wires, so the other nets keep theirs) and the detailed
+router. An incremental global route around the repair stopped with GRT-0703 on
+run 16's database, whose cells had moved after its global route, and the
+global route of the changed nets may end a few tracks over capacity beside
+the routed wires, which the detailed router resolves (run 18: 3 tracks; 419
+nets routed in 9 minutes to one violation). Antenna rounds (up to three) and fill follow. Where the
 extracted database misses nothing, antennas included, the stage keeps it as it
 is.
 

@@ -112,8 +112,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # rest on the extracted wires.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-# Antenna repair at global routing against a ratio tightened by this many percent, in the hook:
-# with the stock rounds alone, 124 nets broke the rule after the detailed route (run 12)
+# Antenna repair at global routing with diodes only, against a ratio tightened by this many
+# percent, in the hook. With the stock rounds alone, 124 nets broke the rule after the detailed
+# route (run 12). The stock rounds repair most nets with jumpers, which live only in the global
+# route: run 15 repaired 266 nets with 335 jumpers and 17 nets with diodes, and its detailed
+# route then left 225 nets over the ratio, which the routing stage's rounds took hours to repair
+# (run 16). A diode is a cell, so the detailed router keeps it.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GRT_ANTENNA_MARGIN = 25
 
 # Finishing

@@ -62,8 +62,11 @@ foreach net [$block getNets] {
   dict set routed_pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
 
-# Repair on the extracted parasitics
-global_route -start_incremental
+# Repair on the extracted parasitics. No incremental global route around the repair: on run
+# 16's routed database it stopped with GRT-0703 inside repair_timing, since the routed nets
+# hold no global route that meets their pins (a fresh global route on the routed database
+# routes no net, as each one has its wires). The nets whose wires are removed below are
+# global-routed alone instead.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -142,8 +145,13 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires of $rerouted nets removed"
 
-# Route the changed nets
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Route the changed nets: the global route takes only nets without wires, with the global
+# routing stage's layers and reserves
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+# The routed nets' wires fill the gcells around the new cells, so this route can end over
+# capacity (GRT-0116 on run 16's database): the detailed router resolves it on its tracks.
+log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

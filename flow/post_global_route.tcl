@@ -17,10 +17,12 @@ if {$removed && [sta::worst_slack_cmd max] < 0} {
   estimate_parasitics -global_routing
 }
 
-# The stock step repairs antennas against the rule's ratio on the global route. The detailed
-# route then still broke it on 124 nets (run 12), and each antenna round after the detailed route
-# routes again. Repair once more here against a ratio tightened by GRT_ANTENNA_MARGIN percent.
-repair_antennas -iterations 5 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+# Repair antennas on the global route with diodes only (the stock step, which prefers jumpers
+# that the detailed router does not keep, is off in the configuration), against a ratio
+# tightened by GRT_ANTENNA_MARGIN percent: each antenna round after the detailed route routes
+# again.
+repair_antennas -diode_only -iterations 5 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min

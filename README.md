@@ -28,16 +28,24 @@ The design is **not signed off**, and revision B is not routed. The last whole
 sign-off run is still that of run 12 (commit 4b6beff, on the old 2,835 x 1,890
 um die), whose misses stand in `signoff/pending`. Since then the outline, the
 floorplan, the wire estimates, the clock tree and the repair stages have
-changed. Run 15, the first on the new outline to route, reached a detailed
-route with 0 violations (commit 51ef70b's files, `runs/r15_spine.rst`). Run
-16 repeated that route exactly and ran the routing stage's antenna rounds:
-225, 56 and 24 nets over the antenna ratio, each round's detailed route
-taking 1 h 23 min and 1 h 40 min for the first two, with the third still
-running when these figures were written (`runs/r16_antenna_rounds.rst`). So
-no routed database of the new outline has reached the post-route repair,
-the final stage or sign-off. Since commit b73f7e8 the routing
-stage writes its first route and the antenna rounds run in the post-route
-repair after its reroute; no run has used that order yet.
+changed. On the new outline (`runs/r15_spine.rst`, `runs/r16_antenna_rounds.rst`,
+`runs/r17_routed_slack.rst`):
+
+- Run 16 routed run 15's global route with the routing stage's antenna rounds
+  in 6 h 12 min, ending with one Metal5 short and 15 nets over the antenna
+  ratio. Extracted, that database reads setup -0.252 ns (TNS -0.675 ns), hold
+  -0.071 ns, 54 slew and 62 capacitance pins, where the global-route estimate
+  read -1.03 ns: the estimate is now pessimistic by about 0.78 ns.
+- Run 17 repaired antennas at global routing with diodes only (759 diodes):
+  198 nets still break the ratio after the detailed route (225 before). The
+  cause is open; the antenna rounds stay the slow part of the flow.
+- Run 18 ran the post-route repair on run 16's database: on the extracted
+  parasitics it reached setup +0.039 ns and hold +0.100 ns with 295 added and
+  34 resized cells, and the detailed route of the 419 changed nets took 9
+  minutes (one violation left, run 16's short). Its first antenna round (31
+  nets) stopped with DRT-0352 (congested guides); that fault is open.
+
+No database of the new outline has reached the final stage or sign-off.
 
 What changed, and what each change gained (records in `runs/`):
 
@@ -52,8 +60,9 @@ What changed, and what each change gained (records in `runs/`):
 | clock gates drive their trees through `sg13g2_buf_16`, leaf drivers follow their sinks, fanout check | sinks 1.780 to 2.265 ns (insertion 2.265 ns, skew 0.485 ns) on estimates, no clock net over 8 loads, +0.10 ns setup and hold after the tree | 15 |
 | spine of 160 um between the macro columns, lower global-route reserve, clock nets on the default rule | global route overflow from 3,000 to 10,000 tracks (run 14) to 0 in 7 min 40 s | 14, 15 |
 | no repair at global routing | its incremental route ran without an end beside a small overflow (runs 10 and 15) | 15 |
-| post-route repair that routes only the nets it changes, from parasitics extracted in a session of its own | not run yet | |
-| antenna rounds moved from the routing stage into the post-route repair | the routing stage writes its database after its first route (37 min in run 16) instead of after three rounds (over 3 h); not run yet | 16 |
+| post-route repair that routes only the nets it changes, from parasitics extracted in a session of its own; a global route of the changed nets alone instead of an incremental one (GRT-0703) | on run 16's database: setup -0.252 to +0.039 ns and hold -0.071 to +0.100 ns on the extracted parasitics, 419 nets routed in 9 minutes; its antenna round stops with DRT-0352 | 18 |
+| antenna rounds moved from the routing stage into the post-route repair | the routing stage writes its database after its first route (39 min 42 s in run 17) instead of after three rounds (6 h 12 min in run 16) | 16, 17 |
+| antenna repair at global routing with diodes only | 198 nets over the ratio after the detailed route instead of 225, with 759 diodes | 17 |
 
 Open, with the figure that stands for each:
 
@@ -61,8 +70,9 @@ Open, with the figure that stands for each:
 |---|---|---|---|---|
 | whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL (run 12, old die): setup -1.458 ns, hold -0.084 ns, 415 slew and 265 capacitance pins, 4 clock pins over 150 ps, 19,093 routing markers, 4 M2.b; the die of run 12 also misses the outline goal | 12, 4b6beff | open (pending) |
 | global route | no overflow | 0 overflow in 7 min 40 s | 15, 51ef70b | closed |
-| detailed route | clean | 0 violations in 41 min 52 s on 12 threads (repeated exactly in run 16); then 225 nets over the antenna ratio; the stage's antenna rounds left 56, then 24, taking 1 h 23 min and 1 h 40 min each, their tails at the east mouths of channels A and B | 15, 16 at 51ef70b's files | open |
-| routed, extracted slack; antennas, DRC, LVS, IR drop, power on the new outline | 0; clean; 3% | not reached | | open |
+| detailed route | clean | 0 violations in 41 min 52 s on 12 threads (repeated exactly in run 16; run 17 with diode-only antenna repair: 39 min 42 s); then 225 (198 in run 17) nets over the antenna ratio; the routing stage's antenna rounds left 15 nets and one Metal5 short after 6 h 12 min | 15, 16, 17 | open |
+| routed, extracted slack | 0 | -0.252 ns setup, -0.071 ns hold, 54 slew and 62 capacitance pins (the flow's extraction of run 16's database, not sign-off's); after the post-route repair +0.039 / +0.100 ns on the repair's parasitics, not yet extracted | 16, 18 | open |
+| antennas, DRC, LVS, IR drop, power on the new outline | clean; 3% | not reached by sign-off | | open |
 | utilization at the end | 52% within one point | placed 48.3%; run 12's routed 54.3% on the old die | CI at e1c9344; 12 | open |
 | clock skew / insertion delay, slow corner | 0.6 / 2.7 ns | 0.485 / 2.265 ns on placement estimates (run 15); routed: 0.838 / 3.105 ns (run 12) | 15, 12 | open |
 | revision B | SIGNOFF PASS, at most 4% changed | ECO placed and repaired on run 12's database: 258 instances moved (0.33%), frozen, equiv and the outline items pass; its detailed route did not converge on run 12's database, whose wires were written after an extraction | rb on 12 | open |
