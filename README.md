@@ -29,7 +29,7 @@ sign-off run is still that of run 12 (commit 4b6beff, on the old 2,835 x 1,890
 um die), whose misses stand in `signoff/pending`. Since then the outline, the
 floorplan, the wire estimates, the clock tree and the repair stages have
 changed. On the new outline (`runs/r15_spine.rst`, `runs/r16_antenna_rounds.rst`,
-`runs/r17_routed_slack.rst`):
+`runs/r17_routed_slack.rst`; runs 17 and 18 with the files of commit 66af273):
 
 - Run 16 routed run 15's global route with the routing stage's antenna rounds
   in 6 h 12 min, ending with one Metal5 short and 15 nets over the antenna
