@@ -152,9 +152,62 @@ stage's antenna rounds need the same treatment as the repair (wires of the
 moved cells' nets removed, a global route of those nets that may end over
 capacity), and that has not been written or run.
 
+Run 19: sign-off of the repaired database without antenna rounds (probe)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To read sign-off's figures on the new outline before the antenna rounds work,
+run 19 repeated run 18 with ``ECO_ANTENNA_ROUNDS=0`` on the command line (not
+the committed setting), copied ``5_4_eco.odb`` to the final stage as
+``make final`` does, ran the flow's final stage (``do-6_final.sdc do-6_report
+elapsed do-gds``) and then ``signoff run signoff/coconut_btr.toml`` (12
+threads) on the result, commit 66af273's files otherwise. The repair took 10.5
+minutes, the final stage 5 minutes and sign-off 20 minutes::
+
+  SIGNOFF FAIL coconut_btr (not signed off): 21 passed; failed: routing, antenna, drc, lvs,
+    slack, clocks, goals, record; open: electrical
+
+================================  ====================================  ===================================
+item                              run 12 (old die, whole repair)        run 19 (new die, probe)
+================================  ====================================  ===================================
+setup, func, slow                 -1.458 ns, 72 endpoints               -0.054 ns, 1 of 25,876 endpoints
+hold                              -0.084 ns                             +0.088 ns (pending row now passes)
+slew / capacitance pins, slow     415 / 265                             38 / 50
+clock pins over the slew limit    4                                     0 (pending row now passes)
+antenna                           0                                     31 nets (no antenna round run)
+routing markers                   19,093 and 4 M2.b                     1 Metal5 short, VDD to
+                                                                        ``u_loop/net48543`` (also LVS's
+                                                                        one short); M2.b passes
+IR drop, power, grid              pass                                  pass (power 91.1 mW)
+outline goals                     die area fails                        pass (5.587 mm2; pending row passes)
+================================  ====================================  ===================================
+
+The worst setup path (``timing/func/slow_1p08V_125C/setup.rpt`` of that run,
+excerpt)::
+
+  Startpoint: u_loop/phase[1]$_DFF_PN0_      Endpoint: u_loop/u_window/pending_word[2]$_DFF_PN0_
+       7  189.2719  0.9776  0.8262  4.0752 v u_loop/rebuffer53756/X (sg13g2_buf_1)
+       3  112.9399  1.4933  1.6486  5.7238 ^ u_loop/_20837_/Y (sg13g2_nor2_1)
+       2  151.5848  1.9256  1.5659  9.7406 ^ u_loop/_21204_/Y (sg13g2_nor2b_1)
+                                   10.4196   data arrival time           slack -0.0536 ns
+
+Weak cells drive long nets (1 to 2 ns each): the repair's own extraction read
+this design +0.039 ns, so sign-off's extraction and the flow's differ by about
+0.09 ns on this path. The worst slew pins are the inputs of two antenna diodes
+(``ANTENNA_434/A``, 3.624 ns against 2.507 ns) and SRAM address and data pins
+of ``u_buffer_3_1`` and ``u_buffer_3_0`` at the typical and fast corners; the
+worst capacitance pin is ``fanout54619/X`` (562 fF against 300 fF). The Metal5
+short is the one that run 16's routing stage left. ``signoff/pending`` is not
+changed by this probe: it is recorded from a ``make signoff`` run, and the own
+checks (clock report, layout check, scan flush, four-state) were not run here.
+
+Next, in this order: the antenna rounds of the post-route stage (wires of the
+moved cells' nets removed and routed like the repair's), the Metal5 short
+(its net's wires removed before the repair's route), the repair read from
+sign-off's parasitics rather than the flow's extraction, then ``make signoff``.
+
 Not run
 ~~~~~~~
 
-* ``signoff run`` on any database of the new outline; the net-by-net estimate
+* ``make signoff`` (with the own checks) on any database of the new outline; the net-by-net estimate
   study on run 16's database; the post-route repair on run 17's database (198
   antenna nets, so its antenna rounds would repeat run 16's hours).

@@ -17,3 +17,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 16,51ef70b,detailed route of run 15's global route with the stage's antenna rounds,-0.252,-0.675,-0.071,0,1,,"first route repeats run 15 exactly (51,682 ... 0 violations, 37 min 18 s of routing); antenna rounds: 225 nets (385 diodes, route 1 h 23 min), 56 nets (93 diodes, 1 h 40 min), 24 nets (41 diodes, 2 h 19 min); stage 6 h 12 min, ending with 1 Metal5 short and 15 nets over the antenna ratio; late violations at the east mouths of channels A and B (x 2,150-2,200 um, y 700-750 and 1,150-1,250); extracted in the post-route stage: setup -0.252 ns (TNS -0.675 ns), hold -0.071 ns, 54 slew and 62 capacitance pins, against -1.03 ns at global route"
 17,66af273,"global routing with diode-only antenna repair, detailed route",-1.03,-243.85,0.01,0,0,,global route -1.03 ns as run 15; 759 diodes at global routing instead of 335 jumpers and 124 diodes; detailed route 39 min 42 s to 0 violations (12 threads); 198 nets over the antenna ratio after it (run 15: 225); WNS/TNS/hold are the global-route figures
 18,66af273,post-route repair on run 16's database,0.039,0.000,0.100,3,1,,"extracted -0.252/-0.071 ns before; repair on extracted parasitics: 295 cells added (24 buffers, 196 hold buffers), 34 resized, slew 22 and capacitance 42 pins left on estimates; incremental global route replaced after GRT-0703, global route of the 419 changed nets 3 tracks over (allowed); detailed route of those nets 9 min (3,863 to 1 violation, run 16's Metal5 short); 31 nets over the antenna ratio; first antenna round 49 diodes, then DRT-0352 (guides congested), stopped; WNS/TNS/hold are the repair's figures before legalization"
+19,66af273,"post-route repair without antenna rounds (probe), final stage, signoff run",-0.054,,0.088,3,1,1.594,"ECO_ANTENNA_ROUNDS=0 on the command line; repair 10.5 min, final 5 min, signoff 20 min; SIGNOFF FAIL: setup -0.054 ns (1 endpoint), hold +0.088 ns, 38 slew/50 cap pins (slow), 31 antenna nets, 1 Metal5 short (routing, LVS), clocks, M2.b, IR, power 91.1 mW and outline goals pass; own checks not run"

@@ -45,7 +45,12 @@ changed. On the new outline (`runs/r15_spine.rst`, `runs/r16_antenna_rounds.rst`
   minutes (one violation left, run 16's short). Its first antenna round (31
   nets) stopped with DRT-0352 (congested guides); that fault is open.
 
-No database of the new outline has reached the final stage or sign-off.
+- Run 19 (a probe: run 18 without its antenna rounds, then the final stage and
+  `signoff run`): SIGNOFF FAIL with setup -0.054 ns at one endpoint, hold
+  +0.088 ns, 38 slew and 50 capacitance pins at the slow corner, 31 nets over
+  the antenna ratio and run 16's one Metal5 short (routing and LVS); clock
+  slew, M2.b, IR drop, power (91.1 mW) and the outline goals pass. The own
+  checks were not run, and `signoff/pending` still holds run 12's rows.
 
 What changed, and what each change gained (records in `runs/`):
 
@@ -68,7 +73,7 @@ Open, with the figure that stands for each:
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL (run 12, old die): setup -1.458 ns, hold -0.084 ns, 415 slew and 265 capacitance pins, 4 clock pins over 150 ps, 19,093 routing markers, 4 M2.b; the die of run 12 also misses the outline goal | 12, 4b6beff | open (pending) |
+| whole `signoff run` | SIGNOFF PASS | new die, run 19 (probe without antenna rounds): SIGNOFF FAIL, setup -0.054 ns (1 endpoint), 38 slew and 50 capacitance pins, 31 antenna nets, 1 Metal5 short; run 12 (old die, the recorded run): setup -1.458 ns, hold -0.084 ns, 415 slew and 265 capacitance pins, 19,093 routing markers | 19 at 66af273; 12 at 4b6beff | open (pending holds run 12's rows) |
 | global route | no overflow | 0 overflow in 7 min 40 s | 15, 51ef70b | closed |
 | detailed route | clean | 0 violations in 41 min 52 s on 12 threads (repeated exactly in run 16; run 17 with diode-only antenna repair: 39 min 42 s); then 225 (198 in run 17) nets over the antenna ratio; the routing stage's antenna rounds left 15 nets and one Metal5 short after 6 h 12 min | 15, 16, 17 | open |
 | routed, extracted slack | 0 | -0.252 ns setup, -0.071 ns hold, 54 slew and 62 capacitance pins (the flow's extraction of run 16's database, not sign-off's); after the post-route repair +0.039 / +0.100 ns on the repair's parasitics, not yet extracted | 16, 18 | open |
@@ -85,8 +90,8 @@ against the ceiling of 77,734), constraints (sdc, constrained, exceptions),
 crossings, the rtl and equiv checks on run 12's netlist, scan flush through
 nine chains and the four-state reset check.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 44245a7 in
-16 min 34 s, beside a detailed route on 12 threads. At commit e1c9344 it passed:
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit bcb4ba9 in
+17 min 34 s, beside a sign-off run on 12 threads. At commit e1c9344 it passed:
 lock N/A beside a fresh clone, design, bench, coverage, mutants, the early
 sign-off of the placed database and the layout check. It took 21 min 28 s
 beside a detailed route on 12 threads, over the 20-minute aim; at fa54817, on a
