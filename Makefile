@@ -19,6 +19,7 @@ FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/coconut_btr/base
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_REPORTS = $(abspath $(FLOW_BUILD))/reports/ihp-sg13g2/coconut_btr/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(FLOW_RTL)"
 STAMP = $(PYTHON) flow/stamp.py
@@ -98,12 +99,23 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Post-route repair: the routed wires are extracted in a session of their own, and the repair
-# reads them as files, routes the nets that it changed and writes 5_4_eco.odb
+# Post-route repair in two passes: each extracts its input in a session of its own, repairs on
+# those wires read as files, routes the nets that it changed and runs the antenna rounds. The
+# second pass repairs what the first pass's new wires still miss, and reroutes the nets that
+# the first pass's detailed route left with a marker.
+# OpenROAD reads a script as it runs it, so each pass runs a copy: an edit during a run cut
+# a command in two (ECO_SCRIPTS).
+ECO_PASS = $(ORFS) NUM_CORES=$(ECO_CORES) run
+ECO_SCRIPTS = $(abspath $(FLOW_BUILD))/eco_scripts
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
-	rm -f $@
-	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $@ $(FLOW_RESULTS)/5_4_eco_1.odb
+	mkdir -p $(ECO_SCRIPTS) && cp flow/extract.tcl flow/eco.tcl $(ECO_SCRIPTS)/
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_1 ECO_INPUT=5_route
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 ECO_INPUT=5_route \
+		ECO_OUTPUT=5_4_eco_1 ECO_INPUT_DRC=$(FLOW_REPORTS)/5_route_drc.rpt
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_2 ECO_INPUT=5_4_eco_1
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 ECO_INPUT=5_4_eco_1 \
+		ECO_OUTPUT=5_4_eco ECO_INPUT_DRC=$(FLOW_REPORTS)/5_4_eco_1_drc.rpt
 	test -f $@
 
 # Final database, netlist, parasitics and GDS, from the repaired database

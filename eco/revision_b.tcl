@@ -645,11 +645,32 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 log_cmd detailed_route {*}$route_args
 
-# Repair antennas
+# Repair antennas as the base's post-route repair does (flow/eco.tcl): diodes against the
+# global routing stage's margin, whose nets repair_antennas leaves without wires, then a global
+# route of those nets alone and a detailed route. A plain detailed_route after repair_antennas
+# stopped with DRT-0352 (congested guides) on run 16's database.
 set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
+while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+  set before_diodes {}
+  foreach inst [$block getInsts] {
+    lappend before_diodes [$inst getName]
+  }
+  set before_diodes [lsort $before_diodes]
+  log_cmd repair_antennas -diode_only -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+  # Legalize the new diodes alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $before_diodes [$inst getName]] >= 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+  log_cmd detailed_route {*}$route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/revision_b_antennas.log

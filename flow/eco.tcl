@@ -1,14 +1,19 @@
-# Post-route repair
+# Post-route repair, one pass: reads ECO_INPUT (.odb, .sdc) with the parasitics that
+# flow/extract.tcl wrote from it, and writes ECO_OUTPUT. The Makefile runs two passes: the
+# second repairs on the extracted wires of what the first rerouted.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set eco_in $::env(ECO_INPUT)
+set eco_out $::env(ECO_OUTPUT)
+load_design $eco_in.odb $eco_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+file delete -force $::env(REPORTS_DIR)/${eco_out}_drc.rpt
 
 # Read the routed parasitics that flow/extract.tcl wrote. New and changed nets are estimated
 # from their placement, so the placement estimate goes first.
 estimate_parasitics -placement
-set spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+set spef $::env(RESULTS_DIR)/${eco_in}_extracted.spef
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
@@ -38,120 +43,60 @@ report_checks -path_delay min -fields {slew cap fanout} -digits 3
 
 # Keep the routed database where nothing misses. The routing stage runs no antenna rounds
 # (SKIP_ANTENNA_REPAIR_POST_DRT in the configuration), so its nets over the ratio count here.
-set eco_antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_routed.log]
+set eco_antennas [check_antennas -report_file $::env(REPORTS_DIR)/${eco_out}_antennas_in.log]
 puts "ECO routed, extracted: nets over the antenna ratio $eco_antennas"
-if {$eco_setup >= 0 && $eco_hold >= 0 && $eco_slew == 0 && $eco_cap == 0 && $eco_antennas == 0} {
+
+# Nets that the input's detailed route left with a marker (its DRC report) are routed again
+proc eco_marker_nets {report} {
+  if {![file exists $report]} {
+    error "ECO: no detailed route report $report"
+  }
+  set names {}
+  set markers 0
+  set fh [open $report]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr markers
+    }
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} {
+      foreach src $srcs {
+        set net [$::block findNet $src]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          lappend names $src
+        }
+      }
+    }
+  }
+  close $fh
+  set names [lsort -unique $names]
+  puts "ECO: $markers markers in $report, on [llength $names] signal nets: [lrange $names 0 9]"
+  return [list $markers $names]
+}
+lassign [eco_marker_nets $::env(ECO_INPUT_DRC)] eco_markers marker_nets
+
+if {$eco_setup >= 0 && $eco_hold >= 0 && $eco_slew == 0 && $eco_cap == 0 && $eco_antennas == 0 &&
+    $eco_markers == 0} {
   puts "ECO: nothing to repair, the routed database stands"
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+  write_db $::env(RESULTS_DIR)/$eco_out.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$eco_out.sdc
+  file copy -force $::env(ECO_INPUT_DRC) $::env(REPORTS_DIR)/${eco_out}_drc.rpt
   exit
 }
 
-# Record masters, places and pin counts before the repair
+# Record masters, places and pins before a change
 proc eco_snapshot {} {
   set cells [dict create]
   foreach inst [$::block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  return $cells
-}
-remove_fillers
-set routed_cells [eco_snapshot]
-set routed_pins [dict create]
-foreach net [$block getNets] {
-  dict set routed_pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+  return [list $cells $pins]
 }
 
-# Repair on the extracted parasitics. No incremental global route around the repair: on run
-# 16's routed database it stopped with GRT-0703 inside repair_timing, since the routed nets
-# hold no global route that meets their pins (a fresh global route on the routed database
-# routes no net, as each one has its wires). The nets whose wires are removed below are
-# global-routed alone instead.
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_report "repaired, before legalization"
-
-# Legalize only the new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_cells $name] &&
-      [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Count the changes
-array set changed_cells {}
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed_cells $name]} {
-    incr added
-    set changed_cells($name) 1
-    continue
-  }
-  lassign [dict get $routed_cells $name] master x y
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-    set changed_cells($name) 1
-  } elseif {[list $x $y] ne [$inst getLocation]} {
-    incr moved
-    set changed_cells($name) 1
-  }
-}
-set removed 0
-dict for {name cell} $routed_cells {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-puts "ECO: $added cells added, $resized resized, $moved moved, $removed removed"
-
-# Remove the wires of every net whose pins changed or whose cells changed or moved
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-  set changed [expr {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[info exists changed_cells([[$iterm getInst] getName])]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "ECO: wires of $rerouted nets removed"
-
-# Route the changed nets: the global route takes only nets without wires, with the global
-# routing stage's layers and reserves
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-# The routed nets' wires fill the gcells around the new cells, so this route can end over
-# capacity (GRT-0116 on run 16's database): the detailed router resolves it on its tracks.
-log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Detailed routing arguments of the routing stage
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -161,17 +106,240 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1] $route_args]
-log_cmd detailed_route {*}$route_args
 
-# Repair antennas on the new wires
-set rounds 0
-while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
+# Legalize the new and resized cells alone, remove the wires of every net whose pins changed
+# or whose cells changed or moved (and of the nets named in extra), global-route those nets
+# alone and route them in detail. Unchanged cells stay LOCKED while the placer runs.
+proc eco_reroute {label snapshot {extra {}}} {
+  lassign $snapshot routed_cells routed_pins
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] &&
+        [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Count the changes
+  array set changed_cells {}
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_cells $name]} {
+      incr added
+      set changed_cells($name) 1
+      continue
+    }
+    lassign [dict get $routed_cells $name] master x y
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+      set changed_cells($name) 1
+    } elseif {[list $x $y] ne [$inst getLocation]} {
+      incr moved
+      set changed_cells($name) 1
+    }
+  }
+  set removed 0
+  dict for {name cell} $routed_cells {
+    if {[$::block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  puts "ECO $label: $added cells added, $resized resized, $moved moved, $removed removed"
+
+  set rerouted 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    set changed [expr {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins ||
+                       $name in $extra}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[info exists changed_cells([[$iterm getInst] getName])]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "ECO $label: wires of $rerouted nets removed"
+  if {$rerouted == 0 && $added == 0} {
+    return
+  }
+
+  # The global route takes only nets without wires, with the global routing stage's layers
+  # and reserves. The routed nets' wires fill the gcells around the new cells, so it can end
+  # over capacity (GRT-0116 on run 16's database): the detailed router resolves that on its
+  # tracks. No incremental global route: on run 16's routed database it stopped with
+  # GRT-0703, since the routed nets hold no global route that meets their pins.
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_${::eco_out}_$label.rpt
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_out}_drc.rpt -verbose 1 {*}$::route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Repair on the extracted parasitics
+remove_fillers
+set before [eco_snapshot]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report "repaired, before mending"
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# Mend the slew and capacitance misses that repair_design leaves. It plans its repeaters on
+# the wire estimate, and the long routed nets carry far more than that: on run 20's routed
+# database the net into A_ADDR[6] of u_buffer_2_0 and u_buffer_3_0 had 0.382 pF and 0.347 ns
+# of wire delay over 620 um from a buf_8 (0.932 ns of slew at the pins against 0.595 ns), and
+# a writer register's output net 0.346 pF over 750 um (estimate: about 0.15 pF), so that the
+# repair saw no miss to split. A driver over its limit gets a buf_8 beside it that takes all
+# its loads; loads over the slew limit get a buf_8 at their centre. Antenna diodes are left
+# out: their net's other loads show the same miss.
+proc eco_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+# A pin by its exact name: names hold brackets, which get_pins reads as a pattern
+proc eco_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "ECO: no timing pin $name"
+  }
+  return $pin
+}
+# The database's pin for a timing pin name (the database escapes the brackets)
+proc eco_iterm {name} {
+  set iterm [sta::sta_to_db_pin [eco_pin $name]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "ECO: no pin $name in the database"
+  }
+  return $iterm
+}
+# The centre of a pin's shapes, in database units
+proc eco_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+# A buf_8 at x, y (database units) that takes the given loads from their net. insert_buffer
+# stopped with a segmentation fault on a routed net of run 20's database, so the buffer is
+# made in the database; the timer follows the database's changes.
+proc eco_insert_buffer {loads x y} {
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set old [[lindex $loads 0] getNet]
+  incr ::eco_mend_count
+  set name "mend_${::eco_out}_$::eco_mend_count"
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setOrient R0
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set new [odb::dbNet_create $::block ${name}_net]
+  $new setSigType SIGNAL
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  [$inst findITerm A] connect $old
+  [$inst findITerm X] connect $new
+  puts "ECO mend: $name at [expr {$x / $::dbu}] [expr {$y / $::dbu}] um drives [llength $loads] loads of [$old getName]"
+}
+set eco_mend_count 0
+proc eco_mend {} {
+  set drivers 0
+  set loads 0
+  set violators [eco_violators]
+  # Drivers first: a buffer beside the driver takes every load
+  foreach name $violators {
+    set iterm [eco_iterm $name]
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set sinks {}
+    foreach one [$net getITerms] {
+      if {[$one getIoType] eq "INPUT"} {
+        lappend sinks $one
+      }
+    }
+    if {[llength $sinks] == 0 || [llength [$net getBTerms]]} {
+      puts "ECO mend: driver $name left as it is ([llength $sinks] loads, [llength [$net getBTerms]] ports)"
+      continue
+    }
+    lassign [eco_xy $iterm] x y
+    eco_insert_buffer $sinks $x $y
+    incr drivers
+  }
+  # Then loads over the slew limit, grouped by net, with a buffer at their centre
+  array set by_net {}
+  foreach name [eco_violators] {
+    set iterm [eco_iterm $name]
+    if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    lappend by_net([[$iterm getNet] getName]) $iterm
+  }
+  foreach net_name [array names by_net] {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $by_net($net_name) {
+      lassign [eco_xy $iterm] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $by_net($net_name)]
+    eco_insert_buffer $by_net($net_name) [expr {$sx / $n}] [expr {$sy / $n}]
+    incr loads
+  }
+  puts "ECO mend: $drivers buffers beside drivers, $loads buffers at loads"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+eco_mend
+eco_report "repaired, before legalization"
+report_check_types -max_slew -max_capacitance -violators -digits 3
+eco_reroute repair $before $marker_nets
+
+# Antenna rounds: diodes where the routed wires break the ratio, then the same legalization
+# and reroute of the changed nets as the repair. On run 16's database, repair_antennas followed
+# by a plain detailed_route stopped with DRT-0352 (guides congested): the diodes' nets had no
+# global route of their own.
+set rounds 0
+while {[set eco_antennas [check_antennas]] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+  incr rounds
+  puts "ECO antenna round $rounds: $eco_antennas nets over the ratio"
+  set before [eco_snapshot]
+  log_cmd repair_antennas -diode_only -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+  eco_reroute antenna$rounds $before
+}
+set eco_antennas [check_antennas -report_file $::env(REPORTS_DIR)/${eco_out}_antennas.log]
+puts "ECO: nets over the antenna ratio after $rounds rounds: $eco_antennas"
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
@@ -181,6 +349,11 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 
+# The next pass reads this pass's markers: the last detailed route's report, or the input's
+if {![file exists $::env(REPORTS_DIR)/${eco_out}_drc.rpt]} {
+  file copy $::env(ECO_INPUT_DRC) $::env(REPORTS_DIR)/${eco_out}_drc.rpt
+}
+
 # Write before any extraction
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+write_db $::env(RESULTS_DIR)/$eco_out.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$eco_out.sdc

@@ -4,10 +4,10 @@
 # patches from the database in memory, so the repair reads the result as a file and never
 # writes a database that was extracted (run 12 lost 19,093 patches that way).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 
 # Extract with the kit's rules
-set spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+set spef $::env(RESULTS_DIR)/$::env(ECO_INPUT)_extracted.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 

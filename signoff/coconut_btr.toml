@@ -5,10 +5,16 @@ design = "design.json"
 # A flat block of 75,000 cells: give every tool three times its usual time
 patience = 3
 
+[vars]
+# The database that sign-off reads: the final stage's. A timing probe of an earlier routed
+# database gives its name with -D stage=NAME, --only and an --out of its own; such a run is no
+# sign-off.
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/coconut_btr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/coconut_btr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/coconut_btr/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/coconut_btr/base/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/coconut_btr/base/$stage.gds"
 
 [decks]
 # Over 10,000 cells the kit's extra rules run on one core for over an hour; a release leaves them out too
