@@ -58,11 +58,18 @@ proc eco_marker_nets {report} {
     if {[regexp {^\s*violation type:} $line]} {
       incr markers
     }
+    # Sources read "net:NAME", with the database's escapes kept
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} {
-      foreach src $srcs {
+      foreach {- src} [regexp -all -inline {net:(\S+)} $srcs] {
         set net [$::block findNet $src]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          lappend names $src
+        if {$net eq "NULL"} {
+          set net [$::block findNet [string map {\\ {}} $src]]
+        }
+        if {$net eq "NULL"} {
+          error "ECO: no net $src of $report in the database"
+        }
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          lappend names [$net getName]
         }
       }
     }
