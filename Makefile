@@ -111,10 +111,10 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
 	rm -f $@ $(FLOW_RESULTS)/5_4_eco_1.odb
 	mkdir -p $(ECO_SCRIPTS) && cp flow/extract.tcl flow/eco.tcl $(ECO_SCRIPTS)/
 	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_1 ECO_INPUT=5_route
-	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 ECO_INPUT=5_route \
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 ECO_INPUT=5_route ECO_ESTIMATE=1 \
 		ECO_OUTPUT=5_4_eco_1 ECO_INPUT_DRC=$(FLOW_REPORTS)/5_route_drc.rpt
 	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_2 ECO_INPUT=5_4_eco_1
-	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 ECO_INPUT=5_4_eco_1 \
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 ECO_INPUT=5_4_eco_1 ECO_ESTIMATE=0 \
 		ECO_OUTPUT=5_4_eco ECO_INPUT_DRC=$(FLOW_REPORTS)/5_4_eco_1_drc.rpt
 	test -f $@
 

@@ -11,8 +11,13 @@ set block [ord::get_db_block]
 file delete -force $::env(REPORTS_DIR)/${eco_out}_drc.rpt
 
 # Read the routed parasitics that flow/extract.tcl wrote. New and changed nets are estimated
-# from their placement, so the placement estimate goes first.
-estimate_parasitics -placement
+# from their placement, so the placement estimate goes first. On the first pass's output that
+# estimate stops repair_design with EST-0104 (inconsistent parasitics state; not with the
+# guides removed; cause not found), so the second pass reads the extraction alone and its new
+# nets carry no wire (ECO_ESTIMATE = 0 in the Makefile).
+if {$::env(ECO_ESTIMATE)} {
+  estimate_parasitics -placement
+}
 set spef $::env(RESULTS_DIR)/${eco_in}_extracted.spef
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
