@@ -374,8 +374,13 @@ at the east mouths of channels A and B, ending with 15 nets over the ratio.
 With diodes only (759 at global routing), the detailed route still breaks the
 rule on 198 nets (run 17), nearly all on the cumulative area ratio at Metal3
 and Metal4: why the detailed router's wires break a ratio that the global
-route met with margin is open. The routing stage writes its first route, and
-the antenna rounds run in the post-route stage below, after its reroute.
+route met with margin is open. The routing stage writes its first route.
+Antenna rounds inside the post-route stage (run 20) took the count from 208 to
+13 in three rounds, but each ``repair_antennas`` call on the routed database
+removed the wires of about 1,900 nets, and their global route around the kept
+wires cost 0.8 ns of setup and 110 slew misses; the rounds are off
+(``ECO_ANTENNA_ROUNDS = 0``) and the antenna class is open (209 nets in run
+20's sign-off run).
 
 What the extracted routed database still misses is repaired by a short
 post-route stage (``flow/extract.tcl`` and ``flow/eco.tcl``, ``make eco``).
@@ -383,7 +388,10 @@ The routed database is extracted in a session of its own, because
 ``extract_parasitics`` drops the detailed router's minimum-area patches from
 the database in memory. The repair session reads the routed database again
 with those parasitics, repairs slew and capacitance (10% margin), setup
-(0.05 ns) and hold (0.1 ns), legalizes only the new and resized cells with
+(0.1 ns) and hold (0.1 ns), adds a buf_8 beside each driver and at the centre
+of the loads that ``repair_design`` leaves over a limit (it plans repeaters on
+the wire estimate, which long routed nets exceed: 0.41 pF and 0.35 ns of wire
+delay into two SRAM address pins over 620 um in run 20), legalizes only the new and resized cells with
 every other cell locked, removes the wires of the nets whose pins or cells
 changed, and routes those nets with a global route of their own (it takes
 only nets without wires, so the other nets keep theirs) and the detailed
@@ -391,9 +399,15 @@ router. An incremental global route around the repair stopped with GRT-0703 on
 run 16's database, whose cells had moved after its global route, and the
 global route of the changed nets may end a few tracks over capacity beside
 the routed wires, which the detailed router resolves (run 18: 3 tracks; 419
-nets routed in 9 minutes to one violation). Antenna rounds (up to three) and fill follow. Where the
-extracted database misses nothing, antennas included, the stage keeps it as it
-is.
+nets routed in 9 minutes to one violation). Nets with a marker in the input's
+detailed-route report are routed again too, and fill follows. The stage runs
+two such passes, the second on the extraction of the first's output (run 20:
+644 and 61 nets rerouted, 9 and 8 minutes of detailed route to 0 violations,
+sign-off setup +0.115 ns and hold +0.098 ns). On the first pass's output the
+placement estimate stops ``repair_design`` with EST-0104, so the second pass
+times its new nets without wire; two capacitance misses that sign-off found
+sit on such nets. Where the extracted database misses nothing, antennas
+included, a pass keeps it as it is.
 
 Up to run 12 the post-route stage routed the whole design again after its
 repair. Run 12 showed the cost: sign-off read setup -1.458 ns against run

@@ -9,7 +9,9 @@ REVISION_B_LOGS = $(REVISION_B_BUILD)/logs/ihp-sg13g2/coconut_btr/revision_b
 REVISION_B_BASE ?= $(FLOW_RESULTS)/6_final.odb
 REVISION_B_SDC = constraints/coconut_btr_func_b.sdc
 REVISION_B_CONFIG = signoff/coconut_btr_b.toml
-REVISION_B_CORES ?= 3
+# Threads, pinned: the router repeats its result only on the same count. Its detailed route of
+# about 500 nets took 25 minutes on three threads (run 20's base).
+REVISION_B_CORES ?= 6
 REVISION_B_DB = $(REVISION_B_RESULTS)/6_final.odb
 
 # Sign-off output of the base and of revision B

@@ -645,6 +645,16 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 log_cmd detailed_route {*}$route_args
 
+# Route what the incremental route left without wires. On run 20's base the detailed route
+# ended with 0 violations, and the check below then found unrouted nets (not listed in that
+# run). The nets are listed, and a global route of the nets without wires alone, as in the
+# base's post-route repair, and a detailed route follow.
+if {![design_is_routed -verbose]} {
+  puts "Revision B: nets without wires after the detailed route, routing them again"
+  log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+  log_cmd detailed_route {*}$route_args
+}
+
 # Repair antennas as the base's post-route repair does (flow/eco.tcl): diodes against the
 # global routing stage's margin, whose nets repair_antennas leaves without wires, then a global
 # route of those nets alone and a detailed route. A plain detailed_route after repair_antennas
@@ -679,7 +689,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/revision_b_antennas.log
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 log_cmd check_placement -verbose
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "Revision B: the design has unrouted nets"
 }
 

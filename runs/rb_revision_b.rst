@@ -126,3 +126,28 @@ Failed or not checked
   ``mon_out`` pin is on the eastern half of the north edge. The same rule on
   the base database fails on all 129 ``mon_out`` pins (east edge), so the
   option was seen to fail.
+
+On run 20's routed database
+---------------------------
+
+The same ECO (``make revision-b``, three threads, files of commit 01ce404
+with the antenna rounds of the base repair, which are off) ran on run 20's
+final database, with the parasitics of run 20's first sign-off run. It moved
+the 129 ``mon_out`` pins to Metal2 on the north edge from x 2,566.56 to
+2,873.76 um, released the strip's density blockage, moved 121 registers to
+another clock leaf (none stayed), checked 468 nets for slew and capacitance
+and repaired no setup or hold endpoint (changed nets: worst setup 3.332 ns,
+hold 0.100 ns on estimates; ``mon_out`` port path 3.524 ns, ``smp_*`` 2.485
+ns, ``sym_*`` 3.145 ns under revision B's budgets). It removed the wires of
+514 changed nets; none of the base's kept wires was unreadable this time (run
+12's were, after its extraction). The detailed route of those nets converged
+(3,956, 237, 42, 25 and then 0 violations, 25 min 13 s on three threads),
+but the script then stopped at its own check::
+
+  Error: revision_b.tcl, 684 Revision B: the design has unrouted nets
+
+so no routed database of revision B was written, and there is still no GDS or
+sign-off run of revision B. Which nets are unrouted was not read before the
+session ended; likely candidates are clock leaf nets that lost their
+registers, which the script does not count among the nets left with one pin.
+221 nets break the antenna ratio after the route, with antenna rounds off.

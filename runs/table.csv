@@ -18,3 +18,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 17,66af273,"global routing with diode-only antenna repair, detailed route",-1.03,-243.85,0.01,0,0,,global route -1.03 ns as run 15; 759 diodes at global routing instead of 335 jumpers and 124 diodes; detailed route 39 min 42 s to 0 violations (12 threads); 198 nets over the antenna ratio after it (run 15: 225); WNS/TNS/hold are the global-route figures
 18,66af273,post-route repair on run 16's database,0.039,0.000,0.100,3,1,,"extracted -0.252/-0.071 ns before; repair on extracted parasitics: 295 cells added (24 buffers, 196 hold buffers), 34 resized, slew 22 and capacitance 42 pins left on estimates; incremental global route replaced after GRT-0703, global route of the 419 changed nets 3 tracks over (allowed); detailed route of those nets 9 min (3,863 to 1 violation, run 16's Metal5 short); 31 nets over the antenna ratio; first antenna round 49 diodes, then DRT-0352 (guides congested), stopped; WNS/TNS/hold are the repair's figures before legalization"
 19,66af273,"post-route repair without antenna rounds (probe), final stage, signoff run",-0.054,,0.088,3,1,1.594,"ECO_ANTENNA_ROUNDS=0 on the command line; repair 10.5 min, final 5 min, signoff 20 min; SIGNOFF FAIL: setup -0.054 ns (1 endpoint), hold +0.088 ns, 38 slew/50 cap pins (slow), 31 antenna nets, 1 Metal5 short (routing, LVS), clocks, M2.b, IR, power 91.1 mW and outline goals pass; own checks not run"
+20,01ce404,"clean rebuild, post-route repair in two passes, final stage, signoff run",0.115,0.000,0.098,0,0,1.599,"inputs equal to 01ce404's (stages at 66af273, b11406a, 01ce404); route 65 min from a clean build/, 0 violations; sign-off's extraction of the routed database -0.218 ns as the flow's; repair passes 13 and 11 min; antenna rounds inside the repair (probe) took 208 to 13 nets but setup to -1.043 ns, off; SIGNOFF FAIL then OPEN: antenna 209 nets, electrical 1 slew/3 cap pins and 3 scan inputs without a buffer, all else passes (DRC, LVS, IR, clocks, power 91.2 mW); own checks: layout 52.0% pass, scan flush pass, four-state pass, clock report skew 0.649 ns (fail), insertion 2.681 ns"

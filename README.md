@@ -10,47 +10,57 @@ from the preamble, and a backward pass delivers indexed symbols to the
 demapper over valid/ready. Configuration arrives over a byte-wide register ring
 on its own clock. The block is built flat, as one level.
 
-![Placed layout, cells coloured by unit](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The placed design of run 15 (commit b56c7c7), drawn by `flow/layout_picture.py`
-on the 2,895 x 1,930 um die: the eight buffer SRAMs in two face-to-face row
-pairs around channels A and B with a spine of 160 um between the macro
-columns, the slot-table SRAM in the south band, the
-matched filter (blue) and writer (green) in the west column, the preamble
-search (purple) in the north band, the timing loop and Farrow bank (orange) in
-the east column down to the south edge, sequencer, ring node and configuration
-(reds, yellow) in the south band, and the pass-through (light blue) in the
-north-east.
+The routed design of run 20 (files of commit 01ce404), drawn from its GDS by
+`flow/routed_picture.py` (top-level routing, grid and pins; cell interiors
+left out) on the 2,895 x 1,930 um die: the eight buffer SRAMs in two
+face-to-face row pairs around channels A and B with a spine of 160 um between
+the macro columns, the slot-table SRAM in the south band, the matched filter
+and writer in the west column, the preamble search in the north band, the
+timing loop and Farrow bank in the east column down to the south edge. The
+placed picture with the units coloured is `doc/images/placed.png` (run 15).
 
 ## Status
 
-The design is **not signed off**, and revision B is not routed. The last whole
-sign-off run is still that of run 12 (commit 4b6beff, on the old 2,835 x 1,890
-um die), whose misses stand in `signoff/pending`. Since then the outline, the
-floorplan, the wire estimates, the clock tree and the repair stages have
-changed. On the new outline (`runs/r15_spine.rst`, `runs/r16_antenna_rounds.rst`,
-`runs/r17_routed_slack.rst`; runs 17 and 18 with the files of commit 66af273):
+The design is **not signed off**. Run 20 is the first whole `signoff run` of a
+clean rebuild of the new outline: built from an empty `build/` on a new
+machine, with stage inputs equal to those of commit 01ce404 (the stages ran at
+66af273, b11406a and 01ce404, and the second repair pass alone at 01ce404).
+The recorded run (`runs/signoff.csv`) is the second sign-off run of that
+database, with the pending rows of the first. It ends with
+**SIGNOFF FAIL / OPEN** on two classes only:
 
-- Run 16 routed run 15's global route with the routing stage's antenna rounds
-  in 6 h 12 min, ending with one Metal5 short and 15 nets over the antenna
-  ratio. Extracted, that database reads setup -0.252 ns (TNS -0.675 ns), hold
-  -0.071 ns, 54 slew and 62 capacitance pins, where the global-route estimate
-  read -1.03 ns: the estimate is now pessimistic by about 0.78 ns.
-- Run 17 repaired antennas at global routing with diodes only (759 diodes):
-  198 nets still break the ratio after the detailed route (225 before). The
-  cause is open; the antenna rounds stay the slow part of the flow.
-- Run 18 ran the post-route repair on run 16's database: on the extracted
-  parasitics it reached setup +0.039 ns and hold +0.100 ns with 295 added and
-  34 resized cells, and the detailed route of the 419 changed nets took 9
-  minutes (one violation left, run 16's short). Its first antenna round (31
-  nets) stopped with DRT-0352 (congested guides); that fault is open.
+- antennas (open, pending): 209 nets over the antenna ratio, worst
+  `desc_rot_q[90]` on Metal3 at a writer register's scan input (ratio 620
+  against 200);
+- electrical (pending): 1 pin over the slew limit (2.543 against 2.507 ns) and
+  3 over the capacitance limit (worst 394 fF against 300 fF), and three scan
+  inputs (`scan_in[5]` to `scan_in[7]`) without an input buffer.
 
-- Run 19 (a probe: run 18 without its antenna rounds, then the final stage and
-  `signoff run`): SIGNOFF FAIL with setup -0.054 ns at one endpoint, hold
-  +0.088 ns, 38 slew and 50 capacitance pins at the slow corner, 31 nets over
-  the antenna ratio and run 16's one Metal5 short (routing and LVS); clock
-  slew, M2.b, IR drop, power (91.1 mW) and the outline goals pass. The own
-  checks were not run, and `signoff/pending` still holds run 12's rows.
+Everything else passes in that run: setup +0.115 ns and hold +0.098 ns over
+both modes and all three corners, clocks, routing (the router's check of the
+technology rules, no open or short), the kit's DRC deck, LVS, IR drop, power
+(91.2 mW), grid, corners, parasitics, constraints, crossings, rtl, equiv,
+structure, gate-level simulation, mutants, coverage, size (62,027 synthesized
+cells), placement, macros and the outline goals (5.587 mm2, aspect 1.50).
+Run 20's record is `runs/r20_rebuild_eco.rst`; the worst paths are excerpted
+in `runs/r20_paths.txt`.
+
+How run 20 got there (commits 75a43ef, b11406a, 01ce404):
+
+- The rebuild to the routed database took 65 minutes (routing stage 37
+  minutes, 0 violations) and repeated run 17's database.
+- Sign-off's own extraction of that routed database read setup -0.218 ns, the
+  same as the flow's extraction (-0.218 ns); the global-route estimate read
+  -1.03 ns.
+- The post-route repair now runs two passes, each from its own extraction,
+  reroutes only the nets it changes, and adds a buffer where `repair_design`
+  leaves a slew or capacitance miss on a long routed net (it plans on the wire
+  estimate, which these nets exceed).
+- Antenna rounds inside the repair converged (208 to 13 nets in three
+  rounds) but each round rerouted about 1,900 nets and cost 0.8 ns of setup,
+  so they are off and the antenna class is open.
 
 What changed, and what each change gained (records in `runs/`):
 
@@ -68,27 +78,36 @@ What changed, and what each change gained (records in `runs/`):
 | post-route repair that routes only the nets it changes, from parasitics extracted in a session of its own; a global route of the changed nets alone instead of an incremental one (GRT-0703) | on run 16's database: setup -0.252 to +0.039 ns and hold -0.071 to +0.100 ns on the extracted parasitics, 419 nets routed in 9 minutes; its antenna round stops with DRT-0352 | 18 |
 | antenna rounds moved from the routing stage into the post-route repair | the routing stage writes its database after its first route (39 min 42 s in run 17) instead of after three rounds (6 h 12 min in run 16) | 16, 17 |
 | antenna repair at global routing with diodes only | 198 nets over the ratio after the detailed route instead of 225, with 759 diodes | 17 |
+| post-route repair in two passes, each from its own extraction; buffers where `repair_design` leaves a miss on a long routed net; nets with router markers rerouted | from the routed database's -0.218 ns, 50 slew and 65 capacitance pins to sign-off's +0.115 ns and 1 slew and 3 capacitance pins | 20 |
+| antenna rounds inside the post-route repair, with the repair's reroute | 208 to 13 nets in three rounds, but setup -0.218 to -1.043 ns and 160 slew pins: off again | 20 |
 
-Open, with the figure that stands for each:
+Targets against run 20's figures (sign-off run of run 20's database, files as
+commit 01ce404), and what stays open:
 
-| target | limit | measured | run, commit | state |
+| target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole `signoff run` | SIGNOFF PASS | new die, run 19 (probe without antenna rounds): SIGNOFF FAIL, setup -0.054 ns (1 endpoint), 38 slew and 50 capacitance pins, 31 antenna nets, 1 Metal5 short; run 12 (old die, the recorded run): setup -1.458 ns, hold -0.084 ns, 415 slew and 265 capacitance pins, 19,093 routing markers | 19 at 66af273; 12 at 4b6beff | open (pending holds run 12's rows) |
-| global route | no overflow | 0 overflow in 7 min 40 s | 15, 51ef70b | closed |
-| detailed route | clean | 0 violations in 41 min 52 s on 12 threads (repeated exactly in run 16; run 17 with diode-only antenna repair: 39 min 42 s); then 225 (198 in run 17) nets over the antenna ratio; the routing stage's antenna rounds left 15 nets and one Metal5 short after 6 h 12 min | 15, 16, 17 | open |
-| routed, extracted slack | 0 | -0.252 ns setup, -0.071 ns hold, 54 slew and 62 capacitance pins (the flow's extraction of run 16's database, not sign-off's); after the post-route repair +0.039 / +0.100 ns on the repair's parasitics, not yet extracted | 16, 18 | open |
-| antennas, DRC, LVS, IR drop, power on the new outline | clean; 3% | not reached by sign-off | | open |
-| utilization at the end | 52% within one point | placed 48.3%; run 12's routed 54.3% on the old die | CI at e1c9344; 12 | open |
-| clock skew / insertion delay, slow corner | 0.6 / 2.7 ns | 0.485 / 2.265 ns on placement estimates (run 15); routed: 0.838 / 3.105 ns (run 12) | 15, 12 | open |
-| revision B | SIGNOFF PASS, at most 4% changed | ECO placed and repaired on run 12's database: 258 instances moved (0.33%), frozen, equiv and the outline items pass; its detailed route did not converge on run 12's database, whose wires were written after an extraction | rb on 12 | open |
-| hand-off views | built and loaded | built and loaded on run 12's database (netlist, SPEF and standalone SDC reproduce sign-off's slack) | rh on 12 | open for the new outline |
+| whole `signoff run` | SIGNOFF PASS | FAIL / OPEN on antenna and electrical only | 20 | open |
+| setup slack, every mode and corner | 0 | +0.115 ns | 20 | closed |
+| hold slack, every mode and corner | 0 | +0.098 ns | 20 | closed |
+| slew, capacitance, port buffers | none over | 1 slew pin, 3 capacitance pins, 3 scan inputs without a buffer | 20 | open (pending) |
+| antenna ratio | none over | 209 nets | 20 | open (pending) |
+| routing, DRC deck, LVS | clean | pass | 20 | closed |
+| clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 20 | closed |
+| IR drop, power | 3%; reported | pass; 91.2 mW | 20 | closed |
+| outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 20 | closed |
+| utilization at the end (own layout check) | 52% within one point | 52.0% (cells 1.594 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 20 | closed |
+| clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.649 / 2.681 ns (earliest sink an SRAM clock pin at 2.032 ns, latest a writer register at 2.681 ns); fanout at most 8 | 20 | open (skew) |
+| scan flush, four-state reset (own checks, final netlist) | pass | pass | 20 | closed |
+| global-route estimate against the routed slack | within about 0.15 ns | -1.03 ns against -0.218 ns (0.81 ns pessimistic) | 20 | open |
+| rebuild time, clean checkout to sign-off run | under 2 hours | about 2 hours (route 65 min, repair 27 min, final 5 min, sign-off 22 min on 12 threads) | 20 | at the aim |
+| revision B | SIGNOFF PASS, at most 4% changed | ECO on run 20's database: pins moved, 121 registers on new clock leaves, 514 nets rerouted to 0 violations, then stopped at its own check (unrouted nets); no routed database or sign-off run (run 12's probe: 0.33% moved) | rb on 20 | open |
+| hand-off views | built and loaded | built and loaded on run 12's database only | rh on 12 | open for the new outline |
 
-Closed and unchanged since run 12: the testbench (12 of 12 runs), throughput
-(4,093 and 4,142 cycles against 4,096 and 4,200), mutants (93.3% and 95%),
-coverage (99.9% lines, 98.8% branches), the size check (58,286 logic cells
-against the ceiling of 77,734), constraints (sdc, constrained, exceptions),
-crossings, the rtl and equiv checks on run 12's netlist, scan flush through
-nine chains and the four-state reset check.
+Also passed in run 20's sign-off run: the testbench (design, bench), throughput
+(4,093 and 4,142 cycles against 4,096 and 4,200), mutants, coverage, the size
+check, constraints (sdc, constrained, exceptions), crossings, structure, the
+rtl check (335 of 40,881 compare points rest on 20,000 random cycles) and
+equiv on run 20's netlist, and gate-level simulation.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit bcb4ba9 in
 17 min 34 s, beside a sign-off run on 12 threads. At commit e1c9344 it passed:
@@ -126,11 +145,12 @@ its ECO on the routed base database, its own sign-off run
 `build/handoff/`. `make signoff` stops at the first failing check;
 `make -k signoff` runs the own checks even after a failing sign-off run.
 
-On 8 threads (12 for detailed routing), run 15 took about 1 minute for the
-floorplan, 15 minutes for placement, 5 minutes for the clock tree and 8 minutes
-for global routing. Run 12, on the old outline, took 37 minutes for detailed
-routing, 5 for the final stage, 15 for the sign-off run (`-j 12`) and 3 for the
-own checks. Other targets:
+On 8 threads (12 for detailed routing and the post-route repair), run 20 took
+65 minutes from a clean `build/` to the routed database (placement 16
+minutes, clock tree 3, global routing 7, detailed routing 37), about 27
+minutes for the two post-route repair passes, 5 for the final stage, 22 for
+the sign-off run (`-j 12`) and about 3 for the own checks.
+Other targets:
 
 | target | what it does |
 |---|---|
