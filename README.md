@@ -109,8 +109,9 @@ check, constraints (sdc, constrained, exceptions), crossings, structure, the
 rtl check (335 of 40,881 compare points rest on 20,000 random cycles) and
 equiv on run 20's netlist, and gate-level simulation.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit bcb4ba9 in
-17 min 34 s, beside a sign-off run on 12 threads. At commit e1c9344 it passed:
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 0b098f8 in
+17 min 40 s, beside revision B's ECO on 6 threads (and at bcb4ba9 in 17 min 34
+s, beside a sign-off run on 12 threads). At commit e1c9344 it passed:
 lock N/A beside a fresh clone, design, bench, coverage, mutants, the early
 sign-off of the placed database and the layout check. It took 21 min 28 s
 beside a detailed route on 12 threads, over the 20-minute aim; at fa54817, on a
