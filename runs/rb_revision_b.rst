@@ -146,8 +146,45 @@ but the script then stopped at its own check::
 
   Error: revision_b.tcl, 684 Revision B: the design has unrouted nets
 
-so no routed database of revision B was written, and there is still no GDS or
-sign-off run of revision B. Which nets are unrouted was not read before the
-session ended; likely candidates are clock leaf nets that lost their
-registers, which the script does not count among the nets left with one pin.
-221 nets break the antenna ratio after the route, with antenna rounds off.
+so no routed database of revision B was written in that run.
+
+The ECO then got two changes (commit 0b098f8): it lists the unrouted
+nets, and routes the nets left without wires with a global route of their own
+and one more detailed route, as the base's post-route repair does; and it runs
+on 6 threads. Run again, the first detailed route repeated the result above
+(0 violations, 16 min 6 s on six threads) and one net was left without wires::
+
+  [WARNING ODB-0232] Net net55072 is not routed.
+  Revision B: nets without wires after the detailed route, routing them again
+
+``net55072`` comes from the one cell that the ECO's repair added
+(``max_cap55076``, a buf_8): the incremental global route did not route that
+new net. Its own route took 7 min 3 s. The ECO then wrote its database and
+the list of changes::
+
+  # 1 added, 258 moved, 0 resized, 0 removed of 77406 base instances (fill, taps and
+  antenna diodes left out): 0.33% added or moved
+
+121 clock moves are listed in the same file. 221 nets break the antenna ratio
+(antenna rounds off). The final stage wrote revision B's GDS.
+
+Its sign-off run (``make signoff-run-b``, ``-j 12``, 25 minutes) passed 28
+checks, ``frozen`` (clock tree, logic, outline, pin order and the other kept
+items against the base) and ``equiv``, ``rtl``, ``routing``, ``drc``, ``lvs``
+and ``slack`` among them, and the goal ``changed_cells_pct`` (0.331, at most
+4)::
+
+  figures: ... wire_length_um=6.9769e+06 power_mw=91.634 period_ns=8.68
+  setup_slack_ns=0.11477 hold_slack_ns=0.09812 ... changed_cells_pct=0.33138
+  SIGNOFF FAIL coconut_btr_b (not signed off): 28 passed; failed: antenna, electrical, record
+
+It failed on the base's classes (221 antenna nets; the base's slew,
+capacitance and port-buffer misses, unchanged) and on ``record`` (no recorded
+row for revision B yet). ``signoff/pending`` then got revision B's two rows,
+and the second run with ``--record`` (21 minutes) is the recorded one::
+
+  SIGNOFF OPEN coconut_btr_b (not signed off): 28 passed; open: antenna, electrical;
+  not applicable: rebuilt, levels, faults, record The own checks on
+revision B's final database: layout check with revision B's pin rule pass,
+scan flush pass, four-state pass, clock report as the base's (skew 0.649 ns
+against 0.6 ns, insertion 2.681 ns: the ECO changes no clock buffer).

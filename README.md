@@ -23,7 +23,7 @@ placed picture with the units coloured is `doc/images/placed.png` (run 15).
 
 ## Status
 
-The design is **not signed off**. Run 20 is the first whole `signoff run` of a
+Neither revision is signed off. Run 20 is the first whole `signoff run` of a
 clean rebuild of the new outline: built from an empty `build/` on a new
 machine, with stage inputs equal to those of commit 01ce404 (the stages ran at
 66af273, b11406a and 01ce404, and the second repair pass alone at 01ce404).
@@ -46,6 +46,12 @@ structure, gate-level simulation, mutants, coverage, size (62,027 synthesized
 cells), placement, macros and the outline goals (5.587 mm2, aspect 1.50).
 Run 20's record is `runs/r20_rebuild_eco.rst`; the worst paths are excerpted
 in `runs/r20_paths.txt`.
+
+Revision B, the ECO on run 20's routed database (`runs/rb_revision_b.rst`),
+ends the same way, SIGNOFF OPEN in its recorded run: it passes frozen (clock tree, logic, outline
+and pin order kept), equiv, rtl, routing, DRC, LVS and slack, with 0.33% of
+the instances added or moved, and leaves the base's antenna and electrical
+misses open (221 antenna nets).
 
 How run 20 got there (commits 75a43ef, b11406a, 01ce404):
 
@@ -100,7 +106,7 @@ commit 01ce404), and what stays open:
 | scan flush, four-state reset (own checks, final netlist) | pass | pass | 20 | closed |
 | global-route estimate against the routed slack | within about 0.15 ns | -1.03 ns against -0.218 ns (0.81 ns pessimistic) | 20 | open |
 | rebuild time, clean checkout to sign-off run | under 2 hours | about 2 hours (route 65 min, repair 27 min, final 5 min, sign-off 22 min on 12 threads) | 20 | at the aim |
-| revision B | SIGNOFF PASS, at most 4% changed | ECO on run 20's database: pins moved, 121 registers on new clock leaves, 514 nets rerouted to 0 violations, then stopped at its own check (unrouted nets); no routed database or sign-off run (run 12's probe: 0.33% moved) | rb on 20 | open |
+| revision B | SIGNOFF PASS, at most 4% changed | ECO on run 20's database: 1 added and 258 moved instances (0.33%), `mon_out` on the north edge's eastern half, 121 registers on other clock leaves; sign-off: frozen, equiv, rtl, routing, DRC, LVS and slack pass, antennas (221 nets) and the base's electrical misses open | rb on 20 | open |
 | hand-off views | built and loaded | built and loaded on run 12's database only | rh on 12 | open for the new outline |
 
 Also passed in run 20's sign-off run: the testbench (design, bench), throughput
