@@ -166,3 +166,18 @@ What was not done
 * The STA-0201 warnings of the netlist with supply pins stop at the
   message limit of 1,000, so only the first 500 instances' supply pins are
   listed, and the rest were not counted.
+
+On run 20's database
+--------------------
+
+``make -j4 handoff`` (1 min 41 s) and ``make -k -j4 handoff-check`` (48 s)
+ran on run 20's final database with the parasitics of its recorded sign-off
+run and the committed constraints (files as commit 63dcfd3), into
+``build/handoff/base`` (692 MB). Both ended with exit 0. What was loaded: the
+LEF abstract and both netlists in OpenROAD (78,165 instances: 77,397 cells,
+759 antenna diodes, 9 SRAMs; 362 ports), the netlist with each corner's SPEF
+and each mode's standalone SDC in OpenSTA (six sessions, one corner each),
+and each corner's Liberty model in a top-level session of its own. The
+netlist sessions repeat sign-off's figures: setup +0.115 ns (functional mode,
+slow corner) and hold +0.098 ns (shift mode, fast corner). Revision B's views
+(``make handoff-b``) were not built.
