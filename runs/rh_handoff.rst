@@ -179,5 +179,13 @@ LEF abstract and both netlists in OpenROAD (78,165 instances: 77,397 cells,
 and each mode's standalone SDC in OpenSTA (six sessions, one corner each),
 and each corner's Liberty model in a top-level session of its own. The
 netlist sessions repeat sign-off's figures: setup +0.115 ns (functional mode,
-slow corner) and hold +0.098 ns (shift mode, fast corner). Revision B's views
-(``make handoff-b``) were not built.
+slow corner) and hold +0.098 ns (shift mode, fast corner).
+
+Revision B's views were built the same way (``make -j4 handoff-b``, 1 min 42 s;
+``make -k -j4 handoff-check-b``, 56 s; both exit 0) from revision B's final
+database, its sign-off run's parasitics and its functional constraints, into
+``build/handoff/B`` (707 MB). Its netlist links 78,166 instances (one more
+than the base), its pin order holds the 129 ``mon_out`` pins, and the netlist
+sessions read setup +0.115 ns and hold +0.098 ns, as its sign-off run. Its
+list of changed instances (``changed_instances.csv``) holds 1 added and 258
+moved instances, as the ECO's own list.

@@ -107,7 +107,7 @@ commit 01ce404), and what stays open:
 | global-route estimate against the routed slack | within about 0.15 ns | -1.03 ns against -0.218 ns (0.81 ns pessimistic) | 20 | open |
 | rebuild time, clean checkout to sign-off run | under 2 hours | about 2 hours (route 65 min, repair 27 min, final 5 min, sign-off 22 min on 12 threads) | 20 | at the aim |
 | revision B | SIGNOFF PASS, at most 4% changed | ECO on run 20's database: 1 added and 258 moved instances (0.33%), `mon_out` on the north edge's eastern half, 121 registers on other clock leaves; sign-off: frozen, equiv, rtl, routing, DRC, LVS and slack pass, antennas (221 nets) and the base's electrical misses open | rb on 20 | open |
-| hand-off views | built and loaded | base: built and loaded on run 20's database (netlist, SPEF and standalone SDC repeat sign-off's +0.115 / +0.098 ns); revision B: not built | rh on 20 | open for revision B |
+| hand-off views | built and loaded | base: built and loaded on run 20's database (netlist, SPEF and standalone SDC repeat sign-off's +0.115 / +0.098 ns); revision B: the same, with its list of changed instances | rh on 20 | closed for both revisions on run 20 |
 
 Also passed in run 20's sign-off run: the testbench (design, bench), throughput
 (4,093 and 4,142 cycles against 4,096 and 4,200), mutants, coverage, the size
