@@ -8,16 +8,20 @@ delivers indexed symbols to the demapper over valid/ready on the east edge. A
 129-bit spectrum-monitor bus passes through the block on the same clock, and
 configuration arrives over a byte-wide register ring on its own asynchronous
 clock ``ring_clk``. The block is one flat level, ``coconut_btr``, on IHP
-SG13G2, with about 78,600 cell instances besides fill (run 12) and nine SRAM
+SG13G2, with 78,156 cell instances besides fill (run 20, 759 antenna diodes among them) and nine SRAM
 macros.
 
 The behaviour at the ports is defined in the Coconut-BTR interface and the
 Coconut-BTR specification, and these notes add what the chip has to provide.
 Figures are marked with the run that
-measured them. Run 12 is the latest whole run (rebuild from a clean checkout,
-routed database, GDS and a whole sign-off run), and it is not signed off:
-setup misses by 1.458 ns at the slow corner and hold by up to 0.084 ns, and
-the README lists every open item.
+measured them. Run 20 is the latest whole run (rebuild from a clean checkout
+on the 2,895 x 1,930 um die, routed database, GDS, a whole sign-off run of
+each revision and the hand-off views), and neither revision is signed off:
+sign-off leaves 209 nets over the antenna ratio (221 in revision B), one pin
+over the slew limit, three over the capacitance limit and three scan inputs
+without a port buffer; setup (+0.115 ns) and hold (+0.098 ns) are met. The
+README lists every open item. Figures marked run 12 are from the earlier
+2,835 x 1,890 um die and have not been measured again.
 
 Revisions
 ---------
@@ -142,17 +146,19 @@ ring_clk    50 ns (20 MHz)            40 ns           79 sinks
 
 The insertion delay counts from the clock pin to each sink, the SRAM clock
 pins included, with late arrivals and the 5% derate, on the final database
-of run 12 with the post-route repair's extraction. The limits apply at the
-slow corner: skew 0.6 ns and insertion delay 2.7 ns. Run 12 misses both.
+of run 20 with its sign-off run's extraction (revision B's tree is the same).
+The limits apply at the slow corner: skew 0.6 ns and insertion delay 2.7 ns.
+Run 20 meets insertion delay by 0.019 ns and misses skew by 0.049 ns (the
+earliest sinks are SRAM clock pins).
 
 ==========  ======  =========  =========  =========  =========  ===================
 clock       corner  earliest   mean       latest     skew       SRAM clock pins
-            run 12
+            run 20
 ==========  ======  =========  =========  =========  =========  ===================
-clk         slow    2.267 ns   2.570 ns   3.105 ns   0.838 ns   2.282 to 2.484 ns
-clk         fast    1.000 ns   1.150 ns   1.445 ns   0.445 ns   1.020 to 1.126 ns
-ring_clk    slow    0.517 ns   0.529 ns   0.545 ns   0.028 ns
-ring_clk    fast    0.215 ns   0.226 ns   0.237 ns   0.021 ns
+clk         slow    2.032 ns   2.367 ns   2.681 ns   0.649 ns   2.032 to 2.399 ns
+clk         fast    0.937 ns   1.088 ns   1.300 ns   0.363 ns   0.937 to 1.100 ns
+ring_clk    slow    0.563 ns   0.588 ns   0.610 ns   0.047 ns
+ring_clk    fast    0.222 ns   0.244 ns   0.260 ns   0.038 ns
 ==========  ======  =========  =========  =========  =========  ===================
 
 The port budgets count from the mean arrival that sign-off measures, midway
