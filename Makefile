@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Floorplan,Macros,Po
 PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Repair\ margins,Routing constraints/coconut_btr_func.sdc flow/layer_rc.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/fanout_trees.tcl flow/rebuffer_chains.tcl
 GRT_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Repair\ margins,Routing,Global\ routing flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/rebuffer_chains.tcl constraints/coconut_btr_func.sdc
 ROUTE_INPUTS = flow/config.mk@Design,Corners,Routing,Finishing flow/pre_detail_route.tcl
-ECO_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing,Finishing,Post-route\ repair flow/eco.tcl flow/extract.tcl \
+ECO_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing,Finishing,Post-route\ repair flow/eco.tcl flow/extract.tcl flow/antenna.tcl \
 	flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl flow/pre_detail_route.tcl
 FINAL_INPUTS = flow/config.mk@Design,Corners,Finishing
 CTS_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Repair\ margins,Routing flow/layer_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/rebuffer_chains.tcl $(FLOW_BUILD)/floorplan/guides.tcl constraints/coconut_btr_func.sdc
@@ -99,23 +99,49 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Post-route repair in two passes: each extracts its input in a session of its own, repairs on
-# those wires read as files, routes the nets that it changed and runs the antenna rounds. The
-# second pass repairs what the first pass's new wires still miss, and reroutes the nets that
-# the first pass's detailed route left with a marker.
+# Post-route repair in three passes, each followed by antenna rounds. Each repair pass extracts
+# its input in a session of its own, repairs on those wires read as files, and routes the nets
+# that it changed; the later passes also reroute the nets that the last detailed route left
+# with a marker, and a pass whose input misses nothing keeps it as it is. The third pass mends
+# what the second pass's new nets, timed without wire, still miss (run 21). Each antenna round (flow/antenna.tcl) runs in a session of its own that has run no
+# global route, until no net is over the ratio or ANTENNA_ROUNDS have run. The next repair
+# pass mends what the antenna rounds' reroute breaks: on run 20's final database one round
+# took the nets over the ratio from 209 to 6, and sign-off then read 32 slew and 11 capacitance
+# misses and setup -0.129 ns on the rerouted nets.
 # OpenROAD reads a script as it runs it, so each pass runs a copy: an edit during a run cut
 # a command in two (ECO_SCRIPTS).
 ECO_PASS = $(ORFS) NUM_CORES=$(ECO_CORES) run
+ANTENNA_ROUNDS = 3
 ECO_SCRIPTS = $(abspath $(FLOW_BUILD))/eco_scripts
+# $(call antenna_rounds,INPUT,OUTPUT): antenna rounds from the database INPUT, the last one
+# copied to OUTPUT with its .sdc and detailed-route report
+define antenna_rounds
+	in=$(1); \
+	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
+		out=$(2)_r$$round; \
+		$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/antenna.tcl RUN_LOG_NAME_STEM=$$out ECO_INPUT=$$in \
+			ECO_OUTPUT=$$out ECO_INPUT_DRC=$(FLOW_REPORTS)/$${in}_drc.rpt || exit 1; \
+		in=$$out; \
+		if [ "$$(cat $(FLOW_REPORTS)/$${out}_antennas.count)" = 0 ]; then break; fi; \
+	done; \
+	cp $(FLOW_RESULTS)/$$in.sdc $(FLOW_RESULTS)/$(2).sdc && cp $(FLOW_REPORTS)/$${in}_drc.rpt $(FLOW_REPORTS)/$(2)_drc.rpt && \
+		cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/$(2).odb.tmp && mv $(FLOW_RESULTS)/$(2).odb.tmp $(FLOW_RESULTS)/$(2).odb
+endef
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
-	rm -f $@ $(FLOW_RESULTS)/5_4_eco_1.odb
-	mkdir -p $(ECO_SCRIPTS) && cp flow/extract.tcl flow/eco.tcl $(ECO_SCRIPTS)/
+	rm -f $@ $(FLOW_RESULTS)/5_4_eco_*.odb $(FLOW_RESULTS)/5_4_antenna_*.odb
+	mkdir -p $(ECO_SCRIPTS) && cp flow/extract.tcl flow/eco.tcl flow/antenna.tcl $(ECO_SCRIPTS)/
 	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_1 ECO_INPUT=5_route
 	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 ECO_INPUT=5_route ECO_ESTIMATE=1 \
 		ECO_OUTPUT=5_4_eco_1 ECO_INPUT_DRC=$(FLOW_REPORTS)/5_route_drc.rpt
-	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_2 ECO_INPUT=5_4_eco_1
-	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 ECO_INPUT=5_4_eco_1 ECO_ESTIMATE=0 \
-		ECO_OUTPUT=5_4_eco ECO_INPUT_DRC=$(FLOW_REPORTS)/5_4_eco_1_drc.rpt
+	$(call antenna_rounds,5_4_eco_1,5_4_antenna_1)
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_2 ECO_INPUT=5_4_antenna_1
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 ECO_INPUT=5_4_antenna_1 ECO_ESTIMATE=0 \
+		ECO_OUTPUT=5_4_eco_2 ECO_INPUT_DRC=$(FLOW_REPORTS)/5_4_antenna_1_drc.rpt
+	$(call antenna_rounds,5_4_eco_2,5_4_antenna_2)
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_3 ECO_INPUT=5_4_antenna_2
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_3 ECO_INPUT=5_4_antenna_2 ECO_ESTIMATE=0 \
+		ECO_OUTPUT=5_4_eco_3 ECO_INPUT_DRC=$(FLOW_REPORTS)/5_4_antenna_2_drc.rpt
+	$(call antenna_rounds,5_4_eco_3,5_4_eco)
 	test -f $@
 
 # Final database, netlist, parasitics and GDS, from the repaired database

@@ -373,14 +373,15 @@ detailed route, then took over five hours for 225, 56 and 24 nets, their tails
 at the east mouths of channels A and B, ending with 15 nets over the ratio.
 With diodes only (759 at global routing), the detailed route still breaks the
 rule on 198 nets (run 17), nearly all on the cumulative area ratio at Metal3
-and Metal4: why the detailed router's wires break a ratio that the global
-route met with margin is open. The routing stage writes its first route.
-Antenna rounds inside the post-route stage (run 20) took the count from 208 to
-13 in three rounds, but each ``repair_antennas`` call on the routed database
-removed the wires of about 1,900 nets, and their global route around the kept
-wires cost 0.8 ns of setup and 110 slew misses; the rounds are off
-(``ECO_ANTENNA_ROUNDS = 0``) and the antenna class is open (209 nets in run
-20's sign-off run).
+and Metal4. The cause (run 21's record, from run 20's databases): on the
+global route, 200 of the 259 routed pin and layer pairs over the ratio were
+protected, since the gate's Metal3 or Metal4 guide joins its driver's output
+at that layer and the driver's diffusion raises the limit (to 12,648 or
+more); the detailed router joins those gates to their drivers only on a
+higher layer, so the long wire below counts against the plain limit of 200.
+The global route sees no miss on these nets, so no margin there reaches them.
+The routing stage writes its first route, and the post-route stage repairs
+the antennas in rounds after its repair passes (below).
 
 What the extracted routed database still misses is repaired by a short
 post-route stage (``flow/extract.tcl`` and ``flow/eco.tcl``, ``make eco``).
@@ -408,6 +409,20 @@ placement estimate stops ``repair_design`` with EST-0104, so the second pass
 times its new nets without wire; two capacitance misses that sign-off found
 sit on such nets. Where the extracted database misses nothing, antennas
 included, a pass keeps it as it is.
+
+Each repair pass is followed by antenna rounds (``flow/antenna.tcl``), one
+round a session, until no net is over the ratio or three rounds have run: the
+round puts diodes on the nets over the ratio with every other cell locked
+(``repair_antennas`` removes those nets' wires), global-routes the nets
+without wires alone and routes them in detail. A round needs a session that
+has run no global route: after one, ``repair_antennas`` left far more nets
+without wires than it repaired (1,882 routed for 208 over the ratio inside
+run 20's repair session), and the round fails when more than twice as many
+nets lose their wires as it repairs. The second repair pass runs on the
+extraction of the first rounds' output, since their reroute breaks timing and
+electrical limits: one round on run 20's final database took 209 nets over
+the ratio to 6, and sign-off then read 32 slew and 11 capacitance misses and
+setup -0.129 ns (run 21's record).
 
 Up to run 12 the post-route stage routed the whole design again after its
 repair. Run 12 showed the cost: sign-off read setup -1.458 ns against run

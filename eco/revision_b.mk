@@ -6,6 +6,7 @@
 REVISION_B_BUILD ?= build/revision_b
 REVISION_B_RESULTS = $(REVISION_B_BUILD)/results/ihp-sg13g2/coconut_btr/revision_b
 REVISION_B_LOGS = $(REVISION_B_BUILD)/logs/ihp-sg13g2/coconut_btr/revision_b
+REVISION_B_REPORTS = $(REVISION_B_BUILD)/reports/ihp-sg13g2/coconut_btr/revision_b
 REVISION_B_BASE ?= $(FLOW_RESULTS)/6_final.odb
 REVISION_B_SDC = constraints/coconut_btr_func_b.sdc
 REVISION_B_CONFIG = signoff/coconut_btr_b.toml
@@ -30,11 +31,23 @@ REVISION_B_SPEF ?= $(if $(wildcard $(BASE_SIGNOFF_OUT)/parasitics/slow_1p08V_125
 revision-b: $(REVISION_B_RESULTS)/6_final.gds
 
 # ECO on the routed base: pins, register, clock leaves, repairs and routing of the changed nets
-$(REVISION_B_RESULTS)/6_1_fill.odb: $(REVISION_B_BASE) eco/revision_b.tcl $(REVISION_B_SDC) constraints/coconut_btr_func.sdc
-	rm -f $@
+# Antenna rounds follow, each in a session of its own (flow/antenna.tcl), as in the base
+$(REVISION_B_RESULTS)/6_1_fill.odb: $(REVISION_B_BASE) eco/revision_b.tcl flow/antenna.tcl $(REVISION_B_SDC) constraints/coconut_btr_func.sdc
+	rm -f $@ $(REVISION_B_RESULTS)/6_0_revision_b.odb $(REVISION_B_RESULTS)/6_1_antenna_*.odb
+	mkdir -p $(REVISION_B_BUILD)/eco_scripts && cp eco/revision_b.tcl flow/antenna.tcl $(REVISION_B_BUILD)/eco_scripts/
 	REVISION_B_BASE=$(abspath $(REVISION_B_BASE)) REVISION_B_SDC=$(abspath $(REVISION_B_SDC)) \
 		REVISION_B_SPEF="$(REVISION_B_SPEF)" \
-		$(ORFS_B) run RUN_SCRIPT=$(CURDIR)/eco/revision_b.tcl RUN_LOG_NAME_STEM=6_0_revision_b
+		$(ORFS_B) run RUN_SCRIPT=$(abspath $(REVISION_B_BUILD))/eco_scripts/revision_b.tcl RUN_LOG_NAME_STEM=6_0_revision_b
+	cp $(REVISION_B_REPORTS)/revision_b_drc.rpt $(REVISION_B_REPORTS)/6_0_revision_b_drc.rpt
+	in=6_0_revision_b; \
+	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
+		out=6_1_antenna_$$round; \
+		$(ORFS_B) run RUN_SCRIPT=$(abspath $(REVISION_B_BUILD))/eco_scripts/antenna.tcl RUN_LOG_NAME_STEM=$$out \
+			ECO_INPUT=$$in ECO_OUTPUT=$$out ECO_INPUT_DRC=$(abspath $(REVISION_B_REPORTS))/$${in}_drc.rpt || exit 1; \
+		in=$$out; \
+		if [ "$$(cat $(REVISION_B_REPORTS)/$${out}_antennas.count)" = 0 ]; then break; fi; \
+	done; \
+	cp $(REVISION_B_RESULTS)/$$in.sdc $(REVISION_B_RESULTS)/6_1_fill.sdc && mv $(REVISION_B_RESULTS)/$$in.odb $@
 	test -f $@
 
 # Final database, netlist and GDS

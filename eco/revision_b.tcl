@@ -655,34 +655,9 @@ if {![design_is_routed -verbose]} {
   log_cmd detailed_route {*}$route_args
 }
 
-# Repair antennas as the base's post-route repair does (flow/eco.tcl): diodes against the
-# global routing stage's margin, whose nets repair_antennas leaves without wires, then a global
-# route of those nets alone and a detailed route. A plain detailed_route after repair_antennas
-# stopped with DRT-0352 (congested guides) on run 16's database.
-set rounds 0
-while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  set before_diodes {}
-  foreach inst [$block getInsts] {
-    lappend before_diodes [$inst getName]
-  }
-  set before_diodes [lsort $before_diodes]
-  log_cmd repair_antennas -diode_only -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-  # Legalize the new diodes alone
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $before_diodes [$inst getName]] >= 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  log_cmd detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
-  log_cmd detailed_route {*}$route_args
-  incr rounds
-}
+# Antennas: the rounds run afterwards in a session of their own, as in the base's post-route
+# repair (flow/antenna.tcl, from the Makefile). In a session that has run a global route, the
+# global route after repair_antennas took about 1,900 nets for some 200 over the ratio (run 20).
 check_antennas -report_file $::env(REPORTS_DIR)/revision_b_antennas.log
 
 # Fill and supplies
@@ -739,5 +714,5 @@ puts "Revision B: [llength $added] added, [llength $moved] moved, [llength $resi
 
 # Write the database and constraints before any extraction, which drops the router's
 # minimum-area patches
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_0_revision_b.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_revision_b.sdc

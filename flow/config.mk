@@ -145,8 +145,8 @@ export ECO_CAP_MARGIN = 10
 # on the rerouted database (run 19)
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.1
-# No antenna rounds: on run 20's rebuilt database three rounds took the nets over the ratio
-# from 208 to 13, but repair_antennas removes the wires of about 1,900 nets a round, and their
-# global route around the kept wires detoured them: the first pass's output read setup -1.043 ns
-# and 160 slew misses, against -0.218 ns and 50 before it. The antenna class stays open.
-export ECO_ANTENNA_ROUNDS = 0
+# Antenna rounds follow the repair passes, each in a session of its own (flow/antenna.tcl; the
+# Makefile's ANTENNA_ROUNDS). Inside the repair's session on run 20's rebuilt database three
+# rounds took the nets over the ratio from 208 to 13, but each round's global route took about
+# 1,900 nets and detoured them (setup -1.043 ns and 160 slew misses, against -0.218 ns and 50
+# before it).

@@ -338,20 +338,11 @@ eco_report "repaired, before legalization"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 eco_reroute repair $before $marker_nets
 
-# Antenna rounds: diodes where the routed wires break the ratio, then the same legalization
-# and reroute of the changed nets as the repair. On run 16's database, repair_antennas followed
-# by a plain detailed_route stopped with DRT-0352 (guides congested): the diodes' nets had no
-# global route of their own.
-set rounds 0
-while {[set eco_antennas [check_antennas]] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  incr rounds
-  puts "ECO antenna round $rounds: $eco_antennas nets over the ratio"
-  set before [eco_snapshot]
-  log_cmd repair_antennas -diode_only -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-  eco_reroute antenna$rounds $before
-}
+# Antenna rounds run in a session of their own after the repair passes (flow/antenna.tcl): in
+# this session, after the repair's global route, a global route after repair_antennas took
+# 1,882 nets for 208 over the ratio (run 20).
 set eco_antennas [check_antennas -report_file $::env(REPORTS_DIR)/${eco_out}_antennas.log]
-puts "ECO: nets over the antenna ratio after $rounds rounds: $eco_antennas"
+puts "ECO: nets over the antenna ratio: $eco_antennas"
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)

@@ -447,7 +447,12 @@ foreach round {1 2 3} {
 # The aim is the mean clock arrival of those registers less the lead. A clock pin whose port
 # reads nothing (the buffers' write ports) aims at the target less the lead. A net 100 um away
 # costs as much as 0.1 ns off the aim, since a long wire slows the clock edge at the pin.
-set sram_lead 0.25
+# The lead counts against the clock skew limit of 0.6 ns over every sink: on run 20's final
+# database (sign-off extraction, slow corner) the registers spread from 2.110 to 2.681 ns and
+# a lead of 0.25 ns put the first SRAM clock pins at 2.032 ns, 0.649 ns of skew, while the
+# worst read path (u_buffer_1_0 to u_buffers/captured[70]) kept 0.479 ns of setup slack. A
+# lead of 0.15 ns brings the SRAM pins to about the registers' earliest arrival.
+set sram_lead 0.15
 proc sram_capture_arrival {iterm} {
   set inst [$iterm getInst]
   set port [string index [[$iterm getMTerm] getName] 0]

@@ -202,6 +202,25 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $net
   }
+
+  # Take the port through a buffer at its pin, as the placer's port buffers do for every other
+  # input: the synthesized netlist leaves scan_in open, so the placer gave it none, and run 20's
+  # sign-off found scan_in[5] to scan_in[7] meeting a scan flop's SCD directly.
+  if {[llength [$net getITerms]]} {
+    utl::error FLW 924 "Scan: scan_in\[$index\] already drives [llength [$net getITerms]] pins."
+  }
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  set pin [$scan_in getBBox]
+  set core [$block getCoreArea]
+  set width [$buffer_master getWidth]
+  set height [$buffer_master getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $in_buffer setLocation $x $y
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_in_net_$index"]
+  [$in_buffer findITerm X] connect $net
   set position 0
   foreach flop $chain {
     [$flop findITerm SCD] connect $net
