@@ -19,6 +19,7 @@ FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/coconut_btr/base
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_LOGS = $(abspath $(FLOW_BUILD))/logs/ihp-sg13g2/coconut_btr/base
 FLOW_REPORTS = $(abspath $(FLOW_BUILD))/reports/ihp-sg13g2/coconut_btr/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(FLOW_RTL)"
@@ -99,49 +100,44 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Post-route repair in three passes, each followed by antenna rounds. Each repair pass extracts
-# its input in a session of its own, repairs on those wires read as files, and routes the nets
-# that it changed; the later passes also reroute the nets that the last detailed route left
-# with a marker, and a pass whose input misses nothing keeps it as it is. The third pass mends
-# what the second pass's new nets, timed without wire, still miss (run 21). Each antenna round (flow/antenna.tcl) runs in a session of its own that has run no
-# global route, until no net is over the ratio or ANTENNA_ROUNDS have run. The next repair
-# pass mends what the antenna rounds' reroute breaks: on run 20's final database one round
-# took the nets over the ratio from 209 to 6, and sign-off then read 32 slew and 11 capacitance
-# misses and setup -0.129 ns on the rerouted nets.
+# Post-route repair in passes, each followed by antenna rounds, until a pass finds nothing to
+# repair on its input or ECO_PASSES have run. Each repair pass extracts its input in a session of
+# its own, repairs on those wires read as files, and routes the nets that it changed; it also
+# reroutes the nets that the input's detailed route left with a marker, and keeps an input that
+# misses nothing as it is. Each antenna round (flow/antenna.tcl) runs in a session of its own
+# that has run no global route, until no net is over the ratio or ANTENNA_ROUNDS have run.
+# The next pass mends what the last pass's new nets (timed on an estimate, or without wire from
+# the second pass on: EST-0104) and the antenna rounds' reroutes break: on run 20's final
+# database one antenna round took the nets over the ratio from 209 to 6, and sign-off then read
+# 32 slew and 11 capacitance misses and setup -0.129 ns; in run 21 the passes' inputs read
+# setup -0.271, -0.478, -0.745 and -0.039 ns.
 # OpenROAD reads a script as it runs it, so each pass runs a copy: an edit during a run cut
 # a command in two (ECO_SCRIPTS).
 ECO_PASS = $(ORFS) NUM_CORES=$(ECO_CORES) run
+ECO_PASSES = 5
 ANTENNA_ROUNDS = 3
 ECO_SCRIPTS = $(abspath $(FLOW_BUILD))/eco_scripts
-# $(call antenna_rounds,INPUT,OUTPUT): antenna rounds from the database INPUT, the last one
-# copied to OUTPUT with its .sdc and detailed-route report
-define antenna_rounds
-	in=$(1); \
-	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
-		out=$(2)_r$$round; \
-		$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/antenna.tcl RUN_LOG_NAME_STEM=$$out ECO_INPUT=$$in \
-			ECO_OUTPUT=$$out ECO_INPUT_DRC=$(FLOW_REPORTS)/$${in}_drc.rpt || exit 1; \
-		in=$$out; \
-		if [ "$$(cat $(FLOW_REPORTS)/$${out}_antennas.count)" = 0 ]; then break; fi; \
-	done; \
-	cp $(FLOW_RESULTS)/$$in.sdc $(FLOW_RESULTS)/$(2).sdc && cp $(FLOW_REPORTS)/$${in}_drc.rpt $(FLOW_REPORTS)/$(2)_drc.rpt && \
-		cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/$(2).odb.tmp && mv $(FLOW_RESULTS)/$(2).odb.tmp $(FLOW_RESULTS)/$(2).odb
-endef
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
 	rm -f $@ $(FLOW_RESULTS)/5_4_eco_*.odb $(FLOW_RESULTS)/5_4_antenna_*.odb
 	mkdir -p $(ECO_SCRIPTS) && cp flow/extract.tcl flow/eco.tcl flow/antenna.tcl $(ECO_SCRIPTS)/
-	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_1 ECO_INPUT=5_route
-	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 ECO_INPUT=5_route ECO_ESTIMATE=1 \
-		ECO_OUTPUT=5_4_eco_1 ECO_INPUT_DRC=$(FLOW_REPORTS)/5_route_drc.rpt
-	$(call antenna_rounds,5_4_eco_1,5_4_antenna_1)
-	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_2 ECO_INPUT=5_4_antenna_1
-	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 ECO_INPUT=5_4_antenna_1 ECO_ESTIMATE=0 \
-		ECO_OUTPUT=5_4_eco_2 ECO_INPUT_DRC=$(FLOW_REPORTS)/5_4_antenna_1_drc.rpt
-	$(call antenna_rounds,5_4_eco_2,5_4_antenna_2)
-	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_3 ECO_INPUT=5_4_antenna_2
-	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_3 ECO_INPUT=5_4_antenna_2 ECO_ESTIMATE=0 \
-		ECO_OUTPUT=5_4_eco_3 ECO_INPUT_DRC=$(FLOW_REPORTS)/5_4_antenna_2_drc.rpt
-	$(call antenna_rounds,5_4_eco_3,5_4_eco)
+	in=5_route; \
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+		$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$pass ECO_INPUT=$$in || exit 1; \
+		$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$pass ECO_INPUT=$$in \
+			ECO_ESTIMATE=$$([ $$pass = 1 ] && echo 1 || echo 0) ECO_OUTPUT=5_4_eco_$$pass \
+			ECO_INPUT_DRC=$(FLOW_REPORTS)/$${in}_drc.rpt || exit 1; \
+		in=5_4_eco_$$pass; \
+		if grep -q "^ECO: nothing to repair" $(FLOW_LOGS)/5_4_eco_$$pass.log; then break; fi; \
+		for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
+			out=5_4_antenna_$${pass}_r$$round; \
+			$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/antenna.tcl RUN_LOG_NAME_STEM=$$out ECO_INPUT=$$in \
+				ECO_OUTPUT=$$out ECO_INPUT_DRC=$(FLOW_REPORTS)/$${in}_drc.rpt || exit 1; \
+			in=$$out; \
+			if [ "$$(cat $(FLOW_REPORTS)/$${out}_antennas.count)" = 0 ]; then break; fi; \
+		done; \
+	done; \
+	cp $(FLOW_RESULTS)/$$in.sdc $(FLOW_RESULTS)/5_4_eco.sdc && cp $(FLOW_REPORTS)/$${in}_drc.rpt $(FLOW_REPORTS)/5_4_eco_drc.rpt && \
+		cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_4_eco.odb.tmp && mv $(FLOW_RESULTS)/5_4_eco.odb.tmp $@
 	test -f $@
 
 # Final database, netlist, parasitics and GDS, from the repaired database

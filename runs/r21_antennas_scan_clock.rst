@@ -67,3 +67,74 @@ The rerouted nets come out longer and carry the diodes: the round breaks what
 the repair had closed. So each group of antenna rounds is followed by a repair
 pass: the post-route stage now runs repair pass 1, antenna rounds, repair pass
 2 on the extraction of their output, and antenna rounds again (``make eco``).
+
+Scan inputs and the SRAM clock lead
+-----------------------------------
+
+Run 20's sign-off found ``scan_in[5]`` to ``scan_in[7]`` meeting a scan
+flop's ``SCD`` with no buffer between (``port_buffers``). The placer's port
+buffers (``buffer_ports``) run before global placement, when the synthesized
+netlist still leaves the scan inputs open; the scan hooks connect them after
+global placement. On run 20's routed database every ``scan_in`` net drove a
+flop or a hold delay cell directly (``scan_in[0]`` and ``scan_in[8]`` through
+a ``dlygate4sd3_1`` that hold repair had added, which the check takes as a
+buffer). The stitching (``flow/post_global_place.tcl``) now puts a
+``sg13g2_buf_1`` at each ``scan_in`` pin and drives the chain from it.
+
+Run 20's own clock report failed on skew, 0.649 ns against 0.6: the
+registers spread from 2.110 to 2.681 ns, and the SRAM clock pins, which the
+tree hangs 0.25 ns ahead of the registers that capture their read data
+(useful skew for the read path), came as early as 2.032 ns. The worst read
+path (``u_buffer_1_0`` to ``u_buffers/captured[70]``) kept 0.479 ns of setup
+slack in a timing session on run 20's final database with sign-off's
+extraction, so the lead is now 0.15 ns.
+
+Run 21, placement to the routed database
+----------------------------------------
+
+``make route`` from run 20's floorplan (8 threads, 12 for detailed routing;
+the antenna probes above ran beside it on 4 to 8 threads):
+
+==============================  ============  ====================================================================
+stage                           elapsed       result
+==============================  ============  ====================================================================
+global placement                8 min 54 s    chains 1,568 to 1,569 flops (ring chain 79), within 0.06%
+resizing and detailed place     5 min 38 s    placed setup -0.02 ns, TNS -0.07 ns (run 20: -0.03 ns)
+clock tree                      2 min 11 s    sinks 1.885 to 2.239 ns on estimates, SRAM pins 1.904 to 2.121 ns;
+                                              +0.10 ns setup and hold; no clock net over 8 loads
+global routing                  7 min 7 s     -0.86 ns, TNS -242.2 ns; 719 diodes (594, 98, 22, 4, 1)
+detailed routing                53 min 36 s   0 violations (run 20: 37 min without the probes beside it)
+==============================  ============  ====================================================================
+
+The own clock report on the routed database with the flow's extraction
+(slow corner): 12,563 sinks from 2.157 to 2.688 ns, skew 0.531 ns (pass),
+insertion 2.688 ns (limit 2.7; run 20's routed database read 2.680 ns the same
+way, and 2.681 ns at sign-off). The earliest SRAM clock pin came at 2.250 ns.
+The latest sinks are writer registers behind ``u_writer/g_buffer[2]``'s
+search clock gate, whose branch spans about 500 um.
+
+Post-route stage
+----------------
+
+============================  ===========  ==================================================================================
+step                          end          result (flow extraction, slow corner, before the step's own changes)
+============================  ===========  ==================================================================================
+repair pass 1                 12 min 30 s  in: setup -0.271 ns, hold +0.019 ns, 62 slew, 63 capacitance, 181 antenna nets;
+                                           408 cells added, 42 resized, 51 mending buffers, 550 nets rerouted, 186 antenna nets after
+antenna rounds 1, 2           11 min 30 s  186 -> 7 nets (309 diodes), 7 -> 0 (9 diodes); detailed routes to 0 violations
+repair pass 2                 7 min        in: setup -0.478 ns, hold +0.049 ns, 35 slew, 16 capacitance; 67 added, 16 resized,
+                                           9 mending buffers, 125 nets rerouted; 7 antenna nets after
+antenna rounds 1, 2           10 min       7 -> 1 (14 diodes), 1 -> 0 (4 diodes)
+repair pass 3                 about 8 min  in: setup -0.745 ns, hold +0.097 ns, 0 slew, 6 capacitance; 8 added, 3 resized,
+                                           18 nets rerouted; 2 antenna nets after
+antenna round 1               about 5 min  2 -> 0 (3 diodes)
+============================  ===========  ==================================================================================
+
+Each pass's own figure after its repair read +0.04 to +0.10 ns, on the
+placement estimate of its new nets (pass 1) or on no wire for them (passes 2
+and 3, EST-0104); the extraction of its output read -0.48 and -0.75 ns. The
+rerouted nets come out longer than their estimate, as in runs 18 to 20.
+Pass 3 was run from its commands in the Makefile (``make -n eco``) on the
+output of the second rounds, which the make run had written as ``5_4_eco``
+before pass 3 was added; its files were renamed to the names that the
+Makefile gives them.
