@@ -8,19 +8,18 @@ delivers indexed symbols to the demapper over valid/ready on the east edge. A
 129-bit spectrum-monitor bus passes through the block on the same clock, and
 configuration arrives over a byte-wide register ring on its own asynchronous
 clock ``ring_clk``. The block is one flat level, ``coconut_btr``, on IHP
-SG13G2, with 78,156 cell instances besides fill (run 20, 759 antenna diodes among them) and nine SRAM
-macros.
+SG13G2, with 77,958 cell instances besides fill (run 21, 1,058 antenna diodes among them) and nine
+SRAM macros.
 
 The behaviour at the ports is defined in the Coconut-BTR interface and the
 Coconut-BTR specification, and these notes add what the chip has to provide.
 Figures are marked with the run that
-measured them. Run 20 is the latest whole run (rebuild from a clean checkout
-on the 2,895 x 1,930 um die, routed database, GDS, a whole sign-off run of
-each revision and the hand-off views), and neither revision is signed off:
-sign-off leaves 209 nets over the antenna ratio (221 in revision B), one pin
-over the slew limit, three over the capacitance limit and three scan inputs
-without a port buffer; setup (+0.115 ns) and hold (+0.098 ns) are met. The
-README lists every open item. Figures marked run 12 are from the earlier
+measured them. Run 21 is the latest whole run (rebuild from placement on the
+2,895 x 1,930 um die, routed database, GDS and a whole sign-off run), and
+neither revision is signed off: sign-off leaves one pin over the capacitance
+limit (321.7 fF against 300 fF); setup (+0.074 ns) and hold (+0.100 ns) are
+met, and no net is over the antenna ratio. The README lists every open item
+and revision B's state. Figures marked run 12 are from the earlier
 2,835 x 1,890 um die and have not been measured again.
 
 Revisions
@@ -146,19 +145,19 @@ ring_clk    50 ns (20 MHz)            40 ns           79 sinks
 
 The insertion delay counts from the clock pin to each sink, the SRAM clock
 pins included, with late arrivals and the 5% derate, on the final database
-of run 20 with its sign-off run's extraction (revision B's tree is the same).
+of run 21 with its sign-off run's extraction (revision B's tree is the same).
 The limits apply at the slow corner: skew 0.6 ns and insertion delay 2.7 ns.
-Run 20 meets insertion delay by 0.019 ns and misses skew by 0.049 ns (the
-earliest sinks are SRAM clock pins).
+Run 21 meets skew by 0.071 ns and insertion delay by 0.045 ns. The SRAM clock
+pins are hung 0.15 ns ahead of the registers that capture their read data.
 
 ==========  ======  =========  =========  =========  =========  ===================
 clock       corner  earliest   mean       latest     skew       SRAM clock pins
-            run 20
+            run 21
 ==========  ======  =========  =========  =========  =========  ===================
-clk         slow    2.032 ns   2.367 ns   2.681 ns   0.649 ns   2.032 to 2.399 ns
-clk         fast    0.937 ns   1.088 ns   1.300 ns   0.363 ns   0.937 to 1.100 ns
-ring_clk    slow    0.563 ns   0.588 ns   0.610 ns   0.047 ns
-ring_clk    fast    0.222 ns   0.244 ns   0.260 ns   0.038 ns
+clk         slow    2.126 ns   2.378 ns   2.655 ns   0.529 ns   2.226 to 2.633 ns
+clk         fast    0.980 ns   1.101 ns   1.279 ns   0.299 ns   1.007 to 1.243 ns
+ring_clk    slow    0.572 ns   0.596 ns   0.617 ns   0.045 ns
+ring_clk    fast    0.225 ns   0.245 ns   0.262 ns   0.038 ns
 ==========  ======  =========  =========  =========  =========  ===================
 
 The port budgets count from the mean arrival that sign-off measures, midway
@@ -365,10 +364,9 @@ scan-chain file and no test patterns are handed over.
 What was not checked
 --------------------
 
-* The block is not signed off. Run 12 misses setup, hold, slew and
-  capacitance, clock skew and insertion delay, the router's own check and the
-  kit's DRC deck (four M2.b markers). The kit's extra DRC rules and density
-  were not run.
+* The block is not signed off. Run 21's sign-off leaves one capacitance pin
+  over its limit (the README's pending list). The kit's extra DRC rules and
+  density were not run.
 * Revision B's views are not built yet, and none of its figures are measured.
 * The timing views cover the func mode only. Their measured optimism is given
   above. Flat timing of a chip with this block was not run.

@@ -402,13 +402,23 @@ global route of the changed nets may end a few tracks over capacity beside
 the routed wires, which the detailed router resolves (run 18: 3 tracks; 419
 nets routed in 9 minutes to one violation). Nets with a marker in the input's
 detailed-route report are routed again too, and fill follows. The stage runs
-two such passes, the second on the extraction of the first's output (run 20:
-644 and 61 nets rerouted, 9 and 8 minutes of detailed route to 0 violations,
-sign-off setup +0.115 ns and hold +0.098 ns). On the first pass's output the
-placement estimate stops ``repair_design`` with EST-0104, so the second pass
-times its new nets without wire; two capacitance misses that sign-off found
-sit on such nets. Where the extracted database misses nothing, antennas
+such passes, each on the extraction of the last one's output after its
+antenna rounds, until a pass finds nothing to repair, at most five. On the
+first pass's output the placement estimate stops ``repair_design`` with
+EST-0104, so the later passes time their new nets without wire. Each pass's
+own figure after its repair read +0.04 to +0.10 ns, and the extraction of its
+output read less: run 21's passes read -0.271, -0.478, -0.745, -0.039 and
++0.052 ns on their inputs (550, 125, 18, 12 and 7 nets rerouted), and sign-off
+then +0.074 ns. Where the extracted database misses nothing, antennas
 included, a pass keeps it as it is.
+
+One weakness stays: for a driver over its capacitance limit the mending step
+puts a buf_8 beside the driver, which does not split a net whose wire alone
+exceeds the limit, and the next pass's ``repair_design`` puts a buf_1 beside
+that buffer to drive the same wire. In run 21 one net of about 1,000 um from
+the east mouth of channel B met that in passes 3 to 5 and is sign-off's one
+capacitance miss (321.7 fF). A repeater at the middle of the routed wire is
+the cure.
 
 Each repair pass is followed by antenna rounds (``flow/antenna.tcl``), one
 round a session, until no net is over the ratio or three rounds have run: the

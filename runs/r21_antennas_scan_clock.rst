@@ -138,3 +138,128 @@ Pass 3 was run from its commands in the Makefile (``make -n eco``) on the
 output of the second rounds, which the make run had written as ``5_4_eco``
 before pass 3 was added; its files were renamed to the names that the
 Makefile gives them.
+
+The first sign-off run of pass 3's output (``make final``, ``signoff run -j
+12``, stopped after LVS once its figures were read) passed antenna (0 nets;
+the pending row had to go), routing, LVS, equiv, rtl, clocks, IR drop and
+power, with the scan inputs' port buffers in place, and read::
+
+  FAIL  antenna      fail pending/*: nothing fails under the pending row coconut_btr:antenna: remove the row
+  OPEN  electrical   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_buffers/u_buffer_3_1/u_macro/A_ADDR[1] 0.7594 ns (at most 0.5952)
+                     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire54603/X 326.5 fF (at most 300)
+  FAIL  slack        fail setup/func/slow_1p08V_125C: -0.039386 ns (at least 0), u_writer/grant[1]$_DFF_PN0_/Q
+                     to u_writer/write_enable[5]$_DFF_PN0_/D; 1 of 25878 endpoints miss
+
+The flow's extraction of the same database read the same three misses
+(-0.039 ns, 1 slew, 1 capacitance pin). So the stage now runs passes until one
+finds nothing to repair, at most five. Passes 4 and 5 ran from the Makefile's
+commands on the third pass's rounds' output:
+
+============================  ===========  ==================================================================================
+step                          end          result (flow extraction, slow corner, before the step's own changes)
+============================  ===========  ==================================================================================
+repair pass 4                 about 9 min  in: setup -0.039 ns, hold +0.100 ns, 1 slew, 1 capacitance; 3 added, 3 resized,
+                                           12 nets rerouted
+antenna round 1               about 5 min  0 nets over the ratio
+repair pass 5                 about 9 min  in: setup +0.052 ns, hold +0.100 ns, 0 slew, 1 capacitance (wire54607/X 319 fF);
+                                           2 added, 1 resized, 7 nets rerouted
+antenna round 1               about 2 min  0 nets over the ratio
+============================  ===========  ==================================================================================
+
+The capacitance miss that passes 3 to 5 keep meeting is one net of about
+1,000 um, from the east mouth of channel B (x 2,200 um, y 700 um) to
+``u_buffers/u_buffer_1_0/wire49875`` and three diodes at x 1,190 um. Its wire
+alone exceeds 300 fF. The mending step puts a buf_8 beside a driver over its
+capacitance limit, which does not split a wire-dominated net, and the next
+pass's ``repair_design`` then puts a buf_1 (``wire5460x``) beside that buf_8
+to drive the same wire: each pass moves the miss one cell along. The cure is a
+repeater at the middle of the routed wire; it is not in this run.
+
+Final stage and sign-off
+------------------------
+
+``make final`` (5 min) on the fifth pass's rounds' output, then ``make
+signoff-run SIGNOFF_ARGS="-j 12 --record"`` (24 min)::
+
+  FAIL  antenna      1 of 2 items passed, 237 s
+        fail pending/*: nothing fails under the pending row coconut_btr:antenna: remove the row
+  OPEN  electrical   17 of 19 items passed, 356 s
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire54608/X 321.7 fF (at most 300)
+        fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst wire54608/X 321.7 fF (at most 300)
+  PASS  routing      6 of 6 items passed, 637 s
+  PASS  lvs          11 of 11 items passed, 1091 s
+  PASS  drc          3 of 3 items passed, 1388 s
+  figures: ... cell_area_um2=1.5913e+06 wire_length_um=6.97e+06 power_mw=90.821 period_ns=8.68
+  setup_slack_ns=0.073748 hold_slack_ns=0.10006 ...
+  SIGNOFF FAIL coconut_btr (not signed off): 27 passed; failed: antenna; open: electrical
+
+Every other check passed: slack in both modes and all three corners, port
+buffers, clocks, IR drop, power, grid, corners, parasitics, the constraint
+checks, crossings, rtl, equiv, structure, gate-level simulation, bench,
+coverage, mutants, size, placement, macros and the outline goals. The antenna
+row of ``signoff/pending`` was removed and the electrical row rewritten to the
+one capacitance pin, and the run was repeated on the same database (``-j 8
+--record``, beside revision B's ECO): that second run is the recorded one
+(``runs/signoff.csv``).
+
+The worst setup path (+0.074 ns, functional mode, slow corner) runs in the
+writer, from ``u_writer/grant[0]`` to ``u_writer/write_enable[5]``, through
+six buf_1 and one buf_2 fanout repeaters; the worst hold path (+0.100 ns, fast
+corner) is ``u_loop/sel_position[6]`` to ``u_loop/s0_mu[6]``, the hold
+repair's margin. Both are excerpted in ``runs/r21_paths.txt``.
+
+Own checks on the final database
+--------------------------------
+
+============================  =====================================================================
+check                         result
+============================  =====================================================================
+clock report (sign-off's      PASS: clk 12,563 sinks from 2.126 to 2.655 ns at the slow corner, skew
+extraction)                   0.529 ns, insertion 2.655 ns, SRAM clock pins 2.226 to 2.633 ns; fast
+                              corner 0.980 to 1.279 ns; fanout at most 8; ring_clk skew 0.045 ns
+layout check                  PASS: cells 1.585 mm2, macros 1.255 mm2, core 5.477 mm2, utilization 51.9%
+scan flush                    PASS, nine chains
+four-state reset              PASS
+============================  =====================================================================
+
+Before and after
+----------------
+
+====================================  ========================  ========================
+item (sign-off unless said)           run 20                    run 21
+====================================  ========================  ========================
+setup, hold                           +0.115, +0.098 ns         +0.074, +0.100 ns
+slew pins over, slow corner           1                         0
+capacitance pins over, slow corner    3                         1
+scan inputs without a port buffer     3                         0
+nets over the antenna ratio           209                       0
+clock skew / insertion (own report)   0.649 / 2.681 ns          0.529 / 2.655 ns
+utilization (own layout check)        52.0%                     51.9%
+power                                 91.2 mW                   90.8 mW
+antenna diodes                        759                       1,058
+post-route stage                      2 passes, 27 min          5 passes with rounds, about 78 min
+====================================  ========================  ========================
+
+Review findings
+---------------
+
+1. Estimates against routed: still open. Global route -0.86 ns against the
+   routed database's -0.271 ns (flow extraction), 0.59 ns pessimistic; 62
+   slew and 63 capacitance pins before any post-route change.
+2. Channels: routed clean; the last capacitance miss is a 1,000 um net from
+   the east mouth of channel B across the south of the macro block.
+3. Writer hotspot: the worst setup path (+0.074 ns) and the latest clock sinks
+   are in the writer; met.
+4. Post-route repair: fixed for timing and antennas (passes until clean, each
+   followed by antenna rounds in sessions of their own); one capacitance pin
+   left by the mending step's weakness described above.
+5. ``scan_en``: fixed (runs 13 to 15).
+6. Clock tree: skew 0.529 ns (margin 0.071 ns) and insertion 2.655 ns (margin
+   0.045 ns) pass the limits but not the margins of 0.1 and 0.15 ns aimed at;
+   every clock net within fanout 8. Per sink, the routed arrivals were 0.18 to
+   0.54 ns later than the tree step's estimate (run 20's databases), most of
+   it gathered on the long trunk nets from the centre to the west quadrants
+   (``clock_trunk_net_2``: 0.49 pF, 1,863 ohm in sign-off's extraction).
+7. Timing-driven placement: on.
+8. Hold at SRAM inputs: met (+0.100 ns at sign-off, the hold repair's margin).
+9. Region balance: fixed (run 15).

@@ -189,3 +189,17 @@ than the base), its pin order holds the 129 ``mon_out`` pins, and the netlist
 sessions read setup +0.115 ns and hold +0.098 ns, as its sign-off run. Its
 list of changed instances (``changed_instances.csv``) holds 1 added and 258
 moved instances, as the ECO's own list.
+
+On run 21's database
+--------------------
+
+``make -j2 handoff`` and ``make handoff-check`` ran on run 21's final
+database with the parasitics of its sign-off run and the committed
+constraints, into ``build/handoff/base`` (694 MB), beside revision B's ECO
+and a sign-off run; both ended with exit 0. What was loaded, as on run 20: the
+LEF abstract and both netlists in OpenROAD (77,967 instances: 76,900 cells,
+1,058 antenna diodes, 9 SRAMs; 362 ports), the netlist with each corner's
+SPEF and each mode's standalone SDC in OpenSTA (six sessions, one corner
+each), and each corner's Liberty model in a top-level session of its own. The
+netlist sessions repeat sign-off's figures: setup +0.074 ns (functional mode,
+slow corner) and hold +0.100 ns (both modes, fast corner).

@@ -12,9 +12,9 @@ on its own clock. The block is built flat, as one level.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed design of run 20 (files of commit 01ce404), drawn from its GDS by
-`flow/routed_picture.py` (top-level routing, grid and pins; cell interiors
-left out) on the 2,895 x 1,930 um die: the eight buffer SRAMs in two
+The routed design of run 21 (stage inputs as commit e71c493), drawn from its
+GDS by `flow/routed_picture.py` (top-level routing, grid and pins; cell
+interiors left out) on the 2,895 x 1,930 um die: the eight buffer SRAMs in two
 face-to-face row pairs around channels A and B with a spine of 160 um between
 the macro columns, the slot-table SRAM in the south band, the matched filter
 and writer in the west column, the preamble search in the north band, the
@@ -23,50 +23,56 @@ placed picture with the units coloured is `doc/images/placed.png` (run 15).
 
 ## Status
 
-Neither revision is signed off. Run 20 is the first whole `signoff run` of a
-clean rebuild of the new outline: built from an empty `build/` on a new
-machine, with stage inputs equal to those of commit 01ce404 (the stages ran at
-66af273, b11406a and 01ce404, and the second repair pass alone at 01ce404).
-The recorded run (`runs/signoff.csv`) is the second sign-off run of that
-database, with the pending rows of the first. It ends with
-**SIGNOFF FAIL / OPEN** on two classes only:
+Neither revision is signed off. Run 21 rebuilt the design from placement with
+the stage inputs of commit e71c493 (synthesis and floorplan as run 20) and
+ran a whole `signoff run`. The recorded run (`runs/signoff.csv`) ends with
+**SIGNOFF OPEN** on one pin:
 
-- antennas (open, pending): 209 nets over the antenna ratio, worst
-  `desc_rot_q[90]` on Metal3 at a writer register's scan input (ratio 620
-  against 200);
-- electrical (pending): 1 pin over the slew limit (2.543 against 2.507 ns) and
-  3 over the capacitance limit (worst 394 fF against 300 fF), and three scan
-  inputs (`scan_in[5]` to `scan_in[7]`) without an input buffer.
+- electrical (pending): one pin over the capacitance limit at the slow corner,
+  `wire54608/X` at 321.7 fF against 300 fF, on a net of about 1,000 um whose
+  wire alone exceeds the limit. The post-route repair's mending buffer goes
+  beside the driver, which does not split such a net, and the next pass's
+  repair puts a weak repeater beside that buffer again; a repeater at the
+  middle of the routed wire is the cure, not yet run.
 
-Everything else passes in that run: setup +0.115 ns and hold +0.098 ns over
-both modes and all three corners, clocks, routing (the router's check of the
-technology rules, no open or short), the kit's DRC deck, LVS, IR drop, power
-(91.2 mW), grid, corners, parasitics, constraints, crossings, rtl, equiv,
-structure, gate-level simulation, mutants, coverage, size (62,027 synthesized
-cells), placement, macros and the outline goals (5.587 mm2, aspect 1.50).
-Run 20's record is `runs/r20_rebuild_eco.rst`; the worst paths are excerpted
-in `runs/r20_paths.txt`.
+Everything else passes in that run: setup +0.074 ns and hold +0.100 ns over
+both modes and all three corners, antennas (none over the ratio), port
+buffers, clocks, routing (the router's check of the technology rules, no open
+or short), the kit's DRC deck, LVS, IR drop, power (90.8 mW), grid, corners,
+parasitics, constraints, crossings, rtl, equiv, structure, gate-level
+simulation, mutants, coverage, size (62,027 synthesized cells), placement,
+macros and the outline goals (5.587 mm2, aspect 1.50). The own checks pass on
+the final database: clock report (skew 0.529 ns, insertion delay 2.655 ns at
+the slow corner on sign-off's extraction, fanout at most 8), layout check
+(utilization 51.9%), scan flush and four-state reset. Run 21's record is
+`runs/r21_antennas_scan_clock.rst`; the worst paths are excerpted in
+`runs/r21_paths.txt`.
 
-Revision B, the ECO on run 20's routed database (`runs/rb_revision_b.rst`),
-ends the same way, SIGNOFF OPEN in its recorded run: it passes frozen (clock tree, logic, outline
-and pin order kept), equiv, rtl, routing, DRC, LVS and slack, with 0.33% of
-the instances added or moved, and leaves the base's antenna and electrical
-misses open (221 antenna nets).
+Revision B's recorded figures (rows `coconut_btr_b` of `runs/signoff.csv`)
+are still those of its ECO on run 20's base (`runs/rb_revision_b.rst`):
+SIGNOFF OPEN with frozen, equiv, rtl, routing, DRC, LVS and slack passing,
+0.33% of the instances added or moved, and run 20's antenna and electrical
+misses open. Its ECO on run 21's base is not recorded yet.
 
-How run 20 got there (commits 75a43ef, b11406a, 01ce404):
+How run 21 got there (commits 3a633a1 and e71c493):
 
-- The rebuild to the routed database took 65 minutes (routing stage 37
-  minutes, 0 violations) and repeated run 17's database.
-- Sign-off's own extraction of that routed database read setup -0.218 ns, the
-  same as the flow's extraction (-0.218 ns); the global-route estimate read
-  -1.03 ns.
-- The post-route repair now runs two passes, each from its own extraction,
-  reroutes only the nets it changes, and adds a buffer where `repair_design`
-  leaves a slew or capacitance miss on a long routed net (it plans on the wire
-  estimate, which these nets exceed).
-- Antenna rounds inside the repair converged (208 to 13 nets in three
-  rounds) but each round rerouted about 1,900 nets and cost 0.8 ns of setup,
-  so they are off and the antenna class is open.
+- Antennas at their cause: on the global route, the gates of 200 of the 259
+  routed pin and layer pairs over the ratio were protected by their driver's
+  diffusion at that layer; the detailed router joins them to their driver only
+  on a higher layer. No margin at global routing reaches them, so the
+  post-route stage repairs them in antenna rounds, one round a session with
+  every other cell locked (186 to 7 to 0 nets after the first repair pass).
+- A round inside a session that has run a global route rerouted about 1,900
+  nets (run 20); in a session of its own it reroutes only the nets it repairs.
+- The reroutes of repair and antenna rounds break some timing each time, so
+  the post-route stage runs repair passes, each followed by antenna rounds,
+  until a pass finds nothing to repair (at most five; run 21's passes read
+  -0.271, -0.478, -0.745, -0.039 and +0.052 ns on their inputs).
+- The scan stitching puts a buffer at each `scan_in` pin (sign-off's port
+  buffer check had found three scan inputs meeting a flop directly).
+- The SRAM clock pins lead the registers that capture their read data by
+  0.15 ns instead of 0.25 ns: run 20's skew of 0.649 ns came from that lead,
+  while the worst read path kept 0.479 ns of slack.
 
 What changed, and what each change gained (records in `runs/`):
 
@@ -86,42 +92,44 @@ What changed, and what each change gained (records in `runs/`):
 | antenna repair at global routing with diodes only | 198 nets over the ratio after the detailed route instead of 225, with 759 diodes | 17 |
 | post-route repair in two passes, each from its own extraction; buffers where `repair_design` leaves a miss on a long routed net; nets with router markers rerouted | from the routed database's -0.218 ns, 50 slew and 65 capacitance pins to sign-off's +0.115 ns and 1 slew and 3 capacitance pins | 20 |
 | antenna rounds inside the post-route repair, with the repair's reroute | 208 to 13 nets in three rounds, but setup -0.218 to -1.043 ns and 160 slew pins: off again | 20 |
+| antenna rounds in sessions of their own, every other cell locked, after each repair pass | 181 nets over the ratio on the routed database to none at sign-off; a round reroutes only the nets it repairs | 21 |
+| repair passes until one finds nothing to repair (at most five) | from the routed database's -0.271 ns, 62 slew and 63 capacitance pins to sign-off's +0.074 ns, 0 slew pins and 1 capacitance pin | 21 |
+| buffer at each `scan_in` pin in the scan stitching | port buffer check passes | 21 |
+| SRAM clock lead 0.15 ns instead of 0.25 ns | clock skew 0.649 to 0.529 ns, insertion 2.681 to 2.655 ns (own clock report, sign-off's extraction) | 21 |
 
-Targets against run 20's figures (sign-off run of run 20's database, files as
-commit 01ce404), and what stays open:
+Targets against run 21's figures (sign-off run of run 21's database, stage
+inputs as commit e71c493), and what stays open:
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole `signoff run` | SIGNOFF PASS | FAIL / OPEN on antenna and electrical only | 20 | open |
-| setup slack, every mode and corner | 0 | +0.115 ns | 20 | closed |
-| hold slack, every mode and corner | 0 | +0.098 ns | 20 | closed |
-| slew, capacitance, port buffers | none over | 1 slew pin, 3 capacitance pins, 3 scan inputs without a buffer | 20 | open (pending) |
-| antenna ratio | none over | 209 nets | 20 | open (pending) |
-| routing, DRC deck, LVS | clean | pass | 20 | closed |
-| clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 20 | closed |
-| IR drop, power | 3%; reported | pass; 91.2 mW | 20 | closed |
-| outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 20 | closed |
-| utilization at the end (own layout check) | 52% within one point | 52.0% (cells 1.594 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 20 | closed |
-| clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.649 / 2.681 ns (earliest sink an SRAM clock pin at 2.032 ns, latest a writer register at 2.681 ns); fanout at most 8 | 20 | open (skew) |
-| scan flush, four-state reset (own checks, final netlist) | pass | pass | 20 | closed |
-| global-route estimate against the routed slack | within about 0.15 ns | -1.03 ns against -0.218 ns (0.81 ns pessimistic) | 20 | open |
-| rebuild time, clean checkout to sign-off run | under 2 hours | about 2 hours (route 65 min, repair 27 min, final 5 min, sign-off 22 min on 12 threads) | 20 | at the aim |
-| revision B | SIGNOFF PASS, at most 4% changed | ECO on run 20's database: 1 added and 258 moved instances (0.33%), `mon_out` on the north edge's eastern half, 121 registers on other clock leaves; sign-off: frozen, equiv, rtl, routing, DRC, LVS and slack pass, antennas (221 nets) and the base's electrical misses open | rb on 20 | open |
-| hand-off views | built and loaded | base: built and loaded on run 20's database (netlist, SPEF and standalone SDC repeat sign-off's +0.115 / +0.098 ns); revision B: the same, with its list of changed instances | rh on 20 | closed for both revisions on run 20 |
+| whole `signoff run` | SIGNOFF PASS | OPEN on one capacitance pin | 21 | open |
+| setup slack, every mode and corner | 0 | +0.074 ns | 21 | closed |
+| hold slack, every mode and corner | 0 | +0.100 ns | 21 | closed |
+| slew, capacitance, port buffers | none over | 0 slew pins, 1 capacitance pin (321.7 fF against 300 fF), port buffers pass | 21 | open (pending) |
+| antenna ratio | none over | none over | 21 | closed |
+| routing, DRC deck, LVS | clean | pass | 21 | closed |
+| clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 21 | closed |
+| IR drop, power | 3%; reported | pass; 90.8 mW | 21 | closed |
+| outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 21 | closed |
+| utilization at the end (own layout check) | 52% within one point | 51.9% (cells 1.585 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 21 | closed |
+| clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.529 / 2.655 ns (earliest sink 2.126 ns, latest a writer register at 2.655 ns); fanout at most 8 | 21 | closed (margins 0.071 and 0.045 ns, under the 0.1 and 0.15 ns aimed at) |
+| scan flush, four-state reset (own checks, final netlist) | pass | pass | 21 | closed |
+| global-route estimate against the routed slack | within about 0.15 ns | -0.86 ns against -0.271 ns (flow extraction of the routed database; 0.59 ns pessimistic) | 21 | open |
+| rebuild time, clean checkout to sign-off run | under 2 hours | about 3 hours (placement to routed database 78 min with probes beside it, 65 min from a clean build in run 20; five repair passes with their antenna rounds about 78 min; final 5 min; sign-off 24 min on 12 threads) | 21 | open |
+| revision B | SIGNOFF PASS, at most 4% changed | on run 20's base: 1 added and 258 moved instances (0.33%); frozen, equiv, rtl, routing, DRC, LVS and slack pass, run 20's antennas (221 nets) and electrical misses open | rb on 20 | open |
+| hand-off views | built and loaded | base: built and loaded on run 21's database (netlist, SPEF and standalone SDC repeat sign-off's +0.074 / +0.100 ns); revision B: on run 20's database | rh on 21 and 20 | base closed on run 21 |
 
-Also passed in run 20's sign-off run: the testbench (design, bench), throughput
+Also passed in run 21's sign-off run: the testbench (design, bench), throughput
 (4,093 and 4,142 cycles against 4,096 and 4,200), mutants, coverage, the size
 check, constraints (sdc, constrained, exceptions), crossings, structure, the
 rtl check (335 of 40,881 compare points rest on 20,000 random cycles) and
-equiv on run 20's netlist, and gate-level simulation.
+equiv on run 21's netlist, and gate-level simulation.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 0b098f8 in
-17 min 40 s, beside revision B's ECO on 6 threads (and at bcb4ba9 in 17 min 34
-s, beside a sign-off run on 12 threads). At commit e1c9344 it passed:
-lock N/A beside a fresh clone, design, bench, coverage, mutants, the early
-sign-off of the placed database and the layout check. It took 21 min 28 s
-beside a detailed route on 12 threads, over the 20-minute aim; at fa54817, on a
-less loaded machine, it took 14 min 53 s.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit e71c493 in
+20 min 39 s, beside the post-route repair's fourth and fifth passes on 12
+threads: 39 s over the 20-minute aim under that load. It passed at 0b098f8 in
+17 min 40 s beside revision B's ECO on 6 threads, and at fa54817, on a less
+loaded machine, in 14 min 53 s.
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
 the first synthesis held far more cells than the planned 31,000 at every
@@ -154,9 +162,11 @@ its ECO on the routed base database, its own sign-off run
 
 On 8 threads (12 for detailed routing and the post-route repair), run 20 took
 65 minutes from a clean `build/` to the routed database (placement 16
-minutes, clock tree 3, global routing 7, detailed routing 37), about 27
-minutes for the two post-route repair passes, 5 for the final stage, 22 for
-the sign-off run (`-j 12`) and about 3 for the own checks.
+minutes, clock tree 3, global routing 7, detailed routing 37). Run 21 took
+78 minutes from placement (detailed routing 54 minutes, with probes on 4 to 8
+threads beside it), about 78 minutes for five repair passes and their antenna
+rounds (passes of 7 to 13 minutes, rounds of about 5), 5 for the final stage,
+24 for the sign-off run (`-j 12`) and about 3 for the own checks.
 Other targets:
 
 | target | what it does |
