@@ -367,7 +367,9 @@ What was not checked
 * The block is not signed off. Run 21's sign-off leaves one capacitance pin
   over its limit (the README's pending list). The kit's extra DRC rules and
   density were not run.
-* Revision B's views are not built yet, and none of its figures are measured.
+* Revision B's views were built and loaded once on run 21's base (the run
+  record Hand-off views on run 12's database, last section); they were not
+  used in a chip-level run.
 * The timing views cover the func mode only. Their measured optimism is given
   above. Flat timing of a chip with this block was not run.
 * The netlist with supply pins links in OpenROAD, with a warning for every

@@ -184,7 +184,51 @@ row for revision B yet). ``signoff/pending`` then got revision B's two rows,
 and the second run with ``--record`` (21 minutes) is the recorded one::
 
   SIGNOFF OPEN coconut_btr_b (not signed off): 28 passed; open: antenna, electrical;
-  not applicable: rebuilt, levels, faults, record The own checks on
-revision B's final database: layout check with revision B's pin rule pass,
+  not applicable: rebuilt, levels, faults, record
+
+The own checks on revision B's final database: layout check with revision B's pin rule pass,
 scan flush pass, four-state pass, clock report as the base's (skew 0.649 ns
 against 0.6 ns, insertion 2.681 ns: the ECO changes no clock buffer).
+
+On run 21's routed database
+---------------------------
+
+``make revision-b`` (6 threads) on run 21's final database with the
+parasitics of its sign-off run, then the antenna rounds in sessions of their
+own (``flow/antenna.tcl``, as in the base's post-route stage) and the final
+stage, 45 minutes in all (ECO 30 min, of which detailed routing 17 min to 0
+violations and the second route of the nets left without wires 9 min; one
+antenna round 10 min; final 5 min). The ECO moved the 129 ``mon_out`` pins to
+the north edge on Metal2 from x 2,566.56 to 2,873.76 um, joined 120 of the
+121 moved pass-through registers to other clock leaves (every leaf at most 8
+loads), repaired 1 hold endpoint, and removed the wires of 515 changed nets.
+After its detailed route two new nets (``net54605`` and ``net54606``, of the
+repair's two buf_8) had no wires, as in the ECO on run 20's base, and the
+second route took them. Its list of changes::
+
+  # 2 added, 258 moved, 0 resized, 0 removed of 76909 base instances (fill, taps and
+  antenna diodes left out): 0.34% added or moved
+
+The rerouted nets left 13 over the antenna ratio; one round (13 diodes) took
+them to 0.
+
+Revision B's sign-off run (``make signoff-run-b SIGNOFF_B_ARGS="-j 12
+--record"``, 24 minutes; its antenna row had been removed from
+``signoff/pending`` and its electrical row rewritten to the base's one miss
+before the run) is the recorded one::
+
+  OPEN  electrical   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire54608/X 321.7 fF (at most 300)
+  figures: ... cell_area_um2=1.5914e+06 wire_length_um=7.0247e+06 power_mw=91.262 period_ns=8.68
+  setup_slack_ns=0.073748 hold_slack_ns=0.091233 ... changed_cells_pct=0.33345
+  SIGNOFF OPEN coconut_btr_b (not signed off): 29 passed; open: electrical;
+  not applicable: rebuilt, levels, faults, record
+
+Passed: frozen (clock tree, logic, outline, pin order and the other kept
+items against the base), equiv, rtl, antenna, routing, drc, lvs, slack, ir,
+clocks and the goals, changed_cells_pct among them (0.333, at most 4). The one
+miss is the base's capacitance pin, on a net the ECO does not touch.
+
+The own checks on revision B's final database (``make -k final-checks-b``,
+3 minutes) pass: clock report as the base's (skew 0.529 ns, insertion 2.655
+ns at the slow corner; the ECO changes no clock buffer), layout check with
+revision B's pin rule (utilization 51.9%), scan flush and four-state reset.

@@ -203,3 +203,14 @@ SPEF and each mode's standalone SDC in OpenSTA (six sessions, one corner
 each), and each corner's Liberty model in a top-level session of its own. The
 netlist sessions repeat sign-off's figures: setup +0.074 ns (functional mode,
 slow corner) and hold +0.100 ns (both modes, fast corner).
+
+Revision B's views on run 21's base were built the same way (``make -j2
+handoff-b`` and ``make handoff-check-b``, exit 0) from revision B's final
+database, its sign-off run's parasitics and its functional constraints, into
+``build/handoff/B`` (708 MB). Its netlist links 77,982 instances (76,902
+cells, 1,071 antenna diodes, 9 SRAMs), its pin order holds the 129
+``mon_out`` pins, and the netlist sessions read setup +0.074 ns and hold
++0.091 ns, as its sign-off run. Its list of changed instances holds 15 added
+(the ECO's 2 buffers and 13 antenna diodes of its antenna round) and 258
+moved instances; the ECO's own list, which leaves diodes out, holds 2 added
+and 258 moved.

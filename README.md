@@ -48,11 +48,13 @@ the slow corner on sign-off's extraction, fanout at most 8), layout check
 `runs/r21_antennas_scan_clock.rst`; the worst paths are excerpted in
 `runs/r21_paths.txt`.
 
-Revision B's recorded figures (rows `coconut_btr_b` of `runs/signoff.csv`)
-are still those of its ECO on run 20's base (`runs/rb_revision_b.rst`):
-SIGNOFF OPEN with frozen, equiv, rtl, routing, DRC, LVS and slack passing,
-0.33% of the instances added or moved, and run 20's antenna and electrical
-misses open. Its ECO on run 21's base is not recorded yet.
+Revision B, the ECO on run 21's routed database (`runs/rb_revision_b.rst`),
+ends the same way, **SIGNOFF OPEN** in its recorded run on the base's one
+capacitance pin: it passes frozen (clock tree, logic, outline and pin order
+kept), equiv, rtl, antenna, routing, DRC, LVS and slack (+0.074 ns, hold
++0.091 ns), with 0.33% of the instances added or moved (2 added, 258 moved),
+and its own checks pass (clock report as the base's, layout check with
+revision B's pin rule, scan flush, four-state reset).
 
 How run 21 got there (commits 3a633a1 and e71c493):
 
@@ -116,8 +118,8 @@ inputs as commit e71c493), and what stays open:
 | scan flush, four-state reset (own checks, final netlist) | pass | pass | 21 | closed |
 | global-route estimate against the routed slack | within about 0.15 ns | -0.86 ns against -0.271 ns (flow extraction of the routed database; 0.59 ns pessimistic) | 21 | open |
 | rebuild time, clean checkout to sign-off run | under 2 hours | about 3 hours (placement to routed database 78 min with probes beside it, 65 min from a clean build in run 20; five repair passes with their antenna rounds about 78 min; final 5 min; sign-off 24 min on 12 threads) | 21 | open |
-| revision B | SIGNOFF PASS, at most 4% changed | on run 20's base: 1 added and 258 moved instances (0.33%); frozen, equiv, rtl, routing, DRC, LVS and slack pass, run 20's antennas (221 nets) and electrical misses open | rb on 20 | open |
-| hand-off views | built and loaded | base: built and loaded on run 21's database (netlist, SPEF and standalone SDC repeat sign-off's +0.074 / +0.100 ns); revision B: on run 20's database | rh on 21 and 20 | base closed on run 21 |
+| revision B | SIGNOFF PASS, at most 4% changed | ECO on run 21's database: 2 added and 258 moved instances (0.33%), `mon_out` on the north edge's eastern half, 120 registers on other clock leaves; sign-off OPEN: 29 checks pass (frozen, equiv, rtl, antenna, routing, DRC, LVS, slack +0.074 / +0.091 ns among them), the base's one capacitance pin open; own checks pass | rb on 21 | open (pending) |
+| hand-off views | built and loaded | both revisions built and loaded on run 21's databases (netlist, SPEF and standalone SDC repeat sign-off's +0.074 / +0.100 ns for the base and +0.074 / +0.091 ns for revision B; revision B's list of changed instances: 15 added with 13 antenna diodes, 258 moved) | rh on 21 | closed for both revisions on run 21 |
 
 Also passed in run 21's sign-off run: the testbench (design, bench), throughput
 (4,093 and 4,142 cycles against 4,096 and 4,200), mutants, coverage, the size
