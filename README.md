@@ -69,7 +69,8 @@ How run 21 got there (commits 3a633a1 and e71c493):
 - The reroutes of repair and antenna rounds break some timing each time, so
   the post-route stage runs repair passes, each followed by antenna rounds,
   until a pass finds nothing to repair (at most five; run 21's passes read
-  -0.271, -0.478, -0.745, -0.039 and +0.052 ns on their inputs).
+  -0.271, -0.478, -0.745, -0.039 and +0.052 ns on their inputs, and the fifth
+  still repaired the net of the open capacitance pin).
 - The scan stitching puts a buffer at each `scan_in` pin (sign-off's port
   buffer check had found three scan inputs meeting a flop directly).
 - The SRAM clock pins lead the registers that capture their read data by
@@ -132,6 +133,15 @@ CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit e71c493 in
 threads: 39 s over the 20-minute aim under that load. It passed at 0b098f8 in
 17 min 40 s beside revision B's ECO on 6 threads, and at fa54817, on a less
 loaded machine, in 14 min 53 s.
+
+Known weaknesses, besides the pending pin: the post-route passes time their
+new nets without wire from the second pass on (EST-0104 with the placement
+estimate, cause not found), so each pass's own figure reads better than the
+extraction of its output; the global-route estimate is 0.59 ns pessimistic
+against the routed database; the clock margins (0.071 ns on skew, 0.045 ns on
+insertion delay) are below the 0.1 and 0.15 ns aimed at; the detailed-route
+arguments are built in three scripts (`flow/eco.tcl`, `flow/antenna.tcl`,
+`eco/revision_b.tcl`) instead of one.
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
 the first synthesis held far more cells than the planned 31,000 at every
