@@ -417,8 +417,10 @@ puts a buf_8 beside the driver, which does not split a net whose wire alone
 exceeds the limit, and the next pass's ``repair_design`` puts a buf_1 beside
 that buffer to drive the same wire. In run 21 one net of about 1,000 um from
 the east mouth of channel B met that in passes 3 to 5 and is sign-off's one
-capacitance miss (321.7 fF). A repeater at the middle of the routed wire is
-the cure.
+capacitance miss (321.7 fF). A probe with a buf_8 at the middle of the
+routed wire removed the miss at sign-off's extraction, with slack unchanged
+and one net for an antenna round after it (run 21's record); the mending step
+does not do that yet.
 
 Each repair pass is followed by antenna rounds (``flow/antenna.tcl``), one
 round a session, until no net is over the ratio or three rounds have run: the

@@ -263,3 +263,24 @@ Review findings
 7. Timing-driven placement: on.
 8. Hold at SRAM inputs: met (+0.100 ns at sign-off, the hold repair's margin).
 9. Region balance: fixed (run 15).
+
+Probe: a repeater at the middle of the open pin's wire
+------------------------------------------------------
+
+A probe session on run 21's ``5_4_eco`` database (fill removed, every other
+cell locked; the script is not part of the flow) put a buf_8 at the midpoint
+between ``wire54608`` at x 2,185 um and the centroid of its four far loads at
+x 1,193 um, y 678 um (legalized at x 1,692.96 um, y 684.18 um), moved those
+loads onto it, removed the old net's wire, global-routed the two nets and
+routed them in detail (0 violations). Sign-off's view of it (``-D
+stage=probe_mid --only parasitics,slack,electrical,antenna``, own ``--out``)::
+
+  FAIL  antenna      fail nets: 1 nets break an antenna rule: net54604 on Metal3 at fanout54212/A (ratio 417.31, at most 200.00)
+  FAIL  electrical   fail pending/*: nothing fails under the pending row coconut_btr:electrical:*: remove the row
+  PASS  slack        36 of 36 items passed
+  figures: period_ns=8.68 setup_slack_ns=0.073749 hold_slack_ns=0.10006
+
+So the midpoint repeater cures the capacitance miss without cost in slack, and
+its rerouted net needs an antenna round after it. The mending step of
+``flow/eco.tcl`` places such a repeater for no net yet: the change is for the
+next run, with the antenna rounds that follow each pass.

@@ -32,8 +32,10 @@ ran a whole `signoff run`. The recorded run (`runs/signoff.csv`) ends with
   `wire54608/X` at 321.7 fF against 300 fF, on a net of about 1,000 um whose
   wire alone exceeds the limit. The post-route repair's mending buffer goes
   beside the driver, which does not split such a net, and the next pass's
-  repair puts a weak repeater beside that buffer again; a repeater at the
-  middle of the routed wire is the cure, not yet run.
+  repair puts a weak repeater beside that buffer again. A probe with a buf_8
+  at the middle of the routed wire removed the miss at sign-off's extraction,
+  slack unchanged, leaving one net for an antenna round (run 21's record); the
+  flow does not do that yet.
 
 Everything else passes in that run: setup +0.074 ns and hold +0.100 ns over
 both modes and all three corners, antennas (none over the ratio), port
