@@ -106,8 +106,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 # reroutes the nets that the input's detailed route left with a marker, and keeps an input that
 # misses nothing as it is. Each antenna round (flow/antenna.tcl) runs in a session of its own
 # that has run no global route, until no net is over the ratio or ANTENNA_ROUNDS have run.
-# The next pass mends what the last pass's new nets (timed on an estimate, or without wire from
-# the second pass on: EST-0104) and the antenna rounds' reroutes break: on run 20's final
+# The next pass mends what the last pass's new nets (timed on their placement estimate) and the
+# antenna rounds' reroutes break: on run 20's final
 # database one antenna round took the nets over the ratio from 209 to 6, and sign-off then read
 # 32 slew and 11 capacitance misses and setup -0.129 ns; in run 21 the passes' inputs read
 # setup -0.271, -0.478, -0.745 and -0.039 ns.
@@ -124,7 +124,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
 	for pass in $$(seq 1 $(ECO_PASSES)); do \
 		$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$pass ECO_INPUT=$$in || exit 1; \
 		$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$pass ECO_INPUT=$$in \
-			ECO_ESTIMATE=$$([ $$pass = 1 ] && echo 1 || echo 0) ECO_OUTPUT=5_4_eco_$$pass \
+			ECO_OUTPUT=5_4_eco_$$pass \
 			ECO_INPUT_DRC=$(FLOW_REPORTS)/$${in}_drc.rpt || exit 1; \
 		in=5_4_eco_$$pass; \
 		if grep -q "^ECO: nothing to repair" $(FLOW_LOGS)/5_4_eco_$$pass.log; then break; fi; \

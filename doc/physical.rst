@@ -403,24 +403,32 @@ the routed wires, which the detailed router resolves (run 18: 3 tracks; 419
 nets routed in 9 minutes to one violation). Nets with a marker in the input's
 detailed-route report are routed again too, and fill follows. The stage runs
 such passes, each on the extraction of the last one's output after its
-antenna rounds, until a pass finds nothing to repair, at most five. On the
-first pass's output the placement estimate stops ``repair_design`` with
-EST-0104, so the later passes time their new nets without wire. Each pass's
-own figure after its repair read +0.04 to +0.10 ns, and the extraction of its
-output read less: run 21's passes read -0.271, -0.478, -0.745, -0.039 and
-+0.052 ns on their inputs (550, 125, 18, 12 and 7 nets rerouted), and sign-off
-then +0.074 ns. Where the extracted database misses nothing, antennas
-included, a pass keeps it as it is.
+antenna rounds, until a pass finds nothing to repair, at most five. Each pass
+times its new and changed nets on their placement estimate and the rest on
+the extraction; the fill comes out before the estimate, since with
+``remove_fillers`` after it ``repair_design`` stopped with EST-0104
+(inconsistent parasitics state) on the outputs of the stage's own passes and
+rounds (two probed; not on the routed database), and runs 20 and 21 therefore
+timed the new nets of their second and later passes without wire (run 22's
+record). Where the extracted database
+misses nothing, antennas included, a pass keeps it as it is. Run 21's passes,
+without wire from the second on, read -0.271, -0.478, -0.745, -0.039 and
++0.052 ns on their inputs; run 22's, with the estimate, read -0.271, -0.415,
++0.080 and +0.101 ns, and the fourth found nothing to repair (48 minutes for
+the stage, against about 78).
 
-One weakness stays: for a driver over its capacitance limit the mending step
-puts a buf_8 beside the driver, which does not split a net whose wire alone
-exceeds the limit, and the next pass's ``repair_design`` puts a buf_1 beside
-that buffer to drive the same wire. In run 21 one net of about 1,000 um from
-the east mouth of channel B met that in passes 3 to 5 and is sign-off's one
-capacitance miss (321.7 fF). A probe with a buf_8 at the middle of the
-routed wire removed the miss at sign-off's extraction, with slack unchanged
-and one net for an antenna round after it (run 21's record); the mending step
-does not do that yet.
+The mending step puts a buf_8 where ``repair_design`` leaves a driver over its
+limit. Where the driver's loads spread farther than 300 um
+(``ECO_MEND_SPLIT``), the wire is most of the load, and a buffer beside the
+driver would drive the same wire: in run 21 one such net of about 1,000 um
+from the east mouth of channel B met that in passes 3 to 5 and was sign-off's
+one capacitance miss (321.7 fF). The buffer then stands half way from the
+driver to the centre of the loads farther than half the farthest one, at the
+nearest point of that line off the macros and their halos, and takes those
+loads alone. Where the whole line runs over macros (a writer register west of
+a macro row and its SRAM pins in the channel, or an SRAM data pin), it stands
+beside the driver as before: run 22's passes put 10 buffers half way, and 38
+stayed beside their drivers because the line ran over macros.
 
 Each repair pass is followed by antenna rounds (``flow/antenna.tcl``), one
 round a session, until no net is over the ratio or three rounds have run: the

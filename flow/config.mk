@@ -137,10 +137,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Post-route repair
 # flow/eco.tcl repairs what the extracted routed database still misses, with margins in percent
 # of the limits for slew and capacitance and in ns for slack, and routes only the nets that it
-# changed. Antenna rounds follow its detailed route, each with the same legalization and
-# reroute of the nets that it changed. The Makefile runs two passes.
+# changed. The Makefile runs passes until one finds nothing to repair (at most ECO_PASSES),
+# each followed by antenna rounds.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
+# A mending buffer for a driver whose loads spread farther than this (um) stands half way to
+# the far loads (flow/eco.tcl)
+export ECO_MEND_SPLIT = 300
 # Setup margin: after run 18's repair read +0.039 ns on its estimates, sign-off read -0.054 ns
 # on the rerouted database (run 19)
 export ECO_SETUP_MARGIN = 0.1

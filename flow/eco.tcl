@@ -1,6 +1,7 @@
 # Post-route repair, one pass: reads ECO_INPUT (.odb, .sdc) with the parasitics that
-# flow/extract.tcl wrote from it, and writes ECO_OUTPUT. The Makefile runs two passes: the
-# second repairs on the extracted wires of what the first rerouted.
+# flow/extract.tcl wrote from it, and writes ECO_OUTPUT. The Makefile runs passes until one
+# finds nothing to repair (at most ECO_PASSES), each on the extracted wires of what the one
+# before rerouted.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_in $::env(ECO_INPUT)
@@ -11,13 +12,13 @@ set block [ord::get_db_block]
 file delete -force $::env(REPORTS_DIR)/${eco_out}_drc.rpt
 
 # Read the routed parasitics that flow/extract.tcl wrote. New and changed nets are estimated
-# from their placement, so the placement estimate goes first. On the first pass's output that
-# estimate stops repair_design with EST-0104 (inconsistent parasitics state; not with the
-# guides removed; cause not found), so the second pass reads the extraction alone and its new
-# nets carry no wire (ECO_ESTIMATE = 0 in the Makefile).
-if {$::env(ECO_ESTIMATE)} {
-  estimate_parasitics -placement
-}
+# from their placement, so the placement estimate goes first. The fill comes out before the
+# estimate: with remove_fillers after it, repair_design stopped with EST-0104 (inconsistent
+# parasitics state) on every pass's input that this stage had filled, and ran with the fill
+# removed first (probes on run 21's first antenna round's output). Runs 20 and 21 therefore
+# timed the new nets of their second and later passes without wire.
+remove_fillers
+estimate_parasitics -placement
 set spef $::env(RESULTS_DIR)/${eco_in}_extracted.spef
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
@@ -89,8 +90,9 @@ lassign [eco_marker_nets $::env(ECO_INPUT_DRC)] eco_markers marker_nets
 if {$eco_setup >= 0 && $eco_hold >= 0 && $eco_slew == 0 && $eco_cap == 0 && $eco_antennas == 0 &&
     $eco_markers == 0} {
   puts "ECO: nothing to repair, the routed database stands"
-  write_db $::env(RESULTS_DIR)/$eco_out.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/$eco_out.sdc
+  foreach suffix {odb sdc} {
+    file copy -force $::env(RESULTS_DIR)/$eco_in.$suffix $::env(RESULTS_DIR)/$eco_out.$suffix
+  }
   file copy -force $::env(ECO_INPUT_DRC) $::env(REPORTS_DIR)/${eco_out}_drc.rpt
   exit
 }
@@ -209,7 +211,6 @@ proc eco_reroute {label snapshot {extra {}}} {
 }
 
 # Repair on the extracted parasitics
-remove_fillers
 set before [eco_snapshot]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -225,9 +226,16 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 # database the net into A_ADDR[6] of u_buffer_2_0 and u_buffer_3_0 had 0.382 pF and 0.347 ns
 # of wire delay over 620 um from a buf_8 (0.932 ns of slew at the pins against 0.595 ns), and
 # a writer register's output net 0.346 pF over 750 um (estimate: about 0.15 pF), so that the
-# repair saw no miss to split. A driver over its limit gets a buf_8 beside it that takes all
-# its loads; loads over the slew limit get a buf_8 at their centre. Antenna diodes are left
-# out: their net's other loads show the same miss.
+# repair saw no miss to split. A driver over its limit gets a buf_8 that takes its loads;
+# loads over the slew limit get a buf_8 at their centre. Antenna diodes are left out: their
+# net's other loads show the same miss.
+# Where the driver's loads spread farther than ECO_MEND_SPLIT um, the wire is most of the
+# load, and a buffer beside the driver drives the same wire: on run 21, wire54608/X read
+# 321.7 fF against 300 fF into a net of about 1,000 um, and each pass from the third on put
+# another buffer beside the last (passes 3 to 5). The buffer then stands half way to the far
+# loads' centre, off the macros, and takes the far loads alone; a probe on run 21's database
+# with a buf_8 so placed on that net removed the miss at sign-off's extraction with slack
+# unchanged.
 proc eco_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -digits 3
@@ -284,6 +292,66 @@ proc eco_insert_buffer {loads x y} {
   puts "ECO mend: $name at [expr {$x / $::dbu}] [expr {$y / $::dbu}] um drives [llength $loads] loads of [$old getName]"
 }
 set eco_mend_count 0
+# Macros with their halo, in database units, where no mending buffer stands
+proc eco_macro_boxes {} {
+  set halo [expr {[lindex $::env(MACRO_PLACE_HALO) 0] * $::dbu}]
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+proc eco_in_macro {x y} {
+  foreach box $::eco_macros {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+# For a driver at x, y: the loads farther than half the farthest one, and a place for their
+# buffer half way to their centre (the nearest point off the macros along that line), or no
+# loads where none lies farther than ECO_MEND_SPLIT um
+proc eco_split {x y sinks} {
+  set split [expr {$::env(ECO_MEND_SPLIT) * $::dbu}]
+  set reach 0.0
+  foreach one $sinks {
+    lassign [eco_xy $one] sx sy
+    set reach [expr {max($reach, abs($sx - $x) + abs($sy - $y))}]
+  }
+  if {$reach <= $split} {
+    return {{} 0 0}
+  }
+  set far {}
+  set fx 0.0
+  set fy 0.0
+  foreach one $sinks {
+    lassign [eco_xy $one] sx sy
+    if {abs($sx - $x) + abs($sy - $y) > $reach / 2} {
+      lappend far $one
+      set fx [expr {$fx + $sx}]
+      set fy [expr {$fy + $sy}]
+    }
+  }
+  set fx [expr {$fx / [llength $far]}]
+  set fy [expr {$fy / [llength $far]}]
+  foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9} {
+    set bx [expr {$x + $share * ($fx - $x)}]
+    set by [expr {$y + $share * ($fy - $y)}]
+    if {![eco_in_macro $bx $by]} {
+      return [list $far $bx $by]
+    }
+  }
+  # The line runs over a macro from end to end, as from an SRAM's data pin: the buffer then
+  # stands beside the driver
+  puts "ECO mend: no place off the macros between [expr {$x / $::dbu}] [expr {$y / $::dbu}] um and its far loads"
+  return {{} 0 0}
+}
 proc eco_mend {} {
   set drivers 0
   set loads 0
@@ -306,7 +374,13 @@ proc eco_mend {} {
       continue
     }
     lassign [eco_xy $iterm] x y
-    eco_insert_buffer $sinks $x $y
+    lassign [eco_split $x $y $sinks] far bx by
+    if {[llength $far]} {
+      puts "ECO mend: driver $name spreads its loads farther than $::env(ECO_MEND_SPLIT) um"
+      eco_insert_buffer $far $bx $by
+    } else {
+      eco_insert_buffer $sinks $x $y
+    }
     incr drivers
   }
   # Then loads over the slew limit, grouped by net, with a buffer at their centre
@@ -333,6 +407,7 @@ proc eco_mend {} {
   puts "ECO mend: $drivers buffers beside drivers, $loads buffers at loads"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set eco_macros [eco_macro_boxes]
 eco_mend
 eco_report "repaired, before legalization"
 report_check_types -max_slew -max_capacitance -violators -digits 3
