@@ -2,20 +2,20 @@ name,figure,value
 coconut_btr,bench_cycles,17175
 coconut_btr,bench_drain_cycles,4142
 coconut_btr,bench_pass_cycles,4093
-coconut_btr,cell_area_um2,1.5913e+06
+coconut_btr,cell_area_um2,1.59125e+06
 coconut_btr,core_area_um2,5.47669e+06
 coconut_btr,die_area_um2,5.58735e+06
 coconut_btr,die_aspect_ratio,1.5
 coconut_btr,excepted_endpoints,354
 coconut_btr,exceptions,14
-coconut_btr,hold_slack_ns,0.100058
+coconut_btr,hold_slack_ns,0.082931
 coconut_btr,max_delays_ns,8.68
 coconut_btr,period_ns,8.68
-coconut_btr,power_mw,90.8215
-coconut_btr,setup_slack_ns,0.073748
+coconut_btr,power_mw,90.8173
+coconut_btr,setup_slack_ns,0.100654
 coconut_btr,synth_cells,62027
 coconut_btr,timed_endpoints,64671
-coconut_btr,wire_length_um,6.97003e+06
+coconut_btr,wire_length_um,6.96813e+06
 coconut_btr_b,bench_cycles,17175
 coconut_btr_b,bench_drain_cycles,4142
 coconut_btr_b,bench_pass_cycles,4093

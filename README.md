@@ -12,7 +12,7 @@ on its own clock. The block is built flat, as one level.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed design of run 21 (stage inputs as commit e71c493), drawn from its
+The routed design of run 22 (stage inputs as commit b5a7794), drawn from its
 GDS by `flow/routed_picture.py` (top-level routing, grid and pins; cell
 interiors left out) on the 2,895 x 1,930 um die: the eight buffer SRAMs in two
 face-to-face row pairs around channels A and B with a spine of 160 um between
@@ -23,61 +23,40 @@ placed picture with the units coloured is `doc/images/placed.png` (run 15).
 
 ## Status
 
-Neither revision is signed off. Run 21 rebuilt the design from placement with
-the stage inputs of commit e71c493 (synthesis and floorplan as run 20) and
-ran a whole `signoff run`. The recorded run (`runs/signoff.csv`) ends with
-**SIGNOFF OPEN** on one pin:
+The base revision is signed off: run 22's recorded `signoff run` of the
+final database and GDS (`runs/signoff.csv`) ends with **SIGNOFF PASS**, 29
+checks passed, and the own checks pass on the same database. Run 22 reran
+the post-route stage, the final stage and sign-off on run 21's routed
+database (stage inputs as commit b5a7794; synthesis to routing as run 21,
+commit e71c493). Setup slack is +0.101 ns and hold +0.083 ns over both modes
+and all three corners; no slew, capacitance or port buffer miss, no net over
+the antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop and
+power (90.8 mW) within limits, and the outline goals met (5.587 mm2, aspect
+1.50). The own checks on the final database: clock report (skew 0.529 ns,
+insertion delay 2.663 ns at the slow corner on sign-off's extraction, fanout
+at most 8), layout check (utilization 51.9%), scan flush and four-state
+reset. Run 22's record is `runs/r22_post_route_estimate.rst`; the worst
+paths are excerpted in `runs/r22_paths.txt`.
 
-- electrical (pending): one pin over the capacitance limit at the slow corner,
-  `wire54608/X` at 321.7 fF against 300 fF, on a net of about 1,000 um whose
-  wire alone exceeds the limit. The post-route repair's mending buffer goes
-  beside the driver, which does not split such a net, and the next pass's
-  repair puts a weak repeater beside that buffer again. A probe with a buf_8
-  at the middle of the routed wire removed the miss at sign-off's extraction,
-  slack unchanged, leaving one net for an antenna round (run 21's record); the
-  flow does not do that yet.
+Revision B is not signed off yet on run 22's base: its recorded run is the
+one on run 21's base (`runs/rb_revision_b.rst`), SIGNOFF OPEN on run 21's one
+capacitance pin, which run 22 removed; its ECO is being rerun on run 22's
+database.
 
-Everything else passes in that run: setup +0.074 ns and hold +0.100 ns over
-both modes and all three corners, antennas (none over the ratio), port
-buffers, clocks, routing (the router's check of the technology rules, no open
-or short), the kit's DRC deck, LVS, IR drop, power (90.8 mW), grid, corners,
-parasitics, constraints, crossings, rtl, equiv, structure, gate-level
-simulation, mutants, coverage, size (62,027 synthesized cells), placement,
-macros and the outline goals (5.587 mm2, aspect 1.50). The own checks pass on
-the final database: clock report (skew 0.529 ns, insertion delay 2.655 ns at
-the slow corner on sign-off's extraction, fanout at most 8), layout check
-(utilization 51.9%), scan flush and four-state reset. Run 21's record is
-`runs/r21_antennas_scan_clock.rst`; the worst paths are excerpted in
-`runs/r21_paths.txt`.
+How run 22 got there (commit b5a7794):
 
-Revision B, the ECO on run 21's routed database (`runs/rb_revision_b.rst`),
-ends the same way, **SIGNOFF OPEN** in its recorded run on the base's one
-capacitance pin: it passes frozen (clock tree, logic, outline and pin order
-kept), equiv, rtl, antenna, routing, DRC, LVS and slack (+0.074 ns, hold
-+0.091 ns), with 0.33% of the instances added or moved (2 added, 258 moved),
-and its own checks pass (clock report as the base's, layout check with
-revision B's pin rule, scan flush, four-state reset).
-
-How run 21 got there (commits 3a633a1 and e71c493):
-
-- Antennas at their cause: on the global route, the gates of 200 of the 259
-  routed pin and layer pairs over the ratio were protected by their driver's
-  diffusion at that layer; the detailed router joins them to their driver only
-  on a higher layer. No margin at global routing reaches them, so the
-  post-route stage repairs them in antenna rounds, one round a session with
-  every other cell locked (186 to 7 to 0 nets after the first repair pass).
-- A round inside a session that has run a global route rerouted about 1,900
-  nets (run 20); in a session of its own it reroutes only the nets it repairs.
-- The reroutes of repair and antenna rounds break some timing each time, so
-  the post-route stage runs repair passes, each followed by antenna rounds,
-  until a pass finds nothing to repair (at most five; run 21's passes read
-  -0.271, -0.478, -0.745, -0.039 and +0.052 ns on their inputs, and the fifth
-  still repaired the net of the open capacitance pin).
-- The scan stitching puts a buffer at each `scan_in` pin (sign-off's port
-  buffer check had found three scan inputs meeting a flop directly).
-- The SRAM clock pins lead the registers that capture their read data by
-  0.15 ns instead of 0.25 ns: run 20's skew of 0.649 ns came from that lead,
-  while the worst read path kept 0.479 ns of slack.
+- The post-route repair passes now time their new nets on the placement
+  estimate in every pass. The estimate had stopped `repair_design` with
+  EST-0104 from the second pass on; probes found the cause, removing the fill
+  after the estimate on a database whose fill the stage itself had placed, so
+  the fill now comes out first. Run 21's passes had read -0.478 and -0.745 ns
+  on their second and third inputs; run 22's read -0.415 and +0.080 ns, and
+  the fourth pass found nothing to repair (48 minutes for the stage instead
+  of about 78).
+- Where a driver's loads spread farther than 300 um, the mending buffer
+  stands half way to the far loads, off the macros, instead of beside the
+  driver, where it drove the same wire (run 21's one capacitance miss,
+  321.7 fF on a net of about 1,000 um).
 
 What changed, and what each change gained (records in `runs/`):
 
@@ -101,49 +80,54 @@ What changed, and what each change gained (records in `runs/`):
 | repair passes until one finds nothing to repair (at most five) | from the routed database's -0.271 ns, 62 slew and 63 capacitance pins to sign-off's +0.074 ns, 0 slew pins and 1 capacitance pin | 21 |
 | buffer at each `scan_in` pin in the scan stitching | port buffer check passes | 21 |
 | SRAM clock lead 0.15 ns instead of 0.25 ns | clock skew 0.649 to 0.529 ns, insertion 2.681 to 2.655 ns (own clock report, sign-off's extraction) | 21 |
+| fill removed before the placement estimate in each repair pass (EST-0104's cause), so every pass times its new nets on the estimate | passes' inputs -0.271, -0.415, +0.080, +0.101 ns (run 21: -0.271, -0.478, -0.745, -0.039, +0.052); four passes, 48 min instead of about 78 | 22 |
+| mending buffer half way to the far loads where a driver's loads spread over 300 um | the last capacitance miss (321.7 fF) gone; sign-off's electrical check passes | 22 |
 
-Targets against run 21's figures (sign-off run of run 21's database, stage
-inputs as commit e71c493), and what stays open:
+Targets against run 22's figures (recorded sign-off run of run 22's database,
+stage inputs as commit b5a7794), and what stays open:
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole `signoff run` | SIGNOFF PASS | OPEN on one capacitance pin | 21 | open |
-| setup slack, every mode and corner | 0 | +0.074 ns | 21 | closed |
-| hold slack, every mode and corner | 0 | +0.100 ns | 21 | closed |
-| slew, capacitance, port buffers | none over | 0 slew pins, 1 capacitance pin (321.7 fF against 300 fF), port buffers pass | 21 | open (pending) |
-| antenna ratio | none over | none over | 21 | closed |
-| routing, DRC deck, LVS | clean | pass | 21 | closed |
-| clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 21 | closed |
-| IR drop, power | 3%; reported | pass; 90.8 mW | 21 | closed |
-| outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 21 | closed |
-| utilization at the end (own layout check) | 52% within one point | 51.9% (cells 1.585 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 21 | closed |
-| clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.529 / 2.655 ns (earliest sink 2.126 ns, latest a writer register at 2.655 ns); fanout at most 8 | 21 | closed (margins 0.071 and 0.045 ns, under the 0.1 and 0.15 ns aimed at) |
-| scan flush, four-state reset (own checks, final netlist) | pass | pass | 21 | closed |
-| global-route estimate against the routed slack | within about 0.15 ns | -0.86 ns against -0.271 ns (flow extraction of the routed database; 0.59 ns pessimistic) | 21 | open |
-| rebuild time, clean checkout to sign-off run | under 2 hours | about 3 hours (placement to routed database 78 min with probes beside it, 65 min from a clean build in run 20; five repair passes with their antenna rounds about 78 min; final 5 min; sign-off 24 min on 12 threads) | 21 | open |
-| revision B | SIGNOFF PASS, at most 4% changed | ECO on run 21's database: 2 added and 258 moved instances (0.33%), `mon_out` on the north edge's eastern half, 120 registers on other clock leaves; sign-off OPEN: 29 checks pass (frozen, equiv, rtl, antenna, routing, DRC, LVS, slack +0.074 / +0.091 ns among them), the base's one capacitance pin open; own checks pass | rb on 21 | open (pending) |
-| hand-off views | built and loaded | both revisions built and loaded on run 21's databases (netlist, SPEF and standalone SDC repeat sign-off's +0.074 / +0.100 ns for the base and +0.074 / +0.091 ns for revision B; revision B's list of changed instances: 15 added with 13 antenna diodes, 258 moved) | rh on 21 | closed for both revisions on run 21 |
+| whole `signoff run`, base | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 22 | closed |
+| setup slack, every mode and corner | 0 | +0.101 ns | 22 | closed |
+| hold slack, every mode and corner | 0 | +0.083 ns | 22 | closed |
+| slew, capacitance, port buffers | none over | none over; port buffers pass | 22 | closed |
+| antenna ratio | none over | none over | 22 | closed |
+| routing, DRC deck, LVS | clean | pass | 22 | closed |
+| clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 22 | closed |
+| IR drop, power | 3%; reported | pass; 90.8 mW | 22 | closed |
+| outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 22 | closed |
+| utilization at the end (own layout check) | 52% within one point | 51.9% (cells 1.586 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 22 | closed |
+| clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.529 / 2.663 ns (earliest sink 2.133 ns, latest a writer register at 2.663 ns); fanout at most 8 | 22 | closed; margins 0.071 and 0.037 ns, under the 0.1 and 0.15 ns aimed at (open, cause in run 22's record) |
+| scan flush, four-state reset (own checks, final netlist) | pass | pass | 22 | closed |
+| global-route estimate against the routed slack | within about 0.15 ns | -0.86 ns against -0.271 ns (flow extraction of run 21's routed database, which run 22 starts from; 0.59 ns pessimistic) | 21 | open |
+| rebuild time, clean checkout to sign-off run | under 2 hours | about 2 h 20 min: clean build to routed database 65 min (run 20; run 21's route from placement took 78 min with probes beside it), post-route stage 49 min, final 5 min, sign-off 19 min on 12 threads (run 22) | 20, 22 | open |
+| revision B | SIGNOFF PASS, at most 4% changed | on run 21's base: SIGNOFF OPEN on run 21's capacitance pin, 2 added and 258 moved instances (0.33%); being rerun on run 22's base | rb on 21 | open |
+| hand-off views | built and loaded | both revisions built and loaded on run 21's databases; to be rebuilt on run 22's | rh on 21 | open for run 22 |
 
-Also passed in run 21's sign-off run: the testbench (design, bench), throughput
-(4,093 and 4,142 cycles against 4,096 and 4,200), mutants, coverage, the size
-check, constraints (sdc, constrained, exceptions), crossings, structure, the
-rtl check (335 of 40,881 compare points rest on 20,000 random cycles) and
-equiv on run 21's netlist, and gate-level simulation.
+Among the 29 checks of run 22's sign-off run: the testbench (design, bench),
+throughput (4,093 and 4,142 cycles against 4,096 and 4,200), mutants,
+coverage, the size check (62,027 synthesized cells), constraints (sdc,
+constrained, exceptions), crossings, structure, the rtl check (335 of 40,881
+compare points rest on 20,000 random cycles, as the tool notes) and equiv on
+the final netlist, and gate-level simulation.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit e71c493 in
 20 min 39 s, beside the post-route repair's fourth and fifth passes on 12
 threads: 39 s over the 20-minute aim under that load. It passed at 0b098f8 in
 17 min 40 s beside revision B's ECO on 6 threads, and at fa54817, on a less
-loaded machine, in 14 min 53 s.
+loaded machine, in 14 min 53 s. Commit b5a7794 changes the post-route stage
+only, which CI does not run; CI has not yet run at it.
 
-Known weaknesses, besides the pending pin: the post-route passes time their
-new nets without wire from the second pass on (EST-0104 with the placement
-estimate, cause not found), so each pass's own figure reads better than the
-extraction of its output; the global-route estimate is 0.59 ns pessimistic
-against the routed database; the clock margins (0.071 ns on skew, 0.045 ns on
-insertion delay) are below the 0.1 and 0.15 ns aimed at; the detailed-route
-arguments are built in three scripts (`flow/eco.tcl`, `flow/antenna.tcl`,
-`eco/revision_b.tcl`) instead of one.
+Known weaknesses: the global-route estimate is 0.59 ns pessimistic against
+the routed database; the clock margins (0.071 ns on skew, 0.037 ns on
+insertion delay) are below the 0.1 and 0.15 ns aimed at, mostly from long
+trunk nets whose routed wire delay is about three times the tree step's
+estimate and a trunk that doubles back on its way to some hubs (run 22's
+record); why the fill placed by the post-route stage, removed after the
+placement estimate, stops `repair_design` (EST-0104) was not traced, only
+avoided; the detailed-route arguments are built in three scripts
+(`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision_b.tcl`) instead of one.
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
 the first synthesis held far more cells than the planned 31,000 at every
@@ -180,7 +164,10 @@ minutes, clock tree 3, global routing 7, detailed routing 37). Run 21 took
 78 minutes from placement (detailed routing 54 minutes, with probes on 4 to 8
 threads beside it), about 78 minutes for five repair passes and their antenna
 rounds (passes of 7 to 13 minutes, rounds of about 5), 5 for the final stage,
-24 for the sign-off run (`-j 12`) and about 3 for the own checks.
+24 for the sign-off run (`-j 12`) and about 3 for the own checks. Run 22
+took 48 min 42 s for the post-route stage (four passes, three with antenna
+rounds), 4 min 35 s for the final stage, 18 min 48 s for the sign-off run
+(`-j 12`) and about 4 minutes for the own checks.
 Other targets:
 
 | target | what it does |
