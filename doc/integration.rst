@@ -8,18 +8,18 @@ delivers indexed symbols to the demapper over valid/ready on the east edge. A
 129-bit spectrum-monitor bus passes through the block on the same clock, and
 configuration arrives over a byte-wide register ring on its own asynchronous
 clock ``ring_clk``. The block is one flat level, ``coconut_btr``, on IHP
-SG13G2, with 77,958 cell instances besides fill (run 21, 1,058 antenna diodes among them) and nine
+SG13G2, with 77,956 cell instances besides fill (run 22, 1,052 antenna diodes among them) and nine
 SRAM macros.
 
 The behaviour at the ports is defined in the Coconut-BTR interface and the
 Coconut-BTR specification, and these notes add what the chip has to provide.
 Figures are marked with the run that
-measured them. Run 21 is the latest whole run (rebuild from placement on the
-2,895 x 1,930 um die, routed database, GDS and a whole sign-off run), and
-neither revision is signed off: sign-off leaves one pin over the capacitance
-limit (321.7 fF against 300 fF); setup (+0.074 ns) and hold (+0.100 ns) are
-met, and no net is over the antenna ratio. The README lists every open item
-and revision B's state. Figures marked run 12 are from the earlier
+measured them. Run 22 is the latest whole run of the base revision (the
+post-route stage, final stage and a whole sign-off run on run 21's routed
+database, 2,895 x 1,930 um die), and its sign-off run ends with SIGNOFF PASS:
+setup +0.101 ns and hold +0.083 ns in both modes and all three corners, no
+electrical or antenna miss; revision B's sign-off run of its ECO on that
+database ends with SIGNOFF PASS too. The README lists every open item. Figures marked run 12 are from the earlier
 2,835 x 1,890 um die and have not been measured again.
 
 Revisions
@@ -145,19 +145,19 @@ ring_clk    50 ns (20 MHz)            40 ns           79 sinks
 
 The insertion delay counts from the clock pin to each sink, the SRAM clock
 pins included, with late arrivals and the 5% derate, on the final database
-of run 21 with its sign-off run's extraction (revision B's tree is the same).
+of run 22 with its sign-off run's extraction (revision B's tree is the same).
 The limits apply at the slow corner: skew 0.6 ns and insertion delay 2.7 ns.
-Run 21 meets skew by 0.071 ns and insertion delay by 0.045 ns. The SRAM clock
+Run 22 meets skew by 0.071 ns and insertion delay by 0.037 ns. The SRAM clock
 pins are hung 0.15 ns ahead of the registers that capture their read data.
 
 ==========  ======  =========  =========  =========  =========  ===================
 clock       corner  earliest   mean       latest     skew       SRAM clock pins
-            run 21
+            run 22
 ==========  ======  =========  =========  =========  =========  ===================
-clk         slow    2.126 ns   2.378 ns   2.655 ns   0.529 ns   2.226 to 2.633 ns
-clk         fast    0.980 ns   1.101 ns   1.279 ns   0.299 ns   1.007 to 1.243 ns
+clk         slow    2.133 ns   2.386 ns   2.663 ns   0.529 ns   2.227 to 2.636 ns
+clk         fast    0.984 ns   1.105 ns   1.283 ns   0.299 ns   1.014 to 1.243 ns
 ring_clk    slow    0.572 ns   0.596 ns   0.617 ns   0.045 ns
-ring_clk    fast    0.225 ns   0.245 ns   0.262 ns   0.038 ns
+ring_clk    fast    0.225 ns   0.244 ns   0.262 ns   0.038 ns
 ==========  ======  =========  =========  =========  =========  ===================
 
 The port budgets count from the mean arrival that sign-off measures, midway
@@ -364,12 +364,11 @@ scan-chain file and no test patterns are handed over.
 What was not checked
 --------------------
 
-* The block is not signed off. Run 21's sign-off leaves one capacitance pin
-  over its limit (the README's pending list). The kit's extra DRC rules and
-  density were not run.
-* Revision B's views were built and loaded once on run 21's base (the run
-  record Hand-off views on run 12's database, last section); they were not
-  used in a chip-level run.
+* Both revisions are signed off by their sign-off runs on run 22's
+  databases. The kit's extra DRC rules and density were not run.
+* Both revisions' views were built and loaded once on run 22's databases
+  (the run record Hand-off views on run 12's database, last section); they
+  were not used in a chip-level run.
 * The timing views cover the func mode only. Their measured optimism is given
   above. Flat timing of a chip with this block was not run.
 * The netlist with supply pins links in OpenROAD, with a warning for every

@@ -232,3 +232,49 @@ The own checks on revision B's final database (``make -k final-checks-b``,
 3 minutes) pass: clock report as the base's (skew 0.529 ns, insertion 2.655
 ns at the slow corner; the ECO changes no clock buffer), layout check with
 revision B's pin rule (utilization 51.9%), scan flush and four-state reset.
+
+On run 22's routed database
+---------------------------
+
+``make revision-b`` (6 threads) on run 22's final database with the
+parasitics of its sign-off run, beside CI and a clean rebuild, 43 min 46 s in
+all: the ECO 23 min, two antenna rounds 8 and 8.5 min, the final stage
+4.5 min. As on run 21's base, the ECO moved the 129 ``mon_out`` pins to the
+north edge on Metal2 from x 2,566.56 to 2,873.76 um, joined 120 of the 121
+moved pass-through registers to other clock leaves (2,891 leaves, every one
+at most 8 loads), repaired 1 hold endpoint, removed the wires of 515 changed
+nets and routed the nets left without wires a second time. Its list of
+changes: 2 added, 258 moved, 0 resized, 0 removed of 76,904 instances (fill,
+taps and antenna diodes left out), 0.34% added or moved. The rerouted nets
+left 13 over the antenna ratio; the first round (15 diodes) took them to 1,
+the second (1 diode) to 0.
+
+A run of ``--only electrical,antenna`` with its own ``--out`` passed both
+checks whole, so revision B's pending row was removed (``signoff/pending`` is
+now empty) before the recorded run, ``make -k signoff-b SIGNOFF_B_ARGS="--record
+-j 8"`` (26 min 11 s with its own checks)::
+
+  figures: ... cell_area_um2=1.5914e+06 wire_length_um=7.0228e+06 power_mw=91.268 period_ns=8.68
+  setup_slack_ns=0.10065 hold_slack_ns=0.082931 ... changed_cells_pct=0.33348 die_aspect_ratio=1.5
+  SIGNOFF PASS coconut_btr_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Passed: lock, design, bench, size, coverage, structure, crossings, equiv,
+antenna, placement, parasitics, electrical, slack, corners, gatesim, grid,
+frozen (clock tree, logic, outline, pin order and the other kept items
+against the base), macros, power, clocks, exceptions, constrained, sdc,
+routing, mutants, ir, rtl, lvs, drc and the goals (changed_cells_pct 0.333,
+at most 4). The own checks on revision B's final database pass: clock report
+as the base's (skew 0.529 ns, insertion 2.663 ns at the slow corner, on
+revision B's sign-off extraction; the ECO changes no clock buffer), layout
+check with revision B's pin rule (utilization 51.9%), scan flush and
+four-state reset.
+
+==================================  ==========================  ==========================
+item (revision B's sign-off)        on run 21's base            on run 22's base
+==================================  ==========================  ==========================
+whole run                           OPEN (base's one pin)       PASS
+setup, hold                         +0.074, +0.091 ns           +0.101, +0.083 ns
+capacitance pins over               1                           0
+added and moved instances           2 and 258 (0.33%)           2 and 258 (0.33%)
+antenna rounds                      13 -> 0                     13 -> 1 -> 0
+==================================  ==========================  ==========================

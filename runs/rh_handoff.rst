@@ -214,3 +214,33 @@ cells, 1,071 antenna diodes, 9 SRAMs), its pin order holds the 129
 (the ECO's 2 buffers and 13 antenna diodes of its antenna round) and 258
 moved instances; the ECO's own list, which leaves diodes out, holds 2 added
 and 258 moved.
+
+On run 22's database
+--------------------
+
+``make handoff`` (4 min 58 s) and ``make handoff-check`` (2 min 7 s) ran on
+run 22's final database with the parasitics of its sign-off run and the
+committed constraints, into ``build/handoff/base`` (694 MB), beside revision
+B's ECO on 6 threads and CI; both ended with exit 0. What was loaded, as on
+run 21: the LEF abstract (2,895 x 1,930 um block, 362 signal pins, VDD and VSS
+with 29 shapes each) under a top in OpenROAD, both netlists in OpenROAD
+(77,956 instances: 76,895 cells, 1,052 antenna diodes, 9 SRAMs; 362 ports),
+the netlist with each corner's SPEF and each mode's standalone SDC in OpenSTA
+(six sessions, one corner each), and each corner's Liberty model in a
+top-level session of its own. The netlist sessions repeat sign-off's figures:
+setup +0.101 ns (functional mode, slow corner) and hold +0.083 ns (both
+modes, fast corner). The models' port slacks read within 0.23 ns of the
+netlist's (slow corner: from inputs 2.062 against 1.834 ns, to outputs 1.986
+against 1.999 ns for setup).
+
+Revision B's views on run 22's base were built the same way (``make
+handoff-b``, 5 min 24 s, and ``make handoff-check-b``, 2 min 24 s, exit 0)
+from revision B's final database, its sign-off run's parasitics and its
+functional constraints, into ``build/handoff/B`` (708 MB), beside a clean
+rebuild's detailed route. Its netlist links 77,974 instances (76,897 cells,
+1,068 antenna diodes, 9 SRAMs; 362 ports), its pin order holds the 129
+``mon_out`` pins, and the netlist sessions read setup +0.101 ns and hold
++0.083 ns, as its sign-off run. Its list of changed instances holds 18 added
+(the ECO's 2 buffers and the 16 antenna diodes of its two rounds) and 258
+moved instances; the ECO's own list, which leaves diodes out, holds 2 added
+and 258 moved. None of the views was used in a chip-level run.

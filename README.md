@@ -21,27 +21,46 @@ and writer in the west column, the preamble search in the north band, the
 timing loop and Farrow bank in the east column down to the south edge. The
 placed picture with the units coloured is `doc/images/placed.png` (run 15).
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`. Its figures come from runs 22
+and 22b: the post-route stage, final stage and recorded sign-off runs of both
+revisions, run by `make eco`, `make final`, `make signoff-run`, `make
+revision-b` and `make signoff-b` at commit d370fc1, whose stage inputs equal
+those of b5a7794, on the routed database that run 21 built with the same
+inputs to synthesis, floorplan and routing (commit e71c493). A single `make
+signoff` from a clean clone of d370fc1 (run 23) was started on the same
+machine; it had not finished when this release was written, so the figures
+below are not yet repeated by one clean command.
+
 ## Status
 
-The base revision is signed off: run 22's recorded `signoff run` of the
-final database and GDS (`runs/signoff.csv`) ends with **SIGNOFF PASS**, 29
-checks passed, and the own checks pass on the same database. Run 22 reran
-the post-route stage, the final stage and sign-off on run 21's routed
-database (stage inputs as commit b5a7794; synthesis to routing as run 21,
-commit e71c493). Setup slack is +0.101 ns and hold +0.083 ns over both modes
-and all three corners; no slew, capacitance or port buffer miss, no net over
-the antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop and
-power (90.8 mW) within limits, and the outline goals met (5.587 mm2, aspect
-1.50). The own checks on the final database: clock report (skew 0.529 ns,
+Both revisions are signed off. The base revision's recorded `signoff run`
+of run 22's final database and GDS ends with **SIGNOFF PASS** (29 checks
+passed), and revision B's, of its ECO on that database, with **SIGNOFF PASS**
+(30 checks passed); `runs/signoff.csv` holds both runs' figures and
+`signoff/pending` is empty. Run 22 reran the post-route stage, the final
+stage and sign-off on run 21's routed database (stage inputs as commit
+b5a7794; synthesis to routing as run 21, commit e71c493), and revision B's
+ECO, final stage and sign-off followed on it (commit d370fc1, whose stage
+inputs equal b5a7794's).
+
+Base revision: setup slack +0.101 ns and hold +0.083 ns over both modes and
+all three corners; no slew, capacitance or port buffer miss, no net over the
+antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop and power
+(90.8 mW) within limits, and the outline goals met (5.587 mm2, aspect 1.50).
+The own checks on the final database pass: clock report (skew 0.529 ns,
 insertion delay 2.663 ns at the slow corner on sign-off's extraction, fanout
 at most 8), layout check (utilization 51.9%), scan flush and four-state
 reset. Run 22's record is `runs/r22_post_route_estimate.rst`; the worst
 paths are excerpted in `runs/r22_paths.txt`.
 
-Revision B is not signed off yet on run 22's base: its recorded run is the
-one on run 21's base (`runs/rb_revision_b.rst`), SIGNOFF OPEN on run 21's one
-capacitance pin, which run 22 removed; its ECO is being rerun on run 22's
-database.
+Revision B (`runs/rb_revision_b.rst`, last section): `mon_out` on the north
+edge's eastern half and the tighter `smp_*` and `sym_*` budgets, with 2
+instances added and 258 moved (0.33%, at most 4%), no clock buffer changed;
+frozen, equiv and rtl pass against the base, setup +0.101 ns and hold
++0.083 ns, and the own checks pass (clock report as the base's, layout check
+with revision B's pin rule, scan flush, four-state reset).
 
 How run 22 got there (commit b5a7794):
 
@@ -83,12 +102,14 @@ What changed, and what each change gained (records in `runs/`):
 | fill removed before the placement estimate in each repair pass (EST-0104's cause), so every pass times its new nets on the estimate | passes' inputs -0.271, -0.415, +0.080, +0.101 ns (run 21: -0.271, -0.478, -0.745, -0.039, +0.052); four passes, 48 min instead of about 78 | 22 |
 | mending buffer half way to the far loads where a driver's loads spread over 300 um | the last capacitance miss (321.7 fF) gone; sign-off's electrical check passes | 22 |
 
-Targets against run 22's figures (recorded sign-off run of run 22's database,
-stage inputs as commit b5a7794), and what stays open:
+Targets against run 22's figures (recorded sign-off runs of run 22's database
+and of revision B's ECO on it, stage inputs as commit b5a7794), and what stays
+open:
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | whole `signoff run`, base | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 22 | closed |
+| whole `signoff run`, revision B | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 22b | closed |
 | setup slack, every mode and corner | 0 | +0.101 ns | 22 | closed |
 | hold slack, every mode and corner | 0 | +0.083 ns | 22 | closed |
 | slew, capacitance, port buffers | none over | none over; port buffers pass | 22 | closed |
@@ -102,8 +123,8 @@ stage inputs as commit b5a7794), and what stays open:
 | scan flush, four-state reset (own checks, final netlist) | pass | pass | 22 | closed |
 | global-route estimate against the routed slack | within about 0.15 ns | -0.86 ns against -0.271 ns (flow extraction of run 21's routed database, which run 22 starts from; 0.59 ns pessimistic) | 21 | open |
 | rebuild time, clean checkout to sign-off run | under 2 hours | about 2 h 20 min: clean build to routed database 65 min (run 20; run 21's route from placement took 78 min with probes beside it), post-route stage 49 min, final 5 min, sign-off 19 min on 12 threads (run 22) | 20, 22 | open |
-| revision B | SIGNOFF PASS, at most 4% changed | on run 21's base: SIGNOFF OPEN on run 21's capacitance pin, 2 added and 258 moved instances (0.33%); being rerun on run 22's base | rb on 21 | open |
-| hand-off views | built and loaded | both revisions built and loaded on run 21's databases; to be rebuilt on run 22's | rh on 21 | open for run 22 |
+| revision B | SIGNOFF PASS, at most 4% changed | SIGNOFF PASS, 30 checks passed; 2 added and 258 moved instances (0.33%), `mon_out` on the north edge's eastern half, 120 registers on other clock leaves; setup +0.101 ns, hold +0.083 ns; own checks pass | 22b | closed |
+| hand-off views | built and loaded | base: built and loaded on run 22's database (netlist, SPEF and standalone SDC repeat sign-off's +0.101 / +0.083 ns); revision B: built and loaded on its ECO of run 22's database (+0.101 / +0.083 ns; changed-instance list 18 added, 16 of them antenna diodes, and 258 moved) | rh on 22 | closed |
 
 Among the 29 checks of run 22's sign-off run: the testbench (design, bench),
 throughput (4,093 and 4,142 cycles against 4,096 and 4,200), mutants,
