@@ -137,8 +137,9 @@ CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit e71c493 in
 20 min 39 s, beside the post-route repair's fourth and fifth passes on 12
 threads: 39 s over the 20-minute aim under that load. It passed at 0b098f8 in
 17 min 40 s beside revision B's ECO on 6 threads, and at fa54817, on a less
-loaded machine, in 14 min 53 s. Commit b5a7794 changes the post-route stage
-only, which CI does not run; CI has not yet run at it.
+loaded machine, in 14 min 53 s. At d370fc1 (the post-route stage and the
+records of run 22 changed) it passed in 14 min 22 s, beside revision B's ECO
+on 6 threads.
 
 Known weaknesses: the global-route estimate is 0.59 ns pessimistic against
 the routed database; the clock margins (0.071 ns on skew, 0.037 ns on
