@@ -159,9 +159,30 @@ estimate on its ``4_cts`` database:
   Taking padding off the late hubs on the routed arrivals would bring the
   latest sink only to about 2.61 ns (the first gate hub without padding).
 
-So the margins need a trunk with one driver for each long branch and a
-monotone shape, and faster gated trees, which is a change of the tree step
-and a rebuild from the tree; it was not made in this run.
+The doubling back comes from where the trunk hook puts each branch buffer:
+at the mean of its group's ends, where the groups are cut at the median count
+of ends, so that with the many gate hubs of the west column one group is a
+strip from the south to the north edge (x 560 to 1,335 um) whose buffer
+stands at y 1,217 um. A probe (a scratch copy of commit d370fc1's files
+with that change, the clock tree step alone on run 21's placed database on 3
+threads; not in the flow) put each branch buffer instead at the point of its
+group's box nearest to its parent. On the tree step's own estimate:
+
+=================================================  ==================  ==================
+item (tree step, estimate)                         run 21's tree       probe
+=================================================  ==================  ==================
+path from the root to each hub or gate hub, mean   2,841 um            1,799 um
+the same, longest                                  3,812 um            3,106 um
+``clock_gate_hub_1_1_9``                           3,060 um, 6 stages  1,336 um, 4 stages
+``clock_hub_1_2``                                  2,941 um, 9 stages  1,164 um, 7 stages
+sinks, slow corner                                 1.885 to 2.239 ns   1.804 to 2.186 ns
+=================================================  ==================  ==================
+
+The estimate sees only 0.05 ns of it, but the routed wire delay of the long
+trunk nets is about three times the estimate, so the routed gain should be
+larger; it was not routed. So the margins need that trunk shape (and one
+driver for each long branch, and faster gated trees), which is a change of
+the tree step and a rebuild from the tree; it was not made in this run.
 
 Review findings
 ---------------

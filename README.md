@@ -146,7 +146,9 @@ the routed database; the clock margins (0.071 ns on skew, 0.037 ns on
 insertion delay) are below the 0.1 and 0.15 ns aimed at, mostly from long
 trunk nets whose routed wire delay is about three times the tree step's
 estimate and a trunk that doubles back on its way to some hubs (run 22's
-record); why the fill placed by the post-route stage, removed after the
+record: a probe of the tree step with each branch buffer at the point of its
+group's box nearest to its parent shortened the mean root-to-hub path from
+2,841 to 1,799 um; not routed, not in the flow); why the fill placed by the post-route stage, removed after the
 placement estimate, stops `repair_design` (EST-0104) was not traced, only
 avoided; the detailed-route arguments are built in three scripts
 (`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision_b.tcl`) instead of one.
