@@ -19,8 +19,9 @@ post-route stage, final stage and a whole sign-off run on run 21's routed
 database, 2,895 x 1,930 um die), and its sign-off run ends with SIGNOFF PASS:
 setup +0.101 ns and hold +0.083 ns in both modes and all three corners, no
 electrical or antenna miss; revision B's sign-off run of its ECO on that
-database ends with SIGNOFF PASS too. The README lists every open item. Figures marked run 12 are from the earlier
-2,835 x 1,890 um die and have not been measured again.
+database ends with SIGNOFF PASS too. The README lists every open item.
+Figures marked run 12 are from the earlier 2,835 x 1,890 um die and have not
+been measured again.
 
 Revisions
 ---------
