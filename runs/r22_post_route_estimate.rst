@@ -202,3 +202,22 @@ Review findings
 7. Timing-driven placement: on.
 8. Hold at SRAM inputs: met.
 9. Region balance: fixed (run 15).
+
+Run 23: the same from a clean checkout
+--------------------------------------
+
+``make signoff SIGNOFF_ARGS="--record -j 12" SIGNOFF_B_ARGS="--record -j 12"``
+in a clean clone of commit d370fc1 with an empty ``build/``, beside revision
+B's ECO and sign-off, the hand-off builds and the tree probe above. The base
+revision came out the same as runs 21 and 22: the detailed route's violation
+counts iteration by iteration equal run 21's, the repair passes read -0.271,
+-0.415, +0.080 and +0.101 ns on their inputs and the fourth found nothing to
+repair, and the sign-off run ended ``SIGNOFF PASS coconut_btr: 28 passed`` (the
+lock check reads not applicable in that clone) with setup 0.10065 ns and hold
+0.082931 ns, its recorded figures equal to ``runs/signoff.csv``. The own
+checks passed with the same clock figures (skew 0.529 ns, insertion 2.663 ns).
+Times: clean clone to routed database 80 min, post-route stage 42 min, final
+4 min, sign-off 17 min, own checks 2 min (2 h 25 min to the base's own
+checks). The clone was fast-forwarded to later commits (records, docs and
+``signoff/pending`` only) before its revision B part, which was still running
+when this record was written.

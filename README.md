@@ -29,9 +29,16 @@ revisions, run by `make eco`, `make final`, `make signoff-run`, `make
 revision-b` and `make signoff-b` at commit d370fc1, whose stage inputs equal
 those of b5a7794, on the routed database that run 21 built with the same
 inputs to synthesis, floorplan and routing (commit e71c493). A single `make
-signoff` from a clean clone of d370fc1 (run 23) was started on the same
-machine; it had not finished when this release was written, so the figures
-below are not yet repeated by one clean command.
+signoff` from a clean clone of d370fc1 with an empty `build/` (run 23,
+`SIGNOFF_ARGS="--record -j 12"`) repeated the base revision exactly: every
+detailed-route iteration's violation count, every repair pass's figures, and
+sign-off's recorded figures (SIGNOFF PASS, setup +0.101 ns, hold +0.083 ns,
+`runs/signoff.csv` unchanged; its lock check reads not applicable in that
+clone), and its own checks passed with the same clock figures. It took 2 h
+23 min from the clean clone to the base's sign-off result, beside other runs.
+Its revision B part was still running when this was written (the clone was
+fast-forwarded to later commits, which change records, docs and
+`signoff/pending` only, before that part).
 
 ## Status
 
@@ -122,7 +129,7 @@ open:
 | clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.529 / 2.663 ns (earliest sink 2.133 ns, latest a writer register at 2.663 ns); fanout at most 8 | 22 | closed; margins 0.071 and 0.037 ns, under the 0.1 and 0.15 ns aimed at (open, cause in run 22's record) |
 | scan flush, four-state reset (own checks, final netlist) | pass | pass | 22 | closed |
 | global-route estimate against the routed slack | within about 0.15 ns | -0.86 ns against -0.271 ns (flow extraction of run 21's routed database, which run 22 starts from; 0.59 ns pessimistic) | 21 | open |
-| rebuild time, clean checkout to sign-off run | under 2 hours | about 2 h 20 min: clean build to routed database 65 min (run 20; run 21's route from placement took 78 min with probes beside it), post-route stage 49 min, final 5 min, sign-off 19 min on 12 threads (run 22) | 20, 22 | open |
+| rebuild time, clean checkout to sign-off run | under 2 hours | 2 h 23 min in run 23 (`make signoff` from a clean clone, beside revision B's ECO, hand-off builds and probes): routed database 80 min, post-route stage 42 min, final 4 min, sign-off 17 min | 23 | open |
 | revision B | SIGNOFF PASS, at most 4% changed | SIGNOFF PASS, 30 checks passed; 2 added and 258 moved instances (0.33%), `mon_out` on the north edge's eastern half, 120 registers on other clock leaves; setup +0.101 ns, hold +0.083 ns; own checks pass | 22b | closed |
 | hand-off views | built and loaded | base: built and loaded on run 22's database (netlist, SPEF and standalone SDC repeat sign-off's +0.101 / +0.083 ns); revision B: built and loaded on its ECO of run 22's database (+0.101 / +0.083 ns; changed-instance list 18 added, 16 of them antenna diodes, and 258 moved) | rh on 22 | closed |
 
