@@ -219,5 +219,6 @@ checks passed with the same clock figures (skew 0.529 ns, insertion 2.663 ns).
 Times: clean clone to routed database 80 min, post-route stage 42 min, final
 4 min, sign-off 17 min, own checks 2 min (2 h 25 min to the base's own
 checks). The clone was fast-forwarded to later commits (records, docs and
-``signoff/pending`` only) before its revision B part, which was still running
-when this record was written.
+``signoff/pending`` only) before its revision B part, which then ended with
+``SIGNOFF PASS coconut_btr_b: 29 passed`` and passing own checks; the whole
+command ended with exit 0 after 12,633 s (3 h 31 min).

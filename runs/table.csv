@@ -24,4 +24,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 21b,e71c493,"revision B ECO on run 21's database, antenna round, final stage, signoff run",0.074,0.000,0.091,0,0,1.591,"6 threads, 45 min; 515 changed nets rerouted to 0 violations, two new nets of the repair's buf_8 routed by the second route; 2 added, 258 moved (0.33%); 13 antenna nets to 0 in one round; SIGNOFF OPEN: 29 passed incl. frozen, equiv, rtl, antenna, routing, drc, lvs, slack, goal changed_cells_pct 0.333; the base's one capacitance pin open; own checks pass (clock report as the base, layout with revision B's pin rule, scan flush, four-state)"
 22,b5a7794,"post-route stage on run 21's routed database with the placement estimate in every pass and half-way mending buffers, final stage, signoff run",0.101,0.000,0.083,0,0,1.591,"12 threads, stage 48 min 42 s; passes' inputs -0.271/-0.415/+0.080/+0.101 ns, the fourth finds nothing to repair; antenna rounds 184->5->0, 8->0; EST-0104 cause: fill removed after the placement estimate (probes); SIGNOFF PASS, 29 passed; own checks pass: clock report skew 0.529 ns, insertion 2.663 ns, layout 51.9%, scan flush, four-state"
 22b,d370fc1,"revision B ECO on run 22's database, antenna rounds, final stage, signoff run",0.101,0.000,0.083,0,0,1.591,"6 threads, 43 min 46 s; 515 changed nets rerouted, nets without wires routed again; 2 added, 258 moved (0.34% of 76,904); antenna 13->1->0; SIGNOFF PASS, 30 passed incl. frozen, equiv, rtl, antenna, electrical, drc, lvs, goal changed_cells_pct 0.333; own checks pass (clock report as the base, layout with revision B's pin rule, scan flush, four-state)"
-23,d370fc1,"make signoff from a clean clone (base part), beside other runs",0.101,0.000,0.083,0,0,1.591,"repeats runs 21 and 22 exactly (route iterations, repair passes, sign-off figures); SIGNOFF PASS 28 passed (lock not applicable in the clone); own checks pass; 2 h 23 min clean clone to base sign-off; revision B part still running at landing"
+23,d370fc1,"make signoff from a clean clone (base part), beside other runs",0.101,0.000,0.083,0,0,1.591,"repeats runs 21 and 22 exactly (route iterations, repair passes, sign-off figures); SIGNOFF PASS 28 passed (lock not applicable in the clone); own checks pass; 2 h 23 min clean clone to base sign-off; revision B part SIGNOFF PASS 29 passed, own checks pass; whole make signoff exit 0 in 3 h 31 min"

@@ -36,9 +36,10 @@ sign-off's recorded figures (SIGNOFF PASS, setup +0.101 ns, hold +0.083 ns,
 `runs/signoff.csv` unchanged; its lock check reads not applicable in that
 clone), and its own checks passed with the same clock figures. It took 2 h
 23 min from the clean clone to the base's sign-off result, beside other runs.
-Its revision B part was still running when this was written (the clone was
-fast-forwarded to later commits, which change records, docs and
-`signoff/pending` only, before that part).
+Its revision B part then ended with SIGNOFF PASS (29 passed) and its own
+checks passed; the whole command ended with exit 0 after 3 h 31 min (the
+clone was fast-forwarded before that part to later commits, which change
+records, docs and `signoff/pending` only).
 
 ## Status
 
