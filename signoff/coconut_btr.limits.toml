@@ -96,12 +96,14 @@ max = 4096
 figure = "bench_drain_cycles"
 max = 4200
 
-# Outline at 52% utilization, from the standard-cell area after routing (1.60 mm2) and the macros
-# (1.255 mm2): a core of 5.49 mm2 and a die of about 2,895 x 1,930 um. The bounds hold the
-# utilization between about 51% and 53%.
+# Outline at 52% utilization. With the standard-cell area after routing of release 1.0 (1.59 mm2)
+# and the macros (1.255 mm2) that is a core of 5.48 mm2 and a die of 2,895 x 1,930 um. A change
+# that lowers the cell area re-derives the die at 52%: the lower bound admits cells down to about
+# 1.40 mm2 (a die of about 5.21 mm2). The layout check holds the utilization itself to 52% within
+# one point.
 [[goal]]
 figure = "die_area_um2"
-min = 5.48e6
+min = 5.20e6
 max = 5.70e6
 
 # A 1.5:1 rectangle, long side east-west
