@@ -58,7 +58,16 @@ $(REVISION_B_RESULTS)/6_final.gds: $(REVISION_B_RESULTS)/6_1_fill.odb
 # Sign-off with revision B's configuration, then the own checks
 signoff-b: signoff-run-b final-checks-b
 
-signoff-run-b: $(REVISION_B_RESULTS)/6_final.gds
+# The frozen check excepts the mon_out pin buffers by name: a base whose names differ from the
+# configuration's list stops here (make frozen-except writes the list again)
+.PHONY: frozen-except frozen-except-check
+frozen-except: $(REVISION_B_BASE)
+	$(OPENROAD) -python -no_splash -exit eco/frozen_except.py $(REVISION_B_BASE) $(REVISION_B_CONFIG)
+
+frozen-except-check: $(REVISION_B_BASE)
+	$(OPENROAD) -python -no_splash -exit eco/frozen_except.py --check $(REVISION_B_BASE) $(REVISION_B_CONFIG)
+
+signoff-run-b: $(REVISION_B_RESULTS)/6_final.gds frozen-except-check
 	signoff run $(REVISION_B_CONFIG) -D revision_b=$(REVISION_B_RESULTS) -D base=$(FLOW_RESULTS) \
 		--out $(REVISION_B_SIGNOFF_OUT) $(SIGNOFF_B_ARGS)
 
