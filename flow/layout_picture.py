@@ -2,11 +2,10 @@
 #
 # Run with: openroad -python -no_splash -exit flow/layout_picture.py DATABASE PNG
 
-import struct
 import sys
-import zlib
 
 import odb
+from PIL import Image, ImageDraw, ImageFont
 
 WIDTH = 900
 
@@ -32,19 +31,30 @@ BACKGROUND = (255, 255, 255)
 DIE_EDGE = (0, 0, 0)
 
 
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+FONT = "/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf"
+LEGEND_ROW = 22
 
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
 
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", header))
-        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        handle.write(chunk(b"IEND", b""))
+def write_png(path, width, height, pixels, counts):
+    picture = Image.frombytes("RGB", (width, height), bytes(pixels))
+
+    # add a legend of the unit colours to the right of the die
+    try:
+        font = ImageFont.truetype(FONT, 14)
+    except OSError:
+        font = ImageFont.load_default()
+    entries = [(unit, colour, counts.get(unit, 0)) for unit, colour in UNIT_COLOURS.items()]
+    entries += [("other (clock, repair, taps)", OTHER, counts.get("other", 0)), ("SRAM macro", MACRO, None)]
+    legend_width = 300
+    canvas = Image.new("RGB", (width + legend_width, max(height, LEGEND_ROW * (len(entries) + 1))), BACKGROUND)
+    canvas.paste(picture, (0, 0))
+    draw = ImageDraw.Draw(canvas)
+    for row, (unit, colour, count) in enumerate(entries):
+        top = 10 + row * LEGEND_ROW
+        draw.rectangle([width + 12, top, width + 28, top + 14], fill=colour, outline=MACRO_EDGE)
+        label = unit if count is None else f"{unit}  {count:,}"
+        draw.text((width + 36, top - 1), label, fill=(0, 0, 0), font=font)
+    canvas.save(path)
 
 
 def main():
@@ -96,7 +106,7 @@ def main():
         for x in (0, WIDTH - 1):
             pixels[(y * WIDTH + x) * 3:(y * WIDTH + x) * 3 + 3] = bytes(DIE_EDGE)
 
-    write_png(png, WIDTH, height, pixels)
+    write_png(png, WIDTH, height, pixels, counts)
     for unit, count in sorted(counts.items(), key=lambda item: -item[1]):
         print(f"layout_picture: {unit} {count} cells")
     print(f"layout_picture: wrote {png}")

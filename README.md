@@ -18,12 +18,21 @@ interiors left out) on the 2,895 x 1,930 um die: the eight buffer SRAMs in two
 face-to-face row pairs around channels A and B with a spine of 160 um between
 the macro columns, the slot-table SRAM in the south band, the matched filter
 and writer in the west column, the preamble search in the north band, the
-timing loop and Farrow bank in the east column down to the south edge. The
-placed picture with the units coloured is `doc/images/placed.png` (run 15).
+timing loop and Farrow bank in the east column down to the south edge.
+
+![Placed layout, units coloured](doc/images/placed.png)
+
+The placed design of run 24 (`flow/layout_picture.py`), with the units
+coloured as the legend gives. Run 24 rebuilt release 1.0 from a clean
+`build/` with the release's files, and its routed database read the same
+setup slack as run 21's (-0.271 ns on the flow's extraction, 273 endpoints
+short), whose placement release 1.0 carries.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. Its figures come from runs 22
+Release 1.0 is commit e5a0e71dbdb39d11c80e2bada403e070bad972b9 (e5a0e71);
+a tag `release-1.0` on that commit is only a convenience and may be missing
+from a clone. Its figures come from runs 22
 and 22b: the post-route stage, final stage and recorded sign-off runs of both
 revisions, run by `make eco`, `make final`, `make signoff-run`, `make
 revision-b` and `make signoff-b` at commit d370fc1, whose stage inputs equal
