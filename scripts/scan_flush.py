@@ -228,8 +228,9 @@ def cell_outputs(paths):
     return outputs
 
 
-def trace_back(netlist, drivers, net, through_flops):
-    """Follow a net back through buffers and inverters, and through scan flip-flops when asked."""
+def trace_back(netlist, drivers, net, through_flops, marks=None):
+    """Follow a net back through buffers and inverters, and through scan flip-flops when asked. Marks, when
+    given, receives for each flip-flop the inversions counted from the start up to its output."""
     flops = []
     inversions = 0
     seen = set()
@@ -255,11 +256,194 @@ def trace_back(netlist, drivers, net, through_flops):
         elif through_flops and "SCD" in pins and pin in ("Q", "Q_N"):
             flops.append(name)
             inversions += pin == "Q_N"
+            if marks is not None:
+                marks.append(inversions)
             net = pins["SCD"]
         else:
             return None, flops, inversions, f"reached {cell} {name} pin {pin}"
         if net is None:
             return None, flops, inversions, f"{cell} {name} has an open input"
+
+
+def flop_cells(path):
+    """State variable and clock edge of every flip-flop in a Liberty file."""
+    text = path.read_text()
+    starts = [(match.start(), match.group(1)) for match in re.finditer(r'(?m)^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text)]
+    cells = {}
+    for (start, name), (end, _) in zip(starts, starts[1:] + [(len(text), None)]):
+        match = re.search(r'\bff\s*\(\s*"?(\w+)"?\s*,[^)]*\)\s*\{[^}]*?\bclocked_on\s*:\s*"([^"]+)"', text[start:end])
+        if match:
+            cells[name] = (match.group(1), "falling" if match.group(2).replace(" ", "").startswith("!") else "rising")
+    return cells
+
+
+def bench_settings(path):
+    """Values that the shift bench holds on its inputs, and the period of each clock in ns."""
+    text = path.read_text()
+    if not re.search(r"`timescale\s+1\s*ns\s*/", text):
+        fail(f"{shown(path)} does not count time in ns")
+    held = {match.group(1): int(match.group(2))
+            for match in re.finditer(r"(?m)^\s*logic\s+(\w+)\s*=\s*1'b([01])\s*;", text)}
+    periods = {match.group(2): 2 * float(match.group(1))
+               for match in re.finditer(r"(?m)^\s*always\s+#([\d.]+)\s+(\w+)\s*=", text)}
+    return held, periods
+
+
+def read_description(path):
+    """Chains and shift settings of a scan chain description. A line that does not read fails the check."""
+    description = {"design": None, "count": None, "controls": {}, "clocks": {}, "chains": {}}
+    chain = None
+    lines = path.read_text().splitlines()
+    header = r"# Scan chains of \S+, written by scripts/scan_chains\.py from (\S+)"
+    match = re.fullmatch(header, lines[0] if lines else "")
+    if not match:
+        fail(f"{shown(path)} does not begin with the scan_chains.py header")
+    description["source"] = match.group(1)
+    for number, line in enumerate(lines[1:], start=2):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if chain is None:
+            if words[0] in ("design", "chains") and len(words) == 2:
+                description["design" if words[0] == "design" else "count"] = words[1]
+                continue
+            if words[0] == "control" and len(words) == 3 and words[2] in ("0", "1"):
+                description["controls"][words[1]] = int(words[2])
+                continue
+            if (words[0] == "clock" and len(words) == 7 and words[2] == "period" and words[4] == "ns"
+                    and words[6] == "MHz" and re.fullmatch(r"[\d.]+", words[3])):
+                description["clocks"][words[1]] = float(words[3])
+                continue
+            if (words[0] == "chain" and len(words) == 2 and words[1].isdigit()
+                    and int(words[1]) not in description["chains"]):
+                chain = {"flops": []}
+                description["chains"][int(words[1])] = chain
+                continue
+        else:
+            if words == ["end"]:
+                missing = {"scan_in", "scan_out", "clock", "length", "inverted"} - chain.keys()
+                if missing:
+                    fail(f"line {number} of {shown(path)} ends a chain without {', '.join(sorted(missing))}")
+                chain = None
+                continue
+            if words[0] in ("scan_in", "scan_out") and len(words) == 2:
+                chain[words[0]] = words[1]
+                continue
+            if words[0] == "clock" and len(words) == 3 and words[2] in ("rising", "falling"):
+                chain["clock"] = (words[1], words[2])
+                continue
+            if words[0] == "length" and len(words) == 2 and words[1].isdigit():
+                chain["length"] = int(words[1])
+                continue
+            if words[0] == "scan_out_inverted" and len(words) == 2 and words[1] in ("yes", "no"):
+                chain["inverted"] = words[1] == "yes"
+                continue
+            if (words[0].isdigit() and int(words[0]) == len(chain["flops"]) + 1
+                    and (len(words) == 3 or (len(words) == 4 and words[3] == "inverted"))):
+                chain["flops"].append((words[1], words[2], len(words) == 4))
+                continue
+        fail(f"cannot read line {number} of {shown(path)}: {line.strip()}")
+    if chain is not None:
+        fail(f"{shown(path)} ends inside a chain")
+    return description
+
+
+def compare_description(description, chains, polarities, traced_clocks, cells, held, periods):
+    """Differences between a description and the traced chains, and the controls and clocks of the bench."""
+    problems = []
+    if description["count"] != str(CHAINS) or sorted(description["chains"]) != list(range(CHAINS)):
+        problems.append(f"the description gives chains {sorted(description['chains'])}, not 0 to {CHAINS - 1}")
+    for port, value in description["controls"].items():
+        if held.get(port) != value:
+            problems.append(f"the description holds {port} at {value}, the bench at {held.get(port)}")
+    for port, period in description["clocks"].items():
+        if periods.get(port) != period:
+            problems.append(f"the description runs {port} at {period:g} ns, the bench at {periods.get(port)} ns")
+    for port in ("scan_en", "test_mode", "rst_n", "ring_rst_n"):
+        if port not in description["controls"]:
+            problems.append(f"the description does not give the shift value of {port}")
+    for port in ("clk", "ring_clk"):
+        if port not in description["clocks"]:
+            problems.append(f"the description does not give the shift period of {port}")
+    described_flops = set()
+    for index, (flops, inverted) in enumerate(chains):
+        chain = description["chains"].get(index)
+        if chain is None:
+            continue
+        listed = [name for name, _, _ in chain["flops"]]
+        described_flops.update(listed)
+        for key in ("scan_in", "scan_out"):
+            if chain[key] != f"{key}[{index}]":
+                problems.append(f"chain {index}: {key} {chain[key]} in the description, {key}[{index}] traced")
+        if chain["clock"] != traced_clocks[index]:
+            problems.append(f"chain {index}: clock {' '.join(chain['clock'])} in the description, "
+                            f"{' '.join(traced_clocks[index])} traced")
+        if chain["length"] != len(listed):
+            problems.append(f"chain {index}: length {chain['length']} in the description, which lists {len(listed)} "
+                            f"flip-flops")
+        if chain["length"] != len(flops):
+            problems.append(f"chain {index}: length {chain['length']} in the description, {len(flops)} traced")
+        moved = [position for position, (name, traced) in enumerate(zip(listed, flops), start=1) if name != traced]
+        if moved:
+            position = moved[0]
+            problems.append(f"chain {index}: {len(moved)} positions differ, first {position}: {listed[position - 1]} "
+                            f"in the description, {flops[position - 1]} traced")
+        traced_polarity = dict(zip(flops, polarities[index]))
+        for name, cell, flop_inverted in chain["flops"]:
+            if cells.get(name) not in (None, cell):
+                problems.append(f"chain {index}: {name} is {cell} in the description, {cells[name]} in the netlist")
+            if name in traced_polarity and traced_polarity[name] != flop_inverted:
+                problems.append(f"chain {index}: {name} is {'inverted' if flop_inverted else 'not inverted'} in the "
+                                f"description, not so traced")
+        if chain["inverted"] != bool(inverted):
+            problems.append(f"chain {index}: scan_out {'inverted' if chain['inverted'] else 'not inverted'} in the "
+                            f"description, not so traced")
+    unknown = sorted(described_flops - set(cells))
+    if unknown:
+        problems.append(f"{len(unknown)} flip-flops of the description are not in the netlist, such as {unknown[0]}")
+    absent = sorted(set(cells) - described_flops)
+    if absent:
+        problems.append(f"{len(absent)} scan flip-flops of the netlist are in no chain of the description, "
+                        f"such as {absent[0]}")
+    return problems
+
+
+def position_bit(pass_index, position, bits):
+    """Bit that a pass loads into a chain position: the position's number, then its complement."""
+    return ((position >> (pass_index % bits)) & 1) ^ (pass_index >= bits)
+
+
+def write_passes(path, cycles):
+    """Streams that load every chain position with its number, one bit per pass, then with the complement."""
+    bits = cycles.bit_length()
+    lines = []
+    for pass_index in range(2 * bits):
+        for shift in range(cycles):
+            lines.append(str(position_bit(pass_index, cycles - shift, bits)) * CHAINS)
+    path.write_text("\n".join(lines) + "\n")
+    return 2 * bits, bits
+
+
+def write_state_include(path, names, states):
+    """Bench lines that gather the state of every named flip-flop into flop_state."""
+    lines = [f"wire [{len(names) - 1}:0] flop_state;"]
+    for index, (name, state) in enumerate(zip(names, states)):
+        reference = name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+        lines.append(f"assign flop_state[{index}] = dut.{reference}.{state};")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def flush_mismatches(observed, expected, length, cycles):
+    """Bits checked, mismatches and the first mismatching shift of a scan_out against its delayed scan_in."""
+    checked = 0
+    mismatches = 0
+    first = None
+    for shift in range(max(length, 1), cycles + 1):
+        checked += 1
+        if observed[shift - 1] != expected[shift - length]:
+            mismatches += 1
+            first = first or shift
+    return checked, mismatches, first
 
 
 def write_pattern(path, cycles):
@@ -306,6 +490,8 @@ def main():
     parser.add_argument("netlist", help="netlist with stitched chains (.v) or placed database (.odb)")
     parser.add_argument("--build", default=str(ROOT / "build" / "checks" / "scan_flush"), help="build folder")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds allowed for each of build and simulation")
+    parser.add_argument("--chains", help="scan chain description (scan_chains.py) to compare and to check in "
+                                         "simulation")
     args = parser.parse_args()
 
     pdk = os.environ.get("PDK_ROOT")
@@ -327,6 +513,14 @@ def main():
             fail(f"{shown(path)} is missing")
     build = pathlib.Path(args.build).absolute()
     build.mkdir(parents=True, exist_ok=True)
+    edges = flop_cells(liberty)
+    description = None
+    if args.chains:
+        description_path = pathlib.Path(args.chains).absolute()
+        if not description_path.is_file():
+            fail(f"chain description {shown(description_path)} is missing")
+        description = read_description(description_path)
+        step(f"read {shown(description_path)}, written from {description['source']}")
 
     # read the netlist
     netlist_path = pathlib.Path(args.netlist).absolute()
@@ -355,12 +549,15 @@ def main():
     # trace each chain from scan_out back to scan_in
     problems = []
     chains = []
+    polarities = []
     for index in range(CHAINS):
         port = f"scan_out[{index}]"
         if port not in netlist.outputs:
             fail(f"the netlist has no port {port}")
-        start_port, flops, inversions, problem = trace_back(netlist, drivers, port, True)
+        marks = []
+        start_port, flops, inversions, problem = trace_back(netlist, drivers, port, True, marks)
         flops.reverse()
+        polarities.append([(inversions - mark) % 2 == 1 for mark in reversed(marks)])
         if problem:
             problems.append(f"chain {index}: {problem} after {len(flops)} flip-flops")
         elif start_port != f"scan_in[{index}]":
@@ -371,11 +568,19 @@ def main():
 
     # clock of every chain
     clocks = []
+    traced_clocks = []
     for index, (flops, _) in enumerate(chains):
         roots = set()
+        edge_set = set()
         for name in flops:
-            root, _, inversions, problem = trace_back(netlist, drivers, netlist.instances[name][1].get("CLK"), False)
+            cell, pins = netlist.instances[name]
+            root, _, inversions, problem = trace_back(netlist, drivers, pins.get("CLK"), False)
             roots.add(f"{root or 'none'}{' inverted' if inversions % 2 else ''}")
+            edge = edges.get(cell, (None, "unknown"))[1]
+            if inversions % 2:
+                edge = {"rising": "falling", "falling": "rising"}.get(edge, edge)
+            edge_set.add((root or "none", edge))
+        traced_clocks.append(sorted(edge_set)[0] if len(edge_set) == 1 else ("mixed", "edges"))
         expected = "ring_clk" if index == CORE_CHAINS else "clk"
         clocks.append(", ".join(sorted(roots)) or "-")
         if flops and {root.split()[0] for root in roots} != {expected}:
@@ -404,6 +609,19 @@ def main():
             print("  " + problem)
         fail("the chains do not trace from scan_in to scan_out")
 
+    # compare the description with the traced chains and with the bench's settings
+    differences = []
+    if description:
+        held, periods = bench_settings(bench)
+        cells = {name: netlist.instances[name][0] for name in scan_flops}
+        differences = compare_description(description, chains, polarities, traced_clocks, cells, held, periods)
+        for difference in differences:
+            print("  " + difference)
+        step(f"description against the traced chains: {len(differences)} differences")
+        missing_edges = sorted({cells[name] for name in scan_flops} - edges.keys())
+        if missing_edges:
+            fail(f"the Liberty file has no flip-flop model of {', '.join(missing_edges)}")
+
     # cell models from the kit's Liberty, with the clock gate written by hand
     need_tool("yosys")
     need_tool("verilator")
@@ -419,17 +637,43 @@ def main():
 
     # stimulus
     longest = max(len(flops) for flops, _ in chains)
+    if description:
+        longest = max([longest] + [max(chain["length"], len(chain["flops"]))
+                                   for chain in description["chains"].values()])
     cycles = 2 * longest + 64
     streams = write_pattern(build / "pattern.txt", cycles)
     result_path = build / "result.txt"
     result_path.unlink(missing_ok=True)
+    defines = []
+    run_arguments = []
+    states_path = build / "states.txt"
+    states_path.unlink(missing_ok=True)
+
+    # Read every scan flip-flop's state after each pass. One pattern would leave any two flip-flops
+    # that hold the same bit interchangeable, so each position is loaded with its number, bit by bit,
+    # and then with the complement, which tells every position of a chain from every other.
+    if description:
+        state_names = sorted(scan_flops)
+        state_variables = [edges[netlist.instances[name][0]][0] for name in state_names]
+        model_text = models.read_text()
+        for cell in sorted({netlist.instances[name][0] for name in state_names}):
+            body = re.search(rf"(?s)^module {cell}\(.*?^endmodule", model_text, re.MULTILINE)
+            if not body or not re.search(rf"\breg {edges[cell][0]};", body.group()):
+                fail(f"the model of {cell} has no state variable {edges[cell][0]}")
+        write_state_include(build / "flop_states.svh", state_names, state_variables)
+        passes, bits = write_passes(build / "passes.txt", longest)
+        if passes * longest > 65536:
+            fail(f"{passes} passes of {longest} shifts do not fit the bench")
+        defines = ["+define+FLOP_STATES", f"+incdir+{build}"]
+        run_arguments = [f"+passes={passes}", f"+pass_cycles={longest}", f"+pass_pattern={build / 'passes.txt'}",
+                         f"+states={states_path}"]
 
     # build
     step("building the simulation with Verilator")
     start = time.time()
     obj = build / "obj"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-               "-j", "2", "+define+FUNCTIONAL", "--x-assign", "unique", "--x-initial", "unique",
+               "-j", "2", "+define+FUNCTIONAL", *defines, "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "scan_flush_tb", "--Mdir", str(obj), "-o", "scan_flush_tb",
                *map(str, sram), str(gate_model), str(models), str(netlist_path), str(bench)]
     log = build / "build.log"
@@ -445,16 +689,19 @@ def main():
 
     # shift
     step(f"shifting {cycles} cycles at 40 ns with scan_en and test_mode at 1")
+    if description:
+        step(f"then {passes} passes of {longest} shifts, each followed by reading {len(state_names)} flip-flops")
     start = time.time()
     try:
         result = subprocess.run([str(obj / "scan_flush_tb"), f"+pattern={build / 'pattern.txt'}",
-                                 f"+result={result_path}", f"+cycles={cycles}", "+verilator+rand+reset+2",
-                                 "+verilator+seed+7"],
+                                 f"+result={result_path}", f"+cycles={cycles}", *run_arguments,
+                                 "+verilator+rand+reset+2", "+verilator+seed+7"],
                                 capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         fail(f"simulation ran past {args.timeout} s")
     (build / "run.log").write_text(result.stdout + result.stderr)
-    if result.returncode != 0 or "SCAN_FLUSH DONE" not in result.stdout:
+    if (result.returncode != 0 or "SCAN_FLUSH DONE" not in result.stdout
+            or (description and "SCAN_STATES DONE" not in result.stdout)):
         print(result.stdout[-1000:] + result.stderr[-1000:])
         fail(f"simulation did not finish (exit {result.returncode})")
     step(f"shifted in {time.time() - start:.1f} s")
@@ -471,14 +718,7 @@ def main():
         if inverted:
             observed = observed.translate(str.maketrans("01", "10"))
         expected = streams[index]
-        checked = 0
-        mismatches = 0
-        first = None
-        for shift in range(length, cycles + 1):
-            checked += 1
-            if observed[shift - 1] != expected[shift - length]:
-                mismatches += 1
-                first = first or shift
+        checked, mismatches, first = flush_mismatches(observed, expected, length, cycles)
         seen = observed.find(expected[:32])
         print(f"  {index:>5}  {length:>6}  {checked:>12}  {mismatches:>10}  {seen + 1 if seen >= 0 else 'never'}")
         if mismatches:
@@ -486,6 +726,57 @@ def main():
             print(f"         first mismatch at shift {first}")
     if failures:
         fail(f"{failures} chains do not flush")
+    if not description:
+        step("PASS")
+        return
+
+    # flush again with the description's lengths and inversions, where the marker must come out
+    # exactly after the stated length
+    step("flush against the description")
+    print(f"  {'chain':>5}  {'length':>6}  {'bits checked':>12}  {'mismatches':>10}  marker seen after")
+    for index, chain in sorted(description["chains"].items()):
+        if index >= CHAINS:
+            continue
+        length = chain["length"]
+        observed = "".join(line[CHAINS - 1 - index] for line in lines)
+        if chain["inverted"]:
+            observed = observed.translate(str.maketrans("01", "10"))
+        expected = streams[index]
+        checked, mismatches, first = flush_mismatches(observed, expected, length, cycles)
+        seen = observed.find(expected[:32])
+        print(f"  {index:>5}  {length:>6}  {checked:>12}  {mismatches:>10}  {seen + 1 if seen >= 0 else 'never'}")
+        if mismatches or seen + 1 != length:
+            failures += 1
+            print(f"         chain {index}: the flush does not match length {length}"
+                  + (f", first mismatch at shift {first}" if mismatches else ""))
+
+    # compare every flip-flop's state after each pass with the bit its described position predicts
+    states = states_path.read_text().split() if states_path.is_file() else []
+    if len(states) != passes or any(not re.fullmatch(r"[01]+", line) or len(line) != len(state_names)
+                                    for line in states):
+        fail(f"cannot read {shown(states_path)}: {len(states)} lines for {passes} passes")
+    column = {name: len(state_names) - 1 - offset for offset, name in enumerate(state_names)}
+    step(f"states after {passes} passes against the description's order")
+    print(f"  {'chain':>5}  {'listed':>6}  {'read':>6}  {'wrong':>6}  first wrong position")
+    for index, chain in sorted(description["chains"].items()):
+        wrong = []
+        read = 0
+        for position, (name, _, inverted) in enumerate(chain["flops"], start=1):
+            if name not in column:
+                continue
+            read += 1
+            observed = [states[pass_index][column[name]] for pass_index in range(passes)]
+            predicted = [str(position_bit(pass_index, position, bits) ^ inverted) for pass_index in range(passes)]
+            if observed != predicted:
+                wrong.append(position)
+        print(f"  {index:>5}  {len(chain['flops']):>6}  {read:>6}  {len(wrong):>6}  {wrong[0] if wrong else '-'}")
+        if wrong:
+            failures += 1
+            name = chain["flops"][wrong[0] - 1][0]
+            print(f"         chain {index}: {name} at position {wrong[0]} does not hold that position's bits")
+    if differences or failures:
+        fail(f"the description differs from the netlist ({len(differences)} differences found by tracing, "
+             f"{failures} chains wrong in simulation)")
     step("PASS")
 
 

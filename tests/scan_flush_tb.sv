@@ -68,8 +68,11 @@ module scan_flush_tb;
   );
 
   // both clocks at 25 MHz in shift
-  always #20 clk = ~clk;
-  always #20 ring_clk = ~ring_clk;
+  // Clearing shifting stops both clocks low at their next edge, so that the state of every
+  // flip-flop can be read between passes.
+  logic shifting = 1'b1;
+  always #20 clk = shifting & ~clk;
+  always #20 ring_clk = shifting & ~ring_clk;
 
   logic [8:0] pattern [MAX_CYCLES];
   int cycles = 0;
@@ -98,7 +101,55 @@ module scan_flush_tb;
     end
     $fclose(result);
     $display("SCAN_FLUSH DONE %0d", cycles);
+`ifdef FLOP_STATES
+    position_passes();
+`endif
     $finish;
   end
+
+`ifdef FLOP_STATES
+  // read every scan flip-flop's state by hierarchical reference
+  `include "flop_states.svh"
+
+  logic [8:0] pass_pattern [MAX_CYCLES];
+  int passes = 0;
+  int pass_cycles = 0;
+  int states;
+  string pass_file;
+  string states_file;
+
+  // Each pass starts just after a falling edge, shifts pass_cycles bits in and stops both clocks
+  // low. The states are written half way between two clock ticks, when no edge can race them.
+  task automatic position_passes();
+    if (!$value$plusargs("passes=%d", passes) || !$value$plusargs("pass_cycles=%d", pass_cycles) ||
+        !$value$plusargs("pass_pattern=%s", pass_file) || !$value$plusargs("states=%s", states_file) ||
+        passes * pass_cycles > MAX_CYCLES) begin
+      $display("scan_flush: +passes, +pass_cycles (product at most %0d), +pass_pattern and +states are needed",
+               MAX_CYCLES);
+      $finish;
+    end
+    $readmemb(pass_file, pass_pattern, 0, passes * pass_cycles - 1);
+    states = $fopen(states_file, "w");
+    for (int pass = 0; pass < passes; pass++) begin
+      scan_in = pass_pattern[pass * pass_cycles];
+      shifting = 1'b1;
+      for (int cycle = 1; cycle <= pass_cycles; cycle++) begin
+        @(negedge clk);
+        if (cycle < pass_cycles) begin
+          scan_in = pass_pattern[pass * pass_cycles + cycle];
+        end
+      end
+      shifting = 1'b0;
+      #110;
+      for (int index = $bits(flop_state) - 1; index >= 0; index--) begin
+        $fwrite(states, "%b", flop_state[index]);
+      end
+      $fwrite(states, "\n");
+      $display("scan_flush: pass %0d of %0d read", pass + 1, passes);
+    end
+    $fclose(states);
+    $display("SCAN_STATES DONE %0d", passes);
+  endtask
+`endif
 
 endmodule
