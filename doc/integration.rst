@@ -8,20 +8,22 @@ delivers indexed symbols to the demapper over valid/ready on the east edge. A
 129-bit spectrum-monitor bus passes through the block on the same clock, and
 configuration arrives over a byte-wide register ring on its own asynchronous
 clock ``ring_clk``. The block is one flat level, ``coconut_btr``, on IHP
-SG13G2, with 77,956 cell instances besides fill (run 22, 1,052 antenna diodes among them) and nine
-SRAM macros.
+SG13G2. Without fill, the netlist of run 22 holds 77,956 instances: 76,895
+cells, 1,052 antenna diodes and nine SRAM macros (revision B's, run 22b,
+holds 77,974).
 
 The behaviour at the ports is defined in the Coconut-BTR interface and the
 Coconut-BTR specification, and these notes add what the chip has to provide.
-Figures are marked with the run that
-measured them. Run 22 is the latest whole run of the base revision (the
-post-route stage, final stage and a whole sign-off run on run 21's routed
-database, 2,895 x 1,930 um die), and its sign-off run ends with SIGNOFF PASS:
-setup +0.101 ns and hold +0.083 ns in both modes and all three corners, no
-electrical or antenna miss; revision B's sign-off run of its ECO on that
-database ends with SIGNOFF PASS too. The README lists every open item.
-Figures marked run 12 are from the earlier 2,835 x 1,890 um die and have not
-been measured again.
+Figures are marked with the run that measured them. Release 1.0 hands over
+the layouts of run 22 and run 22b on the 2,895 x 1,930 um die. Run 22 is the
+base revision (the post-route stage, final stage and a whole sign-off run on
+run 21's routed database), and run 22b is revision B, an ECO on run 22's
+database. Both sign-off runs end with SIGNOFF PASS, with setup slack
++0.101 ns and hold slack +0.083 ns, the worst over both modes and all three
+corners, and no electrical or antenna miss. Run 23, a whole ``make signoff``
+from a clean clone, repeated run 22's figures and signed off revision B
+again. The README lists every open item. Figures marked run 12 were measured
+on the earlier 2,835 x 1,890 um die.
 
 Revisions
 ---------
@@ -30,6 +32,8 @@ Two revisions are handed over, because the chip's top-level floorplan
 revision B still awaits approval. Revision B is an ECO on the routed base
 database with the same RTL. Its clock tree is frozen, the SRAMs and every
 other pin stay in place, and at most 4% of the instances are added or moved.
+In run 22b the ECO added 2 instances and moved 258 (0.33%), and changed no
+clock buffer.
 
 =======================  ===============================  ===================================
 item                     base                             revision B
@@ -44,7 +48,8 @@ everything else          as listed below                  as the base
 Use each revision's own views. The pin list of revision B gives the new
 ``mon_out`` positions, and its list of changed instances names every
 instance that the ECO added, moved, resized or removed, matched by name
-against the base.
+against the base. In run 22b that list holds 18 added instances (the ECO's 2
+buffers and the 16 antenna diodes of its antenna rounds) and 258 moved ones.
 
 Hand-off views
 --------------
@@ -54,21 +59,25 @@ and ``make handoff-b`` writes those of revision B into ``build/handoff/B/``.
 Each is built from that revision's final database and the parasitics of its
 sign-off run, and ``manifest.txt`` records the sources and a checksum of every
 file. ``make handoff-check`` loads them as an integrator would, as the run
-record Hand-off views on run 12's database describes.
+record Hand-off views on run 12's database describes in its section On run
+22's database.
 
 ==================================  ==============================================================
 file                                contents
 ==================================  ==============================================================
 ``coconut_btr.odb``, ``.gds``       routed database and GDS, SRAM layouts merged
-``coconut_btr.lef``                 abstract: pins on their layers, every layer from Metal1 to
-                                    TopMetal1 blocked over the block outside the pins
+``coconut_btr.lef``                 abstract: pins on their layers with their antenna data, every
+                                    layer from Metal1 to TopMetal1 blocked outside the pins
 ``coconut_btr.v``                   netlist without supply pins, filler cells left out
 ``coconut_btr.pg.v``                the same netlist with supply pins
-``coconut_btr_CORNER.lib``          timing view of the func mode, one per corner
+``coconut_btr_MODE_CORNER.lib``     timing view, one per mode (``func``, ``shift``) and corner
 ``coconut_btr_CORNER.spef``         parasitics of the sign-off extraction, one per corner
 ``coconut_btr_MODE_CORNER.sdc``     standalone constraints, one per mode and corner
 ``coconut_btr_pins.csv``            every pin with its edge, order along the edge, layer and
                                     position
+``coconut_btr_scan_chains.txt``     scan chains in shift order, with the settings that shift needs
+``view_accuracy*.csv``              the timing views' port slacks against the netlist's, at the
+                                    two conditions
 ``changed_instances.csv``           revision B only: changed instances against the base
 ==================================  ==============================================================
 
@@ -78,55 +87,80 @@ extraction with the kit's OpenRCX rules. They carry the corner scaling of the
 capacitance in their ``*C_UNIT`` line (1.12 pF at the slow, 1 pF at the
 typical and 0.88 pF at the fast corner), so your reader must honour that unit.
 
-Each timing view was written by OpenSTA's ``write_timing_model`` in a session
+Each timing view is written by OpenSTA's ``write_timing_model`` in a session
 with that corner's Liberty files and parasitics alone, from the standalone
-func constraints without their driving cells, so that no port driver is
-counted into the arcs. The views hold no on-chip variation, because the timer
-ignores derates when it writes them. On the port paths of run 12 they
-therefore read more slack than the netlist with its parasitics does.
+constraints of its mode without their driving cells, so that no port driver
+is counted into the arcs. The timer leaves the constraints' 5% on-chip
+variation out of the views and gives each input a single setup and a single
+hold value at an input slew of its own. Raw views therefore read more slack
+at the inputs than the netlist with its parasitics: up to 0.254 ns for setup
+and 0.125 ns for hold in run 12, and a median of 0.15 ns for setup and
+0.17 ns for hold in run 24, close to what the variation inside the block costs
+each path (0.16 ns, measured by timing the netlist with and without the
+derates). Their outputs were off by -0.07 to +0.05 ns.
 
-==========  ====================  ====================  ====================  ====================
-corner      setup, inputs         setup, outputs        hold, inputs          hold, outputs
-==========  ====================  ====================  ====================  ====================
-slow        1.886 / 1.632 ns      2.375 / 2.388 ns      0.405 / 0.280 ns      0.495 / 0.448 ns
-typ         3.015 / 2.862 ns      3.405 / 3.416 ns      0.254 / 0.157 ns      0.293 / 0.262 ns
-fast        3.657 / 3.562 ns      3.972 / 3.982 ns      0.135 / 0.070 ns      0.191 / 0.167 ns
-==========  ====================  ====================  ====================  ====================
+The views are therefore set against the netlist. Each raw view is timed under
+a top that holds one block, with the standalone constraints of its mode and
+corner, beside the netlist with its parasitics and the same constraints, at
+two conditions: the constraints' own (``sg13g2_buf_4`` at every input, 20 fF
+at every output) and a weaker one (``sg13g2_buf_1`` at every data input, 60 fF
+at every output). Each input's setup and hold values are moved by the larger
+of their two differences, so that they lie on the safe side at both. Each
+output's delay tables are moved by the mean of its setup and hold
+differences, linearly in the load between the two conditions, because one
+arc serves both. ``make handoff-check`` then times every view again at both
+conditions and fails where a port reads more than 20 ps better than the
+netlist. ``view_accuracy.csv`` gives, for each mode, corner, direction and
+side, the worst slack of the netlist and of the view and the most that a
+view reads better or worse than the netlist.
 
-Each cell gives the worst slack with the timing view under a top, then with
-the netlist, its parasitics and the same constraints (run 12). At the inputs
-the views are up to 0.254 ns optimistic for setup and 0.125 ns for hold, so
-keep that margin at the block's inputs, or time the chip flat with the
-netlist and its parasitics. The views also lack antenna values, so protect
-the nets that cross the block's edge with an antenna diode at each input and
-at each gate that the block drives.
+The views stay on the safe side for drivers between ``sg13g2_buf_1`` and
+``sg13g2_buf_4`` and loads up to 60 fF. Between those conditions an input can
+read up to about 0.1 ns less setup slack than the netlist. The clock pins are
+driven by ``sg13g2_buf_4`` at both conditions, so drive ``clk`` and
+``ring_clk`` at least that strongly. Apply your own derates to the views'
+delay arcs as to any cell: the check times the top with the constraints' 5%
+derate.
+
+The abstract gives every signal pin the gate and diffusion area that its net
+reaches inside the block (``ANTENNAGATEAREA``, and ``ANTENNADIFFAREA`` where a
+driver or an antenna diode is on the net) and the net's metal and cut area on
+each layer inside the block (``ANTENNAPARTIALMETALAREA``,
+``ANTENNAPARTIALCUTAREA``), as ``flow/lef_antenna.py`` writes them from the
+final database. Your router can then check the antenna ratio of each net
+that crosses the block's edge with the block's share included, and needs no
+diode at the edge unless that check asks for one.
 
 The standalone constraints source no file. Each is the sign-off constraints of
 its mode as the timer resolved them on the final database, with every port
 delay written as a plain number that counts from the clock edge at the
 block's ``clk`` or ``ring_clk`` pin. Read with the netlist and the same
-corner's SPEF, they give exactly the sign-off slack of run 12 in both modes
-at all three corners.
+corner's SPEF, they gave exactly the sign-off slack of run 12 in both modes
+at all three corners. On the databases of runs 22 and 22b they repeat
+sign-off's worst setup slack of +0.101 ns (func mode, slow corner) and worst
+hold slack of +0.083 ns (fast corner).
 
 Pins
 ----
 
-=======================  ==================================  ======  =========  ================
-edge                     ports                               pins    layer      span (run 12)
-=======================  ==================================  ======  =========  ================
-west                     ``smp_*``                           20      Metal3     y 887.9 to 1,001.7
-west                     ``mon_in``                          129     Metal3     y 1,610.7 to 1,868.6
-east                     ``sym_*``                           42      Metal3     y 886.2 to 1,003.4
-east (base)              ``mon_out``                         129     Metal3     y 1,610.7 to 1,868.6
-north (revision B)       ``mon_out``                         129     Metal2     eastern half (planned)
-south                    ``clk``, ``rst_n``                  2       Metal2     x 1,330.6, 1,340.6
-south                    ``ring_*``                          20      Metal2     x 1,399.7 to 1,551.8
-south                    ``scan_*``, ``test_mode``           20      Metal2     x 1,599.8 to 1,751.5
-=======================  ==================================  ======  =========  ================
+=======================  ==================================  ======  =========  ====================
+edge                     ports                               pins    layer      span
+=======================  ==================================  ======  =========  ====================
+west                     ``smp_*``                           20      Metal3     y 906.8 to 1,020.6
+west                     ``mon_in``                          129     Metal3     y 1,650.6 to 1,908.9
+east                     ``sym_*``                           42      Metal3     y 905.1 to 1,022.3
+east (base)              ``mon_out``                         129     Metal3     y 1,650.6 to 1,908.9
+north (revision B)       ``mon_out``                         129     Metal2     x 2,566.6 to 2,873.8
+south                    ``clk``, ``rst_n``                  2       Metal2     x 1,390.6, 1,400.6
+south                    ``ring_*``                          20      Metal2     x 1,459.7 to 1,611.8
+south                    ``scan_*``, ``test_mode``           20      Metal2     x 1,659.8 to 1,811.5
+=======================  ==================================  ======  =========  ====================
 
-Positions are in um from the die's lower left corner. The die of run 12 is
-2,835 x 1,890 um. Bit 0 of each bus lies at the south or west end of its
-span, in the base revision. The pin list gives each pin's exact place.
+Positions are pin centres in um from the die's lower left corner, as the
+floorplan places them (the same in runs 20 to 23), and for revision B's
+``mon_out`` pins as its ECO placed them in run 22b. The die is 2,895 x
+1,930 um. Bit 0 of each bus lies at the south or west end of its span, in
+both revisions. The pin list gives each pin's exact place.
 
 Clocks
 ------
@@ -146,10 +180,12 @@ ring_clk    50 ns (20 MHz)            40 ns           79 sinks
 
 The insertion delay counts from the clock pin to each sink, the SRAM clock
 pins included, with late arrivals and the 5% derate, on the final database
-of run 22 with its sign-off run's extraction (revision B's tree is the same).
-The limits apply at the slow corner: skew 0.6 ns and insertion delay 2.7 ns.
-Run 22 meets skew by 0.071 ns and insertion delay by 0.037 ns. The SRAM clock
-pins are hung 0.15 ns ahead of the registers that capture their read data.
+of run 22 with its sign-off run's extraction. Revision B's tree is the same,
+and its clock report in run 22b read the same skew and insertion delay on its
+own extraction. Run 23 repeated run 22's clock figures. The limits apply at
+the slow corner: skew 0.6 ns and insertion delay 2.7 ns. Run 22 meets skew by
+0.071 ns and insertion delay by 0.037 ns. The SRAM clock pins are hung
+0.15 ns ahead of the registers that capture their read data.
 
 ==========  ======  =========  =========  =========  =========  ===================
 clock       corner  earliest   mean       latest     skew       SRAM clock pins
@@ -162,9 +198,9 @@ ring_clk    fast    0.225 ns   0.244 ns   0.262 ns   0.038 ns
 ==========  ======  =========  =========  =========  =========  ===================
 
 The port budgets count from the mean arrival that sign-off measures, midway
-between early and late at each register. In run 12 that is 2.447, 1.584 and
-1.095 ns for ``clk`` and 0.504, 0.322 and 0.215 ns for ``ring_clk`` at the
-slow, typical and fast corners. The timing views give the latency between
+between early and late at each register. No release run recorded that mean.
+The standalone constraints turn each budget into a plain delay for each corner,
+as described under Port budgets. The timing views give the latency between
 the clock pin and the registers as their clock tree arcs, so that the chip's
 tree can allow for it.
 
@@ -196,9 +232,11 @@ ports                                                              dir   clock  
 =================================================================  ====  ============  ============  ============
 
 The standalone constraints write each budget as a delay from the clock edge
-at the block's clock pin. In run 12 a 3.3 ns input budget reads 5.870 ns at
-the slow corner, since the register nearest the mean arrival is clocked
-2.570 ns late there.
+at the block's clock pin. In run 12, on the earlier outline, a 3.3 ns input
+budget read 5.870 ns at the slow corner, since the register nearest the mean
+arrival was clocked 2.570 ns late there. The release's delays were not
+recorded, so read them from the standalone constraints of your revision and
+corner.
 
 In the shift mode every data port has 16 ns, 40% of the 40 ns shift period.
 The scan ports' figures in the func mode are 40% of their clock's period.
@@ -293,26 +331,34 @@ The block has one supply, VDD and VSS, with no second domain. Its supply pins
 are the vertical TopMetal1 stripes of its grid. TopMetal2 belongs to the chip,
 and the block has no shape on it.
 
-=====  =========  ==========  ======  ========  ===========================  ==================
-pin    layer      direction   width   stripes   x of the first and last      y (run 12)
-=====  =========  ==========  ======  ========  ===========================  ==================
-VDD    TopMetal1  vertical    4 um    28        30.08 and 2,730.08 um        11.12 to 1,878.88
-VSS    TopMetal1  vertical    4 um    28        80.08 and 2,780.08 um        11.12 to 1,878.88
-=====  =========  ==========  ======  ========  ===========================  ==================
+=====  =========  ==========  ======  ========  ===========================
+pin    layer      direction   width   stripes   x of the first and last
+=====  =========  ==========  ======  ========  ===========================
+VDD    TopMetal1  vertical    4 um    29        30.08 and 2,830.08 um
+VSS    TopMetal1  vertical    4 um    29        80.08 and 2,880.08 um
+=====  =========  ==========  ======  ========  ===========================
 
 Each rail's stripes are 100 um apart, and the VSS stripes lie 50 um east of
-the VDD stripes. Join them from your TopMetal2 straps with TopVia2 where the
-straps cross them. The sign-off analysis feeds the block only at those
-crossings: one VDD and one VSS strap every 100 um, running east-west, the VDD
-straps 25 um and the VSS straps 75 um above the core's lower edge, which is at
-y 11.34 um in run 12. Your straps must cross the stripes at least that densely.
+the VDD stripes. Each stripe runs the height of the core, which spans y 11.34
+to 1,916.46 um, and the abstract gives its exact shape. Join the stripes from
+your TopMetal2 straps with TopVia2 where the straps cross them. The sign-off
+analysis feeds the block only at those crossings: one VDD and one VSS strap
+every 100 um, running east-west, the VDD straps 25 um and the VSS straps
+75 um above the core's lower edge. That gives 551 feed points a rail, on every
+stripe, from y 36.34 to 1,836.34 um on VDD and from y 86.34 to 1,886.34 um on
+VSS. Your straps must cross the stripes at least that densely.
 
 Static IR drop is at most 3% of the supply on each rail inside the block,
-counted from those feed points to every cell and macro. That is the block's
-share. The drop in your straps and pads, up to the feed points, adds to it
-and must fit in the rest of the chip's supply budget. Run 12 read 0.592%
-(7.10 mV) on VDD and 0.384% (4.61 mV) on VSS at 92.17 mW, the typical corner
-and the sign-off workload.
+counted from those feed points to every cell and macro. That is the limit
+that the block is signed off to. The drop in your straps and pads, up to the
+feed points, adds to it and must fit in the rest of the chip's supply budget.
+Sign-off's IR-drop check passed with these feed points in runs 22 and 22b,
+at 90.8 mW for the base and 91.3 mW for revision B (typical corner, sign-off
+workload), and again in run 23, but no release run recorded the drop itself.
+The last recorded figures are run 12's, 0.592% (7.10 mV) on VDD and 0.384%
+(4.61 mV) on VSS at 92.17 mW. They were measured on the earlier outline with
+feed points on its stripes up to x 2,430 um and y 1,636 um only, and have not
+been measured since.
 
 SRAM ties
 ---------
@@ -342,40 +388,58 @@ Scan and test mode
 ------------------
 
 The block has full scan with nine chains, stitched by location after global
-placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and a
-buffer drives each ``scan_out``. No chain crosses a clock domain, so there are
-no lockup latches, and no chain inverts its data.
+placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. A buffer
+drives each ``scan_out`` and an ``sg13g2_buf_1`` takes each ``scan_in`` at its
+pin. No chain crosses a clock domain, so there are no lockup latches, and no
+chain inverts its data. Every scan flip-flop shifts on the rising edge.
 
 =======  ============  ================  ====================
-chain    clock         flops (run 12)    port budget, func
+chain    clock         flops             port budget, func
 =======  ============  ================  ====================
 0 to 7   ``clk``       1,568 or 1,569    3.47 ns
 8        ``ring_clk``  79                20 ns
 =======  ============  ================  ====================
+
+The flop counts are those of run 24's placed and globally routed databases;
+the chains were built the same way in runs 21 to 23.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and
 run ``clk`` and ``ring_clk`` at 25 MHz at most. ``scan_en`` is also the test
 enable of every clock gate, so every register is clocked while it is high.
 ``test_mode`` takes ``rst_n`` and ``ring_rst_n`` to the flops directly,
 around the reset synchronizers, so keep it at 1 through capture as well to
-control the resets from the tester. In the func mode hold both at 0. ``scan_out`` has no meaning outside the shift
-mode and can be unknown after a reset. The chain order is the netlist's. No
-scan-chain file and no test patterns are handed over.
+control the resets from the tester. In the func mode hold both at 0.
+``scan_out`` has no meaning outside the shift mode and can be unknown after a
+reset.
+
+``coconut_btr_scan_chains.txt`` describes the chains of each revision as its
+final database holds them: each chain's ``scan_in`` and ``scan_out`` port, its
+clock and edge, its length, and its flip-flops in shift order from
+``scan_in`` to ``scan_out``, with the shift settings above.
+``scripts/scan_chains.py`` writes it by tracing the database's connectivity.
+``make handoff-check`` compares it with the scan flush's own trace of the
+hand-off netlist and, in simulation, reads every flip-flop's state after
+shifting a pattern that gives each chain position its own code, so that a
+swapped, missing or extra flip-flop fails the check. No test patterns are
+handed over.
 
 What was not checked
 --------------------
 
 * Both revisions are signed off by their sign-off runs on run 22's
-  databases. The kit's extra DRC rules and density were not run.
+  databases (runs 22 and 22b), and run 23 signed both off again from a clean
+  clone. The kit's extra DRC rules and density were not run.
 * Both revisions' views were built and loaded once on run 22's databases
-  (the run record Hand-off views on run 12's database, last section); they
-  were not used in a chip-level run.
-* The timing views cover the func mode only. Their measured optimism is given
-  above. Flat timing of a chip with this block was not run.
+  (the run record Hand-off views on run 12's database, section On run 22's
+  database). They were not used in a chip-level run.
+* The timing views were set and checked at two driving and load conditions
+  (above). Flat timing of a chip with this block was not run.
 * The netlist with supply pins links in OpenROAD, with a warning for every
   supply connection, because the kit's Liberty has no supply pins. It was not
   simulated or compared by LVS outside the sign-off run.
-* Run 12's feed points cover the TopMetal1 stripes up to x 2,430 um and y
-  1,636 um only, as written for an earlier outline, so its IR-drop figures
-  rest on fewer feed points than your straps will give.
-* No ATPG was run, and the chains were only flushed (run 12, all nine pass).
+* The static IR drop of the release was not recorded. Sign-off's check
+  passed at the 3% limit in runs 22, 22b and 23, and the only recorded drop
+  figures are run 12's, on the earlier outline.
+* No ATPG was run. The chains were flushed on the final databases of runs 22
+  and 22b (all nine pass), and their description was checked against the
+  flush on run 24's placed and globally routed databases.

@@ -5,11 +5,12 @@ set design coconut_btr
 puts "Handoff views: reading $::env(HANDOFF_DB)"
 read_db $::env(HANDOFF_DB)
 
-# Write the abstract
+# Write the abstract without antenna data
 # Every layer that holds a shape is blocked whole outside the pins, so that the chip routes
 # over the block on TopMetal2 only.
-write_abstract_lef -bloat_occupied_layers $output/$design.lef
-puts "Handoff views: wrote $output/$design.lef"
+set abstract $::env(HANDOFF_ABSTRACT)
+write_abstract_lef -bloat_occupied_layers $abstract
+puts "Handoff views: wrote $abstract"
 
 # Write the netlists, without and with supply pins
 # Filler cells are left out. Antenna diodes stay, since they load their nets.

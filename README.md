@@ -50,6 +50,26 @@ checks passed; the whole command ended with exit 0 after 3 h 31 min (the
 clone was fast-forwarded before that part to later commits, which change
 records, docs and `signoff/pending` only).
 
+## Release 1.0.1, in progress
+
+Release 1.0.1 changes the hand-off views, revision B's sign-off configuration
+and the documents, not the layout of either revision. It is not named yet:
+revision B's sign-off run with the narrowed frozen exception, and the views
+and their checks on both revisions' final databases, have still to run (run
+24 is rebuilding release 1.0 for them on a new machine). The record is
+`runs/r24_handoff_fixes.rst`. Changed since release 1.0:
+
+| change | state | commit |
+|---|---|---|
+| release 1.0 named by its commit hash | done | a9b73ca |
+| revision B's frozen check excepts the 129 `mon_out` pin buffers by name (`eco/frozen_except.py` from the base database), not `output*` | configuration done; revision B's sign-off run with it not yet run | 05b1d72 |
+| Liberty views set against the netlist with its parasitics: the raw views of `write_timing_model` lack the block's 5% variation (up to 0.254 ns optimistic at the inputs in run 12), so each view's arcs are moved to the netlist's figures at two driving and load conditions, and `make handoff-check` fails where a port reads more than 20 ps better than the netlist | flow done; tried on run 24's globally routed database with estimated parasitics (no port more than 1 ps better, inputs up to 0.107 ns worse); not yet on the release databases | this commit |
+| timing views of the shift mode, each corner (`coconut_btr_shift_CORNER.lib`; the func views are now `coconut_btr_func_CORNER.lib`) | as above | this commit |
+| scan-chain description from the final database, checked against the scan flush by trace and by simulation | done; passes on run 24's placed and globally routed databases, not yet on the final ones | 46e431e |
+| antenna gate and diffusion area (and the net's partial metal and cut areas) on every signal pin of the abstract (`flow/lef_antenna.py`), read back by the abstract check | flow done; tried on run 24's routed database (362 pins), not yet on the final ones | this commit |
+| integration notes read against runs 21 to 23 and corrected | done | this commit |
+| placed picture of run 24 with a legend of the unit colours | done | a9b73ca |
+
 ## Status
 
 Both revisions are signed off. The base revision's recorded `signoff run`
@@ -217,7 +237,7 @@ Other targets:
 | `make bench` | builds and runs the twelve testbench runs (`tb/run.sh`) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, saved in `build/flow` |
 | `make revision-b`, `make signoff-b` | revision B's ECO, and its sign-off run and own checks |
-| `make handoff`, `make handoff-b`, `make handoff-check` | hand-off views of each revision, and loading them as an integrator would |
+| `make handoff`, `make handoff-b`, `make handoff-check` | hand-off views of each revision, and loading them as an integrator would: the abstract and netlists in OpenROAD, each timing view under a top against the netlist at two conditions, the scan-chain description against the scan flush |
 | `make early`, `make check-layout` | constraint and floorplan checks of the placed database |
 | `make four-state`, `make scan-flush` | the project's own reset and scan checks, on the RTL and the placed database |
 | `make final-checks` | the same checks and the clock report on the final database |
@@ -235,7 +255,8 @@ The project needs these tools on the path, as the machine image provides
 them: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design
 off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with the slang
 front end, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the
-IHP SG13G2 process kit in `$PDK_ROOT`.
+IHP SG13G2 process kit in `$PDK_ROOT`. The placed picture needs Pillow in the
+Python that OpenROAD runs (Debian's `python3-pil`).
 
 ## Layout of the repository
 
