@@ -25,3 +25,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 22,b5a7794,"post-route stage on run 21's routed database with the placement estimate in every pass and half-way mending buffers, final stage, signoff run",0.101,0.000,0.083,0,0,1.591,"12 threads, stage 48 min 42 s; passes' inputs -0.271/-0.415/+0.080/+0.101 ns, the fourth finds nothing to repair; antenna rounds 184->5->0, 8->0; EST-0104 cause: fill removed after the placement estimate (probes); SIGNOFF PASS, 29 passed; own checks pass: clock report skew 0.529 ns, insertion 2.663 ns, layout 51.9%, scan flush, four-state"
 22b,d370fc1,"revision B ECO on run 22's database, antenna rounds, final stage, signoff run",0.101,0.000,0.083,0,0,1.591,"6 threads, 43 min 46 s; 515 changed nets rerouted, nets without wires routed again; 2 added, 258 moved (0.34% of 76,904); antenna 13->1->0; SIGNOFF PASS, 30 passed incl. frozen, equiv, rtl, antenna, electrical, drc, lvs, goal changed_cells_pct 0.333; own checks pass (clock report as the base, layout with revision B's pin rule, scan flush, four-state)"
 23,d370fc1,"make signoff from a clean clone (base part), beside other runs",0.101,0.000,0.083,0,0,1.591,"repeats runs 21 and 22 exactly (route iterations, repair passes, sign-off figures); SIGNOFF PASS 28 passed (lock not applicable in the clone); own checks pass; 2 h 23 min clean clone to base sign-off; revision B part SIGNOFF PASS 29 passed, own checks pass; whole make signoff exit 0 in 3 h 31 min"
+24,e5a0e71,"rebuild of release 1.0 from an empty build/ on a new machine, to the routed database; post-route stage and sign-off still running at this record",-0.271,,0.019,0,0,,"make signoff-run final-checks --record -j 12; placement 32 min, tree and global route 20 min, detailed route 2 h 35 min (22 iterations, 0 violations); routed database repeats run 21's (-0.271 ns, 62 slew, 63 capacitance pins, 181 antenna nets); hand-off view calibration, antenna data and scan description tried on its global-route and routed databases (runs/r24_handoff_fixes.rst)"
+25,23b16c6,clock tree stage probes on run 24's placed database (not in the flow),,,,,,,"best variant: load-sized buffers, filled leaves, trunk through clear columns; global route insertion 2.598 ns, skew 0.550 ns (release 1.0 tree: 2.757, 0.473); estimated clock power about half; patch runs/probes/r25_clock_tree.patch"
+26,23b16c6,clock gating study on the RTL (not in the design),,,,,,,"8,602 of 12,633 clk flops gated in release 1.0, clocked share 47% in the workload; 46 more gates take it to 20%, bench and port hashes unchanged; patch runs/probes/r26_clock_gating.patch"
