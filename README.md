@@ -170,7 +170,10 @@ constrained, exceptions), crossings, structure, the rtl check (335 of 40,881
 compare points rest on 20,000 random cycles, as the tool notes) and equiv on
 the final netlist, and gate-level simulation.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit e71c493 in
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 46e431e in
+37 min 58 s on the new machine, beside run 24's post-route stage on 12
+threads and probes on 4 (over the 20-minute aim; later commits change
+hand-off scripts, records and documents only). It passed at commit e71c493 in
 20 min 39 s, beside the post-route repair's fourth and fifth passes on 12
 threads: 39 s over the 20-minute aim under that load. It passed at 0b098f8 in
 17 min 40 s beside revision B's ECO on 6 threads, and at fa54817, on a less
