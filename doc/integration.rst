@@ -94,10 +94,11 @@ is counted into the arcs. The timer leaves the constraints' 5% on-chip
 variation out of the views and gives each input a single setup and a single
 hold value at an input slew of its own. Raw views therefore read more slack
 at the inputs than the netlist with its parasitics: up to 0.254 ns for setup
-and 0.125 ns for hold in run 12, and a median of 0.15 ns for setup and
-0.17 ns for hold in run 24, close to what the variation inside the block costs
-each path (0.16 ns, measured by timing the netlist with and without the
-derates). Their outputs were off by -0.07 to +0.05 ns.
+and 0.125 ns for hold in run 12, and at the slow corner a median of 0.15 ns
+for setup and 0.17 ns for hold on run 24's globally routed database, close to
+what the variation inside the block costs each path (0.16 ns, measured by
+timing the netlist with and without the derates). Their outputs were off by
+-0.07 to +0.05 ns.
 
 The views are therefore set against the netlist. Each raw view is timed under
 a top that holds one block, with the standalone constraints of its mode and
@@ -115,8 +116,10 @@ side, the worst slack of the netlist and of the view and the most that a
 view reads better or worse than the netlist.
 
 The views stay on the safe side for drivers between ``sg13g2_buf_1`` and
-``sg13g2_buf_4`` and loads up to 60 fF. Between those conditions an input can
-read up to about 0.1 ns less setup slack than the netlist. The clock pins are
+``sg13g2_buf_4`` and loads up to 60 fF. At the constraints' own condition an
+input can read up to about 0.1 ns less setup slack than the netlist (0.103 ns
+at the slow corner on run 24's database after its first post-route repair
+pass; the release's final databases have not been through the check yet). The clock pins are
 driven by ``sg13g2_buf_4`` at both conditions, so drive ``clk`` and
 ``ring_clk`` at least that strongly. Apply your own derates to the views'
 delay arcs as to any cell: the check times the top with the constraints' 5%

@@ -77,33 +77,43 @@ Findings
    0.437 pF on ``scan_out``) and failed the check at 54 ports; the index is
    the whole net.
 
-   The method was run on run 24's globally routed database with the
-   placement estimate written as SPEF (one file for all three corners), not
-   on the release's final database with sign-off's extraction, since run 24
-   had not reached it. There, every view reads at most 0 ps better than the
-   netlist at both conditions, and up to 0.107 ns worse at the inputs' setup
-   (the weaker driver's value kept for the stronger one). The columns give
-   the worst slack of each, and the most and least by which the view reads
-   better than the netlist over the ports, in ns:
+   The method was first run on run 24's globally routed database with the
+   placement estimate written as SPEF, then, with the whole of ``make handoff
+   handoff-check`` (exit 0, 10 minutes on four jobs), on run 24's database
+   after the first repair pass and its antenna rounds of the post-route stage
+   (``5_4_antenna_1_r2``) with that stage's own extraction as SPEF (kit rules,
+   capacitance scaled 1.12 and 0.88 for the slow and fast corners). That
+   database reads setup -0.415 ns, as run 22's second pass input did; it is
+   not the release's final database, and its SPEF is the flow's extraction,
+   not sign-off's. There no view reads more than 0.5 ps better than the
+   netlist at either condition, inputs read up to 0.103 ns worse (the weaker
+   driver's value kept for the stronger one) and outputs up to 0.007 ns
+   worse. The columns give the worst slack of each, and the most and least by
+   which the view reads better than the netlist over the ports, in ns:
 
    =====  ======  ======  =====  =============  ==========  ===========  ============
    mode   corner  ports   side   netlist worst  view worst  most better  least better
    =====  ======  ======  =====  =============  ==========  ===========  ============
-   func   slow    input   setup  1.974          1.964       -0.003       -0.107
-   func   slow    input   hold   0.413          0.413       +0.000       -0.000
-   func   slow    output  setup  2.479          2.475       -0.001       -0.007
-   func   slow    output  hold   0.491          0.485       -0.001       -0.007
-   func   fast    input   setup  3.754          3.749       -0.001       -0.036
-   func   fast    input   hold   0.121          0.121       +0.000       +0.000
-   func   fast    output  setup  3.845          3.844       -0.000       -0.003
-   func   fast    output  hold   0.178          0.175       -0.000       -0.003
-   shift  slow    input   setup  20.302         20.226      -0.003       -0.096
-   shift  slow    input   hold   0.413          0.413       +0.000       -0.000
-   shift  fast    output  hold   0.178          0.175       -0.000       -0.003
+   func   slow    input   setup  1.837          1.831       +0.000       -0.103
+   func   slow    input   hold   0.398          0.398       +0.000       -0.000
+   func   slow    output  setup  1.963          1.960       -0.001       -0.007
+   func   slow    output  hold   0.380          0.375       -0.000       -0.007
+   func   fast    input   setup  3.724          3.722       +0.000       -0.031
+   func   fast    input   hold   0.131          0.131       +0.000       -0.000
+   func   fast    output  setup  3.866          3.865       -0.000       -0.003
+   func   fast    output  hold   0.128          0.126       -0.000       -0.003
+   shift  slow    input   setup  20.005         19.954      +0.000       -0.103
+   shift  slow    input   hold   0.398          0.398       +0.000       -0.000
+   shift  slow    output  setup  20.755         20.752      -0.000       -0.007
+   shift  slow    output  hold   0.380          0.375       -0.000       -0.007
+   shift  fast    input   setup  22.349         22.336      +0.000       -0.031
+   shift  fast    input   hold   0.131          0.131       +0.000       -0.000
+   shift  fast    output  setup  22.659         22.657      -0.000       -0.003
+   shift  fast    output  hold   0.128          0.126       -0.000       -0.003
    =====  ======  ======  =====  =============  ==========  ===========  ============
 
-   The rows left out (typical corner, the other shift rows and the second
-   condition) lie within the same range; ``view_accuracy.csv`` and
+   The rows left out (typical corner and the second condition) lie within the
+   same range; ``view_accuracy.csv`` and
    ``view_accuracy_heavy.csv`` of ``make handoff-check`` hold them all. The
    check times the views at the two conditions it was set at; other drivers
    and loads were tried only in the probe above.
@@ -124,7 +134,8 @@ Findings
    patterns that give each chain position its own code. On run 24's placed
    and globally routed databases it passed (9 chains, 8 of 1,568 or 1,569
    flops on ``clk``, 79 on ``ring_clk``, all rising edge, no inversion, about
-   2 to 3 minutes). ``tests/test_scan_flush.py`` sees it fail on a copy with
+   2 to 3 minutes), and in the hand-off check on the post-route database
+   above (12,625 flip-flops read after 22 passes of 1,569 shifts). ``tests/test_scan_flush.py`` sees it fail on a copy with
    two flops four apart swapped, one flop dropped and a length one too long.
    Not yet run on the final databases of either revision.
 
@@ -143,7 +154,8 @@ Findings
    writes the master out again through odb and compares every pin's values
    with the generator's (all equal), and fails where a signal pin has none;
    ``tests/test_handoff_abstract.py`` sees it fail on a copy without the data
-   of ``clk``. Not yet run on the final databases.
+   of ``clk``. In the hand-off check on the post-route database above, all
+   362 pins read back as written. Not yet run on the final databases.
 
 7. Integration notes against the release: fixed. Every figure of the notes
    was read against runs 21 to 23, the feed points and the configuration. The

@@ -63,10 +63,10 @@ and their checks on both revisions' final databases, have still to run (run
 |---|---|---|
 | release 1.0 named by its commit hash | done | a9b73ca |
 | revision B's frozen check excepts the 129 `mon_out` pin buffers by name (`eco/frozen_except.py` from the base database), not `output*` | configuration done; revision B's sign-off run with it not yet run | 05b1d72 |
-| Liberty views set against the netlist with its parasitics: the raw views of `write_timing_model` lack the block's 5% variation (up to 0.254 ns optimistic at the inputs in run 12), so each view's arcs are moved to the netlist's figures at two driving and load conditions, and `make handoff-check` fails where a port reads more than 20 ps better than the netlist | flow done; tried on run 24's globally routed database with estimated parasitics (no port more than 1 ps better, inputs up to 0.107 ns worse); not yet on the release databases | bbb78ad |
+| Liberty views set against the netlist with its parasitics: the raw views of `write_timing_model` lack the block's 5% variation (up to 0.254 ns optimistic at the inputs in run 12), so each view's arcs are moved to the netlist's figures at two driving and load conditions, and `make handoff-check` fails where a port reads more than 20 ps better than the netlist | flow done; `make handoff handoff-check` passed on run 24's database after the first post-route repair pass, with the flow's extraction (no port more than 0.5 ps better, inputs up to 0.103 ns worse); not yet on the release's final databases with sign-off's extraction | bbb78ad |
 | timing views of the shift mode, each corner (`coconut_btr_shift_CORNER.lib`; the func views are now `coconut_btr_func_CORNER.lib`) | as above | bbb78ad |
-| scan-chain description from the final database, checked against the scan flush by trace and by simulation | done; passes on run 24's placed and globally routed databases, not yet on the final ones | 46e431e |
-| antenna gate and diffusion area (and the net's partial metal and cut areas) on every signal pin of the abstract (`flow/lef_antenna.py`), read back by the abstract check | flow done; tried on run 24's routed database (362 pins), not yet on the final ones | bbb78ad |
+| scan-chain description from the final database, checked against the scan flush by trace and by simulation | done; passes on run 24's placed, globally routed and first-repair databases, not yet on the final ones | 46e431e |
+| antenna gate and diffusion area (and the net's partial metal and cut areas) on every signal pin of the abstract (`flow/lef_antenna.py`), read back by the abstract check | flow done; read back on run 24's first-repair database (362 pins), not yet on the final ones | bbb78ad |
 | integration notes read against runs 21 to 23 and corrected | done | bbb78ad |
 | placed picture of run 24 with a legend of the unit colours | done | a9b73ca |
 
