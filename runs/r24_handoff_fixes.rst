@@ -170,11 +170,18 @@ Findings
    placed database with a legend of the unit colours and cell counts, beside
    the routed picture of run 22.
 
+The post-route stage then repeated run 22: its passes' inputs read -0.271,
+-0.415, +0.080 and +0.101 ns, and the fourth found nothing to repair. The
+final stage followed. At the time of this record the recorded sign-off run of
+the final database had passed 23 checks (among them slack, electrical,
+antenna, clocks, power, equiv, gatesim, bench, coverage and mutants) and was
+still running rtl, routing, the DRC deck, LVS, IR drop and the goals.
+
 What was not run
 ----------------
 
-Run 24's post-route stage, final stage and sign-off run were still going
-when this record was written, so the hand-off views, their table, the scan
+Run 24's sign-off run and own checks were still going when this record was
+written, so the hand-off views, their table, the scan
 description and the antenna data have not been made from either revision's
 final database, and revision B's ECO and its sign-off run with the narrowed
 exception have not been run.
