@@ -155,7 +155,19 @@ Findings
    with the generator's (all equal), and fails where a signal pin has none;
    ``tests/test_handoff_abstract.py`` sees it fail on a copy without the data
    of ``clk``. In the hand-off check on the post-route database above, all
-   362 pins read back as written. Not yet run on the final databases.
+   362 pins read back as written. On run 24's final base database the
+   generator wrote all 362 pins in 22 s (174 with a gate area, 190 with a
+   diffusion area; for example ``test_mode`` gate 1.9240 um2, ``rst_n`` gate
+   0.1807 and diffusion 4.0308 um2 with two diodes, ``scan_out[8]`` 198.4 um2
+   of partial metal on Metal3) and the abstract check read them back as
+   written; the full hand-off of that database was not run. In a probe top
+   with a 300 um Metal3 wire to ``smp_carrier[1]``, OpenROAD's
+   ``check_antennas`` found no violation with the old abstract and one with
+   the new (ratio 549.6 against 200), so the data reaches a chip router.
+   OpenROAD's checker reads the gate and diffusion areas only; the partial
+   areas serve checkers that add the block's metal. The generator reads
+   routing patch offsets from odb's raw wire entries, which the Python
+   decoder does not return; it counts them and fails rather than guess.
 
 7. Integration notes against the release: fixed. Every figure of the notes
    was read against runs 21 to 23, the feed points and the configuration. The
