@@ -118,8 +118,8 @@ view reads better or worse than the netlist.
 The views stay on the safe side for drivers between ``sg13g2_buf_1`` and
 ``sg13g2_buf_4`` and loads up to 60 fF. At the constraints' own condition an
 input can read up to about 0.1 ns less setup slack than the netlist (0.103 ns
-at the slow corner on run 24's database after its first post-route repair
-pass; the release's final databases have not been through the check yet). The clock pins are
+at the slow corner, ``smp_q[0]``, on the final databases of both revisions
+in run 24 with sign-off's extraction). The clock pins are
 driven by ``sg13g2_buf_4`` at both conditions, so drive ``clk`` and
 ``ring_clk`` at least that strongly. Apply your own derates to the views'
 delay arcs as to any cell: the check times the top with the constraints' 5%
@@ -355,13 +355,11 @@ Static IR drop is at most 3% of the supply on each rail inside the block,
 counted from those feed points to every cell and macro. That is the limit
 that the block is signed off to. The drop in your straps and pads, up to the
 feed points, adds to it and must fit in the rest of the chip's supply budget.
-Sign-off's IR-drop check passed with these feed points in runs 22 and 22b,
-at 90.8 mW for the base and 91.3 mW for revision B (typical corner, sign-off
-workload), and again in run 23, but no release run recorded the drop itself.
-The last recorded figures are run 12's, 0.592% (7.10 mV) on VDD and 0.384%
-(4.61 mV) on VSS at 92.17 mW. They were measured on the earlier outline with
-feed points on its stripes up to x 2,430 um and y 1,636 um only, and have not
-been measured since.
+Sign-off's IR-drop check of run 24, the rebuild of release 1.0 (figures
+equal to runs 22 and 23), gave a worst drop of 2.57 mV (0.21%) on VDD and
+1.16 mV (0.10%) on VSS, with an average of 0.19 mV on each, at 90.8 mW
+(typical corner, sign-off workload) with these feed points. Revision B's
+check in run 24 gave the same worst drops at 91.3 mW.
 
 SRAM ties
 ---------
@@ -403,7 +401,7 @@ chain    clock         flops             port budget, func
 8        ``ring_clk``  79                20 ns
 =======  ============  ================  ====================
 
-The flop counts are those of run 24's placed and globally routed databases;
+The flop counts are those of run 24's final databases of both revisions;
 the chains were built the same way in runs 21 to 23.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and
@@ -430,19 +428,17 @@ What was not checked
 --------------------
 
 * Both revisions are signed off by their sign-off runs on run 22's
-  databases (runs 22 and 22b), and run 23 signed both off again from a clean
-  clone. The kit's extra DRC rules and density were not run.
-* Both revisions' views were built and loaded once on run 22's databases
-  (the run record Hand-off views on run 12's database, section On run 22's
-  database). They were not used in a chip-level run.
+  databases (runs 22 and 22b), and runs 23 and 24 signed both off again from
+  an empty build folder with the same figures. The kit's extra DRC rules and
+  density were not run.
+* Both revisions' views were built, loaded and checked against their
+  netlists on run 24's final databases (the run record Hand-off fixes on a
+  rebuild of release 1.0). They were not used in a chip-level run.
 * The timing views were set and checked at two driving and load conditions
   (above). Flat timing of a chip with this block was not run.
 * The netlist with supply pins links in OpenROAD, with a warning for every
   supply connection, because the kit's Liberty has no supply pins. It was not
   simulated or compared by LVS outside the sign-off run.
-* The static IR drop of the release was not recorded. Sign-off's check
-  passed at the 3% limit in runs 22, 22b and 23, and the only recorded drop
-  figures are run 12's, on the earlier outline.
-* No ATPG was run. The chains were flushed on the final databases of runs 22
-  and 22b (all nine pass), and their description was checked against the
-  flush on run 24's placed and globally routed databases.
+* No ATPG was run. The chains were flushed on the final databases of runs 22,
+  22b, 24 and 24b (all nine pass), and their description was checked against
+  the flush on run 24's final databases of both revisions.

@@ -28,3 +28,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 24,e5a0e71,"rebuild of release 1.0 from an empty build/ on a new machine, to the routed database; post-route stage and sign-off still running at this record",-0.271,,0.019,0,0,,"make signoff-run final-checks --record -j 12; placement 32 min, tree and global route 20 min, detailed route 2 h 35 min (22 iterations, 0 violations); routed database repeats run 21's (-0.271 ns, 62 slew, 63 capacitance pins, 181 antenna nets); hand-off view calibration, antenna data and scan description tried on its global-route and routed databases (runs/r24_handoff_fixes.rst)"
 25,23b16c6,clock tree stage probes on run 24's placed database (not in the flow),,,,,,,"best variant: load-sized buffers, filled leaves, trunk through clear columns; global route insertion 2.598 ns, skew 0.550 ns (release 1.0 tree: 2.757, 0.473); estimated clock power about half; patch runs/probes/r25_clock_tree.patch"
 26,23b16c6,clock gating study on the RTL (not in the design),,,,,,,"8,602 of 12,633 clk flops gated in release 1.0, clocked share 47% in the workload; 46 more gates take it to 20%, bench and port hashes unchanged; patch runs/probes/r26_clock_gating.patch"
+24,bb7fa85,"post-route stage, final stage, recorded signoff run, own checks and hand-off of run 24's rebuild of release 1.0",0.101,0.000,0.083,0,0,1.591,"passes' inputs -0.271/-0.415/+0.080/+0.101 ns as run 22; SIGNOFF PASS 29 passed, recorded figures equal run 22's (runs/signoff.csv unchanged), IR drop 2.57 mV (0.21%) VDD, 1.16 mV (0.10%) VSS; own checks pass (skew 0.529, insertion 2.663 ns, 51.9%); make handoff handoff-check exit 0: views at most 0.5 ps better than the netlist, inputs up to 0.103 ns worse"
+24b,bb7fa85,"revision B ECO on run 24's final database, recorded signoff run with the narrowed frozen exception, own checks and hand-off",0.101,0.000,0.083,0,0,1.591,"6 threads, 1 h 56 min; 2 added, 258 moved (0.34%), antenna 13->1->0 as run 22b; frozen exception list checked first; SIGNOFF PASS 30 passed, frozen 8 of 8, figures equal run 22b's; own checks pass; make handoff-b handoff-check-b exit 0, same view bounds as the base"

@@ -50,25 +50,26 @@ checks passed; the whole command ended with exit 0 after 3 h 31 min (the
 clone was fast-forwarded before that part to later commits, which change
 records, docs and `signoff/pending` only).
 
-## Release 1.0.1, in progress
+## Release 1.0.1
 
-Release 1.0.1 changes the hand-off views, revision B's sign-off configuration
-and the documents, not the layout of either revision. It is not named yet:
-revision B's sign-off run with the narrowed frozen exception, and the views
-and their checks on both revisions' final databases, have still to run (run
-24 is rebuilding release 1.0 for them on a new machine). The record is
-`runs/r24_handoff_fixes.rst`. Changed since release 1.0:
+Release 1.0.1 is the commit that adds this section. It changes the hand-off views, revision
+B's sign-off configuration and the documents. Nothing in either layout
+changed: run 24 rebuilt release 1.0 from an empty `build/` with these files,
+and both revisions' routed databases, final databases and recorded sign-off
+figures came out equal to runs 22 and 22b (`runs/signoff.csv` unchanged by
+the recorded runs of both). Release 1.0's figures above stand, with the runs
+that made them. The record is `runs/r24_handoff_fixes.rst`.
 
-| change | state | commit |
+| change | result in run 24 | commit |
 |---|---|---|
-| release 1.0 named by its commit hash | done | a9b73ca |
-| revision B's frozen check excepts the 129 `mon_out` pin buffers by name (`eco/frozen_except.py` from the base database), not `output*` | configuration done; revision B's sign-off run with it not yet run | 05b1d72 |
-| Liberty views set against the netlist with its parasitics: the raw views of `write_timing_model` lack the block's 5% variation (up to 0.254 ns optimistic at the inputs in run 12), so each view's arcs are moved to the netlist's figures at two driving and load conditions, and `make handoff-check` fails where a port reads more than 20 ps better than the netlist | flow done; `make handoff handoff-check` passed on run 24's database after the first post-route repair pass, with the flow's extraction (no port more than 0.5 ps better, inputs up to 0.103 ns worse); not yet on the release's final databases with sign-off's extraction | bbb78ad |
+| release 1.0 named by its commit hash | README | a9b73ca |
+| revision B's frozen check excepts the 129 `mon_out` pin buffers by name (`eco/frozen_except.py` from the base database), not `output*` | revision B's recorded sign-off run: list checked first, then SIGNOFF PASS, 30 passed, frozen 8 of 8 | 05b1d72 |
+| Liberty views set against the netlist with its parasitics at two driving and load conditions; `make handoff-check` fails where a port reads more than 20 ps better than the netlist | both revisions' final databases with sign-off's extraction: no port more than 0.5 ps better, inputs up to 0.103 ns worse | bbb78ad |
 | timing views of the shift mode, each corner (`coconut_btr_shift_CORNER.lib`; the func views are now `coconut_btr_func_CORNER.lib`) | as above | bbb78ad |
-| scan-chain description from the final database, checked against the scan flush by trace and by simulation | done; passes on run 24's placed, globally routed and first-repair databases, not yet on the final ones | 46e431e |
-| antenna gate and diffusion area (and the net's partial metal and cut areas) on every signal pin of the abstract (`flow/lef_antenna.py`), read back by the abstract check | flow done; read back on run 24's first-repair database (362 pins), not yet on the final ones | bbb78ad |
-| integration notes read against runs 21 to 23 and corrected | done | bbb78ad |
-| placed picture of run 24 with a legend of the unit colours | done | a9b73ca |
+| scan-chain description from the final database, checked against the scan flush by trace and by simulation | passes on both revisions' final databases | 46e431e |
+| antenna gate and diffusion area (and the net's partial metal and cut areas) on every signal pin of the abstract (`flow/lef_antenna.py`), read back by the abstract check | 362 pins on both revisions' final databases, read back as written | bbb78ad |
+| integration notes read against the release's runs and corrected, with the release's IR drop | 2.57 mV (0.21%) on VDD, 1.16 mV (0.10%) on VSS, both revisions | bbb78ad and this release |
+| placed picture of run 24 with a legend of the unit colours | README | a9b73ca |
 
 ## Status
 
@@ -76,7 +77,10 @@ Both revisions are signed off. The base revision's recorded `signoff run`
 of run 22's final database and GDS ends with **SIGNOFF PASS** (29 checks
 passed), and revision B's, of its ECO on that database, with **SIGNOFF PASS**
 (30 checks passed); `runs/signoff.csv` holds both runs' figures and
-`signoff/pending` is empty. Run 22 reran the post-route stage, the final
+`signoff/pending` is empty. Run 24 rebuilt both from an empty `build/` at
+release 1.0.1's files and its recorded sign-off runs ended the same way (29
+and 30 checks passed, revision B's with the narrowed frozen exception) with
+the same figures. Run 22 reran the post-route stage, the final
 stage and sign-off on run 21's routed database (stage inputs as commit
 b5a7794; synthesis to routing as run 21, commit e71c493), and revision B's
 ECO, final stage and sign-off followed on it (commit d370fc1, whose stage
@@ -170,7 +174,10 @@ constrained, exceptions), crossings, structure, the rtl check (335 of 40,881
 compare points rest on 20,000 random cycles, as the tool notes) and equiv on
 the final netlist, and gate-level simulation.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 46e431e in
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit bb7fa85 in
+49 min 15 s, beside revision B's ECO on 6 threads, a trial synthesis and
+placement on 8 and simulations (over the 20-minute aim; the release's later
+commits change records and documents only). It passed at commit 46e431e in
 37 min 58 s on the new machine, beside run 24's post-route stage on 12
 threads and probes on 4 (over the 20-minute aim; later commits change
 hand-off scripts, records and documents only). It passed at commit e71c493 in
