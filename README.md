@@ -52,7 +52,7 @@ records, docs and `signoff/pending` only).
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that adds this section. It changes the hand-off views, revision
+Release 1.0.1 is commit 2cb213cb3bb4bc82390af9c56fdab75b48e3d13c (2cb213c). It changes the hand-off views, revision
 B's sign-off configuration and the documents. Nothing in either layout
 changed: run 24 rebuilt release 1.0 from an empty `build/` with these files,
 and both revisions' routed databases, final databases and recorded sign-off
@@ -68,7 +68,7 @@ that made them. The record is `runs/r24_handoff_fixes.rst`.
 | timing views of the shift mode, each corner (`coconut_btr_shift_CORNER.lib`; the func views are now `coconut_btr_func_CORNER.lib`) | as above | bbb78ad |
 | scan-chain description from the final database, checked against the scan flush by trace and by simulation | passes on both revisions' final databases | 46e431e |
 | antenna gate and diffusion area (and the net's partial metal and cut areas) on every signal pin of the abstract (`flow/lef_antenna.py`), read back by the abstract check | 362 pins on both revisions' final databases, read back as written | bbb78ad |
-| integration notes read against the release's runs and corrected, with the release's IR drop | 2.57 mV (0.21%) on VDD, 1.16 mV (0.10%) on VSS, both revisions | bbb78ad and this release |
+| integration notes read against the release's runs and corrected, with the release's IR drop | 2.57 mV (0.21%) on VDD, 1.16 mV (0.10%) on VSS, both revisions | bbb78ad, 2cb213c |
 | placed picture of run 24 with a legend of the unit colours | README | a9b73ca |
 
 ## Status
