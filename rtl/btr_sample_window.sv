@@ -5,6 +5,9 @@ module btr_sample_window (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  // bank context busy
+  input  logic        active,
+
   // word arriving for one context, stored in the next cycle
   input  logic        write_enable,
   input  logic [1:0]  write_carrier,
@@ -86,8 +89,17 @@ module btr_sample_window (
   // Stage the words of the next cycle's context. A word stored in this cycle
   // belongs to the context before the current one, so the copy never needs it.
   logic [15:0][15:0] staged_samples;
+  logic              staged_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  btr_clock_gate u_staged_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_samples <= '0;
     end else begin

@@ -63,22 +63,42 @@ module btr_timing_loop (
   localparam logic signed [27:0] SYMBOL_STEP = 28'sd131072;
   localparam logic signed [27:0] TRACK_RANGE = 28'sd262144;
 
-  // Gate every pipeline register with one cell, because freeze stops them together.
-  logic advance;
-  logic pipe_clk;
+  // Run the bank only while a context is busy. A context stays busy in its
+  // drain state until its last instant has left the loop filter, and every
+  // younger stage then holds a tag with select_run low, so the pipeline stops
+  // with no symbol, fetch or finish pending.
+  logic       advance;
+  logic [3:0] context_busy;
+  logic       loop_active;
 
   assign advance = !freeze;
   assign read_advance = advance;
+  assign loop_active = context_busy != '0;
+
+  // Gate every pipeline register with one cell, because freeze stops them together.
+  logic pipe_clk;
 
   btr_clock_gate u_pipeline_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance),
+    .enable    (advance && loop_active),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
 
-  // count bank slots
+  // gate the copy of the next bank slot while the bank is idle
+  logic copy_clk;
+
+  btr_clock_gate u_copy_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (loop_active),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  // Count bank slots on the ungated clock, so that an idle bank keeps its
+  // slot order.
   logic [1:0] phase;
   logic [1:0] next_phase;
   logic [1:0] late_carrier;
@@ -86,10 +106,10 @@ module btr_timing_loop (
   assign next_phase = advance ? phase + 2'd1 : phase;
   assign late_carrier = phase + 2'd1;
 
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-    end else begin
+    end else if (advance) begin
       phase <= phase + 2'd1;
     end
   end
@@ -137,7 +157,7 @@ module btr_timing_loop (
   logic [21:0] nco_position;
   logic        nco_update;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       sel_length <= '0;
       sel_offset <= '0;
@@ -330,6 +350,7 @@ module btr_timing_loop (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .active        (loop_active),
     .write_enable  (advance && arrive_valid[3]),
     .write_carrier (phase),
     .write_slot    (arrive_slot[3]),
@@ -752,6 +773,7 @@ module btr_timing_loop (
     logic        finish_select;
     logic        finish;
     logic        descriptor_clk;
+    logic        context_clk;
     logic [2:0]  buffer_index;
     logic [9:0]  length;
     logic [1:0]  mod;
@@ -781,6 +803,7 @@ module btr_timing_loop (
     assign finish = advance && s10_finish[carrier];
     assign buffer_index = {2'(carrier), pass_buffer[carrier]};
     assign cycles_next = cycles == '1 ? cycles : cycles + 13'd1;
+    assign context_busy[carrier] = capture || state != STATE_IDLE;
 
     // hold the burst descriptor for both passes
     btr_clock_gate u_descriptor_gate (
@@ -817,8 +840,18 @@ module btr_timing_loop (
       end
     end
 
+    // Gate the context between bursts. Its registers change only on a
+    // capture or while the state is not idle.
+    btr_clock_gate u_context_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (context_busy[carrier]),
+      .scan_en   (scan_en),
+      .gated_clk (context_clk)
+    );
+
     // step through the pass
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         state <= STATE_IDLE;
         prefill <= '0;
@@ -838,7 +871,7 @@ module btr_timing_loop (
     end
 
     // count instants and move the position
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         instant <= '0;
         position <= '0;
@@ -856,7 +889,7 @@ module btr_timing_loop (
     end
 
     // track the words in the sample window
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         low <= '0;
         high <= '0;
@@ -879,7 +912,7 @@ module btr_timing_loop (
     end
 
     // count cycles from first to last instant, frozen ones included
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         cycles <= '0;
         cycles_result <= '0;
