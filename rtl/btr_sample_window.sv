@@ -14,10 +14,13 @@ module btr_sample_window (
   input  logic [2:0]  write_slot,
   input  logic [31:0] write_data,
 
-  // context of the next cycle, and four taps of the staged context
-  // by sample index modulo 16
+  // context of the next cycle, and four taps of the staged context by sample
+  // index modulo 16, each clamped to the first or the last stored sample
   input  logic [1:0]       read_carrier,
   input  logic [3:0][3:0]  tap_index,
+  input  logic [3:0]       tap_below,
+  input  logic [3:0]       tap_above,
+  input  logic [3:0]       last_slot,
   output logic [3:0][15:0] tap_sample
 );
 
@@ -107,9 +110,18 @@ module btr_sample_window (
     end
   end
 
-  // pick the taps
+  // pick the taps, then clamp them to the burst's edge samples
+  logic [15:0] first_sample;
+  logic [15:0] last_sample;
+
+  assign first_sample = staged_samples[15];
+  assign last_sample = staged_samples[last_slot];
+
   for (genvar tap = 0; tap < 4; tap++) begin : gen_tap
-    assign tap_sample[tap] = staged_samples[tap_index[tap]];
+    logic [15:0] inner_sample;
+
+    assign inner_sample = staged_samples[tap_index[tap]];
+    assign tap_sample[tap] = tap_below[tap] ? first_sample : tap_above[tap] ? last_sample : inner_sample;
   end
 
 endmodule

@@ -154,8 +154,12 @@ module btr_timing_loop (
   assign next_position = ctx_position[next_phase];
   logic [10:0] sel_low_bits;
   logic [10:0] sel_high_bits;
+  logic [3:0]  sel_last_slot;
   logic [21:0] nco_position;
   logic        nco_update;
+  logic [9:0]  copy_length;
+
+  assign copy_length = next_length[next_phase];
 
   always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,8 +171,9 @@ module btr_timing_loop (
       sel_position <= '0;
       sel_low_bits <= '0;
       sel_high_bits <= '0;
+      sel_last_slot <= 4'd3;
     end else begin
-      sel_length <= next_length[next_phase];
+      sel_length <= copy_length;
       sel_offset <= ctx_offset[next_phase];
       sel_buffer <= ctx_buffer[next_phase];
       sel_state <= next_state[next_phase];
@@ -176,6 +181,7 @@ module btr_timing_loop (
       sel_position <= nco_update ? nco_position : next_position[27:6];
       sel_low_bits <= ctx_low[next_phase];
       sel_high_bits <= next_high[next_phase];
+      sel_last_slot <= {copy_length[2:0], 1'b1} + 4'd2;
     end
   end
 
@@ -211,22 +217,22 @@ module btr_timing_loop (
   assign symbol_index = backward ? 9'((length_value <<< 1) - 12'sd1 - instant_value) : sel_instant[8:0];
 
   // Clamp taps n - 1 to n + 2 to the stored burst [-1, 2L + 3]. Both limits
-  // are compared with n alone, so the stage has one carry chain.
+  // are compared with n alone, so the stage has one carry chain. The window
+  // selects each tap by n alone, and the clamp picks an edge sample after
+  // that selection. The tap select drives over a hundred multiplexer inputs,
+  // so it must not wait for the clamp's carry chain.
   logic signed [11:0] beyond_end;
-  logic [3:0]         last_slot;
   logic [3:0][3:0]    tap_index;
+  logic [3:0]         tap_below;
+  logic [3:0]         tap_above;
   logic [3:0][15:0]   tap_sample;
 
   assign beyond_end = sample_index - (length_value <<< 1);
-  assign last_slot = {sel_length[2:0], 1'b1} + 4'd2;
 
   for (genvar tap = 0; tap < 4; tap++) begin : gen_tap
-    logic below;
-    logic above;
-
-    assign below = sample_index < -12'(tap);
-    assign above = beyond_end > 12'sd4 - 12'(tap);
-    assign tap_index[tap] = below ? 4'hF : above ? last_slot : sample_index[3:0] - 4'd1 + 4'(tap);
+    assign tap_below[tap] = sample_index < -12'(tap);
+    assign tap_above[tap] = beyond_end > 12'sd4 - 12'(tap);
+    assign tap_index[tap] = sample_index[3:0] - 4'd1 + 4'(tap);
   end
 
   // Fetch one word a turn, ahead in the direction of the pass. A word may be
@@ -357,6 +363,9 @@ module btr_timing_loop (
     .write_data    (arrive_word),
     .read_carrier  (next_phase),
     .tap_index     (tap_index),
+    .tap_below     (tap_below),
+    .tap_above     (tap_above),
+    .last_slot     (sel_last_slot),
     .tap_sample    (tap_sample)
   );
 
