@@ -133,8 +133,28 @@ module btr_preamble_search
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_valid      <= 1'b0;
-      step_read       <= 1'b0;
+      step_valid <= 1'b0;
+      step_read  <= 1'b0;
+    end else begin
+      step_valid <= accumulate || issue_read;
+      step_read  <= issue_read;
+    end
+  end
+
+  // Gate the step data outside window samples and readout steps. Only a
+  // valid step reads it.
+  logic step_clk;
+
+  btr_clock_gate u_step_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (accumulate || issue_read),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
       step_carrier    <= '0;
       step_select     <= '0;
       step_index      <= '0;
@@ -144,8 +164,6 @@ module btr_preamble_search
       step_sum        <= '0;
       step_difference <= '0;
     end else begin
-      step_valid      <= accumulate || issue_read;
-      step_read       <= issue_read;
       step_carrier    <= next_carrier;
       step_index      <= read_index;
       step_term_valid <= term_valid;
@@ -222,9 +240,30 @@ module btr_preamble_search
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      add_read      <= 1'b0;
+      add_read   <= 1'b0;
+      add_enable <= '0;
+    end else begin
+      add_read <= step_read;
+      for (int c = 0; c < 4; c++) begin
+        add_enable[c] <= step_valid && step_carrier == 2'(c);
+      end
+    end
+  end
+
+  // gate the addition data outside valid steps
+  logic add_clk;
+
+  btr_clock_gate u_add_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (step_valid),
+    .scan_en   (scan_en),
+    .gated_clk (add_clk)
+  );
+
+  always_ff @(posedge add_clk or negedge rst_n) begin
+    if (!rst_n) begin
       add_carrier   <= '0;
-      add_enable    <= '0;
       add_index     <= '0;
       add_operand_i <= '0;
       add_operand_q <= '0;
@@ -233,7 +272,6 @@ module btr_preamble_search
       head_i        <= '0;
       head_q        <= '0;
     end else begin
-      add_read      <= step_read;
       add_carrier   <= step_carrier;
       add_index     <= step_index;
       add_operand_i <= operand_i;
@@ -242,9 +280,6 @@ module btr_preamble_search
       add_negate_q  <= negate_q;
       head_i        <= selected_i;
       head_q        <= selected_q;
-      for (int c = 0; c < 4; c++) begin
-        add_enable[c] <= step_valid && step_carrier == 2'(c);
-      end
     end
   end
 
@@ -292,21 +327,59 @@ module btr_preamble_search
   assign offset_i = 13'(head_i[add_index[4:2]] >> 4);
   assign offset_q = 13'(head_q[add_index[4:2]] >> 4);
 
-  logic               candidate_fresh;
+  // step the readout pulses
+  logic candidate_fresh;
+  logic square_first;
+  logic square_second;
+  logic metric_valid;
+  logic handoff;
+  logic dividing;
+  logic handoff_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_fresh <= 1'b0;
+      square_first    <= 1'b0;
+      square_second   <= 1'b0;
+      metric_valid    <= 1'b0;
+      handoff         <= 1'b0;
+    end else begin
+      candidate_fresh <= add_read;
+      square_first    <= candidate_fresh;
+      square_second   <= square_first;
+      metric_valid    <= square_second;
+      handoff         <= handoff_next;
+    end
+  end
+
+  // Gate the readout engine outside its steps and the division. The squarer,
+  // the metric and the divider hold between them, and nothing reads them there.
+  logic engine_enable;
+  logic engine_clk;
+
+  assign engine_enable = add_read || candidate_fresh || square_first || square_second
+                       || metric_valid || handoff || dividing;
+
+  btr_clock_gate u_engine_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (engine_enable),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
+
   logic [1:0]         candidate_carrier;
   logic [4:0]         candidate_index;
   logic signed [12:0] candidate_i;
   logic signed [12:0] candidate_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      candidate_fresh   <= 1'b0;
       candidate_carrier <= '0;
       candidate_index   <= '0;
       candidate_i       <= '0;
       candidate_q       <= '0;
     end else begin
-      candidate_fresh <= add_read;
       if (add_read) begin
         candidate_carrier <= add_carrier;
         candidate_index   <= add_index;
@@ -323,44 +396,35 @@ module btr_preamble_search
   logic signed [12:0] square_value;
   logic [11:0]        square_input;
   logic [22:0]        square;
-  logic               square_first;
-  logic               square_second;
 
   assign square_value = add_read ? signed'(offset_i) : candidate_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_input  <= '0;
-      square        <= '0;
-      square_first  <= 1'b0;
-      square_second <= 1'b0;
+      square_input <= '0;
+      square       <= '0;
     end else begin
-      square_input  <= 12'(square_value[12] ? -square_value : square_value);
-      square        <= 23'(square_input) * 23'(square_input);
-      square_first  <= candidate_fresh;
-      square_second <= square_first;
+      square_input <= 12'(square_value[12] ? -square_value : square_value);
+      square       <= 23'(square_input) * 23'(square_input);
     end
   end
 
   // metric, with the candidate kept beside it
   logic [23:0]        metric;
-  logic               metric_valid;
   logic [1:0]         metric_carrier;
   logic [4:0]         metric_index;
   logic signed [12:0] metric_i;
   logic signed [12:0] metric_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       metric         <= '0;
-      metric_valid   <= 1'b0;
       metric_carrier <= '0;
       metric_index   <= '0;
       metric_i       <= '0;
       metric_q       <= '0;
     end else begin
-      metric       <= (square_first ? '0 : metric) + 24'(square);
-      metric_valid <= square_second;
+      metric <= (square_first ? '0 : metric) + 24'(square);
       if (square_first) begin
         metric_carrier <= candidate_carrier;
         metric_index   <= candidate_index;
@@ -375,19 +439,18 @@ module btr_preamble_search
   logic [4:0]         best_index;
   logic signed [12:0] best_i;
   logic signed [12:0] best_q;
-  logic               handoff;
   logic [1:0]         handoff_carrier;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign handoff_next = metric_valid && metric_index == 5'(CANDIDATE_LAST);
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_metric     <= '0;
       best_index      <= '0;
       best_i          <= '0;
       best_q          <= '0;
-      handoff         <= 1'b0;
       handoff_carrier <= '0;
     end else begin
-      handoff         <= metric_valid && metric_index == 5'(CANDIDATE_LAST);
       handoff_carrier <= metric_carrier;
       if (metric_valid && (metric_index == '0 || metric > best_metric)) begin
         best_metric <= metric;
@@ -409,7 +472,6 @@ module btr_preamble_search
   // flags a quotient of 2^15 or more. The divider is always free at a
   // hand-off, because scans end at least 40 cycles apart and both rails take
   // 34 cycles.
-  logic        dividing;
   logic        divide_q;
   logic [4:0]  divide_step;
   logic [23:0] divisor;
@@ -452,7 +514,7 @@ module btr_preamble_search
 
   assign finish = dividing && divide_step == 5'd16;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       dividing          <= 1'b0;
       divide_q          <= 1'b0;
