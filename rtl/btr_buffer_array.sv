@@ -3,6 +3,7 @@
 module btr_buffer_array (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // shared write port
   input  logic [7:0]  write_enable,
@@ -108,14 +109,36 @@ module btr_buffer_array (
   );
 
   // Capture each macro output alone in its cycle, because clock-to-output
-  // leaves no time for a multiplexer. The capture runs in frozen cycles too,
-  // which is safe because a macro is read at most once a turn and holds its
-  // output in between.
+  // leaves no time for a multiplexer. A macro holds its output between reads,
+  // so its capture register is clocked only in the cycle after a read, whether
+  // or not that cycle is frozen.
+  logic [7:0] read_issued;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      captured <= '0;
+      read_issued <= '0;
     end else begin
-      captured <= macro_data;
+      read_issued <= read_enable;
+    end
+  end
+
+  for (genvar buffer = 0; buffer < 8; buffer++) begin : g_capture
+    logic capture_clk;
+
+    btr_clock_gate u_capture_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (read_issued[buffer]),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        captured[buffer] <= '0;
+      end else begin
+        captured[buffer] <= macro_data[buffer];
+      end
     end
   end
 

@@ -3,6 +3,7 @@
 module btr_pass_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // bursts written
   input  logic [7:0]  burst_ready,
@@ -58,10 +59,6 @@ module btr_pass_arbiter (
       oldest <= '0;
       in_pass <= '0;
       pass_start <= '0;
-      pass_buffer <= '0;
-      pass_slot <= '0;
-      pass_offset <= '0;
-      pass_phase <= '0;
       buffer_release <= '0;
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
@@ -76,15 +73,37 @@ module btr_pass_arbiter (
 
         in_pass[c] <= launch[c] | (in_pass[c] & ~pass_done[c]);
         pass_start[c] <= launch[c];
+        buffer_release[2 * c] <= buffer_done[c] & ~pass_buffer[c];
+        buffer_release[2 * c + 1] <= buffer_done[c] & pass_buffer[c];
+      end
+    end
+  end
+
+  // record each launched pass
+  logic launch_clk;
+
+  btr_clock_gate u_launch_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (launch != '0),
+    .scan_en   (scan_en),
+    .gated_clk (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_buffer <= '0;
+      pass_slot <= '0;
+      pass_offset <= '0;
+      pass_phase <= '0;
+    end else begin
+      for (int c = 0; c < CARRIERS; c++) begin
         if (launch[c]) begin
           pass_buffer[c] <= launch_buffer[c];
           pass_slot[c] <= desc_slot[{2'(c), launch_buffer[c]}];
           pass_offset[c] <= desc_offset[{2'(c), launch_buffer[c]}];
           pass_phase[c] <= desc_phase[{2'(c), launch_buffer[c]}];
         end
-
-        buffer_release[2 * c] <= buffer_done[c] & ~pass_buffer[c];
-        buffer_release[2 * c + 1] <= buffer_done[c] & pass_buffer[c];
       end
     end
   end
@@ -109,6 +128,30 @@ module btr_pass_arbiter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_pending <= '0;
+    end else begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (pass_done[c]) begin
+          result_pending[c] <= 1'b1;
+        end else if (result_carrier == 2'(c)) begin
+          result_pending[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // record each finished pass
+  logic result_clk;
+
+  btr_clock_gate u_result_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (pass_done != '0),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_slot <= '0;
       result_offset <= '0;
       result_phase <= '0;
@@ -116,13 +159,10 @@ module btr_pass_arbiter (
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (pass_done[c]) begin
-          result_pending[c] <= 1'b1;
           result_slot[c] <= pass_slot[c];
           result_offset[c] <= pass_offset[c];
           result_phase[c] <= pass_phase[c];
           result_freq[c] <= done_freq[c];
-        end else if (result_carrier == 2'(c)) begin
-          result_pending[c] <= 1'b0;
         end
       end
     end

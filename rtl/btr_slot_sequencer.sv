@@ -3,6 +3,7 @@
 module btr_slot_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // input side: slot starts
   input  logic        in_valid,
@@ -172,8 +173,37 @@ module btr_slot_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_pending <= '0;
-      drop_slots <= '0;
       done_pending <= '0;
+    end else begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (drop & (drop_carrier == 2'(c))) begin
+          drop_pending[c] <= 1'b1;
+        end else if (writeback_grant & writeback_drop & (writeback_carrier == 2'(c))) begin
+          drop_pending[c] <= 1'b0;
+        end
+        if (done & (done_carrier == 2'(c))) begin
+          done_pending[c] <= 1'b1;
+        end else if (writeback_grant & ~writeback_drop & (writeback_carrier == 2'(c))) begin
+          done_pending[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // queue the results
+  logic queue_clk;
+
+  btr_clock_gate u_queue_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (drop | done),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_slots <= '0;
       done_slots <= '0;
       done_offsets <= '0;
       done_phases <= '0;
@@ -181,19 +211,13 @@ module btr_slot_sequencer (
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (drop & (drop_carrier == 2'(c))) begin
-          drop_pending[c] <= 1'b1;
           drop_slots[c] <= drop_slot;
-        end else if (writeback_grant & writeback_drop & (writeback_carrier == 2'(c))) begin
-          drop_pending[c] <= 1'b0;
         end
         if (done & (done_carrier == 2'(c))) begin
-          done_pending[c] <= 1'b1;
           done_slots[c] <= done_slot;
           done_offsets[c] <= done_offset;
           done_phases[c] <= done_phase;
           done_freqs[c] <= done_freq;
-        end else if (writeback_grant & ~writeback_drop & (writeback_carrier == 2'(c))) begin
-          done_pending[c] <= 1'b0;
         end
       end
     end
@@ -214,9 +238,28 @@ module btr_slot_sequencer (
     end
   end
 
-  // The macro holds its output between reads, so the capture flop after it
-  // loads every cycle and needs no enable.
+  // The macro holds its output between accesses, so the capture flop after
+  // it is clocked only in the cycle after an access.
+  logic table_accessed;
+  logic capture_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_accessed <= 1'b0;
+    end else begin
+      table_accessed <= table_enable;
+    end
+  end
+
+  btr_clock_gate u_capture_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (table_accessed),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_rdata <= '0;
     end else begin
@@ -253,30 +296,46 @@ module btr_slot_sequencer (
                & (armed_slot[match_entry] == mf_slot[5:1])
                & (mf_index == {armed_window[match_entry], 2'b00});
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      armed <= '0;
-      armed_slot <= '0;
-      armed_kp <= '0;
-      armed_ki <= '0;
-      armed_length <= '0;
-      armed_mod <= '0;
-      armed_window <= '0;
-    end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (slot_start & (start_entry == 3'(e))) begin
-          armed[e] <= 1'b0;
-          armed_slot[e] <= in_slot[5:1];
-          armed_kp[e] <= gain_kp[in_carrier];
-          armed_ki[e] <= gain_ki[in_carrier];
-        end else if (entry_arm & (arm_entry == 3'(e))) begin
-          armed[e] <= entry_mod != 2'd0;
-          armed_length[e] <= entry_length;
-          armed_mod[e] <= entry_mod;
-          armed_window[e] <= entry_window;
-        end else if (match & (match_entry == 3'(e))) begin
-          armed[e] <= 1'b0;
-        end
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_start;
+    logic entry_load;
+    logic entry_match;
+    logic entry_clk;
+
+    assign entry_start = slot_start & (start_entry == 3'(e));
+    assign entry_load = entry_arm & (arm_entry == 3'(e));
+    assign entry_match = match & (match_entry == 3'(e));
+
+    // gate the armed entry outside its slot start, its read and its window start
+    btr_clock_gate u_entry_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (entry_start | entry_load | entry_match),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        armed[e] <= 1'b0;
+        armed_slot[e] <= '0;
+        armed_kp[e] <= '0;
+        armed_ki[e] <= '0;
+        armed_length[e] <= '0;
+        armed_mod[e] <= '0;
+        armed_window[e] <= '0;
+      end else if (entry_start) begin
+        armed[e] <= 1'b0;
+        armed_slot[e] <= in_slot[5:1];
+        armed_kp[e] <= gain_kp[in_carrier];
+        armed_ki[e] <= gain_ki[in_carrier];
+      end else if (entry_load) begin
+        armed[e] <= entry_mod != 2'd0;
+        armed_length[e] <= entry_length;
+        armed_mod[e] <= entry_mod;
+        armed_window[e] <= entry_window;
+      end else if (entry_match) begin
+        armed[e] <= 1'b0;
       end
     end
   end

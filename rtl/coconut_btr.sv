@@ -157,6 +157,7 @@ module coconut_btr #(
   btr_slot_sequencer u_sequencer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_carrier     (in_carrier),
     .in_synced      (in_synced),
@@ -297,6 +298,7 @@ module coconut_btr #(
   btr_pass_arbiter u_arbiter (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .burst_ready    (burst_ready),
     .desc_slot      (desc_slot),
     .desc_offset    (desc_offset),
@@ -325,6 +327,7 @@ module coconut_btr #(
   btr_buffer_array u_buffers (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .write_enable (write_enable),
     .write_addr   (write_addr),
     .write_data   (write_data),
