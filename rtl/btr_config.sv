@@ -84,8 +84,17 @@ module btr_config #(
   logic        access_write;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
+  logic        access_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  btr_clock_gate u_access_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_write <= 1'b0;
       access_addr <= 16'd0;
@@ -212,7 +221,17 @@ module btr_config #(
   end
 
   // loop gains and carrier enable
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic settings_clk;
+
+  btr_clock_gate u_settings_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (register_write && (gain_hit || enable_hit)),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_kp <= {4{btr_pkg::DEFAULT_KP}};
       gain_ki <= {4{btr_pkg::DEFAULT_KI}};
@@ -222,7 +241,7 @@ module btr_config #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_enable <= 4'd0;
     end else if (register_write && enable_hit) begin
@@ -230,8 +249,18 @@ module btr_config #(
     end
   end
 
-  // A drop in the cycle of a clearing write is counted after the clear.
+  // A drop in the cycle of a clearing write is counted after the clear. The
+  // counters are clocked only by a drop or a clearing write.
   logic [3:0][7:0] drop_count;
+  logic            count_clk;
+
+  btr_clock_gate u_count_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (drop || (register_write && drop_hit)),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
 
   for (genvar c = 0; c < 4; c++) begin : counter
     logic clear;
@@ -240,7 +269,7 @@ module btr_config #(
     assign clear = register_write & drop_hit & (register_carrier == 2'(c));
     assign dropped = drop & (drop_carrier == 2'(c));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         drop_count[c] <= 8'd0;
       end else if (clear) begin
@@ -290,7 +319,18 @@ module btr_config #(
 
   // The response has no reset: the ring samples it on the synchronized
   // acknowledge, and a reset here must not change it while it is sampled.
-  always_ff @(posedge clk) begin
+  // It is clocked only when an access finishes.
+  logic response_clk;
+
+  btr_clock_gate u_response_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (finish),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (finish) begin
       ack_error <= access_error;
       ack_rdata <= access_error ? 32'd0 : read_value;
