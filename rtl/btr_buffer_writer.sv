@@ -176,8 +176,6 @@ module btr_buffer_writer (
       writing <= '0;
       full <= '0;
       searching <= '0;
-      phase <= '0;
-      word <= '0;
       pending <= '0;
       grant <= '0;
       burst_ready <= '0;
@@ -186,15 +184,7 @@ module btr_buffer_writer (
         if (start[b]) begin
           writing[b] <= 1'b1;
           searching[b] <= 1'b1;
-          phase[b] <= 2'd1;
-          word[b] <= '0;
         end else begin
-          if (take[b]) begin
-            phase[b] <= phase[b] + 2'd1;
-          end
-          if (grant[b]) begin
-            word[b] <= word[b] + 10'd1;
-          end
           if (grant[b] & grant_last) begin
             writing[b] <= 1'b0;
             full[b] <= 1'b1;
@@ -210,6 +200,41 @@ module btr_buffer_writer (
       pending <= pending_next;
       grant <= grant_next;
       burst_ready <= grant & {BUFFERS{grant_last}};
+    end
+  end
+
+  // Count the samples and words of each stream, one gate for the two
+  // buffers of a carrier, so that a gate holds 24 flops.
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_count
+    logic count_clk;
+
+    btr_clock_gate u_count_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    ((start[2*c+1:2*c] | take[2*c+1:2*c] | grant[2*c+1:2*c]) != 2'b00),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    for (genvar k = 0; k < 2; k++) begin : g_stream
+      localparam int B = 2 * c + k;
+
+      always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          phase[B] <= '0;
+          word[B] <= '0;
+        end else if (start[B]) begin
+          phase[B] <= 2'd1;
+          word[B] <= '0;
+        end else begin
+          if (take[B]) begin
+            phase[B] <= phase[B] + 2'd1;
+          end
+          if (grant[B]) begin
+            word[B] <= word[B] + 10'd1;
+          end
+        end
+      end
     end
   end
 
