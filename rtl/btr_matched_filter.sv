@@ -93,12 +93,34 @@ module btr_matched_filter #(
     end
   end
 
+  // Clock each pipeline stage only when it takes a valid sample. Stage 0 is
+  // the pre-add, stage PIPE the output registers.
+  logic          pipe_valid [PIPE];
+  logic [PIPE:0] stage_enable;
+  logic [PIPE:0] stage_clk;
+
+  assign stage_enable[0] = in_valid;
+
+  for (genvar stage = 1; stage <= PIPE; stage++) begin : gen_stage_enable
+    assign stage_enable[stage] = pipe_valid[stage-1];
+  end
+
+  for (genvar stage = 0; stage <= PIPE; stage++) begin : gen_stage_gate
+    btr_clock_gate u_stage_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (stage_enable[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[stage])
+    );
+  end
+
   // symmetric pre-add, and the coefficients of the sample's carrier
   logic signed [8:0] pair_i [HALF];
   logic signed [8:0] pair_q [HALF];
   logic signed [9:0] coefficient [HALF];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < HALF; m++) begin
         pair_i[m]      <= '0;
@@ -118,24 +140,40 @@ module btr_matched_filter #(
     end
   end
 
-  // carrier, centre restart and valid along the pipeline
-  logic       pipe_valid [PIPE];
-  logic [1:0] pipe_carrier [PIPE];
-  logic       pipe_origin [PIPE];
-
+  // valid along the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < PIPE; stage++) begin
-        pipe_valid[stage]   <= 1'b0;
-        pipe_carrier[stage] <= '0;
-        pipe_origin[stage]  <= 1'b0;
+        pipe_valid[stage] <= 1'b0;
       end
     end else begin
-      pipe_valid[0]   <= in_valid;
+      pipe_valid[0] <= in_valid;
+      for (int stage = 1; stage < PIPE; stage++) begin
+        pipe_valid[stage] <= pipe_valid[stage-1];
+      end
+    end
+  end
+
+  // carrier and centre restart along the pipeline
+  logic [1:0] pipe_carrier [PIPE];
+  logic       pipe_origin [PIPE];
+
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_carrier[0] <= '0;
+      pipe_origin[0]  <= 1'b0;
+    end else begin
       pipe_carrier[0] <= in_carrier;
       pipe_origin[0]  <= line_origin[CENTRE_AGE];
-      for (int stage = 1; stage < PIPE; stage++) begin
-        pipe_valid[stage]   <= pipe_valid[stage-1];
+    end
+  end
+
+  for (genvar stage = 1; stage < PIPE; stage++) begin : gen_pipe_tag
+    always_ff @(posedge stage_clk[stage] or negedge rst_n) begin
+      if (!rst_n) begin
+        pipe_carrier[stage] <= '0;
+        pipe_origin[stage]  <= 1'b0;
+      end else begin
         pipe_carrier[stage] <= pipe_carrier[stage-1];
         pipe_origin[stage]  <= pipe_origin[stage-1];
       end
@@ -146,7 +184,7 @@ module btr_matched_filter #(
   logic signed [PRODUCT_WIDTH-1:0] product_i [HALF];
   logic signed [PRODUCT_WIDTH-1:0] product_q [HALF];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < HALF; m++) begin
         product_i[m] <= '0;
@@ -200,7 +238,7 @@ module btr_matched_filter #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk[level + 1] or negedge rst_n) begin
       if (!rst_n) begin
         for (int n = 0; n < COUNT; n++) begin
           node_i[n] <= '0;
@@ -247,7 +285,7 @@ module btr_matched_filter #(
 
   assign out_carrier = pipe_carrier[PIPE-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[PIPE-1] or negedge rst_n) begin
     if (!rst_n) begin
       out_select <= 4'b0001;
     end else begin
@@ -278,7 +316,7 @@ module btr_matched_filter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[PIPE] or negedge rst_n) begin
     if (!rst_n) begin
       centre_synced   <= '0;
       centre_position <= '0;
@@ -295,7 +333,14 @@ module btr_matched_filter #(
   // output registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mf_valid   <= 1'b0;
+      mf_valid <= 1'b0;
+    end else begin
+      mf_valid <= pipe_valid[PIPE-1];
+    end
+  end
+
+  always_ff @(posedge stage_clk[PIPE] or negedge rst_n) begin
+    if (!rst_n) begin
       mf_carrier <= '0;
       mf_i       <= '0;
       mf_q       <= '0;
@@ -303,7 +348,6 @@ module btr_matched_filter #(
       mf_slot    <= '0;
       mf_index   <= '0;
     end else begin
-      mf_valid   <= pipe_valid[PIPE-1];
       mf_carrier <= out_carrier;
       mf_i       <= saturate(scaled_i);
       mf_q       <= saturate(scaled_q);
