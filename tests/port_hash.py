@@ -107,8 +107,15 @@ def run_bench(label, binary, name):
     return passed, int(found.group(1)), found.group(2), figures
 
 
+# build the reference once for each commit
 reference_files = json.loads((reference / "design.json").read_text())["files"]
-reference_binary = build_bench("reference", reference / "rtl", reference_files)
+reference_stamp = build / "obj_reference" / "commit"
+reference_binary = build / "obj_reference" / "port_hash_tb"
+if reference_binary.is_file() and reference_stamp.is_file() and reference_stamp.read_text() == commit:
+    step(f"reference of {commit[:7]} already built")
+else:
+    reference_binary = build_bench("reference", reference / "rtl", reference_files)
+    reference_stamp.write_text(commit)
 candidate_binary = build_bench("candidate", arguments.rtl, design["files"])
 
 # compare run by run
