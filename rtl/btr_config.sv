@@ -221,12 +221,17 @@ module btr_config #(
   end
 
   // loop gains and carrier enable
+  logic gain_load;
+  logic enable_load;
   logic settings_clk;
+
+  assign gain_load = register_write && gain_hit;
+  assign enable_load = register_write && enable_hit;
 
   btr_clock_gate u_settings_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (register_write && (gain_hit || enable_hit)),
+    .enable    (gain_load || enable_load),
     .scan_en   (scan_en),
     .gated_clk (settings_clk)
   );
@@ -235,7 +240,7 @@ module btr_config #(
     if (!rst_n) begin
       gain_kp <= {4{btr_pkg::DEFAULT_KP}};
       gain_ki <= {4{btr_pkg::DEFAULT_KI}};
-    end else if (register_write && gain_hit) begin
+    end else if (gain_load) begin
       gain_kp[register_carrier] <= access_wdata[3:0];
       gain_ki[register_carrier] <= access_wdata[7:4];
     end
@@ -244,20 +249,22 @@ module btr_config #(
   always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_enable <= 4'd0;
-    end else if (register_write && enable_hit) begin
+    end else if (enable_load) begin
       carrier_enable <= access_wdata[3:0];
     end
   end
 
   // A drop in the cycle of a clearing write is counted after the clear. The
-  // counters are clocked only by a drop or a clearing write.
+  // counters are clocked only by a drop or a clear, and the gate takes the
+  // clears that the counters use, so a wrong clear is not hidden behind it.
   logic [3:0][7:0] drop_count;
+  logic [3:0]      drop_clear;
   logic            count_clk;
 
   btr_clock_gate u_count_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (drop || (register_write && drop_hit)),
+    .enable    (drop || drop_clear != '0),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );
@@ -268,6 +275,7 @@ module btr_config #(
 
     assign clear = register_write & drop_hit & (register_carrier == 2'(c));
     assign dropped = drop & (drop_carrier == 2'(c));
+    assign drop_clear[c] = clear;
 
     always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -190,13 +190,21 @@ module btr_slot_sequencer (
     end
   end
 
-  // queue the results
-  logic queue_clk;
+  // Queue the results. The gate takes the loads that the queue uses, so a
+  // wrong load is not hidden behind it.
+  logic [CARRIERS-1:0] drop_load;
+  logic [CARRIERS-1:0] done_load;
+  logic                queue_clk;
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_queue_load
+    assign drop_load[c] = drop & (drop_carrier == 2'(c));
+    assign done_load[c] = done & (done_carrier == 2'(c));
+  end
 
   btr_clock_gate u_queue_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (drop | done),
+    .enable    ((drop_load | done_load) != '0),
     .scan_en   (scan_en),
     .gated_clk (queue_clk)
   );
@@ -210,10 +218,10 @@ module btr_slot_sequencer (
       done_freqs <= '0;
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
-        if (drop & (drop_carrier == 2'(c))) begin
+        if (drop_load[c]) begin
           drop_slots[c] <= drop_slot;
         end
-        if (done & (done_carrier == 2'(c))) begin
+        if (done_load[c]) begin
           done_slots[c] <= done_slot;
           done_offsets[c] <= done_offset;
           done_phases[c] <= done_phase;
