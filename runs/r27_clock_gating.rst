@@ -222,18 +222,22 @@ survived release 1.0's check in run 24 too, with the same change:
 
 Two are new, because the draw now falls on changed lines:
 
-* Bit 3 of the armed ``Kp`` inverted on the entry's hold path. Under the
-  entry gate the bit flips on the table read and back on the window start,
-  so the burst runs with bit 3 of ``Kp`` set (11 instead of the default 3),
-  and no run's symbols depend on the proportional gain that much. In release 1.0 the same change
-  would have flipped the bit on every cycle.
+* Bit 3 of the armed ``Kp`` inverted on the entry's register input. Under
+  the entry gate an armed entry is clocked exactly twice before its window
+  start, at the slot start and at the table read, so the two inversions
+  cancel and the burst takes the right gain. The sequencer arms an entry
+  only by that order of events, so no test was found that clocks an entry
+  an odd number of times before its window start. With release 1.0's free
+  clock the bit flipped on every cycle. The entry gates open in under 0.1% of the cycles. (In the
+  reference model, flipping bit 3 of ``Kp`` changes 2,295 of the workload's
+  2,304 symbols, so the testbench does see a wrong gain.)
 * The load condition of ``drop_slots[3]`` inverted. Every carrier of the
   ``long_stall`` run drops its slot 2, so the wrong register still holds
   slot 2 when the result is written back.
 
-Neither only holds a gate open, so both need a better test. The testbench is
-locked for this release, so the two tests wait for the lock's renewal. A
-first run of the check, at eb9938f, left a sixth survivor,
+The drop-slot survivor does not hold a gate open and needs a better test.
+The testbench is locked for this release, so that test waits for the lock's
+renewal. A first run of the check, at eb9938f, left a sixth survivor,
 ``u_config.counter[3].clear`` stuck on every register write of carrier 3.
 The drop-counter gate opened only on drops and drop-counter writes, so the
 wrong clear never got an edge. The gate now takes the clears that the
