@@ -194,6 +194,23 @@ function:
 # placed design's constraints and floorplan
 ci: function early check-layout
 
+# Workload power of a stage's database at the typical corner, from a simulation of its netlist:
+# make power-estimate STAGE=4_cts (or 5_1_grt; POWER_DB names another database, POWER_SPEF
+# gives extracted typical parasitics)
+.PHONY: power-estimate test-power-estimate
+STAGE ?= 4_cts
+POWER_CORES = 3
+POWER_DB ?= $(FLOW_RESULTS)/$(STAGE).odb
+POWER_SPEF ?=
+POWER_OUT ?= build/power/$(STAGE)
+power-estimate: $(POWER_DB)
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) flow/power_estimate.py $(POWER_DB) --out $(POWER_OUT) --cores $(POWER_CORES) \
+		$(if $(POWER_SPEF),--spef $(POWER_SPEF)) | tee $(POWER_OUT).log
+
+test-power-estimate: $(POWER_DB)
+	$(PYTHON) tests/test_power_estimate.py $(POWER_DB) --activity $(POWER_OUT)/activity.tsv
+
 # Layout picture of the placed design
 .PHONY: picture
 picture: $(FLOW_RESULTS)/3_place.odb
