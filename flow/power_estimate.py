@@ -69,9 +69,10 @@ def add_counters(netlist):
   int unsigned power_samples = 0;
 
   // Sample every net each nanosecond and count its changes
-  // A timed sampler instead of an event on the whole vector: the event made Verilator order
-  // every net before it and stalled the build. No net toggles twice within a nanosecond, since
-  // the fastest clock edges are 4.34 ns apart, and the high time is counted in whole samples.
+  // Nets are read in words of 64 by a timed loop that stays rolled (--unroll-count 4): one wide
+  // vector, unrolled loops or an event on the whole vector kept the Verilator front end busy for
+  // over ten minutes. No net toggles twice within a nanosecond, since the closest clock edges are
+  // 4.34 ns apart, and the high time is counted in whole samples.
   initial begin
     logic [63:0] changed;
     int bit_index;
