@@ -80,6 +80,12 @@ set annotated_pins 0
 while {[gets $channel line] >= 0} {
   lassign [split $line \t] name toggles duty
   incr traced
+
+  # Look the name up in the database first: a pattern that matches nothing searches every net
+  if {[$block findNet $name] eq "NULL"} {
+    incr missing
+    continue
+  }
   set net [get_nets -quiet [string map {\[ \\\[ \] \\\]} $name]]
   if {$net eq ""} {
     incr missing
@@ -115,7 +121,7 @@ if {$traced == 0 || $share < 0.95} {
 # Report the groups
 report_power -corner typ
 set groups {total sequential combinational clock macro pad}
-set figures [sta::design_power [sta::find_corner typ]]
+set figures [sta::design_power [sta::find_scene typ]]
 set power [dict create]
 foreach group $groups {
   lassign [lrange $figures 0 3] internal switching leakage total
@@ -127,7 +133,7 @@ foreach group $groups {
 # Cells outside the units, the clock tree among them, count as the top level.
 progress "summing instances by unit"
 set units [dict create]
-set corner [sta::find_corner typ]
+set corner [sta::find_scene typ]
 foreach inst [get_cells *] {
   if {![regexp {^(u_[a-z_]+)/} [get_full_name $inst] -> unit]} {
     set unit top

@@ -137,5 +137,16 @@ Not run, and weaknesses
 * The Verilator build of the netlist with its counters took 19 minutes on 3
   threads (the simulation 11 seconds, the power step about 3 minutes), most
   of it in the C++ compiler on the counter code.
-* ``make test-power-estimate`` runs the script on a missing activity file, on
-  one without its duration line and on one with half of the nets renamed.
+* ``make test-power-estimate`` ran the script on run 24's final database with
+  three bad activity files, and each run failed as it should:
+
+  ::
+
+    caught (exit 1): Error: power_estimate.tcl, 19 POWER: cannot read the activity file .../none.tsv
+    caught (exit 1): Error: power_estimate.tcl, 24 POWER: .../headless.tsv has no duration on its first line
+    caught (exit 1): Error: power_estimate.tcl, 119 POWER: activity annotates 38.8% of the pins, fewer than 95%
+
+  The first try of the last case ran for over 13 minutes, because a net name
+  that matches nothing searched every net. The script now looks each name up
+  in the database first. The calibration figures above were taken before that
+  change, which does not alter which pins are annotated.
