@@ -99,7 +99,7 @@ proc clock_measure {root} {
   dict for {name record} $::clock_nets {
     lassign $record net entry
     set driver [clock_driver $net]
-    if {$driver eq "" || [[$driver getInst] getMaster] in [list $::clock_pad_master $::clock_delay_master]} {
+    if {$driver eq "" || [string match clock_pad_* [[$driver getInst] getName]]} {
       continue
     }
     if {$entry ne "" && ![string match clock_hub_* $entry]} {
@@ -111,9 +111,9 @@ proc clock_measure {root} {
 }
 
 # Create a buffer at a point, driven from a net, with a new output net
-proc clock_new_buffer {block master x y input_net} {
+proc clock_new_buffer {block master x y input_net {prefix clock_tree}} {
   set index [incr ::clock_edit_count]
-  set inst [odb::dbInst_create $block $master clock_tree_$index]
+  set inst [odb::dbInst_create $block $master ${prefix}_$index]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_tree_net_$index]
@@ -133,10 +133,10 @@ proc clock_hang {block iterm net delay} {
     set pads 1
   }
   for {set cell 0} {$cell < $cells} {incr cell} {
-    set net [clock_new_buffer $block $::clock_delay_master $x $y $net]
+    set net [clock_new_buffer $block $::clock_delay_master $x $y $net clock_pad]
   }
   for {set pad 0} {$pad < $pads} {incr pad} {
-    set net [clock_new_buffer $block $::clock_pad_master $x $y $net]
+    set net [clock_new_buffer $block $::clock_pad_master $x $y $net clock_pad]
   }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -173,7 +173,7 @@ proc clock_unpad {iterm {whole 0}} {
   }
   set inst [$driver getInst]
   set master [$inst getMaster]
-  if {![string match clock_tree_* [$inst getName]] || $master ni [list $::clock_pad_master $::clock_delay_master]} {
+  if {![string match clock_pad_* [$inst getName]]} {
     return 0
   }
   set input [[$inst findITerm A] getNet]
@@ -291,10 +291,12 @@ foreach sink $::clock_sinks {
 }
 puts "Clock tree: $copies leaf copies for spare fanout in the north-east corner"
 
-# Split every leaf net whose sinks spread over more than 150 um, which slows the clock edge at
+# Split every leaf net whose sinks spread over more than 250 um, which slows the clock edge at
 # the far ones, and every clock net over the fanout limit. A copy adds a load to the net above,
-# so repeat until none is over.
-set leaf_span 150
+# so repeat until none is over. The leaf drivers are sized for their load below, so a leaf of
+# eight flops over 250 um still gets a sharp edge. At 150 um the splits made 655 leaves, 416 of
+# them with one or two sinks.
+set leaf_span 250
 set copies 0
 clock_walk_all $roots
 # In the order of the nets' names, not of their addresses, so that runs repeat
@@ -313,6 +315,88 @@ while {$more} {
   incr copies $more
 }
 puts "Clock tree: $copies buffer copies for the fanout limit"
+
+# Fill the leaves: where two leaves of one parent fit in one, within the fanout limit and the
+# leaf span, the sinks of the smaller join the sibling that gives the smallest span, and its
+# driver goes. The builder's trees of the small gated groups end in leaves of two to five sinks,
+# 4.4 on average over the block. Leaves driven from revision B's strip stay within the spare
+# limit.
+proc clock_leaf_limit {net limit spare_x0 spare_y0} {
+  lassign [clock_cell_xy [[clock_driver $net] getInst]] x y
+  return [expr {$x >= $spare_x0 && $y >= $spare_y0 ? $limit : $::clock_fanout_limit}]
+}
+set parents [dict create]
+clock_walk_all $roots
+foreach name [lsort -unique [lmap sink $::clock_sinks { [lindex $sink 1] getName }]] {
+  set net [$block findNet $name]
+  set inst [[clock_driver $net] getInst]
+  if {[string match clock_trunk_* [$inst getName]] || [string match clock_hub_* [$inst getName]] ||
+      [dict exists $::clock_gate_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks_only 1
+  foreach iterm [clock_loads $net] {
+    if {[dict exists $::clock_passing [[[$iterm getInst] getMaster] getName]]} {
+      set sinks_only 0
+    }
+  }
+  if {$sinks_only} {
+    dict lappend parents [[[$inst findITerm A] getNet] getName] $name
+  }
+}
+set merged 0
+dict for {parent names} $parents {
+  set groups [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    dict set groups $name [list [clock_leaf_limit $net $spare_limit $spare_x0 $spare_y0] \
+      [lmap iterm [clock_loads $net] { concat [clock_cell_xy [$iterm getInst]] [list $iterm] }]]
+  }
+  set joined 1
+  while {$joined} {
+    set joined 0
+    foreach pair [lsort -integer -index 0 [lmap name [dict keys $groups] { list [llength [lindex [dict get $groups $name] 1]] $name }]] {
+      set name [lindex $pair 1]
+      lassign [dict get $groups $name] limit points
+      set best ""
+      dict for {other record} $groups {
+        lassign $record other_limit other_points
+        set union [concat $points $other_points]
+        if {$other eq $name || [llength $union] > min($limit, $other_limit) || [clock_span $union] > $leaf_span} {
+          continue
+        }
+        if {$best eq "" || [clock_span $union] < [lindex $best 0]} {
+          set best [list [clock_span $union] $other]
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+
+      # Move the sinks, take the emptied driver out and centre the kept one on its sinks
+      set other [lindex $best 1]
+      set kept [$block findNet $other]
+      foreach point $points {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $kept
+      }
+      set net [$block findNet $name]
+      odb::dbInst_destroy [[clock_driver $net] getInst]
+      odb::dbNet_destroy $net
+      lassign [dict get $groups $other] other_limit other_points
+      set union [concat $other_points $points]
+      dict set groups $other [list $other_limit $union]
+      dict unset groups $name
+      set x [clock_mean [lmap point $union { lindex $point 0 }]]
+      set y [clock_mean [lmap point $union { lindex $point 1 }]]
+      [[clock_driver $kept] getInst] setLocation [expr {round($x)}] [expr {round($y)}]
+      incr merged
+      set joined 1
+      break
+    }
+  }
+}
+puts "Clock tree: $merged leaves joined into others"
 
 # Drive the output of each clock gate whose net is long, or has several loads, through a strong
 # buffer beside the gate. The gate is a size 1 cell, and on a wire of a few hundred um it took
@@ -350,6 +434,114 @@ foreach iterm $::clock_gate_pins {
   }
 }
 puts "Clock tree: $gate_buffers buffers drive the trees of the clock gates"
+
+# Size each clock buffer below the trunk for its load. The builder and the copies above use
+# sg13g2_buf_16 throughout, even on a leaf of three flops. A leaf driver is the smallest of these
+# that drives its load (pF) with an edge of about 0.17 ns at the slow corner, from the Liberty
+# tables at a 0.1 ns input edge; that is about 0.11 ns at the typical corner, where sign-off
+# holds the registers' clock pins to 0.15 ns. The nets above the leaves keep an edge of about
+# 0.11 ns at the slow corner, since their delays add up into the insertion delay: there a buf_8
+# is about as fast as the buf_16 that it replaces, whose loads were buf_16 inputs. The nets are
+# sized from the leaves up, since a smaller buffer lightens the net above it. A resized cell
+# drops the wire estimate of its nets, so the wires are read first.
+set leaf_sizes {sg13g2_buf_4 0.09 sg13g2_buf_8 0.18 sg13g2_buf_16 0.36}
+set upper_sizes {sg13g2_buf_8 0.12 sg13g2_buf_16 0.24}
+set order {}
+set level $roots
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    lappend order $net
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      if {![dict exists $::clock_passing [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set level $next
+}
+estimate_parasitics -placement
+set slow_scene [sta::find_scene slow]
+set sizing {}
+foreach net [lreverse $order] {
+  set driver [clock_driver $net]
+  if {$driver eq "" || [string match clock_trunk_* [[$driver getInst] getName]] ||
+      ![dict exists $leaf_sizes [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [clock_loads $net] {
+    if {![dict exists $::clock_passing [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  set output [get_nets -of_objects [sta::find_pin [[$driver getInst] getName]/X]]
+  lappend sizing [list [$driver getInst] $output [sta::Net_wire_capacitance $output $slow_scene max] $leaf]
+}
+
+# Leaves in revision B's strip are sized for the flops that join them there: four more clock
+# pins and 300 um more wire
+set join_load 0.08
+set sized [dict create]
+foreach item $sizing {
+  lassign $item inst output wire leaf
+  set load [expr {([sta::Net_pin_capacitance $output $slow_scene max] + $wire) * 1e12}]
+  lassign [$inst getLocation] x y
+  if {$leaf && $x >= $spare_x0 && $y >= $spare_y0} {
+    set load [expr {$load + $join_load}]
+  }
+  foreach {master reach} [expr {$leaf ? $leaf_sizes : $upper_sizes}] {
+    if {$load <= $reach} {
+      break
+    }
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  dict incr sized "[expr {$leaf ? {leaf} : {upper}}] $master"
+}
+puts "Clock tree: buffers below the trunk sized for their load: $sized"
+
+# The latest entries set the target that every other entry is padded up to, so the trees of the
+# entries within 0.1 ns of the latest get strong buffers back: sg13g2_buf_16 above the leaves
+# and sg13g2_buf_8 at the leaves. With small buffers the four levels of a search bank's tree
+# took 0.9 ns on a global route, and its sinks came 0.3 ns after the rest.
+set strong_window 0.1
+clock_measure $root_net
+set means [dict create]
+dict for {entry times} $::clock_entry_times {
+  if {$entry ne ""} {
+    dict set means $entry [clock_mean $times]
+  }
+}
+set latest_mean [tcl::mathfunc::max {*}[dict values $means]]
+set strong 0
+dict for {name record} $::clock_nets {
+  lassign $record net entry
+  set driver [clock_driver $net]
+  if {![dict exists $means $entry] || [dict get $means $entry] < $latest_mean - $strong_window || $driver eq "" ||
+      [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8}} {
+    continue
+  }
+  set size sg13g2_buf_16
+  foreach iterm [clock_loads $net] {
+    if {![dict exists $::clock_passing [[[$iterm getInst] getMaster] getName]]} {
+      set size sg13g2_buf_8
+    }
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ne $size} {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    incr strong
+  }
+}
+puts [format "Clock tree: %d buffers made strong under the entries within %.1f ns of the latest (%.3f ns)" $strong $strong_window $latest_mean]
 
 # The target arrival is that of the latest entry, where each entry may move to the earliest
 # net within reach. The late ones move in the first round below.
@@ -427,7 +619,7 @@ foreach round {1 2 3} {
     foreach {master name} [list $::clock_pad_master ::clock_pad_delay $::clock_delay_master ::clock_delay_cell_delay] {
       set steps {}
       foreach inst [$block getInsts] {
-        if {[$inst getMaster] eq $master && [string match clock_tree_* [$inst getName]]} {
+        if {[$inst getMaster] eq $master && [string match clock_pad_* [$inst getName]]} {
           set output [[$inst findITerm X] getNet]
           lappend steps [expr {[clock_arrival [lindex [clock_loads $output] 0]] - [clock_arrival [$inst findITerm A]]}]
         }
@@ -453,6 +645,7 @@ foreach round {1 2 3} {
 # worst read path (u_buffer_1_0 to u_buffers/captured[70]) kept 0.479 ns of setup slack. A
 # lead of 0.15 ns brings the SRAM pins to about the registers' earliest arrival.
 set sram_lead 0.15
+set sram_nets {}
 proc sram_capture_arrival {iterm} {
   set inst [$iterm getInst]
   set port [string index [[$iterm getMTerm] getName] 0]
@@ -519,7 +712,34 @@ foreach iterm $::clock_sram_pins {
   set index [lsearch -exact -index 0 $::clock_taps $net]
   lset ::clock_taps $index 4 [expr {[lindex $::clock_taps $index 4] + 1}]
   puts [format "Clock tree: %s/%s aims at %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $aim]
+  lappend sram_nets $net
 }
+
+# Size the drivers of those nets again for the SRAM pin and its wire, which can run 100 um or
+# more from the other loads, as the leaves were sized above
+estimate_parasitics -placement
+set resized 0
+foreach net [lsort -unique $sram_nets] {
+  set inst [[clock_driver $net] getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match clock_trunk_* [$inst getName]] || ![dict exists $leaf_sizes $master]} {
+    continue
+  }
+  set output [get_nets -of_objects [sta::find_pin [$inst getName]/X]]
+  set load [expr {([sta::Net_pin_capacitance $output $slow_scene max] + [sta::Net_wire_capacitance $output $slow_scene max]) * 1e12}]
+  set size [lindex [dict keys $leaf_sizes] end]
+  foreach {candidate reach} [lrange $leaf_sizes [expr {2 * [lsearch [dict keys $leaf_sizes] $master]}] end] {
+    if {$load <= $reach} {
+      set size $candidate
+      break
+    }
+  }
+  if {$size ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    incr resized
+  }
+}
+puts "Clock tree: $resized drivers of SRAM clock pins sized up for them"
 
 # The clock nets keep the default width and spacing. A double-width rule on every net that drives
 # only clock cells (1,386 nets) kept run 14's global route in overflow over the SRAM block, and

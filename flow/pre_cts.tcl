@@ -1,7 +1,10 @@
 # Clock trunk
 
-# The trunk runs on Metal4 and Metal5, so estimate clock wires there
-set_wire_rc -clock -layers {Metal4 Metal5}
+# The clock wires are estimated with the fitted values of flow/layer_rc.tcl, the mean of Metal4
+# and Metal5 where the clock is routed, at each corner. A set_wire_rc of those layers without a
+# corner replaced them with lower values, and the stage then saw the sinks of run 22's tree
+# at 1.885 to 2.239 ns, where sign-off's extraction read 2.133 to 2.663 ns and the fitted values
+# read 2.141 to 2.615 ns.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -94,23 +97,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Move a point out of any keep-out, to its nearest edge
-proc clock_free_point {x y} {
+# Columns where a trunk wire may run north or south past the keep-outs: their edges and the
+# middles between neighbouring edges, such as the spine's centre
+set edges [lsort -integer -unique [concat {*}[lmap box $::clock_keepouts { list [lindex $box 0] [lindex $box 2] }]]]
+set ::clock_ways $edges
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  lappend ::clock_ways [expr {($left + $right) / 2}]
+}
+
+# Move a point out of any keep-out, to its nearest edge, or only east or west
+proc clock_free_point {x y {axis xy}} {
   foreach box $::clock_keepouts {
     lassign $box x0 y0 x1 y1
     if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
       continue
     }
-    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y]]
+    if {$axis eq "xy"} {
+      lappend moves [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]
+    }
     lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
   }
   return [list $x $y]
 }
 
 # Place a trunk buffer and give it an output net
-proc clock_trunk_buffer {block x y} {
-  lassign [clock_free_point $x $y] x y
+proc clock_trunk_buffer {block x y {axis xy}} {
+  lassign [clock_free_point $x $y $axis] x y
   set index [incr ::clock_trunk_count]
   set inst [odb::dbInst_create $block $::clock_buffer clock_trunk_$index]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -121,15 +134,95 @@ proc clock_trunk_buffer {block x y} {
   return [list $inst $net]
 }
 
-# Drive a pin at (x1 y1) from a net at (x0 y0), with a repeater at every step along the way
+# Whether a run north or south at x between two heights crosses no keep-out
+proc clock_open_column {x ya yb} {
+  foreach box $::clock_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && max($ya, $yb) > $y0 && min($ya, $yb) < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Corners of a trunk wire, and whether each needs a buffer. Metal4, the clock's only vertical
+# layer, is blocked over the SRAMs, so the wire runs north or south where that is clear: at one
+# of its ends, as an L without a buffer at the corner, or else through the nearest clear column
+# (the spine, or beside the macro block), with a buffer at each corner so that the router takes
+# that way. Repeaters placed on the straight line between the ends stood on the edges of the
+# SRAMs, and the trunk nets that crossed the block read about twice their estimated
+# capacitance on the global route.
+proc clock_trunk_corners {x0 y0 x1 y1} {
+  if {$x0 == $x1 || $y0 == $y1} {
+    return {}
+  }
+  if {[clock_open_column $x0 $y0 $y1]} {
+    return [list [list $x0 $y1 0]]
+  }
+  if {[clock_open_column $x1 $y0 $y1]} {
+    return [list [list $x1 $y0 0]]
+  }
+  set best ""
+  foreach x $::clock_ways {
+    if {[clock_open_column $x $y0 $y1]} {
+      set detour [expr {abs($x - $x0) + abs($x - $x1)}]
+      if {$best eq "" || $detour < [lindex $best 0]} {
+        set best [list $detour $x]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [list [list $x0 $y1 0]]
+  }
+  set x [lindex $best 1]
+  return [list [list $x $y0 1] [list $x $y1 1]]
+}
+
+# Drive a pin at (x1 y1) from a net at (x0 y0) along the corners above, with a repeater at every
+# step along the way and a buffer at each corner that needs one
 proc clock_trunk_wire {block net x0 y0 x1 y1 iterm} {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {int(ceil($length / double($::clock_repeater_step)))}]
-  for {set step 1} {$step < $steps} {incr step} {
-    set share [expr {double($step) / $steps}]
-    lassign [clock_trunk_buffer $block [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] inst next
-    [$inst findITerm A] connect $net
-    set net $next
+  set points [concat [list [list $x0 $y0 1]] [clock_trunk_corners $x0 $y0 $x1 $y1] [list [list $x1 $y1 1]]]
+
+  # Cut the way into stretches that end at a buffered corner
+  set stretches {}
+  set stretch [list [lindex $points 0]]
+  foreach point [lrange $points 1 end] {
+    lappend stretch $point
+    if {[lindex $point 2]} {
+      lappend stretches $stretch
+      set stretch [list $point]
+    }
+  }
+
+  # Place the repeaters of each stretch at equal lengths along it, and the buffer at its end
+  # unless it ends at the pin
+  set count [llength $stretches]
+  foreach stretch $stretches {
+    incr count -1
+    set lengths {}
+    set length 0.0
+    foreach a [lrange $stretch 0 end-1] b [lrange $stretch 1 end] {
+      set part [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      lappend lengths $part
+      set length [expr {$length + $part}]
+    }
+    set steps [expr {int(ceil($length / double($::clock_repeater_step)))}]
+    set last [expr {$count ? $steps : $steps - 1}]
+    for {set step 1} {$step <= $last} {incr step} {
+      set along [expr {$length * $step / $steps}]
+      foreach a [lrange $stretch 0 end-1] b [lrange $stretch 1 end] part $lengths {
+        if {$along <= $part || $b eq [lindex $stretch end]} {
+          break
+        }
+        set along [expr {$along - $part}]
+      }
+      set share [expr {$part > 0 ? $along / $part : 1.0}]
+      set axis [expr {[lindex $a 1] == [lindex $b 1] ? "x" : "xy"}]
+      lassign [clock_trunk_buffer $block [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}] \
+        [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}] $axis] inst next
+      [$inst findITerm A] connect $net
+      set net $next
+    }
   }
   $iterm connect $net
 }
@@ -145,19 +238,30 @@ proc clock_trunk_halves {points} {
   return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
 }
 
-# Build the trunk by quartering the hubs: a branch buffer at the centre of each group
-# drives up to four smaller groups
+# Build the trunk by quartering the hubs: a branch buffer drives up to four smaller groups. It
+# stands at the point of its group's box nearest to its parent, so that no path to a hub turns
+# back. At the group's mean, which the median cuts can pull to the far end of a long strip, the
+# mean path from the root to a hub was 2,841 um against 1,799 um.
 proc clock_trunk_branch {block net x0 y0 points} {
   if {[llength $points] == 1} {
     lassign [lindex $points 0] x y iterm
     clock_trunk_wire $block $net $x0 $y0 $x $y $iterm
     return
   }
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set x [expr {min(max($x0, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set y [expr {min(max($y0, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
   lassign [clock_free_point $x $y] x y
   lassign [clock_trunk_buffer $block $x $y] inst branch
   clock_trunk_wire $block $net $x0 $y0 $x $y [$inst findITerm A]
+  foreach group [clock_trunk_quarters $points] {
+    clock_trunk_branch $block $branch $x $y $group
+  }
+}
+
+# Split a set of points in up to four groups
+proc clock_trunk_quarters {points} {
   set groups {}
   foreach half [clock_trunk_halves $points] {
     if {[llength $half] > 1} {
@@ -166,9 +270,7 @@ proc clock_trunk_branch {block net x0 y0 points} {
       lappend groups $half
     }
   }
-  foreach group $groups {
-    clock_trunk_branch $block $branch $x $y $group
-  }
+  return $groups
 }
 
 # Tile of the core that holds a point
@@ -247,14 +349,18 @@ dict for {tile members} $gate_tiles {
   }
 }
 
-# Root buffer at the clock pin, then the trunk down to the hubs
+# Root buffer at the clock pin, then the trunk down to the hubs. The root buffer drives the first
+# four groups itself: a branch buffer for all the ends stood on the nearest end's row, 193 um
+# up the spine, and added a stage to every path.
 set pin [lindex [[$block findBTerm $clock_port] getBPins] 0]
 set box [$pin getBBox]
 set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
 set root_y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
 lassign [clock_trunk_buffer $block $root_x $root_y] root trunk
 [$root findITerm A] connect $root_net
-clock_trunk_branch $block $trunk $root_x $root_y $ends
+foreach group [clock_trunk_quarters $ends] {
+  clock_trunk_branch $block $trunk $root_x $root_y $group
+}
 puts "Clock $clock_port: trunk of $::clock_trunk_count buffers to [llength $hubs] hubs, [llength $branch_gates] gates and $gate_hubs gate hubs"
 
 # Power the new cells and legalize
