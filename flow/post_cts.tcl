@@ -272,24 +272,36 @@ foreach clock [all_clocks] {
   lappend roots [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
 }
 
-# Keep spare fanout at the leaves of the north-east corner, where revision B moves flops
+# Whether an entry is a clock gate, not a hub of the free-running tree
+proc clock_gated {entry} {
+  return [expr {$entry ne "" && ![string match clock_hub_* $entry]}]
+}
+
+# Whether a leaf keeps spare fanout for the flops that revision B re-places under the north
+# edge's eastern half. Those flops are ungated and join only ungated leaves, so a gated leaf
+# there is filled as anywhere else.
+proc clock_keeps_spare {net entry} {
+  lassign [clock_cell_xy [[clock_driver $net] getInst]] x y
+  lassign $::clock_spare_area x0 y0
+  return [expr {![clock_gated $entry] && $x >= $x0 && $y >= $y0}]
+}
+
+# Keep spare fanout at the ungated leaves within 300 um of the north edge's eastern half, where
+# revision B's re-placed flops look for the nearest leaf with a free load
 source $::env(FLOORPLAN_DIR)/guides.tcl
-lassign [lmap value $revision_b_area { expr {round($value * $dbu)} }] spare_x0 spare_y0
+set spare_depth 300
 set spare_limit 4
+lassign $revision_b_area strip_x0 strip_y0 strip_x1 strip_y1
+set ::clock_spare_area [list [expr {round($strip_x0 * $dbu)}] [expr {round(($strip_y1 - $spare_depth) * $dbu)}]]
 set copies 0
 clock_walk_all $roots
 foreach sink $::clock_sinks {
-  set net [lindex $sink 1]
-  set driver [clock_driver $net]
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [clock_cell_xy [$driver getInst]] x y
-  if {$x >= $spare_x0 && $y >= $spare_y0} {
+  lassign $sink iterm net entry
+  if {[clock_driver $net] ne "" && [clock_keeps_spare $net $entry]} {
     incr copies [clock_split $block $net $spare_limit]
   }
 }
-puts "Clock tree: $copies leaf copies for spare fanout in the north-east corner"
+puts "Clock tree: $copies leaf copies for spare fanout in revision B's band"
 
 # Split every leaf net whose sinks spread over more than 250 um, which slows the clock edge at
 # the far ones, and every clock net over the fanout limit. A copy adds a load to the net above,
@@ -319,12 +331,7 @@ puts "Clock tree: $copies buffer copies for the fanout limit"
 # Fill the leaves: where two leaves of one parent fit in one, within the fanout limit and the
 # leaf span, the sinks of the smaller join the sibling that gives the smallest span, and its
 # driver goes. The builder's trees of the small gated groups end in leaves of two to five sinks,
-# 4.4 on average over the block. Leaves driven from revision B's strip stay within the spare
-# limit.
-proc clock_leaf_limit {net limit spare_x0 spare_y0} {
-  lassign [clock_cell_xy [[clock_driver $net] getInst]] x y
-  return [expr {$x >= $spare_x0 && $y >= $spare_y0 ? $limit : $::clock_fanout_limit}]
-}
+# 4.4 on average over the block. Leaves that keep spare fanout stay within the spare limit.
 set parents [dict create]
 clock_walk_all $roots
 foreach name [lsort -unique [lmap sink $::clock_sinks { [lindex $sink 1] getName }]] {
@@ -349,8 +356,8 @@ dict for {parent names} $parents {
   set groups [dict create]
   foreach name $names {
     set net [$block findNet $name]
-    dict set groups $name [list [clock_leaf_limit $net $spare_limit $spare_x0 $spare_y0] \
-      [lmap iterm [clock_loads $net] { concat [clock_cell_xy [$iterm getInst]] [list $iterm] }]]
+    set limit [expr {[clock_keeps_spare $net [lindex [dict get $::clock_nets $name] 1]] ? $spare_limit : $::clock_fanout_limit}]
+    dict set groups $name [list $limit [lmap iterm [clock_loads $net] { concat [clock_cell_xy [$iterm getInst]] [list $iterm] }]]
   }
   set joined 1
   while {$joined} {
@@ -397,6 +404,61 @@ dict for {parent names} $parents {
   }
 }
 puts "Clock tree: $merged leaves joined into others"
+
+# Bring every sink under an entry to the same depth. The builder hangs a few sinks of a tree on
+# a branch one level above the leaves, and with buffers sized for their load a level takes
+# about 0.25 ns: the 267 sinks of clock_hub_1_1 spread over 0.36 ns on the global route, the six
+# on its upper branch the earliest in the block. Each shallow leaf gets a buffer for every level
+# that it lacks, placed at its sinks and sized with the rest below.
+set depth_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set deepened 0
+foreach entry [lsort [dict keys $::clock_entries]] {
+  set inst [[dict get $::clock_entries $entry] getInst]
+  set level [lmap output [$inst getITerms] { expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? [$output getNet] : [continue]} }]
+  set depth 0
+  set leaves {}
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      set sinks {}
+      foreach iterm [clock_loads $net] {
+        set load [$iterm getInst]
+        if {![dict exists $::clock_passing [[$load getMaster] getName]]} {
+          lappend sinks $iterm
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      if {[llength $sinks]} {
+        lappend leaves [list $net $depth $sinks]
+      }
+    }
+    set level $next
+    incr depth
+  }
+  set deepest [expr {$depth - 1}]
+  foreach leaf $leaves {
+    lassign $leaf net depth sinks
+    if {$depth == $deepest} {
+      continue
+    }
+    set x [clock_mean [lmap iterm $sinks { lindex [clock_cell_xy [$iterm getInst]] 0 }]]
+    set y [clock_mean [lmap iterm $sinks { lindex [clock_cell_xy [$iterm getInst]] 1 }]]
+    for {} {$depth < $deepest} {incr depth} {
+      set net [clock_new_buffer $block $depth_buffer $x $y $net]
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr deepened
+  }
+}
+puts "Clock tree: $deepened shallow leaves brought down to the depth of their entry's tree"
 
 # Drive the output of each clock gate whose net is long, or has several loads, through a strong
 # buffer beside the gate. The gate is a size 1 cell, and on a wire of a few hundred um it took
@@ -482,18 +544,18 @@ foreach net [lreverse $order] {
     }
   }
   set output [get_nets -of_objects [sta::find_pin [[$driver getInst] getName]/X]]
-  lappend sizing [list [$driver getInst] $output [sta::Net_wire_capacitance $output $slow_scene max] $leaf]
+  lappend sizing [list $net [$driver getInst] $output [sta::Net_wire_capacitance $output $slow_scene max] $leaf]
 }
 
-# Leaves in revision B's strip are sized for the flops that join them there: four more clock
-# pins and 300 um more wire
+# Leaves that keep spare fanout are sized for the flops that join them in revision B: four more
+# clock pins and 300 um more wire
 set join_load 0.08
 set sized [dict create]
+clock_walk_all $roots
 foreach item $sizing {
-  lassign $item inst output wire leaf
+  lassign $item net inst output wire leaf
   set load [expr {([sta::Net_pin_capacitance $output $slow_scene max] + $wire) * 1e12}]
-  lassign [$inst getLocation] x y
-  if {$leaf && $x >= $spare_x0 && $y >= $spare_y0} {
+  if {$leaf && [clock_keeps_spare $net [lindex [dict get $::clock_nets [$net getName]] 1]]} {
     set load [expr {$load + $join_load}]
   }
   foreach {master reach} [expr {$leaf ? $leaf_sizes : $upper_sizes}] {

@@ -1,10 +1,9 @@
 # Clock trunk
 
-# The clock wires are estimated with the fitted values of flow/layer_rc.tcl, the mean of Metal4
-# and Metal5 where the clock is routed, at each corner. A set_wire_rc of those layers without a
-# corner replaced them with lower values, and the stage then saw the sinks of run 22's tree
-# at 1.885 to 2.239 ns, where sign-off's extraction read 2.133 to 2.663 ns and the fitted values
-# read 2.141 to 2.615 ns.
+# Clock wires keep the fitted values that the flow sets for each corner. A set_wire_rc of Metal4
+# and Metal5 without a corner replaced them with lower ones, and the stage then saw release 1.0's
+# sinks at 1.885 to 2.239 ns, where the fitted values read 2.141 to 2.615 ns and sign-off's
+# extraction 2.133 to 2.663 ns.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -148,16 +147,16 @@ proc clock_open_column {x ya yb} {
 # Corners of a trunk wire, and whether each needs a buffer. Metal4, the clock's only vertical
 # layer, is blocked over the SRAMs, so the wire runs north or south where that is clear: at one
 # of its ends, as an L without a buffer at the corner, or else through the nearest clear column
-# (the spine, or beside the macro block), with a buffer at each corner so that the router takes
-# that way. Repeaters placed on the straight line between the ends stood on the edges of the
-# SRAMs, and the trunk nets that crossed the block read about twice their estimated
-# capacitance on the global route.
+# (the spine, or beside the macro block). A buffer half way up that column keeps the router
+# there and lets the estimate see the detour. Repeaters placed on the straight line between the
+# ends stood on the edges of the SRAMs, and a trunk net that ran straight north across the east
+# column read 217 fF on the global route against 94 fF estimated.
 proc clock_trunk_corners {x0 y0 x1 y1} {
-  if {$x0 == $x1 || $y0 == $y1} {
+  if {$y0 == $y1} {
     return {}
   }
   if {[clock_open_column $x0 $y0 $y1]} {
-    return [list [list $x0 $y1 0]]
+    return [expr {$x0 == $x1 ? {} : [list [list $x0 $y1 0]]}]
   }
   if {[clock_open_column $x1 $y0 $y1]} {
     return [list [list $x1 $y0 0]]
@@ -175,7 +174,7 @@ proc clock_trunk_corners {x0 y0 x1 y1} {
     return [list [list $x0 $y1 0]]
   }
   set x [lindex $best 1]
-  return [list [list $x $y0 1] [list $x $y1 1]]
+  return [list [list $x $y0 0] [list $x [expr {($y0 + $y1) / 2}] 1] [list $x $y1 0]]
 }
 
 # Drive a pin at (x1 y1) from a net at (x0 y0) along the corners above, with a repeater at every
