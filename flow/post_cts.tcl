@@ -144,6 +144,16 @@ proc clock_hang {block iterm net delay} {
   $iterm connect $net
 }
 
+# Whether a net at one point can drive a pin at another without a wire north or south over the
+# SRAMs, where the clock has no vertical layer (the keep-outs of the trunk hook). A pin on a
+# macro's edge counts from the edge of its keep-out. A hub moved onto a net across the top SRAM
+# row read 88 fF on the estimate and 228 fF on the global route.
+proc clock_reachable {x0 y0 x1 y1} {
+  lassign [clock_free_point $x0 $y0] x0 y0
+  lassign [clock_free_point $x1 $y1] x1 y1
+  return [expr {[clock_open_column $x0 $y0 $y1] || [clock_open_column $x1 $y0 $y1]}]
+}
+
 # The net that best gives an entry at (x y) its required arrival: the latest within reach that
 # is not late and not under the entry itself, with its slack, which padding makes up
 proc clock_tap {x y required entry} {
@@ -153,7 +163,8 @@ proc clock_tap {x y required entry} {
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::clock_dbu)}]
     set slack [expr {$required - $time - 0.0001 * $distance}]
     set cost [expr {$slack + 0.0002 * $distance}]
-    if {$owner eq $entry || $fanout >= $::clock_fanout_limit || $distance >= 600 || $slack < 0} {
+    if {$owner eq $entry || $fanout >= $::clock_fanout_limit || $distance >= 600 || $slack < 0 ||
+        ![clock_reachable $tap_x $tap_y $x $y]} {
       continue
     }
     if {$best eq "" || $cost < [lindex $best 0]} {
@@ -620,7 +631,7 @@ dict for {entry times} $::clock_entry_times {
   foreach tap $::clock_taps {
     lassign $tap net tap_x tap_y time fanout owner
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    if {$owner ne $entry && $fanout < $::clock_fanout_limit && $distance < 600} {
+    if {$owner ne $entry && $fanout < $::clock_fanout_limit && $distance < 600 && [clock_reachable $tap_x $tap_y $x $y]} {
       set mean [expr {min($mean, $time + 0.0001 * $distance + $below)}]
     }
   }
@@ -700,7 +711,8 @@ foreach round {1 2 3} {
 # tightest in the block (a 7 ns access at the slow corner), and the SRAM input hold gains too.
 # The aim is the mean clock arrival of those registers less the lead. A clock pin whose port
 # reads nothing (the buffers' write ports) aims at the target less the lead. A net 100 um away
-# costs as much as 0.1 ns off the aim, since a long wire slows the clock edge at the pin.
+# costs as much as 0.1 ns off the aim, since a long wire slows the clock edge at the pin, and a
+# net that reaches the pin only over the SRAMs as much as 1 ns.
 # The lead counts against the clock skew limit of 0.6 ns over every sink: on run 20's final
 # database (sign-off extraction, slow corner) the registers spread from 2.110 to 2.681 ns and
 # a lead of 0.25 ns put the first SRAM clock pins at 2.032 ns, 0.649 ns of skew, while the
@@ -765,6 +777,9 @@ foreach iterm $::clock_sram_pins {
     lassign $tap net tap_x tap_y time fanout
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
     set cost [expr {abs($aim - $time) + 0.001 * $distance}]
+    if {![clock_reachable $tap_x $tap_y $x $y]} {
+      set cost [expr {$cost + 1.0}]
+    }
     if {$fanout < $::clock_fanout_limit && ($best eq "" || $cost < [lindex $best 0])} {
       set best [list $cost $net]
     }
