@@ -99,7 +99,7 @@ proc clock_measure {root} {
   dict for {name record} $::clock_nets {
     lassign $record net entry
     set driver [clock_driver $net]
-    if {$driver eq "" || [[$driver getInst] getMaster] in [list $::clock_pad_master $::clock_delay_master]} {
+    if {$driver eq "" || [string match clock_pad_* [[$driver getInst] getName]]} {
       continue
     }
     if {$entry ne "" && ![string match clock_hub_* $entry]} {
@@ -111,9 +111,9 @@ proc clock_measure {root} {
 }
 
 # Create a buffer at a point, driven from a net, with a new output net
-proc clock_new_buffer {block master x y input_net} {
+proc clock_new_buffer {block master x y input_net {prefix clock_tree}} {
   set index [incr ::clock_edit_count]
-  set inst [odb::dbInst_create $block $master clock_tree_$index]
+  set inst [odb::dbInst_create $block $master ${prefix}_$index]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_tree_net_$index]
@@ -133,15 +133,25 @@ proc clock_hang {block iterm net delay} {
     set pads 1
   }
   for {set cell 0} {$cell < $cells} {incr cell} {
-    set net [clock_new_buffer $block $::clock_delay_master $x $y $net]
+    set net [clock_new_buffer $block $::clock_delay_master $x $y $net clock_pad]
   }
   for {set pad 0} {$pad < $pads} {incr pad} {
-    set net [clock_new_buffer $block $::clock_pad_master $x $y $net]
+    set net [clock_new_buffer $block $::clock_pad_master $x $y $net clock_pad]
   }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
+}
+
+# Whether a net at one point can drive a pin at another without a wire north or south over the
+# SRAMs, where the clock has no vertical layer (the keep-outs of the trunk hook). A pin on a
+# macro's edge counts from the edge of its keep-out. A hub moved onto a net across the top SRAM
+# row read 88 fF on the estimate and 228 fF on the global route.
+proc clock_reachable {x0 y0 x1 y1} {
+  lassign [clock_free_point $x0 $y0] x0 y0
+  lassign [clock_free_point $x1 $y1] x1 y1
+  return [expr {[clock_open_column $x0 $y0 $y1] || [clock_open_column $x1 $y0 $y1]}]
 }
 
 # The net that best gives an entry at (x y) its required arrival: the latest within reach that
@@ -153,7 +163,8 @@ proc clock_tap {x y required entry} {
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::clock_dbu)}]
     set slack [expr {$required - $time - 0.0001 * $distance}]
     set cost [expr {$slack + 0.0002 * $distance}]
-    if {$owner eq $entry || $fanout >= $::clock_fanout_limit || $distance >= 600 || $slack < 0} {
+    if {$owner eq $entry || $fanout >= $::clock_fanout_limit || $distance >= 600 || $slack < 0 ||
+        ![clock_reachable $tap_x $tap_y $x $y]} {
       continue
     }
     if {$best eq "" || $cost < [lindex $best 0]} {
@@ -173,7 +184,7 @@ proc clock_unpad {iterm {whole 0}} {
   }
   set inst [$driver getInst]
   set master [$inst getMaster]
-  if {![string match clock_tree_* [$inst getName]] || $master ni [list $::clock_pad_master $::clock_delay_master]} {
+  if {![string match clock_pad_* [$inst getName]]} {
     return 0
   }
   set input [[$inst findITerm A] getNet]
@@ -272,29 +283,43 @@ foreach clock [all_clocks] {
   lappend roots [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
 }
 
-# Keep spare fanout at the leaves of the north-east corner, where revision B moves flops
+# Whether an entry is a clock gate, not a hub of the free-running tree
+proc clock_gated {entry} {
+  return [expr {$entry ne "" && ![string match clock_hub_* $entry]}]
+}
+
+# Whether a leaf keeps spare fanout for the flops that revision B re-places under the north
+# edge's eastern half. Those flops are ungated and join only ungated leaves, so a gated leaf
+# there is filled as anywhere else.
+proc clock_keeps_spare {net entry} {
+  lassign [clock_cell_xy [[clock_driver $net] getInst]] x y
+  lassign $::clock_spare_area x0 y0
+  return [expr {![clock_gated $entry] && $x >= $x0 && $y >= $y0}]
+}
+
+# Keep spare fanout at the ungated leaves within 300 um of the north edge's eastern half, where
+# revision B's re-placed flops look for the nearest leaf with a free load
 source $::env(FLOORPLAN_DIR)/guides.tcl
-lassign [lmap value $revision_b_area { expr {round($value * $dbu)} }] spare_x0 spare_y0
+set spare_depth 300
 set spare_limit 4
+lassign $revision_b_area strip_x0 strip_y0 strip_x1 strip_y1
+set ::clock_spare_area [list [expr {round($strip_x0 * $dbu)}] [expr {round(($strip_y1 - $spare_depth) * $dbu)}]]
 set copies 0
 clock_walk_all $roots
 foreach sink $::clock_sinks {
-  set net [lindex $sink 1]
-  set driver [clock_driver $net]
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [clock_cell_xy [$driver getInst]] x y
-  if {$x >= $spare_x0 && $y >= $spare_y0} {
+  lassign $sink iterm net entry
+  if {[clock_driver $net] ne "" && [clock_keeps_spare $net $entry]} {
     incr copies [clock_split $block $net $spare_limit]
   }
 }
-puts "Clock tree: $copies leaf copies for spare fanout in the north-east corner"
+puts "Clock tree: $copies leaf copies for spare fanout in revision B's band"
 
-# Split every leaf net whose sinks spread over more than 150 um, which slows the clock edge at
+# Split every leaf net whose sinks spread over more than 250 um, which slows the clock edge at
 # the far ones, and every clock net over the fanout limit. A copy adds a load to the net above,
-# so repeat until none is over.
-set leaf_span 150
+# so repeat until none is over. The leaf drivers are sized for their load below, so a leaf of
+# eight flops over 250 um still gets a sharp edge. At 150 um the splits made 655 leaves, 416 of
+# them with one or two sinks.
+set leaf_span 250
 set copies 0
 clock_walk_all $roots
 # In the order of the nets' names, not of their addresses, so that runs repeat
@@ -313,6 +338,138 @@ while {$more} {
   incr copies $more
 }
 puts "Clock tree: $copies buffer copies for the fanout limit"
+
+# Fill the leaves: where two leaves of one parent fit in one, within the fanout limit and the
+# leaf span, the sinks of the smaller join the sibling that gives the smallest span, and its
+# driver goes. The builder's trees of the small gated groups end in leaves of two to five sinks,
+# 4.4 on average over the block. Leaves that keep spare fanout stay within the spare limit.
+set parents [dict create]
+clock_walk_all $roots
+foreach name [lsort -unique [lmap sink $::clock_sinks { [lindex $sink 1] getName }]] {
+  set net [$block findNet $name]
+  set inst [[clock_driver $net] getInst]
+  if {[string match clock_trunk_* [$inst getName]] || [string match clock_hub_* [$inst getName]] ||
+      [dict exists $::clock_gate_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks_only 1
+  foreach iterm [clock_loads $net] {
+    if {[dict exists $::clock_passing [[[$iterm getInst] getMaster] getName]]} {
+      set sinks_only 0
+    }
+  }
+  if {$sinks_only} {
+    dict lappend parents [[[$inst findITerm A] getNet] getName] $name
+  }
+}
+set merged 0
+dict for {parent names} $parents {
+  set groups [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    set limit [expr {[clock_keeps_spare $net [lindex [dict get $::clock_nets $name] 1]] ? $spare_limit : $::clock_fanout_limit}]
+    dict set groups $name [list $limit [lmap iterm [clock_loads $net] { concat [clock_cell_xy [$iterm getInst]] [list $iterm] }]]
+  }
+  set joined 1
+  while {$joined} {
+    set joined 0
+    foreach pair [lsort -integer -index 0 [lmap name [dict keys $groups] { list [llength [lindex [dict get $groups $name] 1]] $name }]] {
+      set name [lindex $pair 1]
+      lassign [dict get $groups $name] limit points
+      set best ""
+      dict for {other record} $groups {
+        lassign $record other_limit other_points
+        set union [concat $points $other_points]
+        if {$other eq $name || [llength $union] > min($limit, $other_limit) || [clock_span $union] > $leaf_span} {
+          continue
+        }
+        if {$best eq "" || [clock_span $union] < [lindex $best 0]} {
+          set best [list [clock_span $union] $other]
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+
+      # Move the sinks, take the emptied driver out and centre the kept one on its sinks
+      set other [lindex $best 1]
+      set kept [$block findNet $other]
+      foreach point $points {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $kept
+      }
+      set net [$block findNet $name]
+      odb::dbInst_destroy [[clock_driver $net] getInst]
+      odb::dbNet_destroy $net
+      lassign [dict get $groups $other] other_limit other_points
+      set union [concat $other_points $points]
+      dict set groups $other [list $other_limit $union]
+      dict unset groups $name
+      set x [clock_mean [lmap point $union { lindex $point 0 }]]
+      set y [clock_mean [lmap point $union { lindex $point 1 }]]
+      [[clock_driver $kept] getInst] setLocation [expr {round($x)}] [expr {round($y)}]
+      incr merged
+      set joined 1
+      break
+    }
+  }
+}
+puts "Clock tree: $merged leaves joined into others"
+
+# Bring every sink under an entry to the same depth. The builder hangs a few sinks of a tree on
+# a branch one level above the leaves, and with buffers sized for their load a level takes
+# about 0.25 ns: the 267 sinks of clock_hub_1_1 spread over 0.36 ns on the global route, the six
+# on its upper branch the earliest in the block. Each shallow leaf gets a buffer for every level
+# that it lacks, placed at its sinks and sized with the rest below.
+set depth_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set deepened 0
+foreach entry [lsort [dict keys $::clock_entries]] {
+  set inst [[dict get $::clock_entries $entry] getInst]
+  set level [lmap output [$inst getITerms] { expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? [$output getNet] : [continue]} }]
+  set depth 0
+  set leaves {}
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      set sinks {}
+      foreach iterm [clock_loads $net] {
+        set load [$iterm getInst]
+        if {![dict exists $::clock_passing [[$load getMaster] getName]]} {
+          lappend sinks $iterm
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      if {[llength $sinks]} {
+        lappend leaves [list $net $depth $sinks]
+      }
+    }
+    set level $next
+    incr depth
+  }
+  set deepest [expr {$depth - 1}]
+  foreach leaf $leaves {
+    lassign $leaf net depth sinks
+    if {$depth == $deepest} {
+      continue
+    }
+    set x [clock_mean [lmap iterm $sinks { lindex [clock_cell_xy [$iterm getInst]] 0 }]]
+    set y [clock_mean [lmap iterm $sinks { lindex [clock_cell_xy [$iterm getInst]] 1 }]]
+    for {} {$depth < $deepest} {incr depth} {
+      set net [clock_new_buffer $block $depth_buffer $x $y $net]
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr deepened
+  }
+}
+puts "Clock tree: $deepened shallow leaves brought down to the depth of their entry's tree"
 
 # Drive the output of each clock gate whose net is long, or has several loads, through a strong
 # buffer beside the gate. The gate is a size 1 cell, and on a wire of a few hundred um it took
@@ -351,6 +508,114 @@ foreach iterm $::clock_gate_pins {
 }
 puts "Clock tree: $gate_buffers buffers drive the trees of the clock gates"
 
+# Size each clock buffer below the trunk for its load. The builder and the copies above use
+# sg13g2_buf_16 throughout, even on a leaf of three flops. A leaf driver is the smallest of these
+# that drives its load (pF) with an edge of about 0.17 ns at the slow corner, from the Liberty
+# tables at a 0.1 ns input edge; that is about 0.11 ns at the typical corner, where sign-off
+# holds the registers' clock pins to 0.15 ns. The nets above the leaves keep an edge of about
+# 0.11 ns at the slow corner, since their delays add up into the insertion delay: there a buf_8
+# is about as fast as the buf_16 that it replaces, whose loads were buf_16 inputs. The nets are
+# sized from the leaves up, since a smaller buffer lightens the net above it. A resized cell
+# drops the wire estimate of its nets, so the wires are read first.
+set leaf_sizes {sg13g2_buf_4 0.09 sg13g2_buf_8 0.18 sg13g2_buf_16 0.36}
+set upper_sizes {sg13g2_buf_8 0.12 sg13g2_buf_16 0.24}
+set order {}
+set level $roots
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    lappend order $net
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      if {![dict exists $::clock_passing [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set level $next
+}
+estimate_parasitics -placement
+set slow_scene [sta::find_scene slow]
+set sizing {}
+foreach net [lreverse $order] {
+  set driver [clock_driver $net]
+  if {$driver eq "" || [string match clock_trunk_* [[$driver getInst] getName]] ||
+      ![dict exists $leaf_sizes [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [clock_loads $net] {
+    if {![dict exists $::clock_passing [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  set output [get_nets -of_objects [sta::find_pin [[$driver getInst] getName]/X]]
+  lappend sizing [list $net [$driver getInst] $output [sta::Net_wire_capacitance $output $slow_scene max] $leaf]
+}
+
+# Leaves that keep spare fanout are sized for the flops that join them in revision B: four more
+# clock pins and 300 um more wire
+set join_load 0.08
+set sized [dict create]
+clock_walk_all $roots
+foreach item $sizing {
+  lassign $item net inst output wire leaf
+  set load [expr {([sta::Net_pin_capacitance $output $slow_scene max] + $wire) * 1e12}]
+  if {$leaf && [clock_keeps_spare $net [lindex [dict get $::clock_nets [$net getName]] 1]]} {
+    set load [expr {$load + $join_load}]
+  }
+  foreach {master reach} [expr {$leaf ? $leaf_sizes : $upper_sizes}] {
+    if {$load <= $reach} {
+      break
+    }
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  dict incr sized "[expr {$leaf ? {leaf} : {upper}}] $master"
+}
+puts "Clock tree: buffers below the trunk sized for their load: $sized"
+
+# The latest entries set the target that every other entry is padded up to, so the trees of the
+# entries within 0.1 ns of the latest get strong buffers back: sg13g2_buf_16 above the leaves
+# and sg13g2_buf_8 at the leaves. With small buffers the four levels of a search bank's tree
+# took 0.9 ns on a global route, and its sinks came 0.3 ns after the rest.
+set strong_window 0.1
+clock_measure $root_net
+set means [dict create]
+dict for {entry times} $::clock_entry_times {
+  if {$entry ne ""} {
+    dict set means $entry [clock_mean $times]
+  }
+}
+set latest_mean [tcl::mathfunc::max {*}[dict values $means]]
+set strong 0
+dict for {name record} $::clock_nets {
+  lassign $record net entry
+  set driver [clock_driver $net]
+  if {![dict exists $means $entry] || [dict get $means $entry] < $latest_mean - $strong_window || $driver eq "" ||
+      [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8}} {
+    continue
+  }
+  set size sg13g2_buf_16
+  foreach iterm [clock_loads $net] {
+    if {![dict exists $::clock_passing [[[$iterm getInst] getMaster] getName]]} {
+      set size sg13g2_buf_8
+    }
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ne $size} {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    incr strong
+  }
+}
+puts [format "Clock tree: %d buffers made strong under the entries within %.1f ns of the latest (%.3f ns)" $strong $strong_window $latest_mean]
+
 # The target arrival is that of the latest entry, where each entry may move to the earliest
 # net within reach. The late ones move in the first round below.
 clock_measure $root_net
@@ -366,7 +631,7 @@ dict for {entry times} $::clock_entry_times {
   foreach tap $::clock_taps {
     lassign $tap net tap_x tap_y time fanout owner
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    if {$owner ne $entry && $fanout < $::clock_fanout_limit && $distance < 600} {
+    if {$owner ne $entry && $fanout < $::clock_fanout_limit && $distance < 600 && [clock_reachable $tap_x $tap_y $x $y]} {
       set mean [expr {min($mean, $time + 0.0001 * $distance + $below)}]
     }
   }
@@ -427,7 +692,7 @@ foreach round {1 2 3} {
     foreach {master name} [list $::clock_pad_master ::clock_pad_delay $::clock_delay_master ::clock_delay_cell_delay] {
       set steps {}
       foreach inst [$block getInsts] {
-        if {[$inst getMaster] eq $master && [string match clock_tree_* [$inst getName]]} {
+        if {[$inst getMaster] eq $master && [string match clock_pad_* [$inst getName]]} {
           set output [[$inst findITerm X] getNet]
           lappend steps [expr {[clock_arrival [lindex [clock_loads $output] 0]] - [clock_arrival [$inst findITerm A]]}]
         }
@@ -446,13 +711,15 @@ foreach round {1 2 3} {
 # tightest in the block (a 7 ns access at the slow corner), and the SRAM input hold gains too.
 # The aim is the mean clock arrival of those registers less the lead. A clock pin whose port
 # reads nothing (the buffers' write ports) aims at the target less the lead. A net 100 um away
-# costs as much as 0.1 ns off the aim, since a long wire slows the clock edge at the pin.
+# costs as much as 0.1 ns off the aim, since a long wire slows the clock edge at the pin, and a
+# net that reaches the pin only over the SRAMs as much as 1 ns.
 # The lead counts against the clock skew limit of 0.6 ns over every sink: on run 20's final
 # database (sign-off extraction, slow corner) the registers spread from 2.110 to 2.681 ns and
 # a lead of 0.25 ns put the first SRAM clock pins at 2.032 ns, 0.649 ns of skew, while the
 # worst read path (u_buffer_1_0 to u_buffers/captured[70]) kept 0.479 ns of setup slack. A
 # lead of 0.15 ns brings the SRAM pins to about the registers' earliest arrival.
 set sram_lead 0.15
+set sram_nets {}
 proc sram_capture_arrival {iterm} {
   set inst [$iterm getInst]
   set port [string index [[$iterm getMTerm] getName] 0]
@@ -510,6 +777,9 @@ foreach iterm $::clock_sram_pins {
     lassign $tap net tap_x tap_y time fanout
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
     set cost [expr {abs($aim - $time) + 0.001 * $distance}]
+    if {![clock_reachable $tap_x $tap_y $x $y]} {
+      set cost [expr {$cost + 1.0}]
+    }
     if {$fanout < $::clock_fanout_limit && ($best eq "" || $cost < [lindex $best 0])} {
       set best [list $cost $net]
     }
@@ -519,7 +789,34 @@ foreach iterm $::clock_sram_pins {
   set index [lsearch -exact -index 0 $::clock_taps $net]
   lset ::clock_taps $index 4 [expr {[lindex $::clock_taps $index 4] + 1}]
   puts [format "Clock tree: %s/%s aims at %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $aim]
+  lappend sram_nets $net
 }
+
+# Size the drivers of those nets again for the SRAM pin and its wire, which can run 100 um or
+# more from the other loads, as the leaves were sized above
+estimate_parasitics -placement
+set resized 0
+foreach net [lsort -unique $sram_nets] {
+  set inst [[clock_driver $net] getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match clock_trunk_* [$inst getName]] || ![dict exists $leaf_sizes $master]} {
+    continue
+  }
+  set output [get_nets -of_objects [sta::find_pin [$inst getName]/X]]
+  set load [expr {([sta::Net_pin_capacitance $output $slow_scene max] + [sta::Net_wire_capacitance $output $slow_scene max]) * 1e12}]
+  set size [lindex [dict keys $leaf_sizes] end]
+  foreach {candidate reach} [lrange $leaf_sizes [expr {2 * [lsearch [dict keys $leaf_sizes] $master]}] end] {
+    if {$load <= $reach} {
+      set size $candidate
+      break
+    }
+  }
+  if {$size ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    incr resized
+  }
+}
+puts "Clock tree: $resized drivers of SRAM clock pins sized up for them"
 
 # The clock nets keep the default width and spacing. A double-width rule on every net that drives
 # only clock cells (1,386 nets) kept run 14's global route in overflow over the SRAM block, and
