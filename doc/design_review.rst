@@ -424,3 +424,62 @@ way. Findings DR-39 to DR-44 come from that review.
      - The area is stated as the home of the second pass-through register,
        and the table recomputed at 1,531 um.
      - none
+
+Power recovery review
+---------------------
+
+The power recovery of release 1.1 (smaller clock buffers, filled leaves, a
+new trunk and more clock gates) was reviewed against the requirements before
+its rebuild, for cases where it would break a requirement at limits, errors
+and mode changes, or against the budgets. Findings PR-1 to PR-5 come from
+that review. "Open" means that the run or test that covers the case has not
+run yet on a release 1.1 database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - Smaller clock buffers take the utilization under 51% on release 1.0's
+       die.
+     - serious
+     - The die is derived again at 52% from release 1.1's cell area, same
+       aspect ratio, pins on the same edges in the same order. Open: the
+       trial of run 30 reads 1.492 mm2 of cells after global routing, 50.2%
+       on release 1.0's core.
+     - layout check on both revisions' final databases
+   * - PR-2
+     - Revision B's re-placed registers cannot join leaves sized and filled
+       for the base.
+     - serious
+     - Ungated leaves in the northern 300 um east of x 1,447 um keep at most
+       4 sinks, with drivers sized for 0.08 pF more. Open: on release 1.0's
+       placement the trial joins took 28 leaves at most 173 um away (run 28),
+       on the trial of run 30 21 leaves up to 444 um away.
+     - revision B trial joins at the tree stage, revision B's clock report
+   * - PR-3
+     - A pass-through register of revision B on a gated leaf would drop or
+       repeat words.
+     - serious
+     - The pass-through registers stay ungated, and the trial joins only
+       ungated leaves.
+     - revision B's equiv check and the bench on its netlist
+   * - PR-4
+     - A gate that opens late costs a cycle of the pass budget or the first
+       words of a burst.
+     - serious
+     - Enables come from the schedule or the registers' own load conditions
+       and open on the capturing edge (run 27).
+     - bench throughput figures (4,093 and 4,142 cycles) and the port hash
+       against release 1.0 on all twelve runs
+   * - PR-5
+     - The bench cannot see a mutant that only holds a gate open.
+     - moderate
+     - Such a survivor is recorded with its gate's enable duty (run 27).
+       Other survivors need a better test in the bench.
+     - mutant check record of run 27

@@ -28,3 +28,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 24,e5a0e71,"rebuild of release 1.0 from an empty build/ on a new machine, to the routed database; post-route stage and sign-off still running at this record",-0.271,,0.019,0,0,,"make signoff-run final-checks --record -j 12; placement 32 min, tree and global route 20 min, detailed route 2 h 35 min (22 iterations, 0 violations); routed database repeats run 21's (-0.271 ns, 62 slew, 63 capacitance pins, 181 antenna nets); hand-off view calibration, antenna data and scan description tried on its global-route and routed databases (runs/r24_handoff_fixes.rst)"
 25,23b16c6,clock tree stage probes on run 24's placed database (not in the flow),,,,,,,"best variant: load-sized buffers, filled leaves, trunk through clear columns; global route insertion 2.598 ns, skew 0.550 ns (release 1.0 tree: 2.757, 0.473); estimated clock power about half; patch runs/probes/r25_clock_tree.patch"
 26,23b16c6,clock gating study on the RTL (not in the design),,,,,,,"8,602 of 12,633 clk flops gated in release 1.0, clocked share 47% in the workload; 46 more gates take it to 20%, bench and port hashes unchanged; patch runs/probes/r26_clock_gating.patch"
+27,0da9d09,clock gates and the loop's tap select in the RTL (no layout),,,,,,,"42 new gates through btr_clock_gate; clocked share of clk flops in the workload 0.468 -> 0.205 (5,912 -> 2,592 clocked flops a cycle; estimated 16.5 mW in flops and about 9 mW in release 1.0's leaves); tap select ahead of the clamp: sel_length to s0_samples 4.70 -> 3.87 ns on the synthesized netlist without wires; bench, coverage, mutants (27/30, 18/20), port hash against release 1.0 and four-state pass (runs/r27_clock_gating.rst)"
+28,930ec03,"clock tree stage on release 1.0's placed database, measured on the fitted estimate and a global route (not routed)",0.10,0.000,0.10,,,,"global route insertion 2.672 ns (over the 2.55 aim), skew 0.380 ns (run 25.9: 2.598, 0.550); clock-cell power 42.5 mW at typical with default activity (release 1.0: 83.3); 1,388 hold buffers at the stage; revision B trial: 129 mon_out registers on 28 ungated leaves (runs/r28_clock_tree.rst)"
+29,a8d8747,power estimate of run 24's final database at the typical corner (workload on the netlist in Verilator),,,,,,,"92.05 mW against sign-off's 90.8 (clock 41.13/40.5, sequential 35.46/35.4, combinational 15.16/14.6, macros 0.30/0.3); units within 2%; sign-off credits the clock gates (bank 0 flops 0.19 uW, ungated 5.46 uW) (runs/r29_power_estimate.rst)"
+30,bdb2d2b,release 1.1 trial (runs 27-29 together) through global route on release 1.0's die,-0.87,,0.03,0,,1.492,"placement 70 min beside other runs, tree and global route 21 min; utilization 48.6% placed, 50.2% after global route (die to be derived again at 52%); clock on the global route 2.047-2.534 ns, skew 0.487 ns; clock cells 44.3 mW at typical with default activity (release 1.0: 85.5); power estimate stopped by its own check (75.3% of pins annotated) (runs/r30_release_1_1_trial.rst)"
