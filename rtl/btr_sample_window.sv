@@ -5,16 +5,22 @@ module btr_sample_window (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  // bank context busy
+  input  logic        active,
+
   // word arriving for one context, stored in the next cycle
   input  logic        write_enable,
   input  logic [1:0]  write_carrier,
   input  logic [2:0]  write_slot,
   input  logic [31:0] write_data,
 
-  // context of the next cycle, and four taps of the staged context
-  // by sample index modulo 16
+  // context of the next cycle, and four taps of the staged context by sample
+  // index modulo 16, each clamped to the first or the last stored sample
   input  logic [1:0]       read_carrier,
   input  logic [3:0][3:0]  tap_index,
+  input  logic [3:0]       tap_below,
+  input  logic [3:0]       tap_above,
+  input  logic [3:0]       last_slot,
   output logic [3:0][15:0] tap_sample
 );
 
@@ -86,8 +92,17 @@ module btr_sample_window (
   // Stage the words of the next cycle's context. A word stored in this cycle
   // belongs to the context before the current one, so the copy never needs it.
   logic [15:0][15:0] staged_samples;
+  logic              staged_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  btr_clock_gate u_staged_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_samples <= '0;
     end else begin
@@ -95,9 +110,18 @@ module btr_sample_window (
     end
   end
 
-  // pick the taps
+  // pick the taps, then clamp them to the burst's edge samples
+  logic [15:0] first_sample;
+  logic [15:0] last_sample;
+
+  assign first_sample = staged_samples[15];
+  assign last_sample = staged_samples[last_slot];
+
   for (genvar tap = 0; tap < 4; tap++) begin : gen_tap
-    assign tap_sample[tap] = staged_samples[tap_index[tap]];
+    logic [15:0] inner_sample;
+
+    assign inner_sample = staged_samples[tap_index[tap]];
+    assign tap_sample[tap] = tap_below[tap] ? first_sample : tap_above[tap] ? last_sample : inner_sample;
   end
 
 endmodule

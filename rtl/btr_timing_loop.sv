@@ -63,22 +63,42 @@ module btr_timing_loop (
   localparam logic signed [27:0] SYMBOL_STEP = 28'sd131072;
   localparam logic signed [27:0] TRACK_RANGE = 28'sd262144;
 
-  // Gate every pipeline register with one cell, because freeze stops them together.
-  logic advance;
-  logic pipe_clk;
+  // Run the bank only while a context is busy. A context stays busy in its
+  // drain state until its last instant has left the loop filter, and every
+  // younger stage then holds a tag with select_run low, so the pipeline stops
+  // with no symbol, fetch or finish pending.
+  logic       advance;
+  logic [3:0] context_busy;
+  logic       loop_active;
 
   assign advance = !freeze;
   assign read_advance = advance;
+  assign loop_active = context_busy != '0;
+
+  // Gate every pipeline register with one cell, because freeze stops them together.
+  logic pipe_clk;
 
   btr_clock_gate u_pipeline_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (advance),
+    .enable    (advance && loop_active),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
 
-  // count bank slots
+  // gate the copy of the next bank slot while the bank is idle
+  logic copy_clk;
+
+  btr_clock_gate u_copy_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (loop_active),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  // Count bank slots on the ungated clock, so that an idle bank keeps its
+  // slot order.
   logic [1:0] phase;
   logic [1:0] next_phase;
   logic [1:0] late_carrier;
@@ -86,10 +106,10 @@ module btr_timing_loop (
   assign next_phase = advance ? phase + 2'd1 : phase;
   assign late_carrier = phase + 2'd1;
 
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-    end else begin
+    end else if (advance) begin
       phase <= phase + 2'd1;
     end
   end
@@ -134,10 +154,14 @@ module btr_timing_loop (
   assign next_position = ctx_position[next_phase];
   logic [10:0] sel_low_bits;
   logic [10:0] sel_high_bits;
+  logic [3:0]  sel_last_slot;
   logic [21:0] nco_position;
   logic        nco_update;
+  logic [9:0]  copy_length;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign copy_length = next_length[next_phase];
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       sel_length <= '0;
       sel_offset <= '0;
@@ -147,8 +171,9 @@ module btr_timing_loop (
       sel_position <= '0;
       sel_low_bits <= '0;
       sel_high_bits <= '0;
+      sel_last_slot <= 4'd3;
     end else begin
-      sel_length <= next_length[next_phase];
+      sel_length <= copy_length;
       sel_offset <= ctx_offset[next_phase];
       sel_buffer <= ctx_buffer[next_phase];
       sel_state <= next_state[next_phase];
@@ -156,6 +181,7 @@ module btr_timing_loop (
       sel_position <= nco_update ? nco_position : next_position[27:6];
       sel_low_bits <= ctx_low[next_phase];
       sel_high_bits <= next_high[next_phase];
+      sel_last_slot <= {copy_length[2:0], 1'b1} + 4'd2;
     end
   end
 
@@ -191,22 +217,22 @@ module btr_timing_loop (
   assign symbol_index = backward ? 9'((length_value <<< 1) - 12'sd1 - instant_value) : sel_instant[8:0];
 
   // Clamp taps n - 1 to n + 2 to the stored burst [-1, 2L + 3]. Both limits
-  // are compared with n alone, so the stage has one carry chain.
+  // are compared with n alone, so the stage has one carry chain. The window
+  // selects each tap by n alone, and the clamp picks an edge sample after
+  // that selection. The tap select drives over a hundred multiplexer inputs,
+  // so it must not wait for the clamp's carry chain.
   logic signed [11:0] beyond_end;
-  logic [3:0]         last_slot;
   logic [3:0][3:0]    tap_index;
+  logic [3:0]         tap_below;
+  logic [3:0]         tap_above;
   logic [3:0][15:0]   tap_sample;
 
   assign beyond_end = sample_index - (length_value <<< 1);
-  assign last_slot = {sel_length[2:0], 1'b1} + 4'd2;
 
   for (genvar tap = 0; tap < 4; tap++) begin : gen_tap
-    logic below;
-    logic above;
-
-    assign below = sample_index < -12'(tap);
-    assign above = beyond_end > 12'sd4 - 12'(tap);
-    assign tap_index[tap] = below ? 4'hF : above ? last_slot : sample_index[3:0] - 4'd1 + 4'(tap);
+    assign tap_below[tap] = sample_index < -12'(tap);
+    assign tap_above[tap] = beyond_end > 12'sd4 - 12'(tap);
+    assign tap_index[tap] = sample_index[3:0] - 4'd1 + 4'(tap);
   end
 
   // Fetch one word a turn, ahead in the direction of the pass. A word may be
@@ -330,12 +356,16 @@ module btr_timing_loop (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .active        (loop_active),
     .write_enable  (advance && arrive_valid[3]),
     .write_carrier (phase),
     .write_slot    (arrive_slot[3]),
     .write_data    (arrive_word),
     .read_carrier  (next_phase),
     .tap_index     (tap_index),
+    .tap_below     (tap_below),
+    .tap_above     (tap_above),
+    .last_slot     (sel_last_slot),
     .tap_sample    (tap_sample)
   );
 
@@ -752,6 +782,7 @@ module btr_timing_loop (
     logic        finish_select;
     logic        finish;
     logic        descriptor_clk;
+    logic        context_clk;
     logic [2:0]  buffer_index;
     logic [9:0]  length;
     logic [1:0]  mod;
@@ -781,6 +812,7 @@ module btr_timing_loop (
     assign finish = advance && s10_finish[carrier];
     assign buffer_index = {2'(carrier), pass_buffer[carrier]};
     assign cycles_next = cycles == '1 ? cycles : cycles + 13'd1;
+    assign context_busy[carrier] = capture || state != STATE_IDLE;
 
     // hold the burst descriptor for both passes
     btr_clock_gate u_descriptor_gate (
@@ -817,8 +849,18 @@ module btr_timing_loop (
       end
     end
 
+    // Gate the context between bursts. Its registers change only on a
+    // capture or while the state is not idle.
+    btr_clock_gate u_context_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (context_busy[carrier]),
+      .scan_en   (scan_en),
+      .gated_clk (context_clk)
+    );
+
     // step through the pass
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         state <= STATE_IDLE;
         prefill <= '0;
@@ -838,7 +880,7 @@ module btr_timing_loop (
     end
 
     // count instants and move the position
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         instant <= '0;
         position <= '0;
@@ -856,7 +898,7 @@ module btr_timing_loop (
     end
 
     // track the words in the sample window
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         low <= '0;
         high <= '0;
@@ -879,7 +921,7 @@ module btr_timing_loop (
     end
 
     // count cycles from first to last instant, frozen ones included
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         cycles <= '0;
         cycles_result <= '0;

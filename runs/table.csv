@@ -30,3 +30,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 26,23b16c6,clock gating study on the RTL (not in the design),,,,,,,"8,602 of 12,633 clk flops gated in release 1.0, clocked share 47% in the workload; 46 more gates take it to 20%, bench and port hashes unchanged; patch runs/probes/r26_clock_gating.patch"
 24,bb7fa85,"post-route stage, final stage, recorded signoff run, own checks and hand-off of run 24's rebuild of release 1.0",0.101,0.000,0.083,0,0,1.591,"passes' inputs -0.271/-0.415/+0.080/+0.101 ns as run 22; SIGNOFF PASS 29 passed, recorded figures equal run 22's (runs/signoff.csv unchanged), IR drop 2.57 mV (0.21%) VDD, 1.16 mV (0.10%) VSS; own checks pass (skew 0.529, insertion 2.663 ns, 51.9%); make handoff handoff-check exit 0: views at most 0.5 ps better than the netlist, inputs up to 0.103 ns worse"
 24b,bb7fa85,"revision B ECO on run 24's final database, recorded signoff run with the narrowed frozen exception, own checks and hand-off",0.101,0.000,0.083,0,0,1.591,"6 threads, 1 h 56 min; 2 added, 258 moved (0.34%), antenna 13->1->0 as run 22b; frozen exception list checked first; SIGNOFF PASS 30 passed, frozen 8 of 8, figures equal run 22b's; own checks pass; make handoff-b handoff-check-b exit 0, same view bounds as the base"
+27,0da9d09,clock gates and the loop's tap select in the RTL (no layout),,,,,,,"42 new gates through btr_clock_gate; clocked share of clk flops in the workload 0.468 -> 0.205 (5,912 -> 2,592 clocked flops a cycle; estimated 16.5 mW in flops and about 9 mW in release 1.0's leaves); tap select ahead of the clamp: sel_length to s0_samples 4.70 -> 3.87 ns on the synthesized netlist without wires; bench, coverage, mutants (27/30, 18/20), port hash against release 1.0 and four-state pass (runs/r27_clock_gating.rst)"
+28,930ec03,"clock tree stage on release 1.0's placed database, measured on the fitted estimate and a global route (not routed)",0.10,0.000,0.10,,,,"global route insertion 2.672 ns (over the 2.55 aim), skew 0.380 ns (run 25.9: 2.598, 0.550); clock-cell power 42.5 mW at typical with default activity (release 1.0: 83.3); 1,388 hold buffers at the stage; revision B trial: 129 mon_out registers on 28 ungated leaves (runs/r28_clock_tree.rst)"
+29,a8d8747,power estimate of run 24's final database at the typical corner (workload on the netlist in Verilator),,,,,,,"92.05 mW against sign-off's 90.8 (clock 41.13/40.5, sequential 35.46/35.4, combinational 15.16/14.6, macros 0.30/0.3); units within 2%; sign-off credits the clock gates (bank 0 flops 0.19 uW, ungated 5.46 uW) (runs/r29_power_estimate.rst)"
+30,bdb2d2b,release 1.1 trial (runs 27-29 together) through global route on release 1.0's die,-0.87,,0.03,0,,1.492,"placement 70 min beside other runs, tree and global route 21 min; utilization 48.6% placed, 50.2% after global route (die to be derived again at 52%); clock on the global route 2.047-2.534 ns, skew 0.487 ns; clock cells 44.3 mW at typical with default activity (release 1.0: 85.5); power estimate stopped by its own check (75.3% of pins annotated) (runs/r30_release_1_1_trial.rst)"
