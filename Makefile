@@ -255,3 +255,8 @@ four-state-final: $(FLOW_RESULTS)/6_final.gds
 # Revision B and the hand-off views
 include eco/revision_b.mk
 include flow/handoff.mk
+
+# Output ports of every bench run, hashed on every cycle against release 1.0's RTL
+.PHONY: port-hash
+port-hash:
+	$(PYTHON) tests/port_hash.py

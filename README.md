@@ -71,9 +71,36 @@ that made them. The record is `runs/r24_handoff_fixes.rst`.
 | integration notes read against the release's runs and corrected, with the release's IR drop | 2.57 mV (0.21%) on VDD, 1.16 mV (0.10%) on VSS, both revisions | bbb78ad, 2cb213c |
 | placed picture of run 24 with a legend of the unit colours | README | a9b73ca |
 
+## Release 1.1, in progress
+
+Release 1.1 lowers the block's power to at most 65 mW for each revision at
+the same targets, pins and function, with the clock margins of skew at most
+0.5 ns and insertion delay at most 2.55 ns. Main now carries its first parts,
+so `make signoff` on main builds a design that is not signed off; releases
+1.0 and 1.0.1 are built at their commits. Nothing of release 1.1 has been
+routed in detail.
+
+| part | state | run |
+|---|---|---|
+| 42 new clock gates through `btr_clock_gate`, enables from the schedule or the registers' own load conditions | in the RTL; clocked share of the `clk` flops in the workload 0.468 to 0.205; bench, coverage, mutants, four-state and the port hash against release 1.0 pass, with `pass_cycles` 4,093 and `drain_cycles` 4,142 | 27 |
+| tap select of the loop's sample window ahead of the clamp (release 1.0's worst path spent 2.05 ns in its buffer tree) | in the RTL; 4.70 to 3.87 ns on the synthesized netlist without wires | 27 |
+| clock tree sized for its loads, leaves joined, trunk through clear columns, spare fanout for revision B | in the flow; on release 1.0's placement the global route reads skew 0.380 ns and insertion 2.672 ns, and clock cells about half of release 1.0's | 28 |
+| power estimate with the workload's activity | calibrated on release 1.0's final database within 1.4% of sign-off's 90.8 mW; stopped by its own check at the tree stage of run 30 (75.3% of pins annotated), cause open | 29, 30 |
+| trial through global route on release 1.0's die | cells 1.492 mm2 (50.2%), clock 2.047 to 2.534 ns with skew 0.487 ns | 30 |
+| die derived again at 52% | open; about 5.30 mm2 of core estimated from run 30 | 30 |
+| revision B's joins on the new tree, routing, sign-off and power of both revisions | open | |
+
+One survivor of the mutant check on the new RTL (the load condition of
+carrier 3's drop-slot register inverted) is a gap of the bench, not a power
+change: run 27's record gives the test that would catch it. The bench is
+locked, so that test is not in it yet.
+
 ## Status
 
-Both revisions are signed off. The base revision's recorded `signoff run`
+Releases 1.0 and 1.0.1 are signed off, both revisions, at their commits
+(e5a0e71 and 2cb213c). Main's RTL and clock tree stage have changed since
+(release 1.1, above) and are not signed off. For the released layouts: the
+base revision's recorded `signoff run`
 of run 22's final database and GDS ends with **SIGNOFF PASS** (29 checks
 passed), and revision B's, of its ECO on that database, with **SIGNOFF PASS**
 (30 checks passed); `runs/signoff.csv` holds both runs' figures and
@@ -252,6 +279,8 @@ Other targets:
 | `make four-state`, `make scan-flush` | the project's own reset and scan checks, on the RTL and the placed database |
 | `make final-checks` | the same checks and the clock report on the final database |
 | `make picture` | the layout picture of the placed design |
+| `make power-estimate STAGE=4_cts` | power at the typical corner with the workload's activity, from a gate-level simulation of a stage's netlist (`5_1_grt`, or `POWER_DB` and `POWER_SPEF` for another database) |
+| `make port-hash` | every output port hashed on every cycle of all twelve bench runs, against release 1.0's RTL |
 
 `build/` may be a link to a folder outside the checkout. Every stage is redone
 when the content of its inputs changes. Each stage's thread count is pinned in
