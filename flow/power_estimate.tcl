@@ -74,6 +74,13 @@ if {$spef_file ne ""} {
 progress "wires: $wires"
 
 # Annotate every pin of each traced net
+# The database escapes brackets and the tree's slashes in net names (u_loop/arrive_kind\[0\],
+# clknet_0_u_arbiter\/launch_clk) where the netlist and the timer do not, so the names are
+# compared without the escapes.
+set known [dict create]
+foreach db_net [$block getNets] {
+  dict set known [string map {\\ {}} [$db_net getName]] 1
+}
 set traced 0
 set missing 0
 set annotated_pins 0
@@ -81,22 +88,21 @@ while {[gets $channel line] >= 0} {
   lassign [split $line \t] name toggles duty
   incr traced
 
-  # Look the name up in the database first: a pattern that matches nothing searches every net
-  if {[$block findNet $name] eq "NULL"} {
-    incr missing
-    continue
+  # Look the name up before the pattern search: a pattern that matches nothing searches every net
+  set pattern [string map {\[ \\\[ \] \\\]} $name]
+  set pins {}
+  if {[dict exists $known $name]} {
+    set pins [get_pins -quiet -of_objects [get_nets -quiet $pattern]]
   }
-  set net [get_nets -quiet [string map {\[ \\\[ \] \\\]} $name]]
-  if {$net eq ""} {
+  set port [get_ports -quiet $pattern]
+  if {$port ne ""} {
+    lappend pins [sta::get_port_pin $port]
+  }
+  if {$pins eq ""} {
     incr missing
     continue
   }
   set density [expr {$toggles / $duration}]
-  set pins [get_pins -quiet -of_objects $net]
-  set port [get_ports -quiet [string map {\[ \\\[ \] \\\]} $name]]
-  if {$port ne ""} {
-    lappend pins [sta::get_port_pin $port]
-  }
   foreach pin $pins {
     sta::set_power_pin_activity $pin $density $duty
     incr annotated_pins

@@ -35,6 +35,41 @@ latest sink is 2.534 ns (aim 2.55 ns on sign-off's extraction) and the skew
 global route's on release 1.0's long trunk nets, so neither aim is met with
 margin yet.
 
+Power with the workload's activity
+----------------------------------
+
+The power estimate of run 29 first stopped at both stages with its own
+check (``activity annotates 75.3% of the pins, fewer than 95%``, 17,154 of
+the 77,824 traced nets not found). The cause was its quick lookup of each
+net in the database, added after the calibration: the database escapes the
+brackets of bus bits and the slashes of the tree's net names
+(``u_loop/arrive_kind\[0\]``, ``clknet_0_u_arbiter\/launch_clk``), the
+netlist and the timer do not. The lookup now compares the names without the
+escapes, and both stages annotate 99.7% of the pins from the same
+simulations. On run 24's final database with sign-off's typical parasitics
+the fixed lookup gives run 29's figures again (92.05 mW, 99.7% of the pins),
+and the estimate's test still sees it fail on a missing file, a file without
+its duration and a file with half the nets renamed (49.8% annotated):
+
+==============  ==================  ==================
+group (mW)      run 30, tree stage  run 30, global route
+==============  ==================  ==================
+total           50.23               52.44
+clock network   14.73               15.30
+sequential      21.61               21.88
+combinational   13.58               14.96
+macros          0.30                0.30
+==============  ==================  ==================
+
+Release 1.0's sign-off figure is 90.8 mW (clock network 40.5, sequential
+35.4, combinational 14.6, macros 0.3). By unit at global route: ``u_loop``
+10.75 mW (release 1.0 at sign-off: 17.6), ``u_matched_filter`` 12.89
+(13.1), ``u_search`` 1.32 (4.2), ``u_passthrough`` 3.29, ``u_writer`` 1.73,
+the top level with the clock tree 18.93. The estimate on a stage database
+uses the flow's wire estimate, not extracted parasitics; how far the tree
+stage's figure sits from sign-off's on one design is to be measured on
+release 1.0's tree stage (below).
+
 Die for release 1.1
 -------------------
 
@@ -49,11 +84,6 @@ derivation has not been run.
 What failed or is open
 ----------------------
 
-* The power estimate of run 29 stopped at both stages with its own check:
-  ``activity annotates 75.3% of the pins, fewer than 95%``, with 17,154 of
-  the 77,824 traced nets not found in the database. It had been calibrated
-  on a final database only; why the names of the tree stage's netlist do
-  not match was not traced. No workload power figure of release 1.1 exists.
 * Revision B's trial joins on this netlist took 21 ungated leaves with
   drivers 285 um from the moved registers on average and 444 um at most,
   against 104 and 173 um in run 28 on release 1.0's placement. The band

@@ -85,8 +85,8 @@ routed in detail.
 | 42 new clock gates through `btr_clock_gate`, enables from the schedule or the registers' own load conditions | in the RTL; clocked share of the `clk` flops in the workload 0.468 to 0.205; bench, coverage, mutants, four-state and the port hash against release 1.0 pass, with `pass_cycles` 4,093 and `drain_cycles` 4,142 | 27 |
 | tap select of the loop's sample window ahead of the clamp (release 1.0's worst path spent 2.05 ns in its buffer tree) | in the RTL; 4.70 to 3.87 ns on the synthesized netlist without wires | 27 |
 | clock tree sized for its loads, leaves joined, trunk through clear columns, spare fanout for revision B | in the flow; on release 1.0's placement the global route reads skew 0.380 ns and insertion 2.672 ns, and clock cells about half of release 1.0's | 28 |
-| power estimate with the workload's activity | calibrated on release 1.0's final database within 1.4% of sign-off's 90.8 mW; stopped by its own check at the tree stage of run 30 (75.3% of pins annotated), cause open | 29, 30 |
-| trial through global route on release 1.0's die | cells 1.492 mm2 (50.2%), clock 2.047 to 2.534 ns with skew 0.487 ns | 30 |
+| power estimate with the workload's activity (`make power-estimate`) | calibrated on release 1.0's final database within 1.4% of sign-off's 90.8 mW; its net lookup fixed for escaped names after it stopped run 30 at 75.3% annotation (now 99.7%) | 29, 30 |
+| trial through global route on release 1.0's die | estimated 50.2 mW at the tree stage and 52.4 mW at global route (clock network 15.3, flops 21.9); cells 1.492 mm2 (50.2%); clock 2.047 to 2.534 ns with skew 0.487 ns | 30 |
 | die derived again at 52% | open; about 5.30 mm2 of core estimated from run 30 | 30 |
 | revision B's joins on the new tree, routing, sign-off and power of both revisions | open | |
 
