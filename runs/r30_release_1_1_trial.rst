@@ -66,9 +66,23 @@ Release 1.0's sign-off figure is 90.8 mW (clock network 40.5, sequential
 10.75 mW (release 1.0 at sign-off: 17.6), ``u_matched_filter`` 12.89
 (13.1), ``u_search`` 1.32 (4.2), ``u_passthrough`` 3.29, ``u_writer`` 1.73,
 the top level with the clock tree 18.93. The estimate on a stage database
-uses the flow's wire estimate, not extracted parasitics; how far the tree
-stage's figure sits from sign-off's on one design is to be measured on
-release 1.0's tree stage (below).
+uses the flow's wire estimate, not extracted parasitics. On release 1.0's
+tree stage (run 24's ``4_cts``, its own simulation, 99.7% of the pins) it
+reads 93.86 mW against that design's 90.8 mW at sign-off:
+
+==============  =========================  =================
+group (mW)      release 1.0, tree stage    release 1.0,
+                estimate                   sign-off (run 24)
+==============  =========================  =================
+total           93.86                      90.8
+clock network   42.35                      40.5
+sequential      35.66                      35.4
+combinational   15.54                      14.6
+macros          0.30                       0.3
+==============  =========================  =================
+
+The tree stage's estimate thus read 3.4% above sign-off on release 1.0,
+before the post-route repair's changes.
 
 Die for release 1.1
 -------------------
