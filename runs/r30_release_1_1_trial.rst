@@ -108,5 +108,10 @@ What failed or is open
 * Worst clock slew at a sink 0.230 ns at the slow corner (an SRAM clock
   pin), with 420 sinks over 0.150 ns; within the kit's limits, not a
   target, but higher than release 1.0's.
+* Global placement took 2,478 s against run 24's 892 s for release 1.0,
+  with the same settings and thread count; the time goes to its two
+  timing-driven iterations, whose virtual repair runs mostly on one thread.
+  Not traced; the tap select's nets of 1,920 loads are a suspect. It also
+  makes CI's placement slower.
 * Not run: detailed routing, extraction, sign-off, the fast corner and the
   own clock report on extracted parasitics.
