@@ -220,11 +220,14 @@ Raised and not taken
        after trial synthesis. No other logic is added for size.
      - first synthesis (cell count), ``registers`` (tap count)
    * - DR-22
-     - An asynchronous ``rst_n`` asserted while a slot-table entry is written
-       can corrupt that entry.
+     - An asynchronous ``rst_n`` during a slot-table access (an entry read,
+       a result write-back or a ring access) can corrupt the entry being
+       written, or through a partly cleared address or direction write
+       another entry.
      - none
-     - The specification states that such an entry is undefined after the
-       reset.
+     - The specification states that such a reset can leave any entry
+       undefined, and that software writes every entry of a carrier again
+       before it enables the carrier after ``rst_n``.
      - ``clk_reset``
 
 Later findings

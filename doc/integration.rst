@@ -262,10 +262,11 @@ reset               effect alone
 ==================  ==========================================================================
 ``rst_n``           Every ``clk`` register returns to its reset value: coefficients and gains
                     to their defaults, carriers disabled, drop counters 0, bursts in flight
-                    discarded, ``sym_valid`` and ``mon_out`` 0. The slot table keeps its
-                    contents except an entry being written. While the domain is in reset,
-                    samples are dropped and the ring node answers every request with an error
-                    response.
+                    discarded, ``sym_valid`` and ``mon_out`` 0. Reset does not clear the slot
+                    table, but an ``rst_n`` during a slot-table access (an entry read at a
+                    slot start, a result write-back or a ring access) can leave any entry
+                    undefined. While the domain is in reset, samples are dropped and the ring
+                    node answers every request with an error response.
 ``ring_rst_n``      The ring node is cleared. A frame in progress is lost without a response,
                     and ``ring_out_valid`` is 0. A request already handed to the ``clk``
                     domain is performed at most once, and the ``clk`` domain runs on.
@@ -282,15 +283,18 @@ port                first transfer after its domain's reset
 ``mon_in``          Sampled from the third edge on. ``mon_out`` shows that sample from the
                     fourth edge and is 0 before.
 ``ring_in_*``       The node decodes the first frame that starts after it has left reset and
-                    has seen ``ring_in_valid`` low. A frame already running is ignored and gets
-                    no response.
+                    has seen ``ring_in_valid`` low. A frame already running is neither decoded
+                    nor forwarded, and gets no response.
 ring to ``clk``     An access sent right after ``rst_n`` is released gets an error response or
                     a normal one. It is performed at most once, and a normal response means
-                    that it was performed.
+                    that it was performed. A request whose last byte arrives three
+                    ``ring_clk`` cycles or more after ``rst_n`` rises gets a normal response.
 ==================  ==========================================================================
 
-Because the slot table keeps its contents through reset, your software must
-write every entry of a carrier before it enables that carrier (Coconut-BTR
+Reset does not clear the slot table, but an ``rst_n`` during a slot-table
+access (an entry read at a slot start, a result write-back or a ring access)
+can leave any entry undefined, so your software must write every entry of a
+carrier again before it enables that carrier after ``rst_n`` (Coconut-BTR
 interface, section Registers).
 
 Configuration ring
@@ -313,7 +317,8 @@ type    frame
 ======  ==========================================================================
 0       read request (data bytes ignored)
 1       write request
-2       response: the address and the data read, or the data written
+2       response: the address and the data read, or the request's data for a
+        write (all 32 bits, also for a coefficient, which keeps 10)
 3       error response: the address and zero data
 ======  ==========================================================================
 
