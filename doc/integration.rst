@@ -356,15 +356,18 @@ every 100 um, running east-west, the VDD straps 25 um and the VSS straps
 stripe, from y 36.34 to 1,836.34 um on VDD and from y 86.34 to 1,886.34 um on
 VSS. Your straps must cross the stripes at least that densely.
 
-Static IR drop is at most 3% of the supply on each rail inside the block,
-counted from those feed points to every cell and macro. That is the limit
-that the block is signed off to. The drop in your straps and pads, up to the
-feed points, adds to it and must fit in the rest of the chip's supply budget.
+The requirements allow a static IR drop of 3% of the supply on each rail,
+shared between the levels because their drops add. The block takes 1% of it,
+counted from those feed points to every cell and macro, and both revisions'
+sign-off configurations hold it to that 1%. That leaves 2% to the chip: the
+drop in your straps and pads, up to the feed points, must fit in it.
 Sign-off's IR-drop check of run 24, the rebuild of release 1.0 (figures
 equal to runs 22 and 23), gave a worst drop of 2.57 mV (0.21%) on VDD and
 1.16 mV (0.10%) on VSS, with an average of 0.19 mV on each, at 90.8 mW
 (typical corner, sign-off workload) with these feed points. Revision B's
-check in run 24 gave the same worst drops at 91.3 mW.
+check in run 24 gave the same worst drops at 91.3 mW. Run 24 judged them
+against the earlier 3% limit; sign-off's check at the 1% limit has not yet
+run on the release's final databases (run 31 was rebuilding them).
 
 SRAM ties
 ---------

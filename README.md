@@ -98,7 +98,11 @@ locked, so that test is not in it yet.
 ## Status
 
 Releases 1.0 and 1.0.1 are signed off, both revisions, at their commits
-(e5a0e71 and 2cb213c). Main's RTL and clock tree stage have changed since
+(e5a0e71 and 2cb213c), against the IR-drop limit of 3% a rail that the locked
+limits set then. The lock now sets the block's share, 1% (commit d1b5012); the
+releases measured 0.21% on VDD and 0.10% on VSS (run 24), but sign-off's
+check at 1% has not yet run on their final databases (run 31 was rebuilding
+them at this commit), so that item is open. Main's RTL and clock tree stage have changed since
 (release 1.1, above) and are not signed off. For the released layouts: the
 base revision's recorded `signoff run`
 of run 22's final database and GDS ends with **SIGNOFF PASS** (29 checks
@@ -115,8 +119,8 @@ inputs equal b5a7794's).
 
 Base revision: setup slack +0.101 ns and hold +0.083 ns over both modes and
 all three corners; no slew, capacitance or port buffer miss, no net over the
-antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop and power
-(90.8 mW) within limits, and the outline goals met (5.587 mm2, aspect 1.50).
+antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop (then
+against a 3% limit, now 1%: open, below) and power (90.8 mW) within limits, and the outline goals met (5.587 mm2, aspect 1.50).
 The own checks on the final database pass: clock report (skew 0.529 ns,
 insertion delay 2.663 ns at the slow corner on sign-off's extraction, fanout
 at most 8), layout check (utilization 51.9%), scan flush and four-state
@@ -184,7 +188,8 @@ open:
 | antenna ratio | none over | none over | 22 | closed |
 | routing, DRC deck, LVS | clean | pass | 22 | closed |
 | clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 22 | closed |
-| IR drop, power | 3%; reported | pass; 90.8 mW | 22 | closed |
+| IR drop | 1% a rail, the block's share of the requirements' 3% (2% left to the chip) | 0.21% on VDD, 0.10% on VSS, judged then at the earlier 3% limit; sign-off's check at 1% not yet run on the final databases | 24, 31 | open |
+| power | reported | 90.8 mW | 22 | closed |
 | outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 22 | closed |
 | utilization at the end (own layout check) | 52% within one point | 51.9% (cells 1.586 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 22 | closed |
 | clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.529 / 2.663 ns (earliest sink 2.133 ns, latest a writer register at 2.663 ns); fanout at most 8 | 22 | closed; margins 0.071 and 0.037 ns, under the 0.1 and 0.15 ns aimed at (open, cause in run 22's record) |
