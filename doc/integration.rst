@@ -366,8 +366,9 @@ equal to runs 22 and 23), gave a worst drop of 2.57 mV (0.21%) on VDD and
 1.16 mV (0.10%) on VSS, with an average of 0.19 mV on each, at 90.8 mW
 (typical corner, sign-off workload) with these feed points. Revision B's
 check in run 24 gave the same worst drops at 91.3 mW. Run 24 judged them
-against the earlier 3% limit; sign-off's check at the 1% limit has not yet
-run on the release's final databases (run 31 was rebuilding them).
+against the earlier 3% limit. Sign-off's check at 1% (run 31, release 1.0.1
+rebuilt) passes on the base with the same drops, 0.214% on VDD and 0.097% on
+VSS; on revision B it has not yet run.
 
 SRAM ties
 ---------

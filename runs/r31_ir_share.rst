@@ -25,20 +25,25 @@ routing 16, detailed routing 2 h 14 min, post-route repair passes of about 50
 and 28 minutes for the first two. The stages repeated run 24: the post-route
 passes' inputs read -0.271 and -0.415 ns, as run 24's did.
 
-Where it stood at landing
--------------------------
+Results
+-------
 
-The session's time ran out before the rebuild reached the final database:
-at landing the post-route stage was in its third repair pass (run 24 needed
-four), so neither revision's IR-drop check at 1% has run.
-The item stays open. Nothing here says the release meets 1%; the only
-figures are run 24's, on the same final databases, judged then at 3%: a worst
-drop of 2.57 mV (0.21%) on VDD and 1.16 mV (0.10%) on VSS in both revisions,
-a fifth of the new bar on VDD.
+The post-route stage repeated run 24's four passes (inputs -0.271, -0.415,
++0.080, +0.101 ns; the fourth found nothing to repair) and the final stage
+followed at 21:48, 5 h 8 min after synthesis started.
 
-No pending row is written: a row on the pending list is for a check that
-fails, and this check has not run. The next step is the rest of this run:
-the post-route stage, the final stage, the base's sign-off run with the 1%
-bar, revision B's ECO on its extraction and revision B's sign-off run, then
-the figures of both into this record, the run table, the integration notes
-and the README.
+Base, sign-off's IR check at 1% (``signoff run signoff/coconut_btr.toml --only
+ir --out build/signoff/ir_base -j 4`` in the release's checkout on its final
+database, 21 min 38 s, beside the base's whole sign-off run): **PASS**, 2 of 2
+items. Worst drop 2.57 mV (0.214%) on VDD and 1.16 mV (0.097%) on VSS, both at
+``clock_trunk_2`` near the die's centre, static with the 551 feed points of
+each rail, at most 1%. These are run 24's figures to the last digit. A
+``--only`` run is no sign-off run (SIGNOFF PARTIAL).
+
+Revision B: not run at landing. Its ECO had started on the base sign-off run's
+extraction (21:52) and needs about 2 hours, so its IR check at 1% stays open.
+Run 24 measured the same worst drops on revision B's final database as on the
+base's, judged then at 3%.
+
+No pending row is written: the base passes, and revision B's check has not run
+and has not failed.

@@ -100,9 +100,9 @@ locked, so that test is not in it yet.
 Releases 1.0 and 1.0.1 are signed off, both revisions, at their commits
 (e5a0e71 and 2cb213c), against the IR-drop limit of 3% a rail that the locked
 limits set then. The lock now sets the block's share, 1% (commit d1b5012); the
-releases measured 0.21% on VDD and 0.10% on VSS (run 24), but sign-off's
-check at 1% has not yet run on their final databases (run 31 was rebuilding
-them at this commit), so that item is open. Main's RTL and clock tree stage have changed since
+base revision's sign-off IR check at 1% passes on release 1.0.1's final
+database (run 31: 0.214% on VDD, 0.097% on VSS); revision B's at 1% has not
+yet run (0.21% and 0.10% in run 24, judged at 3%), so that item is open. Main's RTL and clock tree stage have changed since
 (release 1.1, above) and are not signed off. For the released layouts: the
 base revision's recorded `signoff run`
 of run 22's final database and GDS ends with **SIGNOFF PASS** (29 checks
@@ -188,7 +188,7 @@ open:
 | antenna ratio | none over | none over | 22 | closed |
 | routing, DRC deck, LVS | clean | pass | 22 | closed |
 | clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 22 | closed |
-| IR drop | 1% a rail, the block's share of the requirements' 3% (2% left to the chip) | 0.21% on VDD, 0.10% on VSS, judged then at the earlier 3% limit; sign-off's check at 1% not yet run on the final databases | 24, 31 | open |
+| IR drop | 1% a rail, the block's share of the requirements' 3% (2% left to the chip) | base: sign-off's check at 1% passes on release 1.0.1's rebuilt final database, 0.214% on VDD, 0.097% on VSS; revision B: 0.21% and 0.10% judged at the earlier 3% (run 24), its check at 1% not yet run | 31, 24 | base closed, revision B open |
 | power | reported | 90.8 mW | 22 | closed |
 | outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 22 | closed |
 | utilization at the end (own layout check) | 52% within one point | 51.9% (cells 1.586 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 22 | closed |
