@@ -361,14 +361,11 @@ shared between the levels because their drops add. The block takes 1% of it,
 counted from those feed points to every cell and macro, and both revisions'
 sign-off configurations hold it to that 1%. That leaves 2% to the chip: the
 drop in your straps and pads, up to the feed points, must fit in it.
-Sign-off's IR-drop check of run 24, the rebuild of release 1.0 (figures
-equal to runs 22 and 23), gave a worst drop of 2.57 mV (0.21%) on VDD and
-1.16 mV (0.10%) on VSS, with an average of 0.19 mV on each, at 90.8 mW
-(typical corner, sign-off workload) with these feed points. Revision B's
-check in run 24 gave the same worst drops at 91.3 mW. Run 24 judged them
-against the earlier 3% limit. Sign-off's check at 1% (run 31, release 1.0.1
-rebuilt) passes on the base with the same drops, 0.214% on VDD and 0.097% on
-VSS; on revision B it has not yet run.
+Sign-off's IR-drop check at 1%, in the whole sign-off runs of run 31
+(release 1.0.1 rebuilt, SIGNOFF PASS in both revisions), gave a worst drop of
+2.57 mV (0.214%) on VDD and 1.16 mV (0.097%) on VSS, with an average of
+0.19 mV on each, at 90.8 mW on the base and 91.3 mW on revision B (typical
+corner, sign-off workload) with these feed points.
 
 SRAM ties
 ---------

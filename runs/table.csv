@@ -36,3 +36,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 30,bdb2d2b,release 1.1 trial (runs 27-29 together) through global route on release 1.0's die,-0.87,,0.03,0,,1.492,"placement 70 min beside other runs, tree and global route 21 min; utilization 48.6% placed, 50.2% after global route (die to be derived again at 52%); clock on the global route 2.047-2.534 ns, skew 0.487 ns; clock cells 44.3 mW at typical with default activity (release 1.0: 85.5); power estimate stopped by its own check (75.3% of pins annotated) (runs/r30_release_1_1_trial.rst)"
 30b,bdb2d2b,"power estimate of run 30's tree stage and global route, with the net lookup fix of the commit that adds this row",,,,,,,"50.23 mW at the tree stage, 52.44 mW at global route (clock network 15.30, sequential 21.88, combinational 14.96, macros 0.30), 99.7% of pins annotated; run 24's final database gives run 29's 92.05 mW again (runs/r30_release_1_1_trial.rst)"
 31,d1b5012,"rebuild of release 1.0.1 (2cb213c) with the 1% IR-drop bar, for sign-off's IR check of both revisions",-0.271,,,,,,"routed database as run 24's (setup -0.271 ns on the flow's extraction); post-route passes and final as run 24; base: sign-off's ir at 1% PASS, 2.57 mV (0.214%) VDD, 1.16 mV (0.097%) VSS; revision B's ECO cut at landing, its check at 1% not run (runs/r31_ir_share.rst)"
+31a,d1b5012,"whole sign-off run of run 31's base final database with the 1% IR-drop bar",0.101,,0.083,,0,1.591,"SIGNOFF PASS, 30 passed (44 min 30 s, 8 threads, not recorded); ir 2.57 mV (0.214%) VDD, 1.16 mV (0.097%) VSS; 90.8 mW; figures equal run 24's (runs/r31_ir_share.rst)"
+31b,d1b5012,"revision B's ECO on run 31's base and its whole sign-off run with the 1% IR-drop bar",0.101,,0.083,,0,,"ECO 1 h 57 min on 6 threads: 2 added, 258 moved (0.333%), antenna 1 then 0; SIGNOFF PASS, 31 passed, frozen 8 of 8 (45 min 18 s, 12 threads, not recorded); ir 2.57 mV (0.214%) VDD, 1.16 mV (0.097%) VSS; 91.3 mW (runs/r31_ir_share.rst)"

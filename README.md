@@ -98,11 +98,11 @@ locked, so that test is not in it yet.
 ## Status
 
 Releases 1.0 and 1.0.1 are signed off, both revisions, at their commits
-(e5a0e71 and 2cb213c), against the IR-drop limit of 3% a rail that the locked
-limits set then. The lock now sets the block's share, 1% (commit d1b5012); the
-base revision's sign-off IR check at 1% passes on release 1.0.1's final
-database (run 31: 0.214% on VDD, 0.097% on VSS); revision B's at 1% has not
-yet run (0.21% and 0.10% in run 24, judged at 3%), so that item is open. Main's RTL and clock tree stage have changed since
+(e5a0e71 and 2cb213c). The locked limits now hold the block to its share of
+the IR-drop budget, 1% a rail (commit d1b5012); release 1.0.1's layouts,
+rebuilt in run 31, end their whole `signoff run` with that bar in **SIGNOFF
+PASS**, base (30 checks passed) and revision B (31 passed), with 0.214% on
+VDD and 0.097% on VSS in both. Main's RTL and clock tree stage have changed since
 (release 1.1, above) and are not signed off. For the released layouts: the
 base revision's recorded `signoff run`
 of run 22's final database and GDS ends with **SIGNOFF PASS** (29 checks
@@ -119,8 +119,9 @@ inputs equal b5a7794's).
 
 Base revision: setup slack +0.101 ns and hold +0.083 ns over both modes and
 all three corners; no slew, capacitance or port buffer miss, no net over the
-antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop (then
-against a 3% limit, now 1%: open, below) and power (90.8 mW) within limits, and the outline goals met (5.587 mm2, aspect 1.50).
+antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop (0.214%
+on VDD, within the 1% share in run 31's whole sign-off runs) and power
+(90.8 mW) within limits, and the outline goals met (5.587 mm2, aspect 1.50).
 The own checks on the final database pass: clock report (skew 0.529 ns,
 insertion delay 2.663 ns at the slow corner on sign-off's extraction, fanout
 at most 8), layout check (utilization 51.9%), scan flush and four-state
@@ -175,8 +176,9 @@ What changed, and what each change gained (records in `runs/`):
 | mending buffer half way to the far loads where a driver's loads spread over 300 um | the last capacitance miss (321.7 fF) gone; sign-off's electrical check passes | 22 |
 
 Targets against run 22's figures (recorded sign-off runs of run 22's database
-and of revision B's ECO on it, stage inputs as commit b5a7794), and what stays
-open:
+and of revision B's ECO on it, stage inputs as commit b5a7794), the IR-drop
+row against runs 31a and 31b (release 1.0.1, commit 2cb213c, with the locked
+limits of commit d1b5012), and what stays open:
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -188,7 +190,7 @@ open:
 | antenna ratio | none over | none over | 22 | closed |
 | routing, DRC deck, LVS | clean | pass | 22 | closed |
 | clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 22 | closed |
-| IR drop | 1% a rail, the block's share of the requirements' 3% (2% left to the chip) | base: sign-off's check at 1% passes on release 1.0.1's rebuilt final database, 0.214% on VDD, 0.097% on VSS; revision B: 0.21% and 0.10% judged at the earlier 3% (run 24), its check at 1% not yet run | 31, 24 | base closed, revision B open |
+| IR drop | 1% a rail, the block's share of the requirements' 3% (2% left to the chip) | 2.57 mV (0.214%) on VDD, 1.16 mV (0.097%) on VSS, both revisions, in whole sign-off runs at 1% on release 1.0.1's rebuilt final databases (SIGNOFF PASS) | 31a, 31b | closed |
 | power | reported | 90.8 mW | 22 | closed |
 | outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 22 | closed |
 | utilization at the end (own layout check) | 52% within one point | 51.9% (cells 1.586 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 22 | closed |
