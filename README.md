@@ -208,11 +208,12 @@ constrained, exceptions), crossings, structure, the rtl check (335 of 40,881
 compare points rest on 20,000 random cycles, as the tool notes) and equiv on
 the final netlist, and gate-level simulation.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 2312a44,
-with release 1.1's RTL, in 63 min 43 s with little else running: its global
-placement of the new netlist is about three times as slow as release 1.0's
-(run 30's record), far over the 20-minute aim, and later commits change the
-power estimate's net lookup, records and documents only. It passed at commit
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 50e0fd4
+in 57 min 25 s with nothing else running (the commit that adds this sentence
+changes the README only). With release 1.1's RTL on main, that is far over
+the 20-minute aim: global placement of the new netlist is about three times
+as slow as release 1.0's (run 30's record). It passed at commit 2312a44 in
+63 min 43 s with little else running. It passed at commit
 bb7fa85 in
 49 min 15 s, beside revision B's ECO on 6 threads, a trial synthesis and
 placement on 8 and simulations (over the 20-minute aim; the release's later
