@@ -119,8 +119,9 @@ must lie at least ``L + 4`` symbols after the window start of the carrier's
 previous burst. A burst holds one of its carrier's two buffers from its window
 start to its release, so a window must also start after the release of the
 carrier's burst two before it. With ``sym_ready`` held high, a burst of ``L``
-symbols found at offset index ``u`` is released ``3L/2 + u + 3`` symbols and 5
-cycles (4 cycles for 17 to 21 taps) after its window start, so at most
+symbols found at offset index ``u`` is released ``3L/2 + u + 3`` symbols and 3
+to 6 cycles, by the carrier's place in the bank's turn, after its window start
+(for every filter length from 13 to 21 taps), so at most
 ``3L/2 + 8`` symbols after it, or ``L/2`` symbols and 36 cycles after the
 release of the carrier's previous burst if that is later. A symbol is 16 cycles
 with ``smp_valid`` high in every cycle. Within these rules any schedule is allowed, including

@@ -16,5 +16,7 @@ minute for each filter length; output under ``build/probes/buffer_hold``).
 taps on the releases' RTL (commit e15068e), with the same figures: every scenario
 passed the testbench's own checks, the third burst of the last case was
 dropped at every length, and the figures are those of the Coconut-BTR
-specification, section Slot table, and the Coconut-BTR interface, section
-Burst without a free buffer.
+interface, section Burst without a free buffer. Every scenario starts the
+carriers at one place in the bank's four-cycle turn, so the release figures
+are one point of the range that the Coconut-BTR specification, section Slot
+table, gives.
