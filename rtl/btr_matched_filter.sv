@@ -27,7 +27,9 @@ module btr_matched_filter #(
   output logic [9:0]  mf_q,
   output logic        mf_synced,
   output logic [5:0]  mf_slot,
-  output logic [10:0] mf_index
+  output logic [10:0] mf_index,
+  // a later slot-0 start of the output's carrier lies in its taps
+  output logic        mf_stale
 );
 
   // One tap is at most 128 * 512 = 2^16 in magnitude, so a sum over fewer
@@ -154,17 +156,38 @@ module btr_matched_filter #(
     end
   end
 
-  // carrier and centre restart along the pipeline
+  // An output whose centre sample came before a slot-0 start of its carrier
+  // carries the tags of the count that this start ended, which the new count
+  // repeats. It is marked stale while that start lies in its taps, newer than
+  // the centre: the taps at ages 0, 4, .., CENTRE_AGE - 4. A start that comes
+  // after the newest tap does so at least four cycles later, since a carrier's
+  // samples are four cycles apart at least, and the output reaches the
+  // sequencer PIPE + 1 cycles after that tap (6 at most, for 21 taps). The
+  // start clears its entry at once and arms it four cycles later, so such an
+  // output meets no entry armed by the start.
+  logic newer_origin;
+
+  always_comb begin
+    newer_origin = in_origin;
+    for (int k = 1; k < HALF - 1; k++) begin
+      newer_origin = newer_origin | line_origin[4*k];
+    end
+  end
+
+  // carrier, centre restart and staleness along the pipeline
   logic [1:0] pipe_carrier [PIPE];
   logic       pipe_origin [PIPE];
+  logic       pipe_stale [PIPE];
 
   always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       pipe_carrier[0] <= '0;
       pipe_origin[0]  <= 1'b0;
+      pipe_stale[0]   <= 1'b0;
     end else begin
       pipe_carrier[0] <= in_carrier;
       pipe_origin[0]  <= line_origin[CENTRE_AGE];
+      pipe_stale[0]   <= newer_origin;
     end
   end
 
@@ -173,9 +196,11 @@ module btr_matched_filter #(
       if (!rst_n) begin
         pipe_carrier[stage] <= '0;
         pipe_origin[stage]  <= 1'b0;
+        pipe_stale[stage]   <= 1'b0;
       end else begin
         pipe_carrier[stage] <= pipe_carrier[stage-1];
         pipe_origin[stage]  <= pipe_origin[stage-1];
+        pipe_stale[stage]   <= pipe_stale[stage-1];
       end
     end
   end
@@ -347,12 +372,14 @@ module btr_matched_filter #(
       mf_synced  <= 1'b0;
       mf_slot    <= '0;
       mf_index   <= '0;
+      mf_stale   <= 1'b0;
     end else begin
       mf_carrier <= out_carrier;
       mf_i       <= saturate(scaled_i);
       mf_q       <= saturate(scaled_q);
       mf_synced  <= next_synced;
       {mf_slot, mf_index} <= next_position;
+      mf_stale   <= pipe_stale[PIPE-1];
     end
   end
 
