@@ -637,11 +637,16 @@ RTL freeze
 ----------
 
 Releases 1.0 (commit e5a0e71) and 1.0.1 (commit 2cb213c) were laid out from
-the RTL of commit e15068e. The RTL on main is newer: commits 5900dba to 0da9d09
-add clock gates and move the tap select of the loop's sample window ahead of its
-clamp, with every output port equal to e15068e's on every cycle of all twelve
-testbench runs (``make port-hash``). No release has been laid out from it. Any
-change to the RTL needs a reason from a report, a review item or a failing test,
-named in its commit message.
+the RTL of commit e15068e. Release 1.0.2 (branch ``release-1.0.2``) adds the
+frame-restart mend to that RTL: the matched filter marks an output stale while
+a later slot-0 start of its carrier lies among its taps, and a stale output of
+an even slot starts no window (section Carriers, slots and bursts). Its layout
+is release 1.0.1's routed database with the mend's cells added by ECO. The RTL
+on main is newer: commits 5900dba to 0da9d09 add clock gates and move the tap
+select of the loop's sample window ahead of its clamp, and main carries the
+same mend, with every output port equal to release 1.0.2's on every cycle of
+all twelve testbench runs (``make port-hash``). No release has been laid out
+from it. Any change to the RTL needs a reason from a report, a review item or
+a failing test, named in its commit message.
 
 .. include:: physical.rst
