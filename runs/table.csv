@@ -38,3 +38,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 31,d1b5012,"rebuild of release 1.0.1 (2cb213c) with the 1% IR-drop bar, for sign-off's IR check of both revisions",-0.271,,,,,,"routed database as run 24's (setup -0.271 ns on the flow's extraction); post-route passes and final as run 24; base: sign-off's ir at 1% PASS, 2.57 mV (0.214%) VDD, 1.16 mV (0.097%) VSS; revision B's ECO cut at landing, its check at 1% not run (runs/r31_ir_share.rst)"
 31a,d1b5012,"whole sign-off run of run 31's base final database with the 1% IR-drop bar",0.101,,0.083,,0,1.591,"SIGNOFF PASS, 30 passed (44 min 30 s, 8 threads, not recorded); ir 2.57 mV (0.214%) VDD, 1.16 mV (0.097%) VSS; 90.8 mW; figures equal run 24's (runs/r31_ir_share.rst)"
 31b,d1b5012,"revision B's ECO on run 31's base and its whole sign-off run with the 1% IR-drop bar",0.101,,0.083,,0,,"ECO 1 h 57 min on 6 threads: 2 added, 258 moved (0.333%), antenna 1 then 0; SIGNOFF PASS, 31 passed, frozen 8 of 8 (45 min 18 s, 12 threads, not recorded); ir 2.57 mV (0.214%) VDD, 1.16 mV (0.097%) VSS; 91.3 mW (runs/r31_ir_share.rst)"
+32,9e4dd49,"frame-restart mend by ECO on release 1.0.1's routed base (new flops on their twins' clock leaves), final stage and whole sign-off run",0.101,0.000,0.083,0,0,1.592,"10 added, 0 moved, 0 resized; antenna 0; repair pass found nothing to repair; SIGNOFF FAIL, 29 passed, electrical failed on 3 clock leaves over 8 loads (10, 9, 9); its recorded figures taken out again; revision B stopped (runs/r32_frame_restart.rst)"
+33,bdd8df1,"frame-restart mend with the new flops on leaves with a free load, final stage, recorded whole sign-off run and own checks",0.101,0.000,0.083,0,0,1.592,"mend stage 28 min on 12 threads: 10 added, 0 moved, 0 resized, antenna 0, nothing to repair; SIGNOFF PASS, 30 passed (44 min, 8 threads), frozen 0 changes, IR 0.214% VDD 0.097% VSS, 90.85 mW; own checks pass (skew 0.529, insertion 2.663 ns, 51.9%, scan flush 12,630 flops)"
+33b,bdd8df1,"revision B's ECO on run 33's mended base, recorded whole sign-off run and own checks",0.101,0.000,0.083,0,0,1.592,"6 threads, 1 h 29 min: 2 added, 258 moved (0.34%), antenna 13 then 0 with 15 diodes; frozen exception list checked first; SIGNOFF PASS, 30 passed, frozen 8 of 8 with 0 changes beyond the excepted pin buffers (41 min, 12 threads); IR 0.214% VDD 0.097% VSS, 91.30 mW; own checks and hand-off checks pass (runs/r32_frame_restart.rst)"
+34,f522bf5,"CI at f522bf5: function checks and the flow through placement of main's mended RTL; probe with buffer pruning off",,,,,,,"function checks pass; global placement stops with [CRITICAL RSZ-2008] in the placer's second timing-driven round; with pruning off (probe, not committed) placement passes and detailed placement's repair_timing ends with signal 11 (runs/r34_placement_crash.rst)"

@@ -12,7 +12,7 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-RELEASE = "e5a0e71dbdb39d11c80e2bada403e070bad972b9"
+RELEASE = "76fe6dee562b389629e88f47686b547bd3f8595e"
 
 
 def step(message):

@@ -71,13 +71,52 @@ that made them. The record is `runs/r24_handoff_fixes.rst`.
 | integration notes read against the release's runs and corrected, with the release's IR drop | 2.57 mV (0.21%) on VDD, 1.16 mV (0.10%) on VSS, both revisions | bbb78ad, 2cb213c |
 | placed picture of run 24 with a legend of the unit colours | README | a9b73ca |
 
+## Release 1.0.2
+
+Release 1.0.2 is commit 76fe6dee562b389629e88f47686b547bd3f8595e (76fe6de), the head of branch
+`release-1.0.2`, which follows release 1.0.1; main is merged with it. It mends the frame restart. When a later `smp_sof`
+came one to six samples after slot 0's window start sample, the filter output
+centred on that old sample still carried slot 0's tags and started the window
+that the restart had armed for the new frame, on noise, so the new frame's
+slot-0 burst was lost. Both layouts of releases 1.0 and 1.0.1 have the fault.
+The matched filter now marks an output stale while a later slot-0 start of its
+carrier lies among its taps, and a stale output of an even slot starts no
+window (the Coconut-BTR specification, section Carriers, slots and bursts,
+gives the rule). The testbench's schedule run covers every filter tap that the
+flag watches (restarts at +1 to +6 samples, even slots) and an odd slot whose
+window must still be served. Release 1.0.1's RTL fails it, the mended RTL
+passes all twelve runs, and so do the gate-level runs of the mended netlist.
+
+The RTL in `rtl/` carries the mend. The layout is release 1.0.1's routed
+database with the mend added by ECO: the flow builds that database from a
+copy of `rtl/` with `eco/frame_restart.patch` taken out, and `make
+frame-restart` (`eco/frame_restart.tcl`, then the post-route stage's antenna
+rounds and repair passes) adds 10 cells (5 scan flops in one chain, 5 gates),
+moves none and routes the changed nets. Sign-off proves the final netlist
+against the synthesis of the mended RTL (`make rtl-synth`), and the base's
+frozen check holds every cell of release 1.0.1's routed database in place.
+Revision B is its ECO again on the mended base. Run 33 made every figure, at commit bdd8df1 of that branch, whose stage
+inputs are the release's (`runs/r32_frame_restart.rst`, which also gives run 32, whose new
+flops overloaded three clock leaves).
+
+| item | result in run 33 |
+|---|---|
+| mend on the routed base | 10 added, 0 moved, 0 resized; antenna 0; the repair pass found nothing to repair; setup +0.101 ns, hold +0.083 ns on the flow's extraction |
+| base, whole `signoff run` (recorded) | **SIGNOFF PASS**, 30 checks passed, frozen 5 of 5 (0 changes); setup +0.101 ns, hold +0.083 ns; IR 0.214% on VDD, 0.097% on VSS; 90.85 mW; mutants 28 of 30 and 18 of 20 |
+| revision B's ECO on the mended base | 2 added, 258 moved (0.34%), 0 resized, 120 registers on other clock leaves; its antenna round put 15 diodes on 13 nets and left none; 1 h 29 min on 6 threads |
+| revision B, whole `signoff run` (recorded) | **SIGNOFF PASS**, 30 checks passed, frozen 8 of 8 (0 changes beyond the 129 excepted `mon_out` pin buffers); setup +0.101 ns, hold +0.083 ns; IR 0.214% on VDD, 0.097% on VSS; 91.30 mW |
+| own checks | pass in both revisions: clock report (skew 0.529 ns, insertion 2.663 ns), layout check (51.9%, revision B with its pin rule), scan flush (12,630 flops, chains of 1,568 to 1,574 and 79) and four-state reset; hand-off views of both revisions written and loaded (`make handoff handoff-check`, `make handoff-b handoff-check-b`): no port better than the netlist, inputs up to 0.103 ns worse |
+
 ## Release 1.1, in progress
 
 Release 1.1 lowers the block's power to at most 65 mW for each revision at
 the same targets, pins and function, with the clock margins of skew at most
 0.5 ns and insertion delay at most 2.55 ns. Main now carries its first parts,
 so `make signoff` on main builds a design that is not signed off; releases
-1.0 and 1.0.1 are built at their commits. Nothing of release 1.1 has been
+1.0, 1.0.1 and 1.0.2 are built at their commits. Main's RTL also carries
+release 1.0.2's frame-restart mend, written for its gated pipeline, with every
+output port equal to release 1.0.2's on every cycle of all twelve testbench
+runs (`make port-hash`). Nothing of release 1.1 has been
 routed in detail.
 
 | part | state | run |
@@ -89,6 +128,8 @@ routed in detail.
 | trial through global route on release 1.0's die | estimated 50.2 mW at the tree stage and 52.4 mW at global route (clock network 15.3, flops 21.9); cells 1.492 mm2 (50.2%); clock 2.047 to 2.534 ns with skew 0.487 ns | 30 |
 | die derived again at 52% | open; about 5.30 mm2 of core estimated from run 30 | 30 |
 | revision B's joins on the new tree, routing, sign-off and power of both revisions | open | |
+| release 1.0.2's frame-restart mend | in the RTL, written for the gated pipeline; the port hash against release 1.0.2 passes on all twelve runs, and CI's bench, coverage and mutants pass | |
+| flow through placement on the mended RTL | open: OpenROAD's resizer crashes in global placement ([CRITICAL RSZ-2008] in the placer's second timing-driven round); a probe with buffer pruning off moved the crash to detailed placement's repair (signal 11); CI fails there | 34 |
 
 One survivor of the mutant check on the new RTL (the load condition of
 carrier 3's drop-slot register inverted) is a gap of the bench, not a power
@@ -97,18 +138,24 @@ locked, so that test is not in it yet.
 
 ## Status
 
-Releases 1.0 and 1.0.1 are signed off, both revisions, at their commits
-(e5a0e71 and 2cb213c). The locked limits now hold the block to its share of
+Release 1.0.2 is signed off in both revisions at commit 76fe6de (run 33,
+above): the base's recorded `signoff run` ends with **SIGNOFF PASS** (30
+checks passed) and revision B's with **SIGNOFF PASS** (30 checks passed, frozen 8 of 8), with the 1% IR-drop share in
+both; `runs/signoff.csv` holds both runs' figures. Open on main: CI fails in the flow through placement, where OpenROAD's
+resizer crashes on main's mended RTL (run 34). Releases 1.0 and 1.0.1 are
+signed off, both revisions, at their commits
+(e5a0e71 and 2cb213c), and their layouts carry the frame-restart fault that
+1.0.2 mends. The locked limits now hold the block to its share of
 the IR-drop budget, 1% a rail (commit d1b5012); release 1.0.1's layouts,
 rebuilt in run 31, end their whole `signoff run` with that bar in **SIGNOFF
 PASS**, base (30 checks passed) and revision B (31 passed), with 0.214% on
 VDD and 0.097% on VSS in both. Main's RTL and clock tree stage have changed since
-(release 1.1, above) and are not signed off. For the released layouts: the
-base revision's recorded `signoff run`
+(release 1.1, above) and are not signed off. For the layouts of releases 1.0
+and 1.0.1: the base revision's recorded `signoff run`
 of run 22's final database and GDS ends with **SIGNOFF PASS** (29 checks
 passed), and revision B's, of its ECO on that database, with **SIGNOFF PASS**
-(30 checks passed); `runs/signoff.csv` holds both runs' figures and
-`signoff/pending` is empty. Run 24 rebuilt both from an empty `build/` at
+(30 checks passed); their figures stood in `runs/signoff.csv` until run 33
+recorded release 1.0.2's. Run 24 rebuilt both from an empty `build/` at
 release 1.0.1's files and its recorded sign-off runs ended the same way (29
 and 30 checks passed, revision B's with the narrowed frozen exception) with
 the same figures. Run 22 reran the post-route stage, the final
@@ -117,18 +164,19 @@ b5a7794; synthesis to routing as run 21, commit e71c493), and revision B's
 ECO, final stage and sign-off followed on it (commit d370fc1, whose stage
 inputs equal b5a7794's).
 
-Base revision: setup slack +0.101 ns and hold +0.083 ns over both modes and
+Base revision of release 1.0.2 (run 33, which repeats run 22's figures but
+for power): setup slack +0.101 ns and hold +0.083 ns over both modes and
 all three corners; no slew, capacitance or port buffer miss, no net over the
-antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop (0.214%
-on VDD, within the 1% share in run 31's whole sign-off runs) and power
-(90.8 mW) within limits, and the outline goals met (5.587 mm2, aspect 1.50).
+antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop (0.214% on
+VDD, 0.097% on VSS) and power (90.85 mW) within limits, and the outline goals met (5.587 mm2, aspect 1.50).
 The own checks on the final database pass: clock report (skew 0.529 ns,
 insertion delay 2.663 ns at the slow corner on sign-off's extraction, fanout
 at most 8), layout check (utilization 51.9%), scan flush and four-state
 reset. Run 22's record is `runs/r22_post_route_estimate.rst`; the worst
 paths are excerpted in `runs/r22_paths.txt`.
 
-Revision B (`runs/rb_revision_b.rst`, last section): `mon_out` on the north
+Revision B (`runs/rb_revision_b.rst`, last section; on release 1.0.2's base,
+run 33b): `mon_out` on the north
 edge's eastern half and the tighter `smp_*` and `sym_*` budgets, with 2
 instances added and 258 moved (0.33%, at most 4%), no clock buffer changed;
 frozen, equiv and rtl pass against the base, setup +0.101 ns and hold
@@ -175,40 +223,46 @@ What changed, and what each change gained (records in `runs/`):
 | fill removed before the placement estimate in each repair pass (EST-0104's cause), so every pass times its new nets on the estimate | passes' inputs -0.271, -0.415, +0.080, +0.101 ns (run 21: -0.271, -0.478, -0.745, -0.039, +0.052); four passes, 48 min instead of about 78 | 22 |
 | mending buffer half way to the far loads where a driver's loads spread over 300 um | the last capacitance miss (321.7 fF) gone; sign-off's electrical check passes | 22 |
 
-Targets against run 22's figures (recorded sign-off runs of run 22's database
-and of revision B's ECO on it, stage inputs as commit b5a7794), the IR-drop
-row against runs 31a and 31b (release 1.0.1, commit 2cb213c, with the locked
-limits of commit d1b5012), and what stays open:
+Targets against release 1.0.2's figures (recorded sign-off runs of run 33's
+mended base and of revision B's ECO on it, run 33b), with the runs that last
+measured the rest, and what stays open:
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole `signoff run`, base | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 22 | closed |
-| whole `signoff run`, revision B | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 22b | closed |
-| setup slack, every mode and corner | 0 | +0.101 ns | 22 | closed |
-| hold slack, every mode and corner | 0 | +0.083 ns | 22 | closed |
-| slew, capacitance, port buffers | none over | none over; port buffers pass | 22 | closed |
-| antenna ratio | none over | none over | 22 | closed |
-| routing, DRC deck, LVS | clean | pass | 22 | closed |
-| clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 22 | closed |
-| IR drop | 1% a rail, the block's share of the requirements' 3% (2% left to the chip) | 2.57 mV (0.214%) on VDD, 1.16 mV (0.097%) on VSS, both revisions, in whole sign-off runs at 1% on release 1.0.1's rebuilt final databases (SIGNOFF PASS) | 31a, 31b | closed |
-| power | reported | 90.8 mW | 22 | closed |
-| outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 22 | closed |
-| utilization at the end (own layout check) | 52% within one point | 51.9% (cells 1.586 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 22 | closed |
-| clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.529 / 2.663 ns (earliest sink 2.133 ns, latest a writer register at 2.663 ns); fanout at most 8 | 22 | closed; margins 0.071 and 0.037 ns, under the 0.1 and 0.15 ns aimed at (open, cause in run 22's record) |
-| scan flush, four-state reset (own checks, final netlist) | pass | pass | 22 | closed |
+| whole `signoff run`, base | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 33 | closed |
+| whole `signoff run`, revision B | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, frozen 8 of 8 | 33b | closed |
+| setup slack, every mode and corner | 0 | +0.101 ns | 33 | closed |
+| hold slack, every mode and corner | 0 | +0.083 ns | 33 | closed |
+| slew, capacitance, fanout, port buffers | none over | none over; port buffers pass | 33 | closed |
+| antenna ratio | none over | none over | 33 | closed |
+| routing, DRC deck, LVS | clean | pass | 33 | closed |
+| clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 33 | closed |
+| IR drop, power | 1% a rail (the block's share); reported | 0.214% VDD, 0.097% VSS; 90.85 mW | 33 | closed |
+| outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 33 | closed |
+| utilization at the end (own layout check) | 52% within one point | 51.9% (cells 1.586 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 33 | closed |
+| clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.529 / 2.663 ns (earliest sink 2.133 ns, latest a writer register at 2.663 ns); fanout at most 8 | 33 | closed; margins 0.071 and 0.037 ns, under the 0.1 and 0.15 ns aimed at (open, cause in run 22's record) |
+| scan flush, four-state reset (own checks, final netlist) | pass | pass (12,630 scan flops, chains of 1,568 to 1,574 and 79) | 33 | closed |
+| frame restart: the new frame's slot-0 burst served, an odd slot's window kept | testbench's schedule run | passes on the RTL, the synthesized netlist and the final netlist (bench, gatesim); release 1.0.1's RTL fails it | 33 | closed |
 | global-route estimate against the routed slack | within about 0.15 ns | -0.86 ns against -0.271 ns (flow extraction of run 21's routed database, which run 22 starts from; 0.59 ns pessimistic) | 21 | open |
 | rebuild time, clean checkout to sign-off run | under 2 hours | 2 h 23 min in run 23 (`make signoff` from a clean clone, beside revision B's ECO, hand-off builds and probes): routed database 80 min, post-route stage 42 min, final 4 min, sign-off 17 min | 23 | open |
-| revision B | SIGNOFF PASS, at most 4% changed | SIGNOFF PASS, 30 checks passed; 2 added and 258 moved instances (0.33%), `mon_out` on the north edge's eastern half, 120 registers on other clock leaves; setup +0.101 ns, hold +0.083 ns; own checks pass | 22b | closed |
-| hand-off views | built and loaded | base: built and loaded on run 22's database (netlist, SPEF and standalone SDC repeat sign-off's +0.101 / +0.083 ns); revision B: built and loaded on its ECO of run 22's database (+0.101 / +0.083 ns; changed-instance list 18 added, 16 of them antenna diodes, and 258 moved) | rh on 22 | closed |
+| revision B | SIGNOFF PASS, at most 4% changed | SIGNOFF PASS, 30 checks passed; 2 added and 258 moved instances (0.34%) on the mended base, `mon_out` on the north edge's eastern half, 120 registers on other clock leaves; setup +0.101 ns, hold +0.083 ns; own checks pass | 33b | closed |
+| hand-off views | built and loaded | both revisions of release 1.0.2, with sign-off's extraction of each: no port reads better than the netlist, inputs up to 0.103 ns worse, scan-chain description equal to the scan flush (`make handoff handoff-check`, `make handoff-b handoff-check-b`) | 33, 33b | closed |
 
-Among the 29 checks of run 22's sign-off run: the testbench (design, bench),
-throughput (4,093 and 4,142 cycles against 4,096 and 4,200), mutants,
-coverage, the size check (62,027 synthesized cells), constraints (sdc,
-constrained, exceptions), crossings, structure, the rtl check (335 of 40,881
-compare points rest on 20,000 random cycles, as the tool notes) and equiv on
-the final netlist, and gate-level simulation.
+Among the 30 checks of run 33's base sign-off run: the testbench (design,
+bench), throughput (4,093 and 4,142 cycles against 4,096 and 4,200), mutants
+(28 of 30 and 18 of 20 caught), coverage, the size check (61,823 cells in the
+mended RTL's synthesis), constraints (sdc, constrained, exceptions),
+crossings, structure, the rtl check (334 of 40,896 compare points rest on
+20,000 random cycles, as the tool notes) and equiv on the final netlist,
+gate-level simulation, and frozen (0 changes to the ports, pins, outline and
+every cell's place against release 1.0.1's routed database).
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 50e0fd4
+CI (`.ci/run` in a fresh clone with an empty HOME) failed at commit f522bf5
+after 32 min 44 s: its function checks passed, and the flow through placement
+stopped where OpenROAD's resizer crashed in global placement on main's
+mended RTL (run 34; the commits after f522bf5 change records, documents, the
+port hash's reference and scripts that main's flow does not run). It passed
+at commit 50e0fd4
 in 57 min 25 s with nothing else running (the commit that adds this sentence
 changes the README only). With release 1.1's RTL on main, that is far over
 the 20-minute aim: global placement of the new netlist is about three times
@@ -239,6 +293,20 @@ group's box nearest to its parent shortened the mean root-to-hub path from
 placement estimate, stops `repair_design` (EST-0104) was not traced, only
 avoided; the detailed-route arguments are built in three scripts
 (`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision_b.tcl`) instead of one.
+
+Frame restart: with the second `smp_sof` at `4W + (T-1)/2 + 1` samples after
+slot 0's start (+7 for 13 taps), the reference model completes the old
+window, since its centre output comes with the sample before the restart, but
+the RTL discards it, since that output reaches the sequencer one cycle after
+the slot start has cleared the entry. The specification's "a window whose
+start sample came just before the `smp_sof`" leaves this boundary open, the
+testbench has no case there, and releases 1.0 and 1.0.1 behave the same. The
+testbench's restart cases are laid out for 13 taps only; the +2 odd case was
+not seen to catch the parity edit on its own, since the bench stops at the +1
+case's mismatch; and where a coefficient write held back by a kept odd burst
+is applied later is not checked (`runs/r32_frame_restart.rst`). One survivor
+of run 33's mutant check, `u_writer.phase` never reset, has no test and was
+not looked into.
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
 the first synthesis held far more cells than the planned 31,000 at every
@@ -293,7 +361,7 @@ Other targets:
 | `make final-checks` | the same checks and the clock report on the final database |
 | `make picture` | the layout picture of the placed design |
 | `make power-estimate STAGE=4_cts` | power at the typical corner with the workload's activity, from a gate-level simulation of a stage's netlist (`5_1_grt`, or `POWER_DB` and `POWER_SPEF` for another database) |
-| `make port-hash` | every output port hashed on every cycle of all twelve bench runs, against release 1.0's RTL |
+| `make port-hash` | every output port hashed on every cycle of all twelve bench runs, against release 1.0.2's RTL |
 
 `build/` may be a link to a folder outside the checkout. Every stage is redone
 when the content of its inputs changes. Each stage's thread count is pinned in
@@ -320,7 +388,7 @@ Python that OpenROAD runs (Debian's `python3-pil`).
 | `tests/` | generated vectors (`tests/cases/`) and the tests of the project's own checks |
 | `constraints/` | SDC for the functional and scan-shift modes, and revision B's functional SDC |
 | `flow/` | ORFS configuration, stage hooks, floorplan generator, power grid, layout check, hand-off views |
-| `eco/` | revision B: the ECO script, its make targets and its port budgets |
+| `eco/` | revision B: the ECO script, its make targets and its port budgets; release 1.0.2's frame-restart mend (`frame_restart.patch`, `frame_restart.tcl`), which main's flow does not run: they run at release 1.0.2's commit, whose Makefile builds release 1.0.1's database and applies them |
 | `scripts/` | the four-state reset check, the scan flush and the clock report |
 | `signoff/` | sign-off configurations of both revisions, locked limits, feed points, pending items |
 | `doc/` | specification, interface, physical plan, integration notes, review table |
