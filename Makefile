@@ -16,7 +16,11 @@ OPENROAD ?= openroad
 
 # Flow build
 FLOW_BUILD ?= build/flow
-FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+RTL = $(sort $(wildcard rtl/*.sv))
+# The layout is built from the RTL of release 1.0.1, which the frame-restart mend changes by
+# ECO (eco/frame_restart.patch, taken out of a copy of rtl/ here)
+FROZEN_RTL = $(FLOW_BUILD)/frozen_rtl
+FLOW_RTL ?= $(patsubst rtl/%,$(FROZEN_RTL)/rtl/%,$(RTL))
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/coconut_btr/base
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_LOGS = $(abspath $(FLOW_BUILD))/logs/ihp-sg13g2/coconut_btr/base
@@ -35,10 +39,13 @@ GRT_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Repair\ margins,Routing,G
 ROUTE_INPUTS = flow/config.mk@Design,Corners,Routing,Finishing flow/pre_detail_route.tcl
 ECO_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing,Finishing,Post-route\ repair flow/eco.tcl flow/extract.tcl flow/antenna.tcl \
 	flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl flow/pre_detail_route.tcl
+FRAME_RESTART_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing,Finishing,Post-route\ repair eco/frame_restart.tcl \
+	eco/frame_restart.patch flow/extract.tcl flow/antenna.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl \
+	flow/pre_detail_route.tcl
 FINAL_INPUTS = flow/config.mk@Design,Corners,Finishing
 CTS_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Repair\ margins,Routing flow/layer_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/rebuffer_chains.tcl $(FLOW_BUILD)/floorplan/guides.tcl constraints/coconut_btr_func.sdc
 
-.PHONY: synth floorplan place cts cts-trial grt route eco final early feed-points check-layout test-check-layout FORCE
+.PHONY: synth floorplan place cts cts-trial grt route eco frame-restart final early feed-points check-layout test-check-layout FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -48,10 +55,16 @@ cts-trial: cts
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_RESULTS)/5_4_eco.odb
+frame-restart: $(FLOW_RESULTS)/5_5_frame_restart.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
+# RTL of the layout
+$(FLOW_RTL) &: $(RTL) eco/frame_restart.patch
+	rm -rf $(FROZEN_RTL) && mkdir -p $(FROZEN_RTL)/rtl && cp $(RTL) $(FROZEN_RTL)/rtl/
+	patch -R -p1 -s -d $(FROZEN_RTL) < eco/frame_restart.patch
+
 # Stamps change only with the content of their inputs
-$(FLOW_STAMPS)/synth.sha: FORCE
+$(FLOW_STAMPS)/synth.sha: $(FLOW_RTL) FORCE
 	@$(STAMP) $@ $(SYNTH_INPUTS)
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_RESULTS)/1_synth.odb FORCE
@@ -72,7 +85,10 @@ $(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 $(FLOW_STAMPS)/eco.sha: $(FLOW_RESULTS)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(ECO_INPUTS)
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_4_eco.odb FORCE
+$(FLOW_STAMPS)/frame_restart.sha: $(FLOW_RESULTS)/5_4_eco.odb FORCE
+	@$(STAMP) $@ $< $(FRAME_RESTART_INPUTS)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_5_frame_restart.odb FORCE
 	@$(STAMP) $@ $< $(FINAL_INPUTS)
 
 # Synthesis
@@ -140,10 +156,50 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
 		cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_4_eco.odb.tmp && mv $(FLOW_RESULTS)/5_4_eco.odb.tmp $@
 	test -f $@
 
-# Final database, netlist, parasitics and GDS, from the repaired database
+# Frame-restart mend on the repaired database, then its antenna rounds and repair passes as above
+$(FLOW_RESULTS)/5_5_frame_restart.odb: $(FLOW_STAMPS)/frame_restart.sha
+	rm -f $@ $(FLOW_RESULTS)/5_5_mend*.odb $(FLOW_RESULTS)/5_5_antenna_*.odb $(FLOW_RESULTS)/5_5_eco_*.odb
+	mkdir -p $(ECO_SCRIPTS) && cp eco/frame_restart.tcl flow/extract.tcl flow/eco.tcl flow/antenna.tcl $(ECO_SCRIPTS)/
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_5_extract_0 ECO_INPUT=5_4_eco
+	$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/frame_restart.tcl RUN_LOG_NAME_STEM=5_5_mend ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_mend
+	in=5_5_mend; \
+	for pass in $$(seq 0 $(ECO_PASSES)); do \
+		if [ $$pass -gt 0 ]; then \
+			$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_5_extract_$$pass ECO_INPUT=$$in || exit 1; \
+			$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$pass ECO_INPUT=$$in \
+				ECO_OUTPUT=5_5_eco_$$pass ECO_INPUT_DRC=$(FLOW_REPORTS)/$${in}_drc.rpt || exit 1; \
+			in=5_5_eco_$$pass; \
+			if grep -q "^ECO: nothing to repair" $(FLOW_LOGS)/5_5_eco_$$pass.log; then break; fi; \
+		fi; \
+		for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
+			out=5_5_antenna_$${pass}_r$$round; \
+			$(ECO_PASS) RUN_SCRIPT=$(ECO_SCRIPTS)/antenna.tcl RUN_LOG_NAME_STEM=$$out ECO_INPUT=$$in \
+				ECO_OUTPUT=$$out ECO_INPUT_DRC=$(FLOW_REPORTS)/$${in}_drc.rpt || exit 1; \
+			in=$$out; \
+			if [ "$$(cat $(FLOW_REPORTS)/$${out}_antennas.count)" = 0 ]; then break; fi; \
+		done; \
+	done; \
+	cp $(FLOW_RESULTS)/$$in.sdc $(FLOW_RESULTS)/5_5_frame_restart.sdc && cp $(FLOW_REPORTS)/$${in}_drc.rpt $(FLOW_REPORTS)/5_5_frame_restart_drc.rpt && \
+		cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_5_frame_restart.odb.tmp && mv $(FLOW_RESULTS)/5_5_frame_restart.odb.tmp $@
+	test -f $@
+
+# Synthesis of the mended RTL, against which the equivalence check proves the final netlist
+RTL_SYNTH_BUILD = build/rtl_synth
+RTL_SYNTH = $(RTL_SYNTH_BUILD)/results/ihp-sg13g2/coconut_btr/base/1_2_yosys.v
+$(FLOW_STAMPS)/rtl_synth.sha: FORCE
+	@$(STAMP) $@ $(subst $(FROZEN_RTL)/rtl/,rtl/,$(SYNTH_INPUTS))
+
+$(RTL_SYNTH): $(FLOW_STAMPS)/rtl_synth.sha
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(RTL_SYNTH_BUILD) \
+		NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(RTL)" do-yosys-canonicalize do-yosys
+
+.PHONY: rtl-synth
+rtl-synth: $(RTL_SYNTH)
+
+# Final database, netlist, parasitics and GDS, from the mended database
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
-	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_5_frame_restart.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_5_frame_restart.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 # The final stage writes the database with the GDS
@@ -214,7 +270,7 @@ signoff: signoff-run final-checks signoff-b
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run whose figures
 # are to be committed
 SIGNOFF_ARGS ?=
-signoff-run: $(FLOW_RESULTS)/6_final.gds
+signoff-run: $(FLOW_RESULTS)/6_final.gds $(RTL_SYNTH)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # The clock report times the final database on the sign-off run's extraction

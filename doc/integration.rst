@@ -262,10 +262,11 @@ reset               effect alone
 ==================  ==========================================================================
 ``rst_n``           Every ``clk`` register returns to its reset value: coefficients and gains
                     to their defaults, carriers disabled, drop counters 0, bursts in flight
-                    discarded, ``sym_valid`` and ``mon_out`` 0. The slot table keeps its
-                    contents except an entry being written. While the domain is in reset,
-                    samples are dropped and the ring node answers every request with an error
-                    response.
+                    discarded, ``sym_valid`` and ``mon_out`` 0. Reset does not clear the slot
+                    table, but an ``rst_n`` during a slot-table access (an entry read at a
+                    slot start, a result write-back or a ring access) can leave any entry
+                    undefined. While the domain is in reset, samples are dropped and the ring
+                    node answers every request with an error response.
 ``ring_rst_n``      The ring node is cleared. A frame in progress is lost without a response,
                     and ``ring_out_valid`` is 0. A request already handed to the ``clk``
                     domain is performed at most once, and the ``clk`` domain runs on.
@@ -282,15 +283,18 @@ port                first transfer after its domain's reset
 ``mon_in``          Sampled from the third edge on. ``mon_out`` shows that sample from the
                     fourth edge and is 0 before.
 ``ring_in_*``       The node decodes the first frame that starts after it has left reset and
-                    has seen ``ring_in_valid`` low. A frame already running is ignored and gets
-                    no response.
+                    has seen ``ring_in_valid`` low. A frame already running is neither decoded
+                    nor forwarded, and gets no response.
 ring to ``clk``     An access sent right after ``rst_n`` is released gets an error response or
                     a normal one. It is performed at most once, and a normal response means
-                    that it was performed.
+                    that it was performed. A request whose last byte arrives three
+                    ``ring_clk`` cycles or more after ``rst_n`` rises gets a normal response.
 ==================  ==========================================================================
 
-Because the slot table keeps its contents through reset, your software must
-write every entry of a carrier before it enables that carrier (Coconut-BTR
+Reset does not clear the slot table, but an ``rst_n`` during a slot-table
+access (an entry read at a slot start, a result write-back or a ring access)
+can leave any entry undefined, so your software must write every entry of a
+carrier again before it enables that carrier after ``rst_n`` (Coconut-BTR
 interface, section Registers).
 
 Configuration ring
@@ -313,7 +317,8 @@ type    frame
 ======  ==========================================================================
 0       read request (data bytes ignored)
 1       write request
-2       response: the address and the data read, or the data written
+2       response: the address and the data read, or the request's data for a
+        write (all 32 bits, also for a coefficient, which keeps 10)
 3       error response: the address and zero data
 ======  ==========================================================================
 
@@ -351,15 +356,16 @@ every 100 um, running east-west, the VDD straps 25 um and the VSS straps
 stripe, from y 36.34 to 1,836.34 um on VDD and from y 86.34 to 1,886.34 um on
 VSS. Your straps must cross the stripes at least that densely.
 
-Static IR drop is at most 3% of the supply on each rail inside the block,
-counted from those feed points to every cell and macro. That is the limit
-that the block is signed off to. The drop in your straps and pads, up to the
-feed points, adds to it and must fit in the rest of the chip's supply budget.
-Sign-off's IR-drop check of run 24, the rebuild of release 1.0 (figures
-equal to runs 22 and 23), gave a worst drop of 2.57 mV (0.21%) on VDD and
-1.16 mV (0.10%) on VSS, with an average of 0.19 mV on each, at 90.8 mW
-(typical corner, sign-off workload) with these feed points. Revision B's
-check in run 24 gave the same worst drops at 91.3 mW.
+The requirements allow a static IR drop of 3% of the supply on each rail,
+shared between the levels because their drops add. The block takes 1% of it,
+counted from those feed points to every cell and macro, and both revisions'
+sign-off configurations hold it to that 1%. That leaves 2% to the chip: the
+drop in your straps and pads, up to the feed points, must fit in it.
+Sign-off's IR-drop check at 1%, in the whole sign-off runs of run 31
+(release 1.0.1 rebuilt, SIGNOFF PASS in both revisions), gave a worst drop of
+2.57 mV (0.214%) on VDD and 1.16 mV (0.097%) on VSS, with an average of
+0.19 mV on each, at 90.8 mW on the base and 91.3 mW on revision B (typical
+corner, sign-off workload) with these feed points.
 
 SRAM ties
 ---------

@@ -104,7 +104,7 @@ inactive, and every other input and output has a budget of 16 ns (40% of the
      - ``clk``
      - east, middle
      - 3.3 ns, B 4.4 ns
-     - not specified
+     - 0
      - Carrier of the burst
    * - ``sym_slot``
      - 6
@@ -112,7 +112,7 @@ inactive, and every other input and output has a budget of 16 ns (40% of the
      - ``clk``
      - east, middle
      - 3.3 ns, B 4.4 ns
-     - not specified
+     - 0
      - Slot whose entry the burst used
    * - ``sym_index``
      - 9
@@ -120,7 +120,7 @@ inactive, and every other input and output has a budget of 16 ns (40% of the
      - ``clk``
      - east, middle
      - 3.3 ns, B 4.4 ns
-     - not specified
+     - 0
      - Symbol index in the burst
    * - ``sym_mod``
      - 2
@@ -128,7 +128,7 @@ inactive, and every other input and output has a budget of 16 ns (40% of the
      - ``clk``
      - east, middle
      - 3.3 ns, B 4.4 ns
-     - not specified
+     - 0
      - Modulation: 1 QPSK, 2 8PSK, 3 16QAM
    * - ``sym_last``
      - 1
@@ -136,7 +136,7 @@ inactive, and every other input and output has a budget of 16 ns (40% of the
      - ``clk``
      - east, middle
      - 3.3 ns, B 4.4 ns
-     - not specified
+     - 0
      - Last symbol of the burst (index 0)
    * - ``sym_i``, ``sym_q``
      - 10 each
@@ -144,7 +144,7 @@ inactive, and every other input and output has a budget of 16 ns (40% of the
      - ``clk``
      - east, middle
      - 3.3 ns, B 4.4 ns
-     - not specified
+     - 0
      - Derotated symbol, two's complement
    * - ``mon_in``
      - 129
@@ -160,7 +160,7 @@ inactive, and every other input and output has a budget of 16 ns (40% of the
      - ``clk``
      - east, northern 300 um (B: north, eastern half)
      - 3.8 ns
-     - not specified
+     - 0
      - Spectrum-monitor bus to the monitor block
    * - ``ring_clk``
      - 1
@@ -208,7 +208,7 @@ inactive, and every other input and output has a budget of 16 ns (40% of the
      - ``ring_clk``
      - south
      - 20 ns
-     - not specified
+     - 0
      - Frame byte to the next node
    * - ``scan_en``
      - 1
@@ -250,7 +250,8 @@ Sample port
 -----------
 
 The channelizer sends one sample a cycle with ``smp_valid`` high, in the
-carrier order 0, 1, 2, 3, repeated. The port has no ready signal, so the block
+carrier order 0, 1, 2, 3, repeated. After reset the order may start at any
+carrier. The port has no ready signal, so the block
 takes every valid sample. A cycle with ``smp_valid`` low is a gap in which no
 carrier advances, and the next valid sample continues the order. A sample whose
 ``smp_carrier`` breaks the order is filtered with the wrong neighbours. The
@@ -260,8 +261,10 @@ block does not detect it.
 0 of slot 0 of carrier ``c``. A slot is 2,048 samples of its carrier and a frame
 is 64 slots. Until its first ``smp_sof`` after reset a carrier has no slot
 timing and starts no burst. A later ``smp_sof`` restarts the count. A burst
-whose window has already started is then completed, and a burst that was armed
-but had not started is discarded. While the ``clk`` domain is in reset, samples
+whose window has already started is then completed. A burst that was armed but
+had not started may be served or discarded: a slot start clears only the armed
+burst of its own slot parity, so a window whose start sample came just before
+the ``smp_sof`` is served in an odd slot and discarded in an even one. While the ``clk`` domain is in reset, samples
 are dropped.
 
 Symbol port
@@ -317,7 +320,8 @@ type    frame
 ======  ===================================================================
 0       read request (data bytes ignored)
 1       write request
-2       response: the address and the data read, or the data written
+2       response: the address and the data read, or the request's data for a
+        write (all 32 bits, also for a coefficient, which keeps 10)
 3       error response: data bytes zero
 ======  ===================================================================
 
@@ -360,7 +364,8 @@ mapped.
      - Contents
    * - 0x0000 to 0x00FF
      - R/W
-     - none, kept through every reset
+     - none; not cleared by a reset, but an ``rst_n`` during a slot-table
+       access can leave any entry undefined
      - Slot table entry ``{carrier[1:0], slot[5:0]}``, fields in the
        Coconut-BTR specification, section Slot table
    * - 0x0100 + 16c + m
@@ -392,8 +397,10 @@ mapped.
      - Identification: 0xB7B000 in bits 31:8, ``T`` in bits 7:0
 
 The coefficient reset values are listed in the Coconut-BTR specification,
-section Matched filter. Reset does not clear the slot table, so you must write
-every entry of a carrier before you enable it.
+section Matched filter. Reset does not clear the slot table, but an ``rst_n``
+during a slot-table access (an entry read at a slot start, a result write-back
+or a ring access) can leave any entry undefined, so write every entry of a
+carrier again before you enable it after ``rst_n``.
 
 Concurrent requests
 -------------------
@@ -479,9 +486,20 @@ A carrier's burst takes buffer 0 at its window start if that buffer is free,
 else buffer 1. A buffer is free from reset and again from its release, which
 follows the last interpolant of its burst's backward pass. A burst that finds
 neither buffer free is dropped at its window start. Its carrier's drop counter
-counts it, its slot entry's result is written with status 2, and it produces
-no symbol. Long stalls of ``sym_ready`` can cause this, since they hold both
-buffers of a carrier.
+counts it, its slot entry's result is written with status 2 and offset, phase
+and frequency 0, and it produces no symbol. Long stalls of ``sym_ready`` can
+cause this, since they hold both buffers of a carrier, and so can a schedule
+outside the rule of the Coconut-BTR specification, section Slot table, whose
+window starts before the release of the carrier's burst two before it.
+
+Two moments decide a drop, in port terms:
+
+* A burst takes a buffer or is dropped 8 cycles after the edge that registers
+  input sample ``4W + (T-1)/2`` of its slot for 13 and 15 taps, 9 cycles for 17
+  to 21 taps.
+* A buffer is free again for a window start from 5 cycles before its burst's
+  last symbol is first offered on ``sym_valid`` (all filter lengths), or earlier
+  when a stall holds that symbol back.
 
 Resets
 ~~~~~~
@@ -497,10 +515,13 @@ Either reset can be asserted alone, at any time.
    * - ``rst_n`` alone
      - Every ``clk`` register returns to its reset value: coefficients and
        gains to their defaults, enables off, drop counters 0, bursts in flight
-       discarded, buffers free, ``sym_valid`` low. The slot table keeps its
-       contents, except that an entry being written when the reset is asserted
-       is undefined. While the ``clk`` domain is in reset, samples are dropped
-       and the ring node answers every request with an error response.
+       discarded, buffers free, ``sym_valid`` low. Reset does not clear the
+       slot table, but an ``rst_n`` during a slot-table access (an entry read
+       at a slot start, a result write-back or a ring access) can leave any
+       entry undefined, so write every entry of a carrier again before you
+       enable it after ``rst_n``. While the ``clk`` domain is in reset, samples
+       are dropped and the ring node answers every request with an error
+       response.
    * - ``ring_rst_n`` alone
      - The ring node is cleared. A frame in progress is lost without a
        response, and ``ring_out_valid`` is low. A request already handed to the
@@ -518,9 +539,10 @@ The ring handshake keeps both resets from inventing or repeating an access:
   request low.
 * After its reset the ring node ignores its input until it has seen
   ``ring_in_valid`` low, so it never decodes the middle of a frame as a header.
-  A frame that is already running when the node leaves reset is ignored and
-  gets no response.
+  A frame that is already running when the node leaves reset is neither
+  decoded nor forwarded, and gets no response.
 
 An access sent right after ``rst_n`` is released therefore gets either an
 error response or a normal response. It is performed at most once, and a
-normal response means that it was performed.
+normal response means that it was performed. A request whose last byte arrives
+three ``ring_clk`` cycles or more after ``rst_n`` rises gets a normal response.

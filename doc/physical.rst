@@ -226,12 +226,14 @@ points a rail on the 2,895 x 1,930 um die, and the sign-off analysis feeds
 the grid at these points alone (``make feed-points`` writes them from the
 floorplan).
 
-Static IR drop is at most 3% of the supply on each of VDD and VSS, counted from
-the feed points to every cell and macro, which is the sign-off limit of the
-block. The drop in the chip's straps, from the pads to the feed points, adds to
-the block's, so the supply budget is shared out: the block takes 1% of it and
-leaves 2% to the chip. Run 12 measured 0.592% on VDD and 0.384% on VSS at
-92.17 mW with the feed points of an older floorplan.
+The requirements allow a static IR drop of 3% of the supply on each of VDD and
+VSS. The drop in the chip's straps, from the pads to the feed points, adds to
+the block's, so the budget is shared out: the block takes 1% of it, counted
+from the feed points to every cell and macro, and leaves 2% to the chip. Both
+revisions' sign-off configurations hold the block to its 1% on each rail.
+Run 12 measured 0.592% on VDD and 0.384% on VSS at 92.17 mW with the feed
+points of an older floorplan; release 1.0.1 measures 0.214% and 0.097% in
+both revisions (run 31, sign-off's check at 1%).
 
 Clock tree
 ~~~~~~~~~~

@@ -24,8 +24,9 @@ Carriers, slots and bursts
 
 Each carrier runs at 7.2 Mbaud and is sampled at four samples per symbol, so
 the four carriers together fill every cycle. The channelizer sends carriers in
-the order 0, 1, 2, 3 and repeats. ``smp_valid`` low inserts a gap in which no
-carrier advances. A sample whose ``smp_carrier`` breaks the order is filtered
+the order 0, 1, 2, 3 and repeats. After reset the order may start at any
+carrier. ``smp_valid`` low inserts a gap in which no carrier advances. A sample
+whose ``smp_carrier`` breaks the order is filtered
 with the wrong neighbours and can spoil the preamble search of a window in
 progress, and the block does not detect it.
 
@@ -34,8 +35,10 @@ cycles). Sixty-four slots form a frame. ``smp_sof`` asserted with a sample of
 carrier ``c`` marks that sample as sample 0 of slot 0 of carrier ``c``. Until its
 first ``smp_sof`` after reset a carrier has no slot timing and starts no burst.
 A later ``smp_sof`` restarts the count. A burst whose window has already
-started is completed. Whether a burst that was armed but had not started is
-served is not defined.
+started is completed. A burst that was armed but had not started may be served
+or discarded: a slot start clears only the armed burst of its own slot parity,
+so a window whose start sample came just before the ``smp_sof`` is served in an
+odd slot and discarded in an even one.
 
 A burst has a length ``L`` of 64 to 512 symbols and uses QPSK, 8PSK or 16QAM.
 Its first 32 symbols are the preamble, which is always QPSK:
@@ -65,27 +68,36 @@ Tolerances
 
 The block corrects symbol timing only. It takes the carrier phase from the
 preamble and holds it for the whole burst, so the residual carrier frequency
-offset must stay small. With the reference model, 16 bursts of 512 symbols at
-an Es/N0 of 25 dB and the default loop gains, every symbol was decided right
-within these limits:
+offset must stay small. The reference model (``model/tolerance.py``) ran 500
+bursts of 512 symbols at each limit below, each with one offset and the other
+at zero, an Es/N0 of 25 dB, the default loop gains, random data and carrier
+phase, and the first symbol at a random place in the search range. QPSK and
+8PSK decided every symbol right. 16QAM decides about 1 symbol in 10^5 wrong at
+this Es/N0 even without an offset (3 of 240,000), and stayed below 1 in 10^4
+(at most 9 of 240,000) at its limits:
 
 ==========  ==========================  ===================
 modulation  residual frequency offset   symbol clock offset
 ==========  ==========================  ===================
-QPSK        600 Hz                      -20,000 to +4,000 ppm
-8PSK        250 Hz (widest tried)       -20,000 to +4,000 ppm
-16QAM       150 Hz                      3,000 ppm
+QPSK        400 Hz                      -4,000 to +4,000 ppm
+8PSK        100 Hz                      -3,500 to +3,500 ppm
+16QAM       100 Hz                      -3,750 to +3,750 ppm
 ==========  ==========================  ===================
 
-The positive clock limit comes from the end of the stored burst at sample
-``2L + 3``. A first symbol at any place in the search range is accepted.
+The position clamp (section Position) sets the clock limits of both signs: it
+keeps each position within 4 samples of its nominal place, and the last symbol
+of a burst of ``L`` symbols drifts 4 samples at an offset of about
+``4 / (2 (L - 1))``, 3,900 ppm for 512 symbols. A first symbol at any place in
+the search range is accepted.
 
 Slot table
 ----------
 
 The slot table holds one 32-bit entry for each carrier and slot, at address
-``{carrier[1:0], slot[5:0]}``. Reset does not clear it, so software must write
-every entry of a carrier before it enables that carrier.
+``{carrier[1:0], slot[5:0]}``. Reset does not clear it, but an ``rst_n`` during a
+slot-table access (an entry read at a slot start, a result write-back or a ring
+access) can leave any entry undefined, so write every entry of a carrier again
+before you enable it after ``rst_n``.
 
 ==========  =======================================================================
 bits        field
@@ -104,8 +116,17 @@ The search accepts the first symbol from 2 symbols early to 2.75 symbols late.
 
 Two bursts of one carrier must not overlap on air: the window start of a burst
 must lie at least ``L + 4`` symbols after the window start of the carrier's
-previous burst. Within that rule any schedule is allowed, including windows that
-run over the end of their slot.
+previous burst. A burst holds one of its carrier's two buffers from its window
+start to its release, so a window must also start after the release of the
+carrier's burst two before it. With ``sym_ready`` held high, a burst of ``L``
+symbols found at offset index ``u`` is released ``3L/2 + u + 3`` symbols and 3
+to 6 cycles, by the carrier's place in the bank's turn, after its window start
+(for every filter length from 13 to 21 taps), so at most
+``3L/2 + 8`` symbols after it, or ``L/2`` symbols and 36 cycles after the
+release of the carrier's previous burst if that is later. A symbol is 16 cycles
+with ``smp_valid`` high in every cycle. Within these rules any schedule is allowed, including
+windows that run over the end of their slot. A window that starts before the
+release is dropped (section Buffer writer).
 
 Entry timing
 ~~~~~~~~~~~~
@@ -224,7 +245,7 @@ if it is free, else buffer 1. A buffer is free from reset and again from its
 release, which follows the last interpolant of its burst's backward pass. A
 burst that finds neither buffer free is dropped at its window start. Its
 carrier's drop counter counts it, its slot entry's result is written with status
-2, and it produces no symbol.
+2 and offset, phase and frequency 0, and it produces no symbol.
 
 Window word ``m`` is written at buffer address ``m mod 512``. The stored burst
 starts at window word ``u``. Relative to it, virtual word ``v`` is window word
@@ -333,7 +354,8 @@ The decision ``D = (D_i, D_q)`` of instant ``j`` is:
 * QPSK: ``(+-192, +-192)`` by the signs of ``d_i`` and ``d_q`` (zero counts as positive);
 * 8PSK: with ``A_i = |d_i|`` and ``A_q = |d_q|``, ``(+-272, 0)`` if ``256 A_q < 106 A_i``,
   else ``(0, +-272)`` if ``256 A_i < 106 A_q``, else ``(+-192, +-192)``, signs as for QPSK;
-* 16QAM: on each rail ``+-86`` if the magnitude is below 172, else ``+-258``.
+* 16QAM: on each rail ``+-86`` if the magnitude is below 172, else ``+-258``,
+  signs as for QPSK.
 
 Error detector
 ~~~~~~~~~~~~~~
@@ -492,8 +514,9 @@ byte   contents
 A node takes a request whose hop count is 0. It forwards every other frame one
 ring cycle later, with a request's hop count reduced by one. A taken request is
 not forwarded. The node performs the access in the ``clk`` domain and then sends a
-seven-byte response frame: type 2 with the address and the data read (or the
-data written), or type 3 with zero data when the access failed. An access fails
+seven-byte response frame: type 2 with the address and the data read, or the
+request's data for a write (all 32 bits, also for a coefficient, which keeps
+10), or type 3 with zero data when the access failed. An access fails
 when the address is not mapped, when a read-only register is written, or when
 the ``clk`` domain is in reset. A request frame of another length is discarded
 without a response. A response carries hop count 0 and the request's address,
@@ -565,6 +588,8 @@ clk         8.68 ns     everything but the ring node
 ring_clk    50 ns       ring node, frame decode and forwarding
 ==========  ==========  ====================================================
 
+``ring_clk`` may stop between frames, and the ``clk`` domain runs on.
+
 Each reset is asserted asynchronously and released through its own
 two-flop synchronizer. A domain leaves reset at the second rising edge of its
 clock after its reset pin rises, and its registers first load at the third.
@@ -573,8 +598,10 @@ fourth edge on, and is 0 before.
 
 ``rst_n`` alone returns every ``clk`` register to its reset value: coefficients
 and gains to their defaults, enables off, drop counters 0, bursts in flight
-discarded, buffers free, ``sym_valid`` low. The slot table keeps its contents,
-except that an entry being written when the reset is asserted is undefined.
+discarded, buffers free, ``sym_valid`` low. Reset does not clear the slot table,
+but an ``rst_n`` during a slot-table access (an entry read at a slot start, a
+result write-back or a ring access) can leave any entry undefined, so write
+every entry of a carrier again before you enable it after ``rst_n``.
 While the ``clk`` domain is in reset, samples are dropped and the ring node
 answers every request with an error response.
 
@@ -609,10 +636,13 @@ a backward-pass interpolant selected to its ``sym_valid``   16 cycles
 RTL freeze
 ----------
 
-The RTL is frozen at commit e15068e, the last commit that changed ``rtl/``.
-Run 06 took it through the clock tree without a change to the RTL: the reset
-and scan-enable fanout, which missed recovery and setup in run 05, was rebuilt
-in the flow. Any later change to the RTL needs a reason from a report, a review
-item or a failing test, named in its commit message.
+Releases 1.0 (commit e5a0e71) and 1.0.1 (commit 2cb213c) were laid out from
+the RTL of commit e15068e. Release 1.0.2 adds the frame-restart mend to it: the
+matched filter marks an output stale while a later slot-0 start of its carrier
+lies among its taps, and a stale output of an even slot starts no window
+(section Carriers, slots and bursts). Its layout is release 1.0.1's routed
+database with the mend's cells added by ECO. Any change to the RTL needs a
+reason from a report, a review item or a failing test, named in its commit
+message.
 
 .. include:: physical.rst

@@ -67,7 +67,7 @@ frozen-except: $(REVISION_B_BASE)
 frozen-except-check: $(REVISION_B_BASE)
 	$(OPENROAD) -python -no_splash -exit eco/frozen_except.py --check $(REVISION_B_BASE) $(REVISION_B_CONFIG)
 
-signoff-run-b: $(REVISION_B_RESULTS)/6_final.gds frozen-except-check
+signoff-run-b: $(REVISION_B_RESULTS)/6_final.gds $(RTL_SYNTH) frozen-except-check
 	signoff run $(REVISION_B_CONFIG) -D revision_b=$(REVISION_B_RESULTS) -D base=$(FLOW_RESULTS) \
 		--out $(REVISION_B_SIGNOFF_OUT) $(SIGNOFF_B_ARGS)
 

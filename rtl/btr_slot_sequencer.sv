@@ -19,6 +19,7 @@ module btr_slot_sequencer (
   input  logic        mf_synced,
   input  logic [5:0]  mf_slot,
   input  logic [10:0] mf_index,
+  input  logic        mf_stale,
 
   // configuration
   input  logic [3:0]       carrier_enable,
@@ -248,8 +249,12 @@ module btr_slot_sequencer (
   logic [2:0] match_entry;
   logic       match;
 
+  // A slot-0 start arms the even entry with tags that the count it ended
+  // also gave, so an even output whose centre came before that start (stale)
+  // starts no window. An odd entry was armed before the start and keeps its
+  // window.
   assign match_entry = {mf_carrier, mf_slot[0]};
-  assign match = mf_valid & mf_synced & armed[match_entry]
+  assign match = mf_valid & mf_synced & ~(mf_stale & ~mf_slot[0]) & armed[match_entry]
                & (armed_slot[match_entry] == mf_slot[5:1])
                & (mf_index == {armed_window[match_entry], 2'b00});
 

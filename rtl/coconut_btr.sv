@@ -99,6 +99,7 @@ module coconut_btr #(
   logic        mf_synced;
   logic [5:0]  mf_slot;
   logic [10:0] mf_index;
+  logic        mf_stale;
 
   btr_matched_filter #(
     .MF_TAPS (MF_TAPS)
@@ -120,7 +121,8 @@ module coconut_btr #(
     .mf_q         (mf_q),
     .mf_synced    (mf_synced),
     .mf_slot      (mf_slot),
-    .mf_index     (mf_index)
+    .mf_index     (mf_index),
+    .mf_stale     (mf_stale)
   );
 
   // slot sequencer and slot table
@@ -169,6 +171,7 @@ module coconut_btr #(
     .mf_synced      (mf_synced),
     .mf_slot        (mf_slot),
     .mf_index       (mf_index),
+    .mf_stale       (mf_stale),
     .carrier_enable (carrier_enable),
     .coefficient_slot (coefficient_slot),
     .gain_kp        (gain_kp),

@@ -8,8 +8,10 @@ kit = "ihp-sg13g2"
 # the corrected size.
 cells = 77734
 
+# Static IR drop inside the block. The requirements' 3% per rail is shared between the block and the chip,
+# whose strap and pad drop adds to the block's; the plan gives the block 1% and the chip 2%.
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "Metal5"

@@ -12,9 +12,17 @@ patience = 3
 stage = "6_final"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/coconut_btr/base/1_2_yosys.v"
+# The layout is release 1.0.1's with the frame-restart mend added by ECO, so the final netlist is
+# proved against the synthesis of the mended RTL
+synth = "build/rtl_synth/results/ihp-sg13g2/coconut_btr/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/coconut_btr/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/coconut_btr/base/$stage.gds"
+
+# The mend adds cells and routes their nets on the routed database of release 1.0.1; no cell of
+# that database moves, and the ports, pins and outline stay
+[frozen]
+start = "build/flow/results/ihp-sg13g2/coconut_btr/base/5_4_eco.odb"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
 
 [decks]
 # Over 10,000 cells the kit's extra rules run on one core for over an hour; a release leaves them out too

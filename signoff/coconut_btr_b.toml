@@ -10,7 +10,7 @@ base = "build/flow/results/ihp-sg13g2/coconut_btr/base"
 revision_b = "build/revision_b/results/ihp-sg13g2/coconut_btr/revision_b"
 
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "build/rtl_synth/results/ihp-sg13g2/coconut_btr/base/1_2_yosys.v"
 odb = "$revision_b/6_final.odb"
 gds = "$revision_b/6_final.gds"
 
@@ -122,4 +122,4 @@ registers = [
   "u_matched_filter.tree[1].node_i[19]", "u_matched_filter.tree[1].node_q[19]",
   "u_search.step_sum[0]", "u_writer.grant", "u_writer.pending[0]",
 ]
-reason = "Yosys merged these with registers that always hold the same value (sign and carry bits, a margin that follows the NCO) or recoded them (the writer's one-hot grant and its pending flag), as in the base configuration; revision B keeps the base's synthesized netlist, and equiv proves the final netlist against it"
+reason = "Yosys merged these with registers that always hold the same value (sign and carry bits, a margin that follows the NCO) or recoded them (the writer's one-hot grant and its pending flag), as in the base configuration; revision B keeps the base's netlist, which is proved against the synthesis of the mended RTL, and equiv proves the final netlist against that synthesis"
