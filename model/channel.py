@@ -94,12 +94,16 @@ def quantize(signal):
     return list(zip(i.tolist(), q.tolist()))
 
 
-def carrier_stream(rng, length, bursts, amplitude, es_n0_db):
+def carrier_stream(rng, length, bursts, amplitude, es_n0_db, levels=()):
     signal = np.zeros(length, dtype=complex)
     for burst in bursts:
         signal += burst.render(length)
     if es_n0_db is not None:
-        sigma = noise_sigma(amplitude, es_n0_db)
+        sigma = np.full(length, noise_sigma(amplitude, es_n0_db))
+
+        # spans with their own Es/N0, given as (start, stop, dB)
+        for start, stop, level in levels:
+            sigma[max(0, start):max(0, stop)] = noise_sigma(amplitude, level)
         signal += sigma * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
     return quantize(signal)
 

@@ -38,7 +38,8 @@ FREQUENCY = {QPSK: 500.0, PSK8: 200.0, QAM16: 100.0}
 
 class PlannedBurst:
     def __init__(self, carrier, slot, length, mod, window, u=2, ph=0, epoch=0, phase=0.0, frequency=0.0,
-                 clock_ppm=0.0, fraction=None, runaway=False, pulses=None, correlation=None):
+                 clock_ppm=0.0, fraction=None, runaway=False, pulses=None, correlation=None, es_n0=None,
+                 seed=None):
         self.carrier = carrier
         self.slot = slot
         self.length = length
@@ -54,6 +55,8 @@ class PlannedBurst:
         self.runaway = runaway
         self.pulses = pulses
         self.correlation = correlation
+        self.es_n0 = es_n0
+        self.seed = seed
         self.symbols = None
 
 
@@ -67,6 +70,7 @@ class Run:
         self.first_cycle = 16
         self.gaps = []
         self.sof = {}
+        self.restarts = []
         self.planned = []
         self.ring = []
         self.samples_end = 0
@@ -142,6 +146,10 @@ class Run:
         for carrier in carriers:
             self.sof[(carrier, epoch)] = self.position_at(carrier, cycle)
 
+    # a later frame start, offset in samples from the carrier's previous one
+    def add_restart(self, carrier, epoch, offset):
+        self.sof[(carrier, epoch)] = self.sof[(carrier, epoch - 1)] + offset
+
     def add(self, *args, **kwargs):
         burst = PlannedBurst(*args, **kwargs)
         self.planned.append(burst)
@@ -163,15 +171,23 @@ class Run:
         for carrier in range(bm.CARRIERS):
             length = len(self.valid_cycles) // bm.CARRIERS + 1
             bursts = []
+            levels = []
             for burst in [b for b in self.placed() if b.carrier == carrier and b.pulses is None]:
-                burst.symbols = ch.burst_symbols(self.rng, burst.mod, burst.length)
-                fraction = burst.fraction if burst.fraction is not None else self.rng.uniform(-0.12, 0.12)
-                start = (self.slot_position(carrier, burst.slot, burst.epoch)
-                         + bm.SAMPLES_PER_SYMBOL * (burst.window + burst.u) + burst.ph + fraction)
+
+                # A burst with a seed of its own leaves the run's generator, and
+                # so every other stream of the run, as it was.
+                source = self.rng if burst.seed is None else np.random.default_rng(burst.seed)
+                burst.symbols = ch.burst_symbols(source, burst.mod, burst.length)
+                fraction = burst.fraction if burst.fraction is not None else source.uniform(-0.12, 0.12)
+                window = self.slot_position(carrier, burst.slot, burst.epoch) + bm.SAMPLES_PER_SYMBOL * burst.window
+                start = window + bm.SAMPLES_PER_SYMBOL * burst.u + burst.ph + fraction
                 bursts.append(ch.Burst(burst.symbols, start, burst.mod, AMPLITUDE, burst.phase, burst.frequency,
                                        burst.clock_ppm))
+                if burst.es_n0 is not None:
+                    stop = window + bm.SAMPLES_PER_SYMBOL * (burst.length + 8)
+                    levels.append((window - QUIET_MARGIN, stop + QUIET_MARGIN, burst.es_n0))
             used = (self.samples_end - self.first_cycle) // bm.CARRIERS + 2
-            streams[carrier] = ch.carrier_stream(self.rng, min(length, used), bursts, AMPLITUDE, ES_N0_DB)
+            streams[carrier] = ch.carrier_stream(self.rng, min(length, used), bursts, AMPLITUDE, ES_N0_DB, levels)
 
             # quiet windows that hold only the listed input samples
             for burst in [b for b in self.placed() if b.carrier == carrier and b.pulses is not None]:
@@ -217,7 +233,13 @@ def simulate(run, early, cycles):
 
 def epoch_of(run, record):
     start = run.scenario.reset_start
-    return 1 if start and record.window_start_cycle > start else 0
+    if start:
+        return 1 if record.window_start_cycle > start else 0
+
+    # without a reset, the carrier's last frame start before the window
+    epochs = [epoch for (carrier, epoch), position in run.sof.items()
+              if carrier == record.carrier and position <= record.start_position]
+    return max(epochs, default=0)
 
 
 def expected_symbols(run, block):
@@ -301,6 +323,16 @@ def check_responses(run, block):
                              f"gives error={access.error}")
 
 
+def decision_errors(planned, record):
+    errors = 0
+    decisions = ch.expected_decisions(planned.symbols, planned.mod)
+    for symbol in record.symbols:
+        k = symbol["index"]
+        if k >= bm.PREAMBLE_LENGTH and bm.slicer((symbol["i"], symbol["q"]), planned.mod, k) != decisions[k]:
+            errors += 1
+    return errors
+
+
 def symbol_errors(run, block):
     errors = 0
     for record in block.bursts:
@@ -309,12 +341,24 @@ def symbol_errors(run, block):
         planned = run.find(record.carrier, record.slot, epoch_of(run, record))
         if planned.runaway or planned.pulses is not None:
             continue
-        decisions = ch.expected_decisions(planned.symbols, planned.mod)
-        for symbol in record.symbols:
-            k = symbol["index"]
-            if k >= bm.PREAMBLE_LENGTH and bm.slicer((symbol["i"], symbol["q"]), planned.mod, k) != decisions[k]:
-                errors += 1
+        errors += decision_errors(planned, record)
     return errors
+
+
+# An armed window whose start sample came just before a frame start is
+# discarded without a drop, and the new frame's burst is served whole.
+def check_restarts(run, block):
+    for carrier, discarded, planned in run.restarts:
+        records = [b for b in block.bursts if b.carrier == carrier]
+        if any(b.start_position == discarded for b in records):
+            raise ValueError(f"{run.name}: carrier {carrier} starts the window at sample {discarded} of the old count")
+        position = run.slot_position(carrier, planned.slot, planned.epoch) + bm.SAMPLES_PER_SYMBOL * planned.window
+        served = [b for b in records if b.start_position == position and not b.dropped and b.result is not None]
+        if len(served) != 1 or len(served[0].symbols) != planned.length:
+            raise ValueError(f"{run.name}: carrier {carrier} does not serve the burst of the new frame")
+        errors = decision_errors(planned, served[0])
+        if errors:
+            raise ValueError(f"{run.name}: carrier {carrier} decides {errors} symbols of the new frame's burst wrong")
 
 
 def peak_filter_output(block):
@@ -377,6 +421,8 @@ def finish(run):
     compare(run, early, late)
     check_responses(run, early)
     check_corners(run, early)
+    check_restarts(run, early)
+    check_restarts(run, late)
     cycles = max(last_transfer(late), last_transfer(early), run.ring_free(), run.samples_end) + END_MARGIN
     return early, late, cycles
 
@@ -737,7 +783,7 @@ def run_schedule():
 
     # carrier 0, overlapping write streams and a waiting second burst
     run.add(0, 0, 300, PSK8, 300, u=4, ph=1, phase=-100.0)
-    run.add(0, 1, 64, QPSK, 92, u=2, ph=2, phase=30.0)
+    second = run.add(0, 1, 64, QPSK, 92, u=2, ph=2, phase=30.0)
 
     # carrier 1, a full burst over its slot end
     run.add(1, 0, 512, QAM16, 400, u=3, ph=0, phase=170.0)
@@ -752,6 +798,30 @@ def run_schedule():
     run.add_sof([0, 1], sof_cycle)
     run.add_sof([2], sof_cycle + 1020)
     run.write_entries(sof_cycle + 100, [0, 1, 2], [2])
+
+    # Carrier 3 in mid-run and carrier 0 after its own bursts get a second
+    # frame start one and two samples after their slot-0 window start sample.
+    # That window holds noise and has not started, so it is discarded without
+    # a drop, and the new frame's slot-0 burst is served. Both cases end
+    # before carrier 1's samples do, so the run keeps its length.
+    window = 100
+    restarted = [run.add(3, 0, 64, QAM16, window, u=2, ph=0, epoch=1, phase=40.0, fraction=0.0, es_n0=30.0,
+                         seed=(run.seed, 3)),
+                 run.add(0, 0, 64, PSK8, window, u=2, ph=0, epoch=2, phase=-70.0, fraction=0.0, es_n0=30.0,
+                         seed=(run.seed, 0))]
+
+    # entries and enable, carrier 0's slot 0 rewritten after its first read
+    run.write_entries(sof_cycle + 100, [3], [0, 1], epoch=1)
+    run.write_entries(sof_cycle + 100, [0], [0], epoch=2)
+    run.write(sof_cycle + 100, bm.ADDRESS_ENABLE, 0xF)
+
+    # frame starts
+    run.add_sof([3], run.ring_free() + CONFIG_MARGIN)
+    run.add_sof([0], run.burst_end_cycle(second), epoch=1)
+    for burst, after in zip(restarted, (1, 2)):
+        old = run.slot_position(burst.carrier, 0, burst.epoch - 1) + bm.SAMPLES_PER_SYMBOL * window
+        run.add_restart(burst.carrier, burst.epoch, bm.SAMPLES_PER_SYMBOL * window + after)
+        run.restarts.append((burst.carrier, old, burst))
     run.end_samples_after_bursts()
     return run
 
