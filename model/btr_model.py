@@ -591,20 +591,25 @@ class Block:
         position = len(state.history)
         state.history.append(sample)
 
-        # slot counting
+        # A burst is matched by the slot and index of its window start sample,
+        # so one whose start sample falls in the new count is never served.
         if sof:
             state.synced = True
             state.slot = 0
             state.index = 0
-            state.armed = []
+            state.armed = [burst for burst in state.armed if burst.start_position < position]
         elif state.synced:
             state.index += 1
             if state.index == SLOT_SAMPLES:
                 state.index = 0
                 state.slot = (state.slot + 1) % FRAME_SLOTS
 
-        # slot start reads the entry and the gains
+        # A slot start clears only the armed burst of its own slot parity,
+        # enabled or not, and then reads the entry and the gains. An odd burst
+        # whose start sample came just before a frame start stays armed, so it
+        # is served and holds back pending coefficients at that start.
         if state.synced and state.index == 0:
+            state.armed = [burst for burst in state.armed if burst.slot % 2 != state.slot % 2]
             address = carrier * FRAME_SLOTS + state.slot
             entry = self.slot_table[address]
             if (self.enable >> carrier) & 1:

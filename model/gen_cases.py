@@ -60,6 +60,17 @@ class PlannedBurst:
         self.symbols = None
 
 
+class Restart:
+    def __init__(self, carrier, epoch, slot, old, after, burst, kept):
+        self.carrier = carrier
+        self.epoch = epoch
+        self.slot = slot
+        self.old = old
+        self.after = after
+        self.burst = burst
+        self.kept = kept
+
+
 class Run:
     def __init__(self, name, seed):
         self.name = name
@@ -146,9 +157,13 @@ class Run:
         for carrier in carriers:
             self.sof[(carrier, epoch)] = self.position_at(carrier, cycle)
 
-    # a later frame start, offset in samples from the carrier's previous one
-    def add_restart(self, carrier, epoch, offset):
-        self.sof[(carrier, epoch)] = self.sof[(carrier, epoch - 1)] + offset
+    # A later frame start, a few samples after the window start sample of the
+    # slot's burst in the carrier's previous frame. The new frame's slot-0
+    # burst must be served, and so must the kept burst of an odd slot.
+    def add_restart(self, carrier, epoch, slot, window, after, burst, kept=None):
+        old = self.slot_position(carrier, slot, epoch - 1) + bm.SAMPLES_PER_SYMBOL * window
+        self.sof[(carrier, epoch)] = old + after
+        self.restarts.append(Restart(carrier, epoch, slot, old, after, burst, kept))
 
     def add(self, *args, **kwargs):
         burst = PlannedBurst(*args, **kwargs)
@@ -345,20 +360,44 @@ def symbol_errors(run, block):
     return errors
 
 
+def check_served(run, planned, records, name):
+    slot = run.slot_position(planned.carrier, planned.slot, planned.epoch)
+    position = slot + bm.SAMPLES_PER_SYMBOL * planned.window
+    served = [b for b in records if b.start_position == position and not b.dropped and b.result is not None]
+    if len(served) != 1 or len(served[0].symbols) != planned.length:
+        raise ValueError(f"{run.name}: carrier {planned.carrier} does not serve {name}")
+    errors = decision_errors(planned, served[0])
+    if errors:
+        raise ValueError(f"{run.name}: carrier {planned.carrier} decides {errors} symbols of {name} wrong")
+
+
 # An armed window whose start sample came just before a frame start is
-# discarded without a drop, and the new frame's burst is served whole.
+# discarded without a drop in an even slot and served whole in an odd one.
+# The new frame's burst is served whole in both. The kept odd burst counts as
+# armed from an earlier slot, so the frame start applies no coefficients.
 def check_restarts(run, block):
-    for carrier, discarded, planned in run.restarts:
+    for restart in run.restarts:
+        carrier = restart.carrier
         records = [b for b in block.bursts if b.carrier == carrier]
-        if any(b.start_position == discarded for b in records):
-            raise ValueError(f"{run.name}: carrier {carrier} starts the window at sample {discarded} of the old count")
-        position = run.slot_position(carrier, planned.slot, planned.epoch) + bm.SAMPLES_PER_SYMBOL * planned.window
-        served = [b for b in records if b.start_position == position and not b.dropped and b.result is not None]
-        if len(served) != 1 or len(served[0].symbols) != planned.length:
-            raise ValueError(f"{run.name}: carrier {carrier} does not serve the burst of the new frame")
-        errors = decision_errors(planned, served[0])
-        if errors:
-            raise ValueError(f"{run.name}: carrier {carrier} decides {errors} symbols of the new frame's burst wrong")
+        if restart.kept is None:
+            if any(b.start_position == restart.old for b in records):
+                raise ValueError(f"{run.name}: carrier {carrier} starts the slot {restart.slot} window at sample "
+                                 f"{restart.old} of the old count")
+        else:
+            check_served(run, restart.kept, records, f"the slot {restart.slot} burst kept over the frame start")
+            cycle = run.sample_cycle(carrier, run.sof[(carrier, restart.epoch)])
+            if (cycle, carrier) in block.applies:
+                raise ValueError(f"{run.name}: carrier {carrier} applies coefficients at cycle {cycle} "
+                                 f"while its slot {restart.slot} burst is armed")
+        check_served(run, restart.burst, records, "the burst of the new frame")
+
+
+# every filter tap newer than the centre holds an even restart's frame start
+def check_restart_offsets(run):
+    even = {restart.after for restart in run.restarts if restart.kept is None}
+    missing = sorted(set(range(1, CENTRE_TAP + 1)) - even)
+    if missing:
+        raise ValueError(f"{run.name}: no even restart {missing} samples after the window start sample")
 
 
 def peak_filter_output(block):
@@ -799,29 +838,58 @@ def run_schedule():
     run.add_sof([2], sof_cycle + 1020)
     run.write_entries(sof_cycle + 100, [0, 1, 2], [2])
 
-    # Carrier 3 in mid-run and carrier 0 after its own bursts get a second
-    # frame start one and two samples after their slot-0 window start sample.
-    # That window holds noise and has not started, so it is discarded without
-    # a drop, and the new frame's slot-0 burst is served. Both cases end
-    # before carrier 1's samples do, so the run keeps its length.
+    # Frame starts a few samples after an armed window start sample, whose
+    # window has not started yet because the filter output lags the input.
+    # The even cases put the frame start on every filter tap newer than the
+    # centre, one to six samples on. Their slot-0 window holds noise and is
+    # discarded without a drop. The odd cases keep their slot-1 burst, which
+    # is served. The new frame's slot-0 burst is served in every case.
+    def restart_burst(carrier, mod, window, epoch, phase, slot=0, u=2, ph=0):
+        return run.add(carrier, slot, 64, mod, window, u=u, ph=ph, epoch=epoch, phase=phase, fraction=0.0,
+                       es_n0=30.0, seed=(run.seed, carrier, epoch, slot))
+
+    # first even cases, carrier 3 in mid-run and carrier 0 after its own bursts
     window = 100
-    restarted = [run.add(3, 0, 64, QAM16, window, u=2, ph=0, epoch=1, phase=40.0, fraction=0.0, es_n0=30.0,
-                         seed=(run.seed, 3)),
-                 run.add(0, 0, 64, PSK8, window, u=2, ph=0, epoch=2, phase=-70.0, fraction=0.0, es_n0=30.0,
-                         seed=(run.seed, 0))]
+    restarted = [restart_burst(3, QAM16, window, 1, 40.0), restart_burst(0, PSK8, window, 2, -70.0)]
+
+    # carrier 3's odd case, late in its first restarted frame
+    kept = restart_burst(3, PSK8, 20, 1, 110.0, slot=1, u=3, ph=1)
 
     # entries and enable, carrier 0's slot 0 rewritten after its first read
     run.write_entries(sof_cycle + 100, [3], [0, 1], epoch=1)
     run.write_entries(sof_cycle + 100, [0], [0], epoch=2)
     run.write(sof_cycle + 100, bm.ADDRESS_ENABLE, 0xF)
 
-    # frame starts
+    # frame starts, one and two samples on
     run.add_sof([3], run.ring_free() + CONFIG_MARGIN)
     run.add_sof([0], run.burst_end_cycle(second), epoch=1)
     for burst, after in zip(restarted, (1, 2)):
-        old = run.slot_position(burst.carrier, 0, burst.epoch - 1) + bm.SAMPLES_PER_SYMBOL * window
-        run.add_restart(burst.carrier, burst.epoch, bm.SAMPLES_PER_SYMBOL * window + after)
-        run.restarts.append((burst.carrier, old, burst))
+        run.add_restart(burst.carrier, burst.epoch, 0, window, after, burst)
+
+    # Carriers 1 and 2 get new slot-0 entries after their first reads. The
+    # coefficient of carrier 1 is still pending at its frame start, where only
+    # the kept odd burst holds it back.
+    carrier_1 = restart_burst(1, QAM16, 290, 1, -20.0)
+    carrier_2 = [restart_burst(2, PSK8, 60, 2, 150.0), restart_burst(2, PSK8, 60, 4, -130.0)]
+    run.write_entries(sof_cycle + 1100, [1], [0], epoch=1)
+    run.write_entries(sof_cycle + 1100, [2], [0], epoch=2)
+    run.write(run.slot_cycle(1, 1) + CONFIG_MARGIN, bm.ADDRESS_COEFFICIENT + 16 + CENTRE_TAP, 236)
+
+    # odd cases, one and two samples on
+    run.add_restart(3, 2, 1, kept.window, 1, restart_burst(3, QAM16, window, 2, -150.0), kept=kept)
+    late = run.find(1, 1)
+    run.add_restart(1, 1, 1, late.window, 2, carrier_1, kept=late)
+
+    # even cases on fresh frames, three to six samples on
+    run.add_sof([3], run.burst_end_cycle(run.find(3, 0, 2)), epoch=3)
+    run.add_restart(3, 4, 0, window, 3, restart_burst(3, QAM16, window, 4, 75.0))
+    run.add_sof([2], run.burst_end_cycle(run.find(2, 1)), epoch=1)
+    run.add_restart(2, 2, 0, 60, 4, carrier_2[0])
+    run.add_sof([2], run.burst_end_cycle(carrier_2[0]), epoch=3)
+    run.add_restart(2, 4, 0, 60, 5, carrier_2[1])
+    run.add_sof([0], run.burst_end_cycle(restarted[1]), epoch=3)
+    run.add_restart(0, 4, 0, window, 6, restart_burst(0, PSK8, window, 4, 20.0))
+    check_restart_offsets(run)
     run.end_samples_after_bursts()
     return run
 

@@ -13,6 +13,7 @@ import channel as ch
 
 AMPLITUDE = 36
 WINDOW_START = 200
+HALF = (bm.TAPS - 1) // 2
 
 
 def cubic(coefficients, t):
@@ -137,6 +138,38 @@ def test_clean_short_bursts():
 
 def test_clean_full_bursts():
     clean_bursts(512)
+
+
+# An even window whose start sample came one to six samples before a frame
+# start is discarded and an odd one is served. Seven samples before, the
+# window has already started and is served in either slot. The frame start
+# applies a pending coefficient only to a quiet carrier, so not while it keeps
+# an odd burst.
+def restart_case(slot, after):
+    window = 100
+    start = bm.SLOT_SAMPLES * slot + bm.SAMPLES_PER_SYMBOL * window
+    restart = start + after
+    scenario = bm.Scenario(restart + 20)
+    scenario.samples = [(1, int(cycle in (0, restart)), 0, 0, 0) for cycle in range(scenario.cycles)]
+    scenario.ring = [bm.Access(start - 200, bm.OP_WRITE, bm.ADDRESS_COEFFICIENT + HALF, 240)]
+    block = bm.Block(scenario, bm.Timing())
+    block.slot_table[0] = bm.make_entry(64, bm.MOD_QPSK, window) if slot == 0 else 0
+    block.slot_table[1] = bm.make_entry(64, bm.MOD_QPSK, window) if slot == 1 else 0
+    block.enable = 1
+    block.run()
+    served = any(burst.start_position == start for burst in block.bursts)
+    applied = (restart, 0) in block.applies
+    return served, applied
+
+
+def test_frame_restart_parity():
+    for after in range(1, HALF + 2):
+        started = after > HALF
+        for slot in (0, 1):
+            served, applied = restart_case(slot, after)
+            case = f"slot {slot}, frame start {after} samples on"
+            assert served == (started or slot == 1), f"{case}: served {served}"
+            assert applied == (slot == 0 and not started), f"{case}: applied {applied}"
 
 
 def main():
