@@ -113,8 +113,8 @@ add_cell sg13g2_nand2_1 u_matched_filter/frame_restart_2 \
 
 # Stale flag along the pipeline and at the output
 # Synthesis numbers the pipeline backwards: flop [stages - 1] takes the tap sample. Each new flop
-# takes the clock leaf, reset and scan enable of the pipe_origin flop of its stage, and mf_stale
-# those of mf_synced.
+# takes the reset and scan enable of the pipe_origin flop of its stage (mf_stale those of
+# mf_synced), and its clock leaf until the leaves are chosen below.
 set flops {}
 set d_net $newer_origin
 for {set index [expr {$stages - 1}]} {$index >= 0} {incr index -1} {
@@ -235,6 +235,99 @@ foreach inst $added {
   lassign [$inst getLocation] x y
   puts "Mend: [$inst getName] ([[$inst getMaster] getName]) at [format %.2f [expr {$x / double($dbu)}]]\
     [format %.2f [expr {$y / double($dbu)}]] um"
+}
+
+# Clock leaves
+# Each new flop joins the nearest leaf with a free load among those whose path to the clock port
+# has the same clock gates and inversions as its twin's leaf. The leaf size is the clock tree's.
+set leaf_limit 8
+regexp -- {-sink_clustering_size\s+(\d+)} $::env(CTS_ARGS) -> leaf_limit
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_path {net} {
+  set gates {}
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [list [[lindex [$net getBTerms] 0] getName] $inversions {*}[lsort $gates]]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+      lappend gates [$driver getName]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    if {[string match *inv* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    incr count [$iterm isInputSignal]
+  }
+  return $count
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+      lappend leaves [list $net [clock_path $net] {*}[$driver getLocation]]
+      break
+    }
+  }
+}
+foreach flop $flops {
+  set clock_pin [$flop findITerm CLK]
+  set twin_leaf [$clock_pin getNet]
+  set wanted [clock_path $twin_leaf]
+  $clock_pin disconnect
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net path leaf_x leaf_y
+    if {$path ne $wanted || [input_count $net] >= $leaf_limit} {
+      continue
+    }
+    set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    error "Mend: no clock leaf with a free load for [$flop getName]"
+  }
+  $clock_pin connect $best
+  puts "Mend: [$flop getName] on [$best getName] ([input_count $best] loads, driver\
+    [format %.1f [expr {$best_gap / double($dbu)}]] um away; its twin's leaf [$twin_leaf getName] has\
+    [input_count $twin_leaf])"
 }
 
 # Nets with a new pin or a new or moved cell
