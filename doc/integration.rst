@@ -361,11 +361,11 @@ shared between the levels because their drops add. The block takes 1% of it,
 counted from those feed points to every cell and macro, and both revisions'
 sign-off configurations hold it to that 1%. That leaves 2% to the chip: the
 drop in your straps and pads, up to the feed points, must fit in it.
-Sign-off's IR-drop check at 1%, in the whole sign-off runs of run 31
-(release 1.0.1 rebuilt, SIGNOFF PASS in both revisions), gave a worst drop of
-2.57 mV (0.214%) on VDD and 1.16 mV (0.097%) on VSS, with an average of
-0.19 mV on each, at 90.8 mW on the base and 91.3 mW on revision B (typical
-corner, sign-off workload) with these feed points.
+Sign-off's IR-drop check at 1%, in the whole sign-off runs of run 33
+(release 1.0.2, SIGNOFF PASS in both revisions), gave a worst drop of
+2.57 mV (0.214%) on VDD and 1.16 mV (0.097%) on VSS, at 90.85 mW on the base
+and 91.30 mW on revision B (typical corner, sign-off workload) with these
+feed points, as run 31 gave for release 1.0.1.
 
 SRAM ties
 ---------

@@ -232,8 +232,8 @@ the block's, so the budget is shared out: the block takes 1% of it, counted
 from the feed points to every cell and macro, and leaves 2% to the chip. Both
 revisions' sign-off configurations hold the block to its 1% on each rail.
 Run 12 measured 0.592% on VDD and 0.384% on VSS at 92.17 mW with the feed
-points of an older floorplan; release 1.0.1 measures 0.214% and 0.097% in
-both revisions (run 31, sign-off's check at 1%).
+points of an older floorplan; releases 1.0.1 and 1.0.2 measure 0.214% and
+0.097% in both revisions (runs 31 and 33, sign-off's check at 1%).
 
 Clock tree
 ~~~~~~~~~~

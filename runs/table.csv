@@ -30,3 +30,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 26,23b16c6,clock gating study on the RTL (not in the design),,,,,,,"8,602 of 12,633 clk flops gated in release 1.0, clocked share 47% in the workload; 46 more gates take it to 20%, bench and port hashes unchanged; patch runs/probes/r26_clock_gating.patch"
 24,bb7fa85,"post-route stage, final stage, recorded signoff run, own checks and hand-off of run 24's rebuild of release 1.0",0.101,0.000,0.083,0,0,1.591,"passes' inputs -0.271/-0.415/+0.080/+0.101 ns as run 22; SIGNOFF PASS 29 passed, recorded figures equal run 22's (runs/signoff.csv unchanged), IR drop 2.57 mV (0.21%) VDD, 1.16 mV (0.10%) VSS; own checks pass (skew 0.529, insertion 2.663 ns, 51.9%); make handoff handoff-check exit 0: views at most 0.5 ps better than the netlist, inputs up to 0.103 ns worse"
 24b,bb7fa85,"revision B ECO on run 24's final database, recorded signoff run with the narrowed frozen exception, own checks and hand-off",0.101,0.000,0.083,0,0,1.591,"6 threads, 1 h 56 min; 2 added, 258 moved (0.34%), antenna 13->1->0 as run 22b; frozen exception list checked first; SIGNOFF PASS 30 passed, frozen 8 of 8, figures equal run 22b's; own checks pass; make handoff-b handoff-check-b exit 0, same view bounds as the base"
+32,9e4dd49,"frame-restart mend by ECO on release 1.0.1's routed base (new flops on their twins' clock leaves), final stage and whole sign-off run",0.101,0.000,0.083,0,0,1.592,"10 added, 0 moved, 0 resized; antenna 0; repair pass found nothing to repair; SIGNOFF FAIL, 29 passed, electrical failed on 3 clock leaves over 8 loads (10, 9, 9); its recorded figures taken out again; revision B stopped (runs/r32_frame_restart.rst)"
+33,bdd8df1,"frame-restart mend with the new flops on leaves with a free load, final stage, recorded whole sign-off run and own checks",0.101,0.000,0.083,0,0,1.592,"mend stage 28 min on 12 threads: 10 added, 0 moved, 0 resized, antenna 0, nothing to repair; SIGNOFF PASS, 30 passed (44 min, 8 threads), frozen 0 changes, IR 0.214% VDD 0.097% VSS, 90.85 mW; own checks pass (skew 0.529, insertion 2.663 ns, 51.9%, scan flush 12,630 flops)"
+33b,bdd8df1,"revision B's ECO on run 33's mended base, recorded whole sign-off run and own checks",0.101,0.000,0.083,0,0,1.592,"6 threads, 1 h 29 min: 2 added, 258 moved (0.34%), antenna 13 then 0 with 15 diodes; frozen exception list checked first; SIGNOFF PASS, 30 passed, frozen 8 of 8 with 0 changes beyond the excepted pin buffers (41 min, 12 threads); IR 0.214% VDD 0.097% VSS, 91.30 mW; own checks and hand-off checks pass (runs/r32_frame_restart.rst)"

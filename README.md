@@ -52,7 +52,7 @@ records, docs and `signoff/pending` only).
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that adds this section. It changes the hand-off views, revision
+Release 1.0.1 is commit 2cb213cb3bb4bc82390af9c56fdab75b48e3d13c (2cb213c). It changes the hand-off views, revision
 B's sign-off configuration and the documents. Nothing in either layout
 changed: run 24 rebuilt release 1.0 from an empty `build/` with these files,
 and both revisions' routed databases, final databases and recorded sign-off
@@ -71,13 +71,55 @@ that made them. The record is `runs/r24_handoff_fixes.rst`.
 | integration notes read against the release's runs and corrected, with the release's IR drop | 2.57 mV (0.21%) on VDD, 1.16 mV (0.10%) on VSS, both revisions | bbb78ad and this release |
 | placed picture of run 24 with a legend of the unit colours | README | a9b73ca |
 
+## Release 1.0.2
+
+Release 1.0.2 is the head of branch `release-1.0.2`, which follows release
+1.0.1; the README on main names its commit. It mends the frame restart. When a later `smp_sof`
+came one to six samples after slot 0's window start sample, the filter output
+centred on that old sample still carried slot 0's tags and started the window
+that the restart had armed for the new frame, on noise, so the new frame's
+slot-0 burst was lost. Both layouts of releases 1.0 and 1.0.1 have the fault.
+The matched filter now marks an output stale while a later slot-0 start of its
+carrier lies among its taps, and a stale output of an even slot starts no
+window (the Coconut-BTR specification, section Carriers, slots and bursts,
+gives the rule). The testbench's schedule run covers every filter tap that the
+flag watches (restarts at +1 to +6 samples, even slots) and an odd slot whose
+window must still be served. Release 1.0.1's RTL fails it, the mended RTL
+passes all twelve runs, and so do the gate-level runs of the mended netlist.
+
+The RTL in `rtl/` carries the mend. The layout is release 1.0.1's routed
+database with the mend added by ECO: the flow builds that database from a
+copy of `rtl/` with `eco/frame_restart.patch` taken out, and `make
+frame-restart` (`eco/frame_restart.tcl`, then the post-route stage's antenna
+rounds and repair passes) adds 10 cells (5 scan flops in one chain, 5 gates),
+moves none and routes the changed nets. Sign-off proves the final netlist
+against the synthesis of the mended RTL (`make rtl-synth`), and the base's
+frozen check holds every cell of release 1.0.1's routed database in place.
+Revision B is its ECO again on the mended base. Run 33 made every figure, at commit bdd8df1, whose stage inputs are the
+release's (`runs/r32_frame_restart.rst`, which also gives run 32, whose new
+flops overloaded three clock leaves).
+
+| item | result in run 33 |
+|---|---|
+| mend on the routed base | 10 added, 0 moved, 0 resized; antenna 0; the repair pass found nothing to repair; setup +0.101 ns, hold +0.083 ns on the flow's extraction |
+| base, whole `signoff run` (recorded) | **SIGNOFF PASS**, 30 checks passed, frozen 5 of 5 (0 changes); setup +0.101 ns, hold +0.083 ns; IR 0.214% on VDD, 0.097% on VSS; 90.85 mW; mutants 28 of 30 and 18 of 20 |
+| revision B's ECO on the mended base | 2 added, 258 moved (0.34%), 0 resized, 120 registers on other clock leaves; its antenna round put 15 diodes on 13 nets and left none; 1 h 29 min on 6 threads |
+| revision B, whole `signoff run` (recorded) | **SIGNOFF PASS**, 30 checks passed, frozen 8 of 8 (0 changes beyond the 129 excepted `mon_out` pin buffers); setup +0.101 ns, hold +0.083 ns; IR 0.214% on VDD, 0.097% on VSS; 91.30 mW |
+| own checks | pass in both revisions: clock report (skew 0.529 ns, insertion 2.663 ns), layout check (51.9%, revision B with its pin rule), scan flush (12,630 flops, chains of 1,568 to 1,574 and 79) and four-state reset; hand-off views of both revisions written and loaded (`make handoff handoff-check`, `make handoff-b handoff-check-b`): no port better than the netlist, inputs up to 0.103 ns worse |
+
 ## Status
 
-Both revisions are signed off. The base revision's recorded `signoff run`
+Release 1.0.2 is signed off in both revisions (run 33, above). The base's
+recorded `signoff run` ends with **SIGNOFF PASS** (30 checks passed) and
+revision B's with **SIGNOFF PASS** (30 checks passed, frozen 8 of 8); `runs/signoff.csv` holds both runs' figures and
+`signoff/pending` is empty. The sign-off configurations hold the block to its
+1% share of the IR-drop budget on each rail. Releases 1.0 and 1.0.1 were
+signed off at their commits (e5a0e71 and 2cb213c) and their layouts carry the
+frame-restart fault. For those layouts: the base revision's recorded `signoff run`
 of run 22's final database and GDS ends with **SIGNOFF PASS** (29 checks
 passed), and revision B's, of its ECO on that database, with **SIGNOFF PASS**
-(30 checks passed); `runs/signoff.csv` holds both runs' figures and
-`signoff/pending` is empty. Run 24 rebuilt both from an empty `build/` at
+(30 checks passed); their figures stood in `runs/signoff.csv` until run 33
+recorded release 1.0.2's. Run 24 rebuilt both from an empty `build/` at
 release 1.0.1's files and its recorded sign-off runs ended the same way (29
 and 30 checks passed, revision B's with the narrowed frozen exception) with
 the same figures. Run 22 reran the post-route stage, the final
@@ -86,17 +128,19 @@ b5a7794; synthesis to routing as run 21, commit e71c493), and revision B's
 ECO, final stage and sign-off followed on it (commit d370fc1, whose stage
 inputs equal b5a7794's).
 
-Base revision: setup slack +0.101 ns and hold +0.083 ns over both modes and
+Base revision of release 1.0.2 (run 33, which repeats run 22's figures but
+for power): setup slack +0.101 ns and hold +0.083 ns over both modes and
 all three corners; no slew, capacitance or port buffer miss, no net over the
-antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop and power
-(90.8 mW) within limits, and the outline goals met (5.587 mm2, aspect 1.50).
+antenna ratio, routing, the kit's DRC deck and LVS clean, IR drop (0.214% on
+VDD, 0.097% on VSS) and power (90.85 mW) within limits, and the outline goals met (5.587 mm2, aspect 1.50).
 The own checks on the final database pass: clock report (skew 0.529 ns,
 insertion delay 2.663 ns at the slow corner on sign-off's extraction, fanout
 at most 8), layout check (utilization 51.9%), scan flush and four-state
 reset. Run 22's record is `runs/r22_post_route_estimate.rst`; the worst
 paths are excerpted in `runs/r22_paths.txt`.
 
-Revision B (`runs/rb_revision_b.rst`, last section): `mon_out` on the north
+Revision B (`runs/rb_revision_b.rst`, last section; on release 1.0.2's base,
+run 33b): `mon_out` on the north
 edge's eastern half and the tighter `smp_*` and `sym_*` budgets, with 2
 instances added and 258 moved (0.33%, at most 4%), no clock buffer changed;
 frozen, equiv and rtl pass against the base, setup +0.101 ns and hold
@@ -143,38 +187,45 @@ What changed, and what each change gained (records in `runs/`):
 | fill removed before the placement estimate in each repair pass (EST-0104's cause), so every pass times its new nets on the estimate | passes' inputs -0.271, -0.415, +0.080, +0.101 ns (run 21: -0.271, -0.478, -0.745, -0.039, +0.052); four passes, 48 min instead of about 78 | 22 |
 | mending buffer half way to the far loads where a driver's loads spread over 300 um | the last capacitance miss (321.7 fF) gone; sign-off's electrical check passes | 22 |
 
-Targets against run 22's figures (recorded sign-off runs of run 22's database
-and of revision B's ECO on it, stage inputs as commit b5a7794), and what stays
-open:
+Targets against release 1.0.2's figures (recorded sign-off runs of run 33's
+mended base and of revision B's ECO on it, run 33b), with the runs that last
+measured the rest, and what stays open:
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole `signoff run`, base | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 22 | closed |
-| whole `signoff run`, revision B | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 22b | closed |
-| setup slack, every mode and corner | 0 | +0.101 ns | 22 | closed |
-| hold slack, every mode and corner | 0 | +0.083 ns | 22 | closed |
-| slew, capacitance, port buffers | none over | none over; port buffers pass | 22 | closed |
-| antenna ratio | none over | none over | 22 | closed |
-| routing, DRC deck, LVS | clean | pass | 22 | closed |
-| clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 22 | closed |
-| IR drop, power | 3%; reported | pass; 90.8 mW | 22 | closed |
-| outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 22 | closed |
-| utilization at the end (own layout check) | 52% within one point | 51.9% (cells 1.586 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 22 | closed |
-| clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.529 / 2.663 ns (earliest sink 2.133 ns, latest a writer register at 2.663 ns); fanout at most 8 | 22 | closed; margins 0.071 and 0.037 ns, under the 0.1 and 0.15 ns aimed at (open, cause in run 22's record) |
-| scan flush, four-state reset (own checks, final netlist) | pass | pass | 22 | closed |
+| whole `signoff run`, base | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 33 | closed |
+| whole `signoff run`, revision B | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, frozen 8 of 8 | 33b | closed |
+| setup slack, every mode and corner | 0 | +0.101 ns | 33 | closed |
+| hold slack, every mode and corner | 0 | +0.083 ns | 33 | closed |
+| slew, capacitance, fanout, port buffers | none over | none over; port buffers pass | 33 | closed |
+| antenna ratio | none over | none over | 33 | closed |
+| routing, DRC deck, LVS | clean | pass | 33 | closed |
+| clocks (sign-off: propagated tree, edges, port skew) | pass | pass | 33 | closed |
+| IR drop, power | 1% a rail (the block's share); reported | 0.214% VDD, 0.097% VSS; 90.85 mW | 33 | closed |
+| outline | 5.48 to 5.70 mm2, aspect 1.49 to 1.51 | 5.587 mm2, 1.50 | 33 | closed |
+| utilization at the end (own layout check) | 52% within one point | 51.9% (cells 1.586 mm2, macros 1.255 mm2, core 5.477 mm2); the check passes | 33 | closed |
+| clock skew / insertion delay, slow corner (own clock report, sign-off's extraction) | 0.6 / 2.7 ns | 0.529 / 2.663 ns (earliest sink 2.133 ns, latest a writer register at 2.663 ns); fanout at most 8 | 33 | closed; margins 0.071 and 0.037 ns, under the 0.1 and 0.15 ns aimed at (open, cause in run 22's record) |
+| scan flush, four-state reset (own checks, final netlist) | pass | pass (12,630 scan flops, chains of 1,568 to 1,574 and 79) | 33 | closed |
+| frame restart: the new frame's slot-0 burst served, an odd slot's window kept | testbench's schedule run | passes on the RTL, the synthesized netlist and the final netlist (bench, gatesim); release 1.0.1's RTL fails it | 33 | closed |
 | global-route estimate against the routed slack | within about 0.15 ns | -0.86 ns against -0.271 ns (flow extraction of run 21's routed database, which run 22 starts from; 0.59 ns pessimistic) | 21 | open |
 | rebuild time, clean checkout to sign-off run | under 2 hours | 2 h 23 min in run 23 (`make signoff` from a clean clone, beside revision B's ECO, hand-off builds and probes): routed database 80 min, post-route stage 42 min, final 4 min, sign-off 17 min | 23 | open |
-| revision B | SIGNOFF PASS, at most 4% changed | SIGNOFF PASS, 30 checks passed; 2 added and 258 moved instances (0.33%), `mon_out` on the north edge's eastern half, 120 registers on other clock leaves; setup +0.101 ns, hold +0.083 ns; own checks pass | 22b | closed |
-| hand-off views | built and loaded | base: built and loaded on run 22's database (netlist, SPEF and standalone SDC repeat sign-off's +0.101 / +0.083 ns); revision B: built and loaded on its ECO of run 22's database (+0.101 / +0.083 ns; changed-instance list 18 added, 16 of them antenna diodes, and 258 moved) | rh on 22 | closed |
+| revision B | SIGNOFF PASS, at most 4% changed | SIGNOFF PASS, 30 checks passed; 2 added and 258 moved instances (0.34%) on the mended base, `mon_out` on the north edge's eastern half, 120 registers on other clock leaves; setup +0.101 ns, hold +0.083 ns; own checks pass | 33b | closed |
+| hand-off views | built and loaded | both revisions of release 1.0.2, with sign-off's extraction of each: no port reads better than the netlist, inputs up to 0.103 ns worse, scan-chain description equal to the scan flush (`make handoff handoff-check`, `make handoff-b handoff-check-b`) | 33, 33b | closed |
 
-Among the 29 checks of run 22's sign-off run: the testbench (design, bench),
-throughput (4,093 and 4,142 cycles against 4,096 and 4,200), mutants,
-coverage, the size check (62,027 synthesized cells), constraints (sdc,
-constrained, exceptions), crossings, structure, the rtl check (335 of 40,881
-compare points rest on 20,000 random cycles, as the tool notes) and equiv on
-the final netlist, and gate-level simulation.
+Among the 30 checks of run 33's base sign-off run: the testbench (design,
+bench), throughput (4,093 and 4,142 cycles against 4,096 and 4,200), mutants
+(28 of 30 and 18 of 20 caught), coverage, the size check (61,823 cells in the
+mended RTL's synthesis), constraints (sdc, constrained, exceptions),
+crossings, structure, the rtl check (334 of 40,896 compare points rest on
+20,000 random cycles, as the tool notes) and equiv on the final netlist,
+gate-level simulation, and frozen (0 changes to the ports, pins, outline and
+every cell's place against release 1.0.1's routed database).
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit bb7fa85 in
+CI runs on main and was not run at this branch's head. Here the function
+checks that CI runs (lock, design, bench, coverage, mutants) passed inside
+run 33's whole sign-off run, and the flow through placement is release
+1.0.1's, whose stage stamps it keeps. For release 1.0.1, CI (`.ci/run` in a
+fresh clone with an empty HOME) passed at commit bb7fa85 in
 49 min 15 s, beside revision B's ECO on 6 threads, a trial synthesis and
 placement on 8 and simulations (over the 20-minute aim; the release's later
 commits change records and documents only). It passed at commit 46e431e in
@@ -197,8 +248,23 @@ record: a probe of the tree step with each branch buffer at the point of its
 group's box nearest to its parent shortened the mean root-to-hub path from
 2,841 to 1,799 um; not routed, not in the flow); why the fill placed by the post-route stage, removed after the
 placement estimate, stops `repair_design` (EST-0104) was not traced, only
-avoided; the detailed-route arguments are built in three scripts
-(`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision_b.tcl`) instead of one.
+avoided; the detailed-route arguments are built in four scripts
+(`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision_b.tcl`,
+`eco/frame_restart.tcl`) instead of one, and the two ECO scripts each hold
+their own copy of the clock-leaf choice, the legalization and the
+changed-net list.
+
+Frame restart: with the second `smp_sof` at `4W + (T-1)/2 + 1` samples after
+slot 0's start (+7 for 13 taps), the reference model completes the old
+window, since its centre output comes with the sample before the restart, but
+the RTL discards it, since that output reaches the sequencer one cycle after
+the slot start has cleared the entry. The specification's "a window whose
+start sample came just before the `smp_sof`" leaves this boundary open, the
+testbench has no case there, and releases 1.0 and 1.0.1 behave the same. The
+testbench's restart cases are laid out for 13 taps only; the +2 odd case was
+not seen to catch the parity edit on its own, since the bench stops at the +1
+case's mismatch; and where a coefficient write held back by a kept odd burst
+is applied later is not checked (`runs/r32_frame_restart.rst`).
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
 the first synthesis held far more cells than the planned 31,000 at every
@@ -218,9 +284,9 @@ The whole build, from a clean checkout to GDS and sign-off:
 
     make signoff
 
-It runs every flow stage that is out of date (synthesis, floorplan, placement,
-clock tree, global routing, detailed routing, the post-route repair and the
-final stage), `signoff run signoff/coconut_btr.toml` on the final database and
+It runs every flow stage that is out of date (synthesis of release 1.0.1's
+RTL, floorplan, placement, clock tree, global routing, detailed routing, the
+post-route repair, the frame-restart mend and the final stage), `signoff run signoff/coconut_btr.toml` on the final database and
 GDS, the project's own checks of the final netlist (clock tree, floorplan and
 scan targets, scan flush, four-state reset), and then the same for revision B:
 its ECO on the routed base database, its own sign-off run
@@ -245,7 +311,8 @@ Other targets:
 |---|---|
 | `make cases` | regenerates the testbench vectors from the reference model |
 | `make bench` | builds and runs the twelve testbench runs (`tb/run.sh`) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, saved in `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `frame-restart`, `final` | the flow stages, saved in `build/flow` (`frame-restart` is the mend's ECO on the repaired database) |
+| `make rtl-synth` | synthesis of the mended RTL, against which sign-off proves the final netlist |
 | `make revision-b`, `make signoff-b` | revision B's ECO, and its sign-off run and own checks |
 | `make handoff`, `make handoff-b`, `make handoff-check` | hand-off views of each revision, and loading them as an integrator would: the abstract and netlists in OpenROAD, each timing view under a top against the netlist at two conditions, the scan-chain description against the scan flush |
 | `make early`, `make check-layout` | constraint and floorplan checks of the placed database |
@@ -278,7 +345,7 @@ Python that OpenROAD runs (Debian's `python3-pil`).
 | `tests/` | generated vectors (`tests/cases/`) and the tests of the project's own checks |
 | `constraints/` | SDC for the functional and scan-shift modes, and revision B's functional SDC |
 | `flow/` | ORFS configuration, stage hooks, floorplan generator, power grid, layout check, hand-off views |
-| `eco/` | revision B: the ECO script, its make targets and its port budgets |
+| `eco/` | revision B: the ECO script, its make targets and its port budgets; the frame-restart mend: its RTL patch and ECO script |
 | `scripts/` | the four-state reset check, the scan flush and the clock report |
 | `signoff/` | sign-off configurations of both revisions, locked limits, feed points, pending items |
 | `doc/` | specification, interface, physical plan, integration notes, review table |
