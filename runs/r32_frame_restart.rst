@@ -138,8 +138,11 @@ utilization (own layout check)                51.9%                51.9%
 
 The synthesized count is that of the mended RTL's own synthesis, against
 which equiv proves the final netlist. The mutant check caught 28 of 30 and
-18 of 20; no mutant was drawn in the mend's lines, and its four survivors lie
-outside them. The scan flush of the final database passes, with chain 1 now 1,574
+18 of 20; no mutant was drawn in the mend's lines. Three of its four
+survivors also survived release 1.0's check in run 24 (``B_CLK`` of buffer
+(3, 0) inverted, ``u_matched_filter.line_q`` never reset, ``state ==
+STATE_RUN`` stuck at 1 in the loop's pass cycle counter). The fourth,
+``u_writer.phase`` never reset, was not looked into here and has no test. The scan flush of the final database passes, with chain 1 now 1,574
 flops long (spread 0.38%, limit 5%).
 
 Lines of the mend session::

@@ -264,7 +264,9 @@ testbench has no case there, and releases 1.0 and 1.0.1 behave the same. The
 testbench's restart cases are laid out for 13 taps only; the +2 odd case was
 not seen to catch the parity edit on its own, since the bench stops at the +1
 case's mismatch; and where a coefficient write held back by a kept odd burst
-is applied later is not checked (`runs/r32_frame_restart.rst`).
+is applied later is not checked (`runs/r32_frame_restart.rst`). One survivor
+of run 33's mutant check, `u_writer.phase` never reset, has no test and was
+not looked into.
 
 Run numbers refer to the records in `runs/`. The matched filter has 13 taps:
 the first synthesis held far more cells than the planned 31,000 at every
