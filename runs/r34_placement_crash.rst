@@ -30,6 +30,7 @@ detailed placement's repair stopped with a segmentation fault::
 So the probe moved the crash, and it is not in the flow. Main's flow through
 placement, and so CI, stays failing until the resizer crashes are avoided or
 the tool is mended. Releases 1.0.2 and earlier build at their own commits and
-are not affected. Not tried: the first crash's repeatability on this machine
-(a rerun was stopped for the probe), another thread count, and the placer
-without its timing rounds.
+are not affected. CI at the merge commit f95d37a repeated the crash at the
+same pin, after the same placer iteration (705, overflow 0.193), and ended
+with exit 2 after 29 min 48 s. Not tried: another thread count, and the
+placer without its timing rounds.

@@ -257,11 +257,12 @@ crossings, structure, the rtl check (334 of 40,896 compare points rest on
 gate-level simulation, and frozen (0 changes to the ports, pins, outline and
 every cell's place against release 1.0.1's routed database).
 
-CI (`.ci/run` in a fresh clone with an empty HOME) failed at commit f522bf5
-after 32 min 44 s: its function checks passed, and the flow through placement
+CI (`.ci/run` in a fresh clone with an empty HOME) failed at commit f95d37a
+after 29 min 48 s, and at commit f522bf5 after 32 min 44 s, both times with
+nothing else running: its function checks passed, and the flow through placement
 stopped where OpenROAD's resizer crashed in global placement on main's
-mended RTL (run 34; the commits after f522bf5 change records, documents, the
-port hash's reference and scripts that main's flow does not run). It passed
+mended RTL, at the same pin and iteration both times (run 34; the commit
+after f95d37a changes the README only). It passed
 at commit 50e0fd4
 in 57 min 25 s with nothing else running (the commit that adds this sentence
 changes the README only). With release 1.1's RTL on main, that is far over
@@ -388,7 +389,7 @@ Python that OpenROAD runs (Debian's `python3-pil`).
 | `tests/` | generated vectors (`tests/cases/`) and the tests of the project's own checks |
 | `constraints/` | SDC for the functional and scan-shift modes, and revision B's functional SDC |
 | `flow/` | ORFS configuration, stage hooks, floorplan generator, power grid, layout check, hand-off views |
-| `eco/` | revision B: the ECO script, its make targets and its port budgets; release 1.0.2's frame-restart mend (`frame_restart.patch`, `frame_restart.tcl`), which main's flow does not run: they run at release 1.0.2's commit, whose Makefile builds release 1.0.1's database and applies them |
+| `eco/` | revision B: the ECO script, its make targets and its port budgets; release 1.0.2's frame-restart mend (`frame_restart.patch`, `frame_restart.tcl`), which main's flow does not run: they run at release 1.0.2's commit (76fe6de), whose Makefile builds release 1.0.1's database and applies them |
 | `scripts/` | the four-state reset check, the scan flush and the clock report |
 | `signoff/` | sign-off configurations of both revisions, locked limits, feed points, pending items |
 | `doc/` | specification, interface, physical plan, integration notes, review table |
