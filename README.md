@@ -261,8 +261,8 @@ CI (`.ci/run` in a fresh clone with an empty HOME) failed at commit f95d37a
 after 29 min 48 s, and at commit f522bf5 after 32 min 44 s, both times with
 nothing else running: its function checks passed, and the flow through placement
 stopped where OpenROAD's resizer crashed in global placement on main's
-mended RTL, at the same pin and iteration both times (run 34; the commit
-after f95d37a changes the README only). It passed
+mended RTL, at the same pin and iteration both times (run 34; the commits
+after f95d37a change the README and run 34's record only). It passed
 at commit 50e0fd4
 in 57 min 25 s with nothing else running (the commit that adds this sentence
 changes the README only). With release 1.1's RTL on main, that is far over
