@@ -71,6 +71,8 @@ export GPL_TIMING_DRIVEN = 1
 # converging (an overflow of 0.92 after 2,800 iterations)
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# Buffering options of the placer's timing rounds (the hook says why)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 

@@ -854,8 +854,9 @@ estimate_parasitics -placement
 report_clock_latency -clocks clk
 puts "Mean clk arrival at the registers: [mean_clock_arrival clk slow] ns (slow), [mean_clock_arrival clk fast] ns (fast)"
 
-# Repair and legalize
-repair_timing_helper
+# Repair and legalize. The threshold-swap move is left out: the kit's cells have one threshold
+# voltage, and this OpenROAD build stops with a segmentation fault while setting it up (run 35).
+repair_timing_helper -skip_vt_swap
 detailed_placement
 
 # Remove rebuffer chains and repair again without new buffers
