@@ -30,7 +30,7 @@ SIGNOFF_CONFIG ?= signoff/coconut_btr.toml
 SYNTH_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Synthesis constraints/coconut_btr_func.sdc $(FLOW_RTL)
 FLOORPLAN_INPUTS = flow/config.mk@Design,SRAM\ views,Corners,Floorplan,Macros,Power\ grid,Placement,Routing flow/floorplan.py flow/settings.py flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/post_floorplan.tcl flow/post_macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Repair\ margins,Routing constraints/coconut_btr_func.sdc flow/layer_rc.tcl flow/pre_global_place.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/fanout_trees.tcl flow/rebuffer_chains.tcl
+PLACE_INPUTS = flow/config.mk@Design,Corners,Placement,Repair\ margins,Routing constraints/coconut_btr_func.sdc flow/layer_rc.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/fanout_trees.tcl flow/rebuffer_chains.tcl
 GRT_INPUTS = flow/config.mk@Design,Corners,Clock\ tree,Repair\ margins,Routing,Global\ routing flow/layer_rc.tcl flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/rebuffer_chains.tcl constraints/coconut_btr_func.sdc
 ROUTE_INPUTS = flow/config.mk@Design,Corners,Routing,Finishing flow/pre_detail_route.tcl
 ECO_INPUTS = flow/config.mk@Design,Corners,Routing,Global\ routing,Finishing,Post-route\ repair flow/eco.tcl flow/extract.tcl flow/antenna.tcl \

@@ -545,10 +545,7 @@ foreach endpoint [changed_endpoints 0] {
     incr setup_repairs
   }
   if {[worst_slack_of $endpoint min] < $::env(HOLD_SLACK_MARGIN)} {
-    # Hold with the delay cells as well, which the other repairs leave out (flow/config.mk)
-    unset_dont_use $::env(DELAY_CELLS)
     rsz::repair_hold_pin $endpoint $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) 0 0.2 10
-    set_dont_use $::env(DELAY_CELLS)
     incr hold_repairs
   }
 }

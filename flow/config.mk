@@ -10,13 +10,6 @@ export FLOW_DIR = flow
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 # The flow times shift and capture in one run, so its SDC leaves scan_en free
 export SCAN_ENABLE_FREE = 1
-# No delay cell as a repeater. This OpenROAD build (26Q2) took sg13g2_dlygate4sd3_1 for every
-# buffer that the placement repairs inserted or sized, port buffers too (11,000 of them, about
-# 1 ns each), and the placed design then read setup -17 ns (run 35). The kit's buffers serve
-# every repair of slew, capacitance, fanout and setup; the hold repairs take the delay cells
-# back (DELAY_CELLS), as they did in every release.
-export DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-export DONT_USE_CELLS = $(DELAY_CELLS)
 
 # SRAM views
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -78,8 +71,6 @@ export GPL_TIMING_DRIVEN = 1
 # converging (an overflow of 0.92 after 2,800 iterations)
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-# Buffering options of the placer's timing rounds (the hook says why)
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 

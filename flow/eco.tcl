@@ -216,13 +216,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-# No threshold-swap move: the kit's cells have one threshold voltage, and this OpenROAD build
-# stops with a segmentation fault while setting the move up (run 35)
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_vt_swap -verbose
-# Hold with the delay cells as well, which the setup repair leaves out (flow/config.mk)
-unset_dont_use $::env(DELAY_CELLS)
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-set_dont_use $::env(DELAY_CELLS)
 eco_report "repaired, before mending"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 

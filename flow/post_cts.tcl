@@ -854,25 +854,15 @@ estimate_parasitics -placement
 report_clock_latency -clocks clk
 puts "Mean clk arrival at the registers: [mean_clock_arrival clk slow] ns (slow), [mean_clock_arrival clk fast] ns (fast)"
 
-# Repair and legalize: setup with the buffers, then hold with the delay cells as well
-# (flow/config.mk, DELAY_CELLS). The threshold-swap move is left out: the kit's cells have one
-# threshold voltage, and this OpenROAD build stops with a segmentation fault while setting it
-# up (run 35).
-proc repair_hold_with_delay_cells {} {
-  unset_dont_use $::env(DELAY_CELLS)
-  repair_timing_helper -hold
-  set_dont_use $::env(DELAY_CELLS)
-}
-repair_timing_helper -setup -skip_vt_swap
-repair_hold_with_delay_cells
+# Repair and legalize
+repair_timing_helper
 detailed_placement
 
 # Remove rebuffer chains and repair again without new buffers
 source $::env(FLOW_DIR)/rebuffer_chains.tcl
 if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
-  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
-  repair_hold_with_delay_cells
+  repair_timing_helper -sequence "unbuffer,sizeup,swap,clone"
   detailed_placement
 }
 check_placement -verbose

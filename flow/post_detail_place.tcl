@@ -9,16 +9,10 @@ source $::env(FLOW_DIR)/fanout_trees.tcl
 # Repair setup on the placed design with placement parasitics, so that placed
 # timing is judged after the usual placement optimization, then legalize again.
 # Hold scan_en at its functional value for this repair: its shift paths have
-# 40 ns at 25 MHz and need no setup repair at the core clock. The kit's cells have one
-# threshold voltage, so the threshold-swap move has nothing to swap, and this OpenROAD
-# build (26Q2) stops with a segmentation fault while setting that move up (run 35): leave it
-# out. The stage's variables SKIP_VT_SWAP and SKIP_CRIT_VT_SWAP do not reach placement.
-# The stock detailed placement stage sets no cell aside, so the repair gets the list here: the
-# delay cells among them (flow/config.mk).
-set_dont_use $::env(DONT_USE_CELLS)
+# 40 ns at 25 MHz and need no setup repair at the core clock.
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
-repair_timing_helper -setup -skip_vt_swap
+repair_timing_helper -setup
 detailed_placement
 
 # Remove rebuffer chains and repair again without new buffers
