@@ -64,12 +64,13 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Timing-driven global placement: the block missed setup after routing in every run so far
-export GPL_TIMING_DRIVEN = 1
-# Keep none of the placer's trial buffers: they belong to no guide, and kept at its first timing
-# round they filled the little free room outside the guides, where the placer then stopped
-# converging (an overflow of 0.92 after 2,800 iterations)
-export GPL_KEEP_OVERFLOW = 0
+# Global placement without timing rounds. In its second timing round the placer's trial
+# buffering stops this OpenROAD build on main's netlist with [CRITICAL RSZ-2008] (wire step
+# options empty) at the carrier select of the matched filter's coefficients, on 4 and 8
+# threads alike (runs 34 and 35). Without the rounds the same netlist read -0.01 ns and TNS
+# -0.03 ns after detailed placement's repair, against -0.02 ns and -0.02 ns with one round, and
+# the placer took 2 minutes instead of 28 (run 35).
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
