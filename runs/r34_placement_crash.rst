@@ -34,3 +34,6 @@ are not affected. CI at the merge commit f95d37a repeated the crash at the
 same pin, after the same placer iteration (705, overflow 0.193), and ended
 with exit 2 after 29 min 48 s. Not tried: another thread count, and the
 placer without its timing rounds.
+
+Run 35 tried both, and found that the probe's detailed-placement crash came
+from the pruning setting itself (``runs/r35_tool_crashes.rst``).

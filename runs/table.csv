@@ -42,3 +42,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 33,bdd8df1,"frame-restart mend with the new flops on leaves with a free load, final stage, recorded whole sign-off run and own checks",0.101,0.000,0.083,0,0,1.592,"mend stage 28 min on 12 threads: 10 added, 0 moved, 0 resized, antenna 0, nothing to repair; SIGNOFF PASS, 30 passed (44 min, 8 threads), frozen 0 changes, IR 0.214% VDD 0.097% VSS, 90.85 mW; own checks pass (skew 0.529, insertion 2.663 ns, 51.9%, scan flush 12,630 flops)"
 33b,bdd8df1,"revision B's ECO on run 33's mended base, recorded whole sign-off run and own checks",0.101,0.000,0.083,0,0,1.592,"6 threads, 1 h 29 min: 2 added, 258 moved (0.34%), antenna 13 then 0 with 15 diodes; frozen exception list checked first; SIGNOFF PASS, 30 passed, frozen 8 of 8 with 0 changes beyond the excepted pin buffers (41 min, 12 threads); IR 0.214% VDD 0.097% VSS, 91.30 mW; own checks and hand-off checks pass (runs/r32_frame_restart.rst)"
 34,f522bf5,"CI at f522bf5: function checks and the flow through placement of main's mended RTL; probe with buffer pruning off",,,,,,,"function checks pass; global placement stops with [CRITICAL RSZ-2008] in the placer's second timing-driven round; with pruning off (probe, not committed) placement passes and detailed placement's repair_timing ends with signal 11 (runs/r34_placement_crash.rst)"
+35,5683670,"placement trials from the synthesis and floorplan of CI at f95d37a, 4 threads each: f0 as main, f1 carrier-select nets dont-touch in the placer's session, f2 one timing round, f3 no timing round",-0.01,-0.03,,,,,"f0 stops with RSZ-2008 in the second timing round as CI did; f1 0.00/0.00 ns (placer 37 min 44 s); f2 -0.02/-0.02 ns (17 min 45 s); f3 -0.01/-0.03 ns (2 min 12 s); probes showed that run 34's delay-cell buffers and signal 11 came from the pruning setting kept in the database (runs/r35_tool_crashes.rst)"
+35ci,29d4852,"CI at 29d4852: function checks, the flow through placement without timing rounds, early run and layout check",-0.01,-0.03,,,,1.404,"passes in 23 min 47 s in a fresh clone with an empty HOME, beside trials on 4 threads; utilization 48.5%"

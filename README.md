@@ -129,7 +129,7 @@ routed in detail.
 | die derived again at 52% | open; about 5.30 mm2 of core estimated from run 30 | 30 |
 | revision B's joins on the new tree, routing, sign-off and power of both revisions | open | |
 | release 1.0.2's frame-restart mend | in the RTL, written for the gated pipeline; the port hash against release 1.0.2 passes on all twelve runs, and CI's bench, coverage and mutants pass | |
-| flow through placement on the mended RTL | open: OpenROAD's resizer crashes in global placement ([CRITICAL RSZ-2008] in the placer's second timing-driven round); a probe with buffer pruning off moved the crash to detailed placement's repair (signal 11); CI fails there | 34 |
+| flow through placement on the mended RTL | global placement without the placer's timing rounds, in which OpenROAD's resizer stops on this netlist ([CRITICAL RSZ-2008], deterministic at 4 and 8 threads); placed -0.01 ns, TNS -0.03 ns after detailed placement's repair (one round: -0.02 and -0.02 ns), placer 2 minutes instead of about 28; CI passes | 34, 35 |
 
 One survivor of the mutant check on the new RTL (the load condition of
 carrier 3's drop-slot register inverted) is a gap of the bench, not a power
@@ -141,8 +141,9 @@ locked, so that test is not in it yet.
 Release 1.0.2 is signed off in both revisions at commit 76fe6de (run 33,
 above): the base's recorded `signoff run` ends with **SIGNOFF PASS** (30
 checks passed) and revision B's with **SIGNOFF PASS** (30 checks passed, frozen 8 of 8), with the 1% IR-drop share in
-both; `runs/signoff.csv` holds both runs' figures. Open on main: CI fails in the flow through placement, where OpenROAD's
-resizer crashes on main's mended RTL (run 34). Releases 1.0 and 1.0.1 are
+both; `runs/signoff.csv` holds both runs' figures. Main's flow places without the placer's timing rounds, in which
+OpenROAD's resizer crashed on main's mended RTL (runs 34 and 35), and CI
+passes at commit 29d4852. Releases 1.0 and 1.0.1 are
 signed off, both revisions, at their commits
 (e5a0e71 and 2cb213c), and their layouts carry the frame-restart fault that
 1.0.2 mends. The locked limits now hold the block to its share of
@@ -205,7 +206,7 @@ What changed, and what each change gained (records in `runs/`):
 | die 2,895 x 1,930 um (5.587 mm2, 1.50:1), core 5.477 mm2 | placed utilization 48.3% (CI); the final figure needs a routed run | 15, CI at e1c9344 |
 | channels of 130 um, east column down to the south edge, revision B strip of 100 um | east units at 45% of their free area; reviewed (DR-28 to DR-38) | 14, 15 |
 | wire estimates fitted to run 12's extraction (Metal5 C x 2.6, R 0.44 ohm/um, vias 20 ohm) | the estimate no longer hides the buses' length; see the estimate-gap study | 14 |
-| timing-driven global placement, trial buffers not kept | placed -0.03 ns, TNS -0.07 ns (run 12: -0.03 ns) | 15 |
+| timing-driven global placement, trial buffers not kept (the releases; main now places without timing rounds, run 35) | placed -0.03 ns, TNS -0.07 ns (run 12: -0.03 ns) | 15 |
 | rebuffer series removed after each repair | a 58-cell series had cost 1.36 ns placed | 13 |
 | `scan_en` timed at the shift rate in the flow | no repair spent on 12,600 scan-enable pins | 13 to 15 |
 | clock gates drive their trees through `sg13g2_buf_16`, leaf drivers follow their sinks, fanout check | sinks 1.780 to 2.265 ns (insertion 2.265 ns, skew 0.485 ns) on estimates, no clock net over 8 loads, +0.10 ns setup and hold after the tree | 15 |
@@ -257,12 +258,17 @@ crossings, structure, the rtl check (334 of 40,896 compare points rest on
 gate-level simulation, and frozen (0 changes to the ports, pins, outline and
 every cell's place against release 1.0.1's routed database).
 
-CI (`.ci/run` in a fresh clone with an empty HOME) failed at commit f95d37a
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 29d4852
+in 23 min 47 s, beside placement trials on 4 threads for its first 18
+minutes: the function checks, the flow through placement with global
+placement now without timing rounds, `signoff run --early` on the placed
+database and the layout check (run 35; the commits after 29d4852 change the
+README and records only). It failed at commit f95d37a
 after 29 min 48 s, and at commit f522bf5 after 32 min 44 s, both times with
 nothing else running: its function checks passed, and the flow through placement
 stopped where OpenROAD's resizer crashed in global placement on main's
-mended RTL, at the same pin and iteration both times (run 34; the commits
-after f95d37a change the README and run 34's record only). It passed
+mended RTL, at the same pin and iteration both times (run 34). At commit 4ba7d27 it
+failed the same way, at the flop that drives the same net (run 35). It passed
 at commit 50e0fd4
 in 57 min 25 s with nothing else running (the commit that adds this sentence
 changes the README only). With release 1.1's RTL on main, that is far over
