@@ -263,7 +263,8 @@ in 23 min 47 s, beside placement trials on 4 threads for its first 18
 minutes: the function checks, the flow through placement with global
 placement now without timing rounds, `signoff run --early` on the placed
 database and the layout check (run 35; the commits after 29d4852 change the
-README and records only). It failed at commit f95d37a
+README and records only). It passed again at commit 1debe6a in 23 min 59 s
+with nothing else running (the commit after it adds this sentence only). It failed at commit f95d37a
 after 29 min 48 s, and at commit f522bf5 after 32 min 44 s, both times with
 nothing else running: its function checks passed, and the flow through placement
 stopped where OpenROAD's resizer crashed in global placement on main's
