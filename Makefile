@@ -175,9 +175,15 @@ four-state-place: $(FLOW_RESULTS)/3_place.odb
 scan-flush: $(FLOW_RESULTS)/3_place.odb
 	$(PYTHON) scripts/scan_flush.py $<
 
-test-checks: $(FLOW_RESULTS)/3_place.odb
+test-checks: $(FLOW_RESULTS)/3_place.odb test-eco-margin
 	$(PYTHON) tests/test_four_state.py $<
 	$(PYTHON) tests/test_scan_flush.py $<
+
+# The post-route repair's reader of pins within the slew and capacitance margins, on made-up
+# reports
+.PHONY: test-eco-margin
+test-eco-margin:
+	tclsh tests/test_eco_margin.tcl
 
 # Reference model vectors and the testbench
 .PHONY: cases bench function ci
@@ -190,9 +196,9 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Continuous integration: function checks, the flow through placement, the
-# placed design's constraints and floorplan
-ci: function early check-layout
+# Continuous integration: function checks, the post-route repair's margin reader, the flow
+# through placement, the placed design's constraints and floorplan
+ci: function test-eco-margin early check-layout
 
 # Workload power of a stage's database at the typical corner, from a simulation of its netlist:
 # make power-estimate STAGE=4_cts (or 5_1_grt; POWER_DB names another database, POWER_SPEF

@@ -31,6 +31,41 @@ proc eco_count {command} {
   return $count
 }
 
+# Pins whose slew or capacitance lies over its limit less the repair margin (ECO_SLEW_MARGIN and
+# ECO_CAP_MARGIN, in percent of the limit), as a list of {kind pin limit value}. Sign-off
+# extracts the wires on its own and can read more than this stage's scaled extraction, so a pin
+# inside the margin counts as a miss here: its repair is what the margin is for. The report
+# sorts pins by slack, not by share of the limit, so every checked pin is read (about 11 s on
+# the placed design).
+proc eco_margin_pins {} {
+  set margin(slew) $::env(ECO_SLEW_MARGIN)
+  set margin(capacitance) $::env(ECO_CAP_MARGIN)
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 100000000 -digits 4
+  set text [sta::redirect_string_end]
+  set kind ""
+  set read 0
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)\s*$} $line -> kind]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> pin limit value]} {
+      if {$kind eq ""} {
+        error "ECO: check line before any check heading: $line"
+      }
+      incr read
+      if {$value > $limit * (1.0 - $margin($kind) / 100.0)} {
+        lappend pins [list $kind $pin $limit $value]
+      }
+    }
+  }
+  if {$read == 0} {
+    error "ECO: no slew or capacitance check line in the report"
+  }
+  return $pins
+}
+
 proc eco_report {label} {
   puts "ECO $label:"
   report_worst_slack -max -digits 3
@@ -40,7 +75,19 @@ proc eco_report {label} {
   set ::eco_cap [eco_count max_capacitance_violation_count]
   set ::eco_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set ::eco_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts "ECO $label: slew misses $::eco_slew, capacitance misses $::eco_cap"
+  set ::eco_slew_near 0
+  set ::eco_cap_near 0
+  foreach one [eco_margin_pins] {
+    lassign $one kind pin limit value
+    if {$kind eq "slew"} {
+      incr ::eco_slew_near
+    } else {
+      incr ::eco_cap_near
+    }
+    puts "ECO $label: within the $kind margin: $pin $value (limit $limit)"
+  }
+  puts "ECO $label: slew misses $::eco_slew, capacitance misses $::eco_cap;\
+    over the limit less the margin: slew $::eco_slew_near, capacitance $::eco_cap_near"
 }
 
 eco_report "routed, extracted"
@@ -87,7 +134,7 @@ proc eco_marker_nets {report} {
 }
 lassign [eco_marker_nets $::env(ECO_INPUT_DRC)] eco_markers marker_nets
 
-if {$eco_setup >= 0 && $eco_hold >= 0 && $eco_slew == 0 && $eco_cap == 0 && $eco_antennas == 0 &&
+if {$eco_setup >= 0 && $eco_hold >= 0 && $eco_slew_near == 0 && $eco_cap_near == 0 && $eco_antennas == 0 &&
     $eco_markers == 0} {
   puts "ECO: nothing to repair, the routed database stands"
   foreach suffix {odb sdc} {
@@ -226,8 +273,8 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 # database the net into A_ADDR[6] of u_buffer_2_0 and u_buffer_3_0 had 0.382 pF and 0.347 ns
 # of wire delay over 620 um from a buf_8 (0.932 ns of slew at the pins against 0.595 ns), and
 # a writer register's output net 0.346 pF over 750 um (estimate: about 0.15 pF), so that the
-# repair saw no miss to split. A driver over its limit gets a buf_8 that takes its loads;
-# loads over the slew limit get a buf_8 at their centre. Antenna diodes are left out: their
+# repair saw no miss to split. A driver over its limit less the margin gets a buf_8 that takes
+# its loads; loads over the slew limit less the margin get a buf_8 at their centre. Antenna diodes are left out: their
 # net's other loads show the same miss.
 # Where the driver's loads spread farther than ECO_MEND_SPLIT um, the wire is most of the
 # load, and a buffer beside the driver drives the same wire: on run 21, wire54608/X read
@@ -236,17 +283,9 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 # loads' centre, off the macros, and takes the far loads alone; a probe on run 21's database
 # with a buf_8 so placed on that net removed the miss at sign-off's extraction with slack
 # unchanged.
+# The pins over their limit less the repair margin (eco_margin_pins)
 proc eco_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -digits 3
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  return [lsort -unique $pins]
+  return [lsort -unique [lmap one [eco_margin_pins] { lindex $one 1 }]]
 }
 # A pin by its exact name: names hold brackets, which get_pins reads as a pattern
 proc eco_pin {name} {
@@ -383,7 +422,7 @@ proc eco_mend {} {
     }
     incr drivers
   }
-  # Then loads over the slew limit, grouped by net, with a buffer at their centre
+  # Then loads over the slew limit less the margin, grouped by net, with a buffer at their centre
   array set by_net {}
   foreach name [eco_violators] {
     set iterm [eco_iterm $name]
