@@ -413,14 +413,21 @@ the extraction; the fill comes out before the estimate, since with
 rounds (two probed; not on the routed database), and runs 20 and 21 therefore
 timed the new nets of their second and later passes without wire (run 22's
 record). Where the extracted database
-misses nothing, antennas included, a pass keeps it as it is. Run 21's passes,
+misses nothing, antennas included, a pass keeps it as it is. A slew or
+capacitance pin counts as a miss there when it lies over its limit less the
+repair margin (``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``, 10% of the limit),
+since sign-off's own extraction can read more than the stage's: with only
+pins over the limit counted, a clean build of main's design ended sign-off
+with one pin at 305.3 fF against 300 fF, and with the margin run 36's fourth
+pass mended a pin at 273.4 fF and sign-off read no pin over (run 36's
+record). Run 21's passes,
 without wire from the second on, read -0.271, -0.478, -0.745, -0.039 and
 +0.052 ns on their inputs; run 22's, with the estimate, read -0.271, -0.415,
 +0.080 and +0.101 ns, and the fourth found nothing to repair (48 minutes for
 the stage, against about 78).
 
 The mending step puts a buf_8 where ``repair_design`` leaves a driver over its
-limit. Where the driver's loads spread farther than 300 um
+limit less the margin. Where the driver's loads spread farther than 300 um
 (``ECO_MEND_SPLIT``), the wire is most of the load, and a buffer beside the
 driver would drive the same wire: in run 21 one such net of about 1,000 um
 from the east mouth of channel B met that in passes 3 to 5 and was sign-off's

@@ -39,39 +39,39 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 # mon_out pin buffers of the base, written by eco/frozen_except.py
 except = [
   "mon_out*", "u_passthrough/mon_out*",
-  "output2394", "output2395", "output2396", "output2397",
-  "output2398", "output2399", "output2400", "output2401",
-  "output2402", "output2403", "output2404", "output2405",
-  "output2406", "output2407", "output2408", "output2409",
-  "output2410", "output2411", "output2412", "output2413",
-  "output2414", "output2415", "output2416", "output2417",
-  "output2418", "output2419", "output2420", "output2421",
-  "output2422", "output2423", "output2424", "output2425",
-  "output2426", "output2427", "output2428", "output2429",
-  "output2430", "output2431", "output2432", "output2433",
-  "output2434", "output2435", "output2436", "output2437",
-  "output2438", "output2439", "output2440", "output2441",
-  "output2442", "output2443", "output2444", "output2445",
-  "output2446", "output2447", "output2448", "output2449",
-  "output2450", "output2451", "output2452", "output2453",
-  "output2454", "output2455", "output2456", "output2457",
-  "output2458", "output2459", "output2460", "output2461",
-  "output2462", "output2463", "output2464", "output2465",
-  "output2466", "output2467", "output2468", "output2469",
-  "output2470", "output2471", "output2472", "output2473",
-  "output2474", "output2475", "output2476", "output2477",
-  "output2478", "output2479", "output2480", "output2481",
-  "output2482", "output2483", "output2484", "output2485",
-  "output2486", "output2487", "output2488", "output2489",
-  "output2490", "output2491", "output2492", "output2493",
-  "output2494", "output2495", "output2496", "output2497",
-  "output2498", "output2499", "output2500", "output2501",
-  "output2502", "output2503", "output2504", "output2505",
-  "output2506", "output2507", "output2508", "output2509",
-  "output2510", "output2511", "output2512", "output2513",
-  "output2514", "output2515", "output2516", "output2517",
-  "output2518", "output2519", "output2520", "output2521",
-  "output2522",
+  "output2395", "output2396", "output2397", "output2398",
+  "output2399", "output2400", "output2401", "output2402",
+  "output2403", "output2404", "output2405", "output2406",
+  "output2407", "output2408", "output2409", "output2410",
+  "output2411", "output2412", "output2413", "output2414",
+  "output2415", "output2416", "output2417", "output2418",
+  "output2419", "output2420", "output2421", "output2422",
+  "output2423", "output2424", "output2425", "output2426",
+  "output2427", "output2428", "output2429", "output2430",
+  "output2431", "output2432", "output2433", "output2434",
+  "output2435", "output2436", "output2437", "output2438",
+  "output2439", "output2440", "output2441", "output2442",
+  "output2443", "output2444", "output2445", "output2446",
+  "output2447", "output2448", "output2449", "output2450",
+  "output2451", "output2452", "output2453", "output2454",
+  "output2455", "output2456", "output2457", "output2458",
+  "output2459", "output2460", "output2461", "output2462",
+  "output2463", "output2464", "output2465", "output2466",
+  "output2467", "output2468", "output2469", "output2470",
+  "output2471", "output2472", "output2473", "output2474",
+  "output2475", "output2476", "output2477", "output2478",
+  "output2479", "output2480", "output2481", "output2482",
+  "output2483", "output2484", "output2485", "output2486",
+  "output2487", "output2488", "output2489", "output2490",
+  "output2491", "output2492", "output2493", "output2494",
+  "output2495", "output2496", "output2497", "output2498",
+  "output2499", "output2500", "output2501", "output2502",
+  "output2503", "output2504", "output2505", "output2506",
+  "output2507", "output2508", "output2509", "output2510",
+  "output2511", "output2512", "output2513", "output2514",
+  "output2515", "output2516", "output2517", "output2518",
+  "output2519", "output2520", "output2521", "output2522",
+  "output2523",
 ]
 # end of the mon_out pin buffers
 reason = "revision B moves the mon_out pins to the north edge with their pin buffers (named one by one, as the base database has them) and the second pass-through register (u_passthrough/mon_out*), whose flip-flops join clock leaves near the new pins"

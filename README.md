@@ -112,12 +112,17 @@ flops overloaded three clock leaves).
 Release 1.1 lowers the block's power to at most 65 mW for each revision at
 the same targets, pins and function, with the clock margins of skew at most
 0.5 ns and insertion delay at most 2.55 ns. Main now carries its first parts,
-so `make signoff` on main builds a design that is not signed off; releases
+so `make signoff` on main builds a design that is not a release; releases
 1.0, 1.0.1 and 1.0.2 are built at their commits. Main's RTL also carries
 release 1.0.2's frame-restart mend, written for its gated pipeline, with every
 output port equal to release 1.0.2's on every cycle of all twelve testbench
-runs (`make port-hash`). Nothing of release 1.1 has been
-routed in detail.
+runs (`make port-hash`). Run 36 built main's design from an empty `build/`
+at commit 1d504a1, on release 1.0's die, and its base `signoff run` ends
+with **SIGNOFF PASS** (29 checks passed; setup +0.116 ns, hold +0.097 ns,
+48.51 mW), recorded in `runs/signoff.csv`. The own layout and clock checks
+fail on that design, so `make signoff` on main still stops after the base's
+sign-off run, and revision B of main's design is not signed off (below, and
+`runs/r36_main_signoff.rst`).
 
 | part | state | run |
 |---|---|---|
@@ -127,7 +132,9 @@ routed in detail.
 | power estimate with the workload's activity (`make power-estimate`) | calibrated on release 1.0's final database within 1.4% of sign-off's 90.8 mW; its net lookup fixed for escaped names after it stopped run 30 at 75.3% annotation (now 99.7%) | 29, 30 |
 | trial through global route on release 1.0's die | estimated 50.2 mW at the tree stage and 52.4 mW at global route (clock network 15.3, flops 21.9); cells 1.492 mm2 (50.2%); clock 2.047 to 2.534 ns with skew 0.487 ns | 30 |
 | die derived again at 52% | open; about 5.30 mm2 of core estimated from run 30 | 30 |
-| revision B's joins on the new tree, routing, sign-off and power of both revisions | open | |
+| routing and the base's sign-off of main's design | SIGNOFF PASS, 29 checks passed, recorded: setup +0.116 ns, hold +0.097 ns, no slew or capacitance pin over, 48.51 mW, cells 1.531 mm2; post-route passes now count a pin over its limit less the 10% margin as a miss (commit 1d504a1; before it, a clean build of b8ea57e ended sign-off with one pin at 305.3 fF against 300 fF) | 36 |
+| own layout and clock checks of main's final database | fail: utilization 50.8% against 52% within one point; clock skew 0.616 ns against 0.6 ns (release 1.1's aim 0.5 ns), latest sink 2.588 ns (aim 2.55 ns), one leaf net with 10 pins against 8; scan flush and four-state reset pass | 36 |
+| revision B's joins on the new tree, routing, sign-off and power of both revisions | revision B's frozen exception list written again from run 36's base (pin buffers `output2395` to `output2523`); revision B's ECO on it is in the run table; its sign-off run was not run, and its recorded figures are still release 1.0.2's | 36 |
 | release 1.0.2's frame-restart mend | in the RTL, written for the gated pipeline; the port hash against release 1.0.2 passes on all twelve runs, and CI's bench, coverage and mutants pass | |
 | flow through placement on the mended RTL | global placement without the placer's timing rounds, in which OpenROAD's resizer stops on this netlist ([CRITICAL RSZ-2008], deterministic at 4 and 8 threads); placed -0.01 ns, TNS -0.03 ns after detailed placement's repair (one round: -0.02 and -0.02 ns), placer 2 minutes instead of about 28; CI passes | 34, 35 |
 
@@ -138,10 +145,18 @@ locked, so that test is not in it yet.
 
 ## Status
 
+Main's design (release 1.1's RTL and clock tree on release 1.0's die, commit
+1d504a1) ends its base `signoff run` with **SIGNOFF PASS**, 29 checks passed,
+recorded (run 36); its own layout check (50.8% against 52% within one point)
+and clock report (skew 0.616 ns against 0.6 ns, a leaf of 10 pins against 8)
+fail, and its revision B is not signed off. These are listed in the release
+1.1 table above, and `make signoff` on main stops at the first of them.
+
 Release 1.0.2 is signed off in both revisions at commit 76fe6de (run 33,
 above): the base's recorded `signoff run` ends with **SIGNOFF PASS** (30
 checks passed) and revision B's with **SIGNOFF PASS** (30 checks passed, frozen 8 of 8), with the 1% IR-drop share in
-both; `runs/signoff.csv` holds both runs' figures. Main's flow places without the placer's timing rounds, in which
+both; `runs/signoff.csv` held both runs' figures until run 36 recorded
+main's base (revision B's rows are still release 1.0.2's). Main's flow places without the placer's timing rounds, in which
 OpenROAD's resizer crashed on main's mended RTL (runs 34 and 35), and CI
 passes at commit 29d4852. Releases 1.0 and 1.0.1 are
 signed off, both revisions, at their commits
@@ -258,7 +273,9 @@ crossings, structure, the rtl check (334 of 40,896 compare points rest on
 gate-level simulation, and frozen (0 changes to the ports, pins, outline and
 every cell's place against release 1.0.1's routed database).
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 29d4852
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 1d504a1
+in 23 min 53 s, beside run 36's detailed routing on 12 threads, with the new
+test of the margin reader (3 of 3 cases right). It passed at commit 29d4852
 in 23 min 47 s, beside placement trials on 4 threads for its first 18
 minutes: the function checks, the flow through placement with global
 placement now without timing rounds, `signoff run --early` on the placed
@@ -327,6 +344,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/coconut_btr.toml --only lock,design,bench,coverage,mutants`,
+the test of the post-route repair's margin reader (`make test-eco-margin`),
 the flow through placement, `signoff run --early` on the placed database and
 the layout check.
 
@@ -344,6 +362,13 @@ its ECO on the routed base database, its own sign-off run
 `make handoff-b` write the hand-off views of each revision into
 `build/handoff/`. `make signoff` stops at the first failing check;
 `make -k signoff` runs the own checks even after a failing sign-off run.
+On main, `make signoff` stops at the own layout check and clock report of
+the base (run 36, above).
+
+Run 36 (main's design, this machine, the same thread counts) took 2 h 5 min
+from a clean `build/` to the routed database (detailed routing 1 h 25 min),
+1 h 29 min for the post-route stage (five passes), 6 min for the final stage
+and 26 min for the sign-off run (`-j 12`).
 
 On 8 threads (12 for detailed routing and the post-route repair), run 20 took
 65 minutes from a clean `build/` to the routed database (placement 16
