@@ -95,7 +95,11 @@ since ``--record`` writes the figures instead of comparing them. Figures:
   timed; 63,425 cells in synthesis; wire 7.063 m; die 5.587 mm2, aspect 1.5.
 
 The recorded figures are main's in ``runs/signoff.csv`` now (the base's
-rows; revision B's rows are still release 1.0.2's). The check lines are in
+rows; revision B's rows are still release 1.0.2's). A second whole run
+without ``--record`` on the same final database (``signoff run
+signoff/coconut_btr.toml --out build/signoff/coconut_btr_check -j 8``,
+beside revision B's ECO) compared them: **SIGNOFF PASS**, 30 passed, record
+19 of 19 items passed, the same figures. The check lines are in
 ``runs/r36_signoff_excerpts.txt``.
 
 Own checks on the final database

@@ -119,7 +119,9 @@ output port equal to release 1.0.2's on every cycle of all twelve testbench
 runs (`make port-hash`). Run 36 built main's design from an empty `build/`
 at commit 1d504a1, on release 1.0's die, and its base `signoff run` ends
 with **SIGNOFF PASS** (29 checks passed; setup +0.116 ns, hold +0.097 ns,
-48.51 mW), recorded in `runs/signoff.csv`. The own layout and clock checks
+48.51 mW), recorded in `runs/signoff.csv`; a second run on the same
+database without `--record` compares them and ends with **SIGNOFF PASS**, 30
+checks passed, record included. The own layout and clock checks
 fail on that design, so `make signoff` on main still stops after the base's
 sign-off run, and revision B of main's design is not signed off (below, and
 `runs/r36_main_signoff.rst`).
