@@ -95,7 +95,7 @@ since ``--record`` writes the figures instead of comparing them. Figures:
   timed; 63,425 cells in synthesis; wire 7.063 m; die 5.587 mm2, aspect 1.5.
 
 The recorded figures are main's in ``runs/signoff.csv`` now (the base's
-rows; revision B's rows are still release 1.0.2's). A second whole run
+rows, and revision B's from its run below). A second whole run
 without ``--record`` on the same final database (``signoff run
 signoff/coconut_btr.toml --out build/signoff/coconut_btr_check -j 8``,
 beside revision B's ECO) compared them: **SIGNOFF PASS**, 30 passed, record
@@ -120,7 +120,7 @@ Own checks on the final database
   only; whether the 10 pins hold any was not looked into.
 
 ``make signoff`` therefore still stops, at the own checks after the base's
-sign-off run, before revision B.
+sign-off run, before revision B; ``make -k signoff`` goes on.
 
 Revision B
 ----------
@@ -130,15 +130,25 @@ On run 36's base they are ``output2395`` to ``output2523``; the list in
 ``signoff/coconut_btr_b.toml`` named release 1.0.2's ``output2394`` to
 ``output2522``, so ``make frozen-except-check`` failed, and ``make
 frozen-except`` wrote the list again from run 36's base (129 names).
-Revision B's ECO on run 36's base (``make revision-b``, 6 threads) is in the
-run table; its sign-off run was not run.
+Revision B's ECO on run 36's base (``make revision-b``, 6 threads, on the
+base sign-off run's extraction) took 53 min: 0 added, 258 moved (0.32%), 103
+``mon_out`` registers joined another clock leaf and 16 stayed as the last
+register of theirs; antenna rounds 14 nets (18 diodes), then 1 (2 diodes),
+then none. ``make -k signoff-b SIGNOFF_B_ARGS="--record -j 12"`` checked the
+frozen exception list first (PASS), then ended revision B's sign-off run with
+**SIGNOFF PASS**, 30 passed, frozen 8 of 8, in 29 min; not applicable:
+rebuilt, levels, faults, and record (figures written). Setup +0.116 ns, hold
++0.097 ns, 48.62 mW, 0.319% of cells changed. Its own checks end as the
+base's: the clock report and the layout check fail with the same figures
+(skew 0.616 ns, the leaf of 10 pins, 50.8%; the pin rule of revision B
+passes), scan flush and four-state reset pass. Revision B's recorded figures
+were not compared in a second run.
 
 Not done
 --------
 
-- Revision B's sign-off run and own checks on main's design: not run, so
-  revision B's recorded figures are still release 1.0.2's, and its record
-  check would fail on them as the base's did.
-- The own layout and clock checks above fail on main's design.
+- The own layout and clock checks above fail on main's design, in both
+  revisions.
+- Revision B's recorded figures were written, not compared by a second run.
 - The flow's extraction against sign-off's on the pins near their limit was
   not measured; the margin of 10% is the configuration's, unchanged.

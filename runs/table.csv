@@ -47,3 +47,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 36,1d504a1,"main's design from an empty build/ (release 1.1's RTL and clock tree on release 1.0's die), post-route passes that count pins over the limit less the margin, recorded base sign-off run and own checks",0.116,0.000,0.097,,0,1.531,"routed database 2 h 5 min (detailed routing 1 h 25 min, 0 violations), five post-route passes 1 h 29 min (inputs -0.579, -0.169, +0.004, +0.116, +0.116 ns; pass 4 mended hold14603/X at 273.4 fF, 91% of its limit); SIGNOFF PASS 29 passed (26 min, -j 12, recorded): no slew or capacitance pin over, 48.51 mW; own checks: scan flush and four-state pass, layout check fails at 50.8% (52 +- 1), clock report fails (skew 0.616 ns against 0.6, one leaf of 10 pins against 8) (runs/r36_main_signoff.rst)"
 36ci,1d504a1,"CI at 1d504a1: function checks, the margin reader's test, the flow through placement, early run and layout check",-0.01,-0.03,,,,1.404,"passes in 23 min 53 s in a fresh clone with an empty HOME, beside run 36's detailed routing on 12 threads; test_eco_margin 3 of 3 cases right"
 36c,e975266,"whole sign-off run of run 36's final database without --record, comparing the recorded figures",0.116,0.000,0.097,,0,1.531,"SIGNOFF PASS, 30 passed, record 19 of 19 (-j 8, beside revision B's ECO on 6 threads); figures equal run 36's (runs/r36_main_signoff.rst)"
+36b,bcf86b8,"revision B's ECO on run 36's base, recorded sign-off run and own checks",0.116,0.000,0.097,,0,1.532,"ECO 53 min on 6 threads: 0 added, 258 moved (0.32%), 103 mon_out registers on other leaves, antenna 14 then 1 then 0 nets (20 diodes); frozen exception list (output2395 to output2523) checked first; SIGNOFF PASS 30 passed, frozen 8 of 8 (29 min, -j 12, recorded), 48.62 mW; own checks: scan flush and four-state pass, clock report and layout check fail as the base's (runs/r36_main_signoff.rst)"

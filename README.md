@@ -123,8 +123,10 @@ with **SIGNOFF PASS** (29 checks passed; setup +0.116 ns, hold +0.097 ns,
 database without `--record` compares them and ends with **SIGNOFF PASS**, 30
 checks passed, record included. The own layout and clock checks
 fail on that design, so `make signoff` on main still stops after the base's
-sign-off run, and revision B of main's design is not signed off (below, and
-`runs/r36_main_signoff.rst`).
+sign-off run (below, and
+`runs/r36_main_signoff.rst`). Revision B's ECO on that base ends its
+`signoff run` with **SIGNOFF PASS** (30 checks passed, frozen 8 of 8,
+48.62 mW), recorded too, and its own checks end as the base's.
 
 | part | state | run |
 |---|---|---|
@@ -136,7 +138,8 @@ sign-off run, and revision B of main's design is not signed off (below, and
 | die derived again at 52% | open; about 5.30 mm2 of core estimated from run 30 | 30 |
 | routing and the base's sign-off of main's design | SIGNOFF PASS, 29 checks passed, recorded: setup +0.116 ns, hold +0.097 ns, no slew or capacitance pin over, 48.51 mW, cells 1.531 mm2; post-route passes now count a pin over its limit less the 10% margin as a miss (commit 1d504a1; before it, a clean build of b8ea57e ended sign-off with one pin at 305.3 fF against 300 fF) | 36 |
 | own layout and clock checks of main's final database | fail: utilization 50.8% against 52% within one point; clock skew 0.616 ns against 0.6 ns (release 1.1's aim 0.5 ns), latest sink 2.588 ns (aim 2.55 ns), one leaf net with 10 pins against 8; scan flush and four-state reset pass | 36 |
-| revision B's joins on the new tree, routing, sign-off and power of both revisions | revision B's frozen exception list written again from run 36's base (pin buffers `output2395` to `output2523`); revision B's ECO on it is in the run table; its sign-off run was not run, and its recorded figures are still release 1.0.2's | 36 |
+| revision B of main's design | frozen exception list written again from run 36's base (pin buffers `output2395` to `output2523`); ECO: 0 added, 258 moved (0.32%); SIGNOFF PASS, 30 checks passed, frozen 8 of 8, recorded: setup +0.116 ns, hold +0.097 ns, 48.62 mW; own checks as the base's (clock report and layout check fail, scan flush and four-state reset pass) | 36b |
+| power of both revisions at sign-off against the 65 mW aim, clock margins of 0.5 and 2.55 ns, die at 52% | 48.51 and 48.62 mW; skew 0.616 ns and latest sink 2.588 ns miss the margins; die open | 36, 36b |
 | release 1.0.2's frame-restart mend | in the RTL, written for the gated pipeline; the port hash against release 1.0.2 passes on all twelve runs, and CI's bench, coverage and mutants pass | |
 | flow through placement on the mended RTL | global placement without the placer's timing rounds, in which OpenROAD's resizer stops on this netlist ([CRITICAL RSZ-2008], deterministic at 4 and 8 threads); placed -0.01 ns, TNS -0.03 ns after detailed placement's repair (one round: -0.02 and -0.02 ns), placer 2 minutes instead of about 28; CI passes | 34, 35 |
 
@@ -151,14 +154,16 @@ Main's design (release 1.1's RTL and clock tree on release 1.0's die, commit
 1d504a1) ends its base `signoff run` with **SIGNOFF PASS**, 29 checks passed,
 recorded (run 36); its own layout check (50.8% against 52% within one point)
 and clock report (skew 0.616 ns against 0.6 ns, a leaf of 10 pins against 8)
-fail, and its revision B is not signed off. These are listed in the release
-1.1 table above, and `make signoff` on main stops at the first of them.
+fail. Its revision B ends its `signoff run` with **SIGNOFF PASS**, 30 checks
+passed, recorded (run 36b), and its own checks end as the base's. These
+misses are listed in the release 1.1 table above, and `make signoff` on main
+stops at the first of them.
 
 Release 1.0.2 is signed off in both revisions at commit 76fe6de (run 33,
 above): the base's recorded `signoff run` ends with **SIGNOFF PASS** (30
 checks passed) and revision B's with **SIGNOFF PASS** (30 checks passed, frozen 8 of 8), with the 1% IR-drop share in
 both; `runs/signoff.csv` held both runs' figures until run 36 recorded
-main's base (revision B's rows are still release 1.0.2's). Main's flow places without the placer's timing rounds, in which
+main's base and revision B. Main's flow places without the placer's timing rounds, in which
 OpenROAD's resizer crashed on main's mended RTL (runs 34 and 35), and CI
 passes at commit 29d4852. Releases 1.0 and 1.0.1 are
 signed off, both revisions, at their commits
