@@ -229,10 +229,32 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb
 
 # Sign-off: the whole run of the sign-off command on the final database and GDS, then the
 # project's own checks of the final netlist: clock tree, floorplan and scan targets, scan flush
-# through every chain and the four-state reset simulation.
-.PHONY: signoff signoff-run final-checks clock-report-final check-layout-final scan-flush-final four-state-final
+# through every chain and the four-state reset simulation; then revision B the same way, its ECO
+# included, and the verdict of every own check.
+#
+# Each own check runs through scripts/own_check.py. A judged miss (exit 1 and the line that only
+# the check's judgement prints, MISS_*) that signoff/pending lists under the check's make target
+# lets make go on; a miss without its row, a crash, a missing input or a time-out stops it. The
+# last step, own-verdict, ends make signoff with a failure while any own check fails or is listed,
+# or a row stands under a check that passes: the design is signed off only when the sign-off
+# command gives SIGNOFF PASS and every own check passes.
+.PHONY: signoff signoff-run final-checks own-verdict clock-report-final check-layout-final scan-flush-final four-state-final
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
-signoff: signoff-run final-checks signoff-b
+OWN_STATUS = build/checks/status
+OWN_CHECK = $(PYTHON) scripts/own_check.py --pending signoff/pending --status $(OWN_STATUS)
+OWN_CHECKS = clock-report-final check-layout-final scan-flush-final four-state-final \
+	clock-report-b check-layout-b scan-flush-b four-state-b
+MISS_CLOCK = '^clock_report: took [0-9]+ s\nclock_report: FAIL$$'
+MISS_LAYOUT = '^check_layout: FAIL, [0-9]+ violations$$'
+MISS_SCAN = '^scan_flush: ([0-9]+ chains do not flush|the description differs from the netlist .*)\nscan_flush: FAIL$$'
+MISS_FOUR_STATE = '^four_state: unknown or nonzero control outputs in the [A-Z]+ run\nfour_state: FAIL$$'
+
+signoff:
+	rm -rf $(OWN_STATUS)
+	$(MAKE) --no-print-directory signoff-run final-checks signoff-b own-verdict
+
+own-verdict:
+	$(PYTHON) scripts/own_verdict.py --pending signoff/pending --status $(OWN_STATUS) $(OWN_CHECKS)
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run whose figures
 # are to be committed
@@ -245,18 +267,21 @@ SIGNOFF_PARASITICS = build/signoff/coconut_btr/parasitics
 final-checks: clock-report-final check-layout-final scan-flush-final four-state-final
 
 clock-report-final: $(FLOW_RESULTS)/6_final.gds
-	$(PYTHON) scripts/clock_report.py $(FINAL_DB) --spef slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
-		--spef fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-		| tee $(FLOW_BUILD)/clock_report_final.log
+	$(OWN_CHECK) $@ --log $(FLOW_BUILD)/clock_report_final.log --miss $(MISS_CLOCK) -- \
+		$(PYTHON) scripts/clock_report.py $(FINAL_DB) --spef slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+		--spef fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 
 check-layout-final: $(FLOW_RESULTS)/6_final.gds
-	$(OPENROAD) -python -no_splash -exit flow/check_layout.py --config flow/config.mk --tolerance 1 $(FINAL_DB) | tee $(FLOW_BUILD)/check_layout_final.log
+	$(OWN_CHECK) $@ --log $(FLOW_BUILD)/check_layout_final.log --miss $(MISS_LAYOUT) -- \
+		$(OPENROAD) -python -no_splash -exit flow/check_layout.py --config flow/config.mk --tolerance 1 $(FINAL_DB)
 
 scan-flush-final: $(FLOW_RESULTS)/6_final.gds
-	$(PYTHON) scripts/scan_flush.py $(FINAL_DB) --build build/checks/scan_flush_final | tee $(FLOW_BUILD)/scan_flush_final.log
+	$(OWN_CHECK) $@ --log $(FLOW_BUILD)/scan_flush_final.log --miss $(MISS_SCAN) -- \
+		$(PYTHON) scripts/scan_flush.py $(FINAL_DB) --build build/checks/scan_flush_final
 
 four-state-final: $(FLOW_RESULTS)/6_final.gds
-	$(PYTHON) scripts/four_state.py $(FINAL_DB) --build build/checks/four_state_final | tee $(FLOW_BUILD)/four_state_final.log
+	$(OWN_CHECK) $@ --log $(FLOW_BUILD)/four_state_final.log --miss $(MISS_FOUR_STATE) -- \
+		$(PYTHON) scripts/four_state.py $(FINAL_DB) --build build/checks/four_state_final
 
 # Revision B and the hand-off views
 include eco/revision_b.mk

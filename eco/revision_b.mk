@@ -55,7 +55,8 @@ $(REVISION_B_RESULTS)/6_final.gds: $(REVISION_B_RESULTS)/6_1_fill.odb
 	cp $(REVISION_B_RESULTS)/6_1_fill.sdc $(REVISION_B_RESULTS)/6_final.sdc
 	$(ORFS_B) do-6_report elapsed do-gds
 
-# Sign-off with revision B's configuration, then the own checks
+# Sign-off with revision B's configuration, then the own checks (each through the main
+# Makefile's OWN_CHECK: a miss that signoff/pending lists under its target lets make go on)
 signoff-b: signoff-run-b final-checks-b
 
 # The frozen check excepts the mon_out pin buffers by name: a base whose names differ from the
@@ -75,20 +76,21 @@ final-checks-b: clock-report-b check-layout-b scan-flush-b four-state-b
 
 # The clock report reads the parasitics that revision B's sign-off run extracted
 clock-report-b: $(REVISION_B_RESULTS)/6_final.gds
-	$(PYTHON) scripts/clock_report.py $(REVISION_B_DB) --sdc $(REVISION_B_SDC) \
+	$(OWN_CHECK) $@ --log $(REVISION_B_BUILD)/clock_report.log --miss $(MISS_CLOCK) -- \
+		$(PYTHON) scripts/clock_report.py $(REVISION_B_DB) --sdc $(REVISION_B_SDC) \
 		--spef slow=$(REVISION_B_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		--spef fast=$(REVISION_B_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-		--threads $(REVISION_B_CORES) --build $(REVISION_B_BUILD)/checks/clock_report \
-		| tee $(REVISION_B_BUILD)/clock_report.log
+		--threads $(REVISION_B_CORES) --build $(REVISION_B_BUILD)/checks/clock_report
 
 check-layout-b: $(REVISION_B_RESULTS)/6_final.gds
-	$(OPENROAD) -python -no_splash -exit flow/check_layout.py --config flow/config.mk --tolerance 1 \
-		--pin-rule 'mon_out\b:north:east_half' $(REVISION_B_DB) | tee $(REVISION_B_BUILD)/check_layout.log
+	$(OWN_CHECK) $@ --log $(REVISION_B_BUILD)/check_layout.log --miss $(MISS_LAYOUT) -- \
+		$(OPENROAD) -python -no_splash -exit flow/check_layout.py --config flow/config.mk --tolerance 1 \
+		--pin-rule 'mon_out\b:north:east_half' $(REVISION_B_DB)
 
 scan-flush-b: $(REVISION_B_RESULTS)/6_final.gds
-	$(PYTHON) scripts/scan_flush.py $(REVISION_B_DB) --build $(REVISION_B_BUILD)/checks/scan_flush \
-		| tee $(REVISION_B_BUILD)/scan_flush.log
+	$(OWN_CHECK) $@ --log $(REVISION_B_BUILD)/scan_flush.log --miss $(MISS_SCAN) -- \
+		$(PYTHON) scripts/scan_flush.py $(REVISION_B_DB) --build $(REVISION_B_BUILD)/checks/scan_flush
 
 four-state-b: $(REVISION_B_RESULTS)/6_final.gds
-	$(PYTHON) scripts/four_state.py $(REVISION_B_DB) --build $(REVISION_B_BUILD)/checks/four_state \
-		| tee $(REVISION_B_BUILD)/four_state.log
+	$(OWN_CHECK) $@ --log $(REVISION_B_BUILD)/four_state.log --miss $(MISS_FOUR_STATE) -- \
+		$(PYTHON) scripts/four_state.py $(REVISION_B_DB) --build $(REVISION_B_BUILD)/checks/four_state
