@@ -152,3 +152,7 @@ Not done
 - Revision B's recorded figures were written, not compared by a second run.
 - The flow's extraction against sign-off's on the pins near their limit was
   not measured; the margin of 10% is the configuration's, unchanged.
+
+Run 37 lists the two misses of both revisions in ``signoff/pending``, and
+``make signoff`` then goes on through revision B
+(``runs/r37_make_signoff_pending.rst``).

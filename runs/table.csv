@@ -48,3 +48,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 36ci,1d504a1,"CI at 1d504a1: function checks, the margin reader's test, the flow through placement, early run and layout check",-0.01,-0.03,,,,1.404,"passes in 23 min 53 s in a fresh clone with an empty HOME, beside run 36's detailed routing on 12 threads; test_eco_margin 3 of 3 cases right"
 36c,e975266,"whole sign-off run of run 36's final database without --record, comparing the recorded figures",0.116,0.000,0.097,,0,1.531,"SIGNOFF PASS, 30 passed, record 19 of 19 (-j 8, beside revision B's ECO on 6 threads); figures equal run 36's (runs/r36_main_signoff.rst)"
 36b,bcf86b8,"revision B's ECO on run 36's base, recorded sign-off run and own checks",0.116,0.000,0.097,,0,1.532,"ECO 53 min on 6 threads: 0 added, 258 moved (0.32%), 103 mon_out registers on other leaves, antenna 14 then 1 then 0 nets (20 diodes); frozen exception list (output2395 to output2523) checked first; SIGNOFF PASS 30 passed, frozen 8 of 8 (29 min, -j 12, recorded), 48.62 mW; own checks: scan flush and four-state pass, clock report and layout check fail as the base's (runs/r36_main_signoff.rst)"
+37,2d11ce0,"make signoff on run 36's databases: own checks through the pending list, both revisions, revision B's ECO redone",0.116,0.000,0.097,,0,1.531,"2 h 1 min, exit 2 at own-verdict: base SIGNOFF PASS 30 passed (record 19 of 19); revision B's ECO redone by date to a database equal to run 36b's, SIGNOFF PASS 31 passed (frozen 8 of 8, record 20 of 20, 48.62 mW); clock report and layout check OPEN in both revisions under their four pending rows, scan flush and four-state pass (runs/r37_make_signoff_pending.rst)"
+37ci,2d11ce0,"CI at 2d11ce0: function checks, the margin reader's test, the flow through placement, early run and layout check",-0.01,-0.03,,,,1.404,"passes in 18 min 1 s in a fresh clone with an empty HOME, beside run 37's revision B ECO on 6 threads"

@@ -121,12 +121,10 @@ at commit 1d504a1, on release 1.0's die, and its base `signoff run` ends
 with **SIGNOFF PASS** (29 checks passed; setup +0.116 ns, hold +0.097 ns,
 48.51 mW), recorded in `runs/signoff.csv`; a second run on the same
 database without `--record` compares them and ends with **SIGNOFF PASS**, 30
-checks passed, record included. The own layout and clock checks
-fail on that design, so `make signoff` on main still stops after the base's
-sign-off run (below, and
-`runs/r36_main_signoff.rst`). Revision B's ECO on that base ends its
+checks passed, record included. Revision B's ECO on that base ends its
 `signoff run` with **SIGNOFF PASS** (30 checks passed, frozen 8 of 8,
-48.62 mW), recorded too, and its own checks end as the base's.
+48.62 mW), recorded too. Two of the project's own checks fail in both
+revisions (Status, below).
 
 | part | state | run |
 |---|---|---|
@@ -137,8 +135,8 @@ sign-off run (below, and
 | trial through global route on release 1.0's die | estimated 50.2 mW at the tree stage and 52.4 mW at global route (clock network 15.3, flops 21.9); cells 1.492 mm2 (50.2%); clock 2.047 to 2.534 ns with skew 0.487 ns | 30 |
 | die derived again at 52% | open; about 5.30 mm2 of core estimated from run 30 | 30 |
 | routing and the base's sign-off of main's design | SIGNOFF PASS, 29 checks passed, recorded: setup +0.116 ns, hold +0.097 ns, no slew or capacitance pin over, 48.51 mW, cells 1.531 mm2; post-route passes now count a pin over its limit less the 10% margin as a miss (commit 1d504a1; before it, a clean build of b8ea57e ended sign-off with one pin at 305.3 fF against 300 fF) | 36 |
-| own layout and clock checks of main's final database | fail: utilization 50.8% against 52% within one point; clock skew 0.616 ns against 0.6 ns (release 1.1's aim 0.5 ns), latest sink 2.588 ns (aim 2.55 ns), one leaf net with 10 pins against 8; scan flush and four-state reset pass | 36 |
-| revision B of main's design | frozen exception list written again from run 36's base (pin buffers `output2395` to `output2523`); ECO: 0 added, 258 moved (0.32%); SIGNOFF PASS, 30 checks passed, frozen 8 of 8, recorded: setup +0.116 ns, hold +0.097 ns, 48.62 mW; own checks as the base's (clock report and layout check fail, scan flush and four-state reset pass) | 36b |
+| own checks of main's final database | scan flush and four-state reset pass; the layout check and the clock report fail, listed in `signoff/pending` (Status); latest sink 2.588 ns against release 1.1's aim of 2.55 ns | 36 |
+| revision B of main's design | frozen exception list written again from run 36's base (pin buffers `output2395` to `output2523`); ECO: 0 added, 258 moved (0.32%); SIGNOFF PASS, 30 checks passed, frozen 8 of 8, recorded: setup +0.116 ns, hold +0.097 ns, 48.62 mW; own checks as the base's | 36b |
 | power of both revisions at sign-off against the 65 mW aim, clock margins of 0.5 and 2.55 ns, die at 52% | 48.51 and 48.62 mW; skew 0.616 ns and latest sink 2.588 ns miss the margins; die open | 36, 36b |
 | release 1.0.2's frame-restart mend | in the RTL, written for the gated pipeline; the port hash against release 1.0.2 passes on all twelve runs, and CI's bench, coverage and mutants pass | |
 | flow through placement on the mended RTL | global placement without the placer's timing rounds, in which OpenROAD's resizer stops on this netlist ([CRITICAL RSZ-2008], deterministic at 4 and 8 threads); placed -0.01 ns, TNS -0.03 ns after detailed placement's repair (one round: -0.02 and -0.02 ns), placer 2 minutes instead of about 28; CI passes | 34, 35 |
@@ -150,14 +148,24 @@ locked, so that test is not in it yet.
 
 ## Status
 
-Main's design (release 1.1's RTL and clock tree on release 1.0's die, commit
-1d504a1) ends its base `signoff run` with **SIGNOFF PASS**, 29 checks passed,
-recorded (run 36); its own layout check (50.8% against 52% within one point)
-and clock report (skew 0.616 ns against 0.6 ns, a leaf of 10 pins against 8)
-fail. Its revision B ends its `signoff run` with **SIGNOFF PASS**, 30 checks
-passed, recorded (run 36b), and its own checks end as the base's. These
-misses are listed in the release 1.1 table above, and `make signoff` on main
-stops at the first of them.
+Main is not signed off. Its design (release 1.1's RTL and clock tree on
+release 1.0's die, commit 1d504a1) ends the sign-off command's run with
+**SIGNOFF PASS** in both revisions, recorded (runs 36 and 36b), but two of
+the project's own checks fail in both revisions, and these rows of
+`signoff/pending` stand:
+
+| rows | miss (runs 36 and 36b) |
+|---|---|
+| `clock-report-final`, `clock-report-b` | clock skew 0.616 ns at the slow corner against 0.6 ns; leaf net `clknet_2_2_0_u_writer/g_buffer[0].search_clk` with 10 pins against 8 (5 clock buffers and 5 antenna diodes) |
+| `check-layout-final`, `check-layout-b` | utilization 50.8% against 52% within one point |
+
+Meeting them needs a new layout: release 1.1's die derived again at 52%,
+and its clock tree. `make signoff` on run 36's databases (run 37, commit
+2d11ce0) ended both revisions' `signoff run` with **SIGNOFF PASS** (30 and
+31 checks passed, the recorded figures compared), redid revision B's ECO to
+the same database, printed each of these misses with its row, and ended
+with a failure at its last step, `make own-verdict`, as it will until these
+checks pass.
 
 Release 1.0.2 is signed off in both revisions at commit 76fe6de (run 33,
 above): the base's recorded `signoff run` ends with **SIGNOFF PASS** (30
@@ -172,8 +180,7 @@ signed off, both revisions, at their commits
 the IR-drop budget, 1% a rail (commit d1b5012); release 1.0.1's layouts,
 rebuilt in run 31, end their whole `signoff run` with that bar in **SIGNOFF
 PASS**, base (30 checks passed) and revision B (31 passed), with 0.214% on
-VDD and 0.097% on VSS in both. Main's RTL and clock tree stage have changed since
-(release 1.1, above) and are not signed off. For the layouts of releases 1.0
+VDD and 0.097% on VSS in both. For the layouts of releases 1.0
 and 1.0.1: the base revision's recorded `signoff run`
 of run 22's final database and GDS ends with **SIGNOFF PASS** (29 checks
 passed), and revision B's, of its ECO on that database, with **SIGNOFF PASS**
@@ -280,7 +287,8 @@ crossings, structure, the rtl check (334 of 40,896 compare points rest on
 gate-level simulation, and frozen (0 changes to the ports, pins, outline and
 every cell's place against release 1.0.1's routed database).
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 1d504a1
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commit 2d11ce0
+in 18 min 1 s, beside run 37's revision B ECO on 6 threads. It passed at commit 1d504a1
 in 23 min 53 s, beside run 36's detailed routing on 12 threads, with the new
 test of the margin reader (3 of 3 cases right). It passed at commit 29d4852
 in 23 min 47 s, beside placement trials on 4 threads for its first 18
@@ -325,6 +333,10 @@ group's box nearest to its parent shortened the mean root-to-hub path from
 placement estimate, stops `repair_design` (EST-0104) was not traced, only
 avoided; the detailed-route arguments are built in three scripts
 (`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision_b.tcl`) instead of one.
+A row of `signoff/pending` covers its whole own check, so a new miss of a
+listed check also lets `make signoff` go on to revision B (it still ends the
+run with a failure); the own checks' runner and verdict were tried on bad
+inputs once by hand and have no test in `make ci` (run 37's record).
 
 Frame restart: with the second `smp_sof` at `4W + (T-1)/2 + 1` samples after
 slot 0's start (+7 for 13 taps), the reference model completes the old
@@ -367,15 +379,20 @@ scan targets, scan flush, four-state reset), and then the same for revision B:
 its ECO on the routed base database, its own sign-off run
 (`signoff/coconut_btr_b.toml`) and its own checks. `make handoff` and
 `make handoff-b` write the hand-off views of each revision into
-`build/handoff/`. `make signoff` stops at the first failing check;
-`make -k signoff` runs the own checks even after a failing sign-off run.
-On main, `make signoff` stops at the own layout check and clock report of
-the base (run 36, above).
+`build/handoff/`. A failing stage or sign-off run stops `make signoff`. Each
+own check runs through `scripts/own_check.py`: a miss that the check
+judged, and that `signoff/pending` lists under the check's make target
+(a key without a colon), is printed with its row and the run goes on; a
+miss without its row, a crash, a missing input or a time-out stops it. The
+last step, `make own-verdict`, ends `make signoff` with a failure while any
+own check fails or is listed, or a row stands under a check that passes, so
+the design is signed off only by a `make signoff` that ends with exit 0.
 
 Run 36 (main's design, this machine, the same thread counts) took 2 h 5 min
 from a clean `build/` to the routed database (detailed routing 1 h 25 min),
 1 h 29 min for the post-route stage (five passes), 6 min for the final stage
-and 26 min for the sign-off run (`-j 12`).
+and 26 min for the sign-off run (`-j 12`). On its databases, `make signoff`
+took 2 h 1 min, with revision B's ECO redone (run 37).
 
 On 8 threads (12 for detailed routing and the post-route repair), run 20 took
 65 minutes from a clean `build/` to the routed database (placement 16
@@ -399,12 +416,15 @@ Other targets:
 | `make early`, `make check-layout` | constraint and floorplan checks of the placed database |
 | `make four-state`, `make scan-flush` | the project's own reset and scan checks, on the RTL and the placed database |
 | `make final-checks` | the same checks and the clock report on the final database |
+| `make own-verdict` | the verdict of the own checks that `make signoff` ran, against `signoff/pending` |
 | `make picture` | the layout picture of the placed design |
 | `make power-estimate STAGE=4_cts` | power at the typical corner with the workload's activity, from a gate-level simulation of a stage's netlist (`5_1_grt`, or `POWER_DB` and `POWER_SPEF` for another database) |
 | `make port-hash` | every output port hashed on every cycle of all twelve bench runs, against release 1.0.2's RTL |
 
-`build/` may be a link to a folder outside the checkout. Every stage is redone
-when the content of its inputs changes. Each stage's thread count is pinned in
+`build/` may be a link to a folder outside the checkout. Every stage of the
+base is redone when the content of its inputs changes. Revision B's ECO and
+final stage are redone when an input is newer than their result, by date, so
+a fresh checkout on a kept `build/` redoes them (run 37). Each stage's thread count is pinned in
 the Makefile (8, and 12 for detailed routing and the post-route repair), since
 the placer, the router and the repairs repeat their results only on the same
 thread count.
@@ -429,7 +449,7 @@ Python that OpenROAD runs (Debian's `python3-pil`).
 | `constraints/` | SDC for the functional and scan-shift modes, and revision B's functional SDC |
 | `flow/` | ORFS configuration, stage hooks, floorplan generator, power grid, layout check, hand-off views |
 | `eco/` | revision B: the ECO script, its make targets and its port budgets; release 1.0.2's frame-restart mend (`frame_restart.patch`, `frame_restart.tcl`), which main's flow does not run: they run at release 1.0.2's commit (76fe6de), whose Makefile builds release 1.0.1's database and applies them |
-| `scripts/` | the four-state reset check, the scan flush and the clock report |
+| `scripts/` | the four-state reset check, the scan flush, the clock report, and the own checks' runner and verdict for `make signoff` |
 | `signoff/` | sign-off configurations of both revisions, locked limits, feed points, pending items |
 | `doc/` | specification, interface, physical plan, integration notes, review table |
 | `runs/` | the run table and a record of each run that decided something |
